@@ -1,0 +1,232 @@
+Interface
+=========
+
+This is what an integrator or a testbench sees of ``sfb_bridge`` at its ports
+and registers. The link protocol, frame formats and register map are in the
+specification, and are not repeated here.
+
+Ports
+-----
+
+.. list-table:: Clocks, resets and test
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 7.142 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous assertion; also ARESETn of both
+       AXI4 ports
+   * - ``reg_clk``
+     - in
+     - 1
+     - register port clock, 40 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - register port reset, active low, asynchronous assertion
+   * - ``test_mode``
+     - in
+     - 1
+     - bypasses the reset synchronizers and enables every clock gate; 0 in
+       functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift; 0 in functional use
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains; ``scan_out`` is 0 in functional use
+
+.. list-table:: Link
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``lrx_data``
+     - in
+     - 64
+     - two received words, word 0 in bits 31:0
+   * - ``lrx_flag``
+     - in
+     - 8
+     - one flag per byte, set for a control character
+   * - ``lrx_valid``
+     - in
+     - 1
+     - a received cycle; no backpressure
+   * - ``ltx_data``
+     - out
+     - 64
+     - two words to send
+   * - ``ltx_flag``
+     - out
+     - 8
+     - byte flags
+   * - ``ltx_valid``
+     - out
+     - 1
+     - a cycle to send
+   * - ``ltx_ready``
+     - in
+     - 1
+     - the lane layer takes the cycle
+
+The AXI4 slave (``s_axi_``) and master (``m_axi_``) have 64-bit data, 32-bit
+addresses and 4-bit IDs, with the AW, W, B, AR and R channels of AXI4 and the
+signals ``id``, ``addr``, ``len``, ``size``, ``burst``, ``lock``, ``cache``,
+``prot``, ``qos``, ``data``, ``strb``, ``resp``, ``last``, ``valid`` and
+``ready``. There is no region or user signal. ``lock`` is one bit.
+
+.. list-table:: Register port
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``reg_req``
+     - in
+     - 1
+     - request, held until ``reg_ack`` rises
+   * - ``reg_we``
+     - in
+     - 1
+     - write when 1, stable while ``reg_req`` is high
+   * - ``reg_addr``
+     - in
+     - 8
+     - byte address, stable while ``reg_req`` is high
+   * - ``reg_wdata``
+     - in
+     - 32
+     - write data, stable while ``reg_req`` is high
+   * - ``reg_ack``
+     - out
+     - 1
+     - acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - read data, valid while ``reg_ack`` is high after a read
+
+The register port is a four-phase handshake on ``reg_clk``: ``reg_req``
+rises, ``reg_ack`` rises once the access is done, ``reg_req`` falls, and
+``reg_ack`` falls. A new request may rise once ``reg_ack`` has fallen. An
+access takes about ten ``reg_clk`` cycles.
+
+Every input is registered at the pin and every output comes from a register,
+so an input is seen one cycle after it is driven and an output changes only
+after a clock edge.
+
+AXI4 slave
+----------
+
+The slave accepts every AXI4 burst kind (FIXED, INCR and WRAP), any size up to
+8 bytes, any length allowed by AXI4 and any WSTRB. W beats follow their AW in
+order, without interleaving. Writes take their bytes exactly as WSTRB gives
+them, at the far end.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - Case
+     - Response
+   * - the far end performed the burst
+     - BRESP is the first response that was not OKAY among the far end's B
+       responses for the burst, or OKAY; RRESP is the far end's, beat by
+       beat
+   * - the ID maps to a VC on which this end is target
+     - SLVERR, the burst is not sent; W beats are taken
+   * - a link restart found the burst outstanding
+     - SLVERR for B, or for every beat of R not yet returned
+
+Up to eight write bursts can await B at a time, and AW waits beyond that. The
+slave tracks ``READ_TRACKERS`` read pieces of up to 16 beats and 256 beats of
+read data, and AR waits beyond that.
+
+AXI4 master
+-----------
+
+The master issues every request of VC ``v`` with ID ``v``, one burst per
+frame, with the address, size, burst, lock, cache, prot and QoS of the
+request. A write burst of more than 27 beats, and a read burst of more than
+16, arrives as several bursts on consecutive addresses of the same kind. The
+master keeps BREADY and RREADY high, and takes R beats of different IDs
+interleaved. Its own W bursts are never interleaved.
+
+Link
+----
+
+The block sends and receives per the specification. After ``rst_n`` is
+released it sends INIT. It accepts and sends frames only once both ends run.
+
+Ordering and shared resources
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - two writes with the same ID
+     - performed at the far end in AW order, and their B returned in AW order
+   * - two reads with the same ID
+     - performed in AR order; R returns the bursts whole and in AR order
+   * - two IDs mapped to one VC
+     - performed in the order accepted, on one far-end ID; their responses
+       return in that order
+   * - requests with IDs on different VCs
+     - the order is free
+   * - a write and then a read of one address
+     - the read returns the written data when AR is issued after the write's
+       B; issued earlier, the order is free
+   * - R and B for requests accepted at once
+     - the order between the R and B channels is free
+   * - reads of several IDs
+     - R returns every burst in AR order over all IDs, never interleaved; an
+       AXI4 master must not rely on that beyond order per ID
+   * - a register write during traffic
+     - IDMAP applies to AW and AR accepted after ``reg_ack`` rises, QOS to
+       frames selected after it, TIMEOUT at once; ROLE waits for the next
+       restart
+   * - a write to CTRL bit 0 during traffic
+     - the link restarts, and every outstanding slave transaction ends with
+       SLVERR at both ends
+   * - two register accesses
+     - one at a time; the second request waits for the first's handshake
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``rst_n`` alone
+     - while it is low every AXI4 ready and valid is low, ``ltx_valid`` is
+       low and register accesses wait without ``reg_ack``; the registers
+       return to their reset values; after it the link restarts and the far
+       end ends its outstanding transactions with SLVERR. The AXI4 ports on
+       both sides must be reset with ``rst_n``.
+   * - ``reg_rst_n`` alone
+     - ``reg_ack`` is low while it lasts; the access in progress is done once
+       with its own address and data or not at all, and no other register
+       changes; traffic goes on
+   * - an access in the first cycle after a reset ends
+     - an AXI4 request is accepted once the block leaves reset, two
+       ``clk`` cycles after ``rst_n`` rises; a register request is answered
+       once both sides have left reset
+
+No port accepts a transfer while the logic behind it is in reset.

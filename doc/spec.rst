@@ -1,0 +1,621 @@
+Gotham-SFB specification
+========================
+
+Gotham-SFB (top level ``sfb_bridge``) carries AXI4 transactions between two
+payload processors over one SpaceFibre multi-lane link. A write or read that
+arrives at the AXI4 slave is cut into frames and sent on the virtual channel
+(VC) that its ID maps to. At the far end the same block's AXI4 master performs
+the transaction and returns read data and write responses as reply frames.
+The block is built in IHP SG13G2 and closes at 140 MHz at the slow corner
+(1.08 V, 125 C). The same RTL also synthesizes on sky130 as a reference, and
+only the wrappers for memories, clock gates, clock buffers and synchronizers
+differ per kit.
+
+The link framing, virtual channels and quality of service follow
+ECSS-E-ST-50-11C (SpaceFibre) in kind. Where the reference papers
+*SpaceFibre: high-availability SpaceVPX systems* and *Mixed SpaceWire and
+SpaceFibre networks* disagree with the standard, the standard is followed:
+frames hold up to 64 words and are closed by a 16-bit CRC.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - AXI4 slave
+     - ``sfb_axi_slave``
+     - accepts AW, W and AR, maps the ID to a VC, writes request frames
+       into the transmit buffer, keeps the write-response queue, returns B
+   * - Transmit frame engine
+     - ``sfb_tx_engine``
+     - link start and restart, frame selection, SDF, payload and EDF with
+       CRC-16, retry buffer and replay, control words
+   * - Receive frame engine
+     - ``sfb_rx_engine``
+     - word decoding, CRC and sequence checks, receive buffer writes, ACK,
+       NACK and FCT requests, received control words to the transmit engine
+   * - AXI4 master
+     - ``sfb_axi_master``
+     - drains request frames, performs writes and reads, writes reply frames
+   * - Read-reply unit
+     - ``sfb_read_reply``
+     - read tracker queue, reorder buffer, R channel, write responses to
+       the slave
+   * - Register port
+     - ``sfb_reg_port``
+     - request/acknowledge port on ``reg_clk``, register file and counters
+       on ``clk``
+
+The transmit buffer write port is shared by the slave (request frames on VCs
+where this end is initiator) and the master (reply frames on VCs where this
+end is target). The receive buffer read port is shared by the master (request
+frames) and the read-reply unit (reply frames). Both ports are granted round
+robin in the cycle of the request, and no requester holds a port while its
+own AXI4 channel stalls.
+
+Link words
+----------
+
+Each cycle carries two 32-bit words in each direction, word 0 in bits 31:0 of
+``lrx_data`` or ``ltx_data`` and word 1 in bits 63:32. Each byte has one flag
+bit (``flag[4w+b]`` for byte ``b`` of word ``w``). Byte 0 is the first byte on
+the lanes.
+
+A data word has flags ``0000``. A control word has flags ``0001``: its byte 0
+is a control character and bytes 1 to 3 are its parameters. A word with any
+other flag pattern is an invalid character.
+
+.. list-table:: Control words
+   :header-rows: 1
+
+   * - Word
+     - Byte 0
+     - Bits 15:8
+     - Bits 23:16
+     - Bits 31:24
+   * - SDF
+     - ``5C``
+     - VC in bits 10:8
+     - sequence number
+     - zero
+   * - EDF
+     - ``FD``
+     - zero
+     - CRC-16 bits 7:0
+     - CRC-16 bits 15:8
+   * - ACK
+     - ``3C``
+     - sequence number
+     - zero
+     - CRC-8
+   * - NACK
+     - ``7C``
+     - sequence number
+     - zero
+     - CRC-8
+   * - FCT
+     - ``9C``
+     - VC in bits 10:8, count in bits 15:12
+     - zero
+     - CRC-8
+   * - INIT
+     - ``1C``
+     - role mask
+     - zero
+     - CRC-8
+   * - READY
+     - ``DC``
+     - role mask
+     - bit 16: answer
+     - CRC-8
+   * - IDLE
+     - ``BC``
+     - zero
+     - zero
+     - CRC-8
+
+The CRC-8 uses the polynomial x^8 + x^2 + x + 1, starts at zero, and covers
+bytes 0, 1 and 2 of the word, byte 0 first and each byte most significant bit
+first. A control word whose CRC-8 fails, or whose reserved bits are not zero,
+is dropped and counted (control CRC error).
+
+The CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1 and starts at ``FFFF``,
+with no final inversion. It covers every word of the frame from the SDF up to
+the word before the EDF, in order, each word byte 0 first and each byte most
+significant bit first. The SDF's character byte is included, since it is
+constant.
+
+Frames
+------
+
+A frame is an SDF, 2 to 64 payload words and an EDF. The SDF always stands in
+word 0. Payload words follow in order, word 1 of the SDF's cycle first, and
+the EDF takes the next word slot. With ``L`` payload words a frame takes
+``(L + 2) / 2`` cycles, rounded up, so at most 33. When ``L`` is odd the EDF
+stands in word 0 of the last cycle and word 1 is free: it carries a pending
+control word or IDLE.
+
+Other control words never enter a frame's CRC. Between frames, and between
+two cycles of a frame, they take a whole cycle: two control words, or one and
+IDLE. A cycle inside a frame is therefore payload and payload, payload and
+EDF, EDF and a control word, or two control words.
+
+``ltx_valid`` is high in a cycle that carries words, and a cycle moves when
+``ltx_valid`` and ``ltx_ready`` are both high. While ``ltx_ready`` is low the
+words are held. ``lrx_valid`` has no backpressure: the block accepts a cycle
+whenever it is high. The transmitter leaves ``ltx_valid`` low when it has
+nothing to send, and the lane layer fills the gap.
+
+Receive framing rules:
+
+* A data word outside a frame, an EDF outside a frame, an invalid character,
+  a frame of fewer than two or more than 64 payload words, and a cycle in a
+  frame that is not one of the four kinds above are framing errors. The word
+  is dropped, and a frame in progress is abandoned.
+* An SDF inside a frame abandons the frame in progress without a NACK and
+  starts a new one. A transmitter aborts a frame this way.
+* An abandoned frame is never written. If it was the expected frame, the
+  next SDF decides: a sequence gap then gives a NACK.
+
+Payload
+-------
+
+The payload is a sequence of 64-bit entries, each two words with the even
+word in bits 31:0. Entry 0 is the two-word transaction header.
+
+.. list-table:: Header word 0
+   :header-rows: 1
+
+   * - Bits
+     - Request frame
+     - Reply frame
+   * - 1:0
+     - kind: 0 write, 1 read
+     - kind: 2 read reply, 3 write response
+   * - 6:2
+     - tag
+     - tag of the request
+   * - 11:7
+     - beats in this frame, minus one
+     - beats in this reply, minus one (read reply), zero (write response)
+   * - 14:12
+     - AxSIZE
+     - BRESP in bits 13:12 (write response), zero (read reply)
+   * - 16:15
+     - AxBURST
+     - zero
+   * - 17
+     - AxLOCK
+     - zero
+   * - 21:18
+     - AxCACHE
+     - zero
+   * - 24:22
+     - AxPROT
+     - zero
+   * - 28:25
+     - AxQOS
+     - zero
+   * - 29
+     - last frame of the write burst (write), one (read)
+     - zero
+   * - 31:30
+     - zero
+     - zero
+
+Header word 1 is the address of the frame's first beat in a request, the
+responses of a read reply (RRESP of beat ``k`` in bits ``2k+1:2k``), and zero
+in a write response.
+
+The AXI ID is not carried. The tag names the requester's own tracker, which
+holds the ID, and the far master issues every request of a VC with the VC's
+number as its ID.
+
+.. list-table:: Frame layouts
+   :header-rows: 1
+
+   * - Kind
+     - Entries
+     - Payload words
+   * - Write request of ``b`` beats (1 to 27)
+     - header, ``b`` data beats, then the strobe words, two to an entry
+     - ``2 + 2b + ceil(b / 4)``
+   * - Read request of up to 16 beats
+     - header
+     - 2
+   * - Read reply of ``n`` beats (1 to 16)
+     - header, ``n`` data beats
+     - ``2 + 2n``
+   * - Write response
+     - header
+     - 2
+
+Strobe word ``k`` holds WSTRB of beats ``4k`` to ``4k + 3``, beat ``4k + j``
+in byte ``j``, and bytes past the last beat are zero. The largest write frame
+(27 beats) holds 2 + 54 + 7 = 63 words, so it takes 33 cycles and leaves the
+word beside its EDF free.
+
+Splitting
+~~~~~~~~~
+
+A write burst of ``N`` beats is cut into frames of 27 beats, and the last
+frame takes the rest, so a 256-beat burst takes ten frames. A read burst is
+cut into pieces of 16 beats in the same way, each a read request frame and
+each tracked until its reply has been returned on R. WRAP bursts hold at most
+16 beats and are never cut. The address of a frame or piece that starts at
+beat ``k`` of the burst is the start address for FIXED and for ``k = 0``, and
+otherwise the start address aligned down to the transfer size plus
+``k << AxSIZE``. Frames of one burst go on one VC in order.
+
+Sequence numbers and acknowledgement
+------------------------------------
+
+Each direction numbers its new frames modulo 256 from zero after a restart.
+The transmitter keeps up to eight unacknowledged frames: their payload in the
+retry buffer at slot ``seq % 8`` and their VC, sequence number and word count
+in flip-flops. A ninth new frame waits.
+
+The receiver holds the expected sequence number ``e``. For a frame whose SDF
+carries ``s`` on VC ``v``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+   * - ``s == e``, slot of ``v`` free
+     - write the frame; at a good EDF commit it, ``e`` advances, ACK ``e - 1``
+       is queued
+   * - ``s == e``, slot of ``v`` full
+     - drop, count a credit error, queue NACK ``e``
+   * - ``s == e``, kind not allowed on ``v``
+     - commit as received (``e`` advances, ACK queued) but write nothing and
+       leave the slot free; count a kind error
+   * - ``e - s`` (mod 256) in 1 to 128
+     - duplicate: drop, count, queue ACK ``e - 1`` again
+   * - otherwise (a gap)
+     - drop, count, queue NACK ``e`` unless one is outstanding
+   * - ``s == e``, bad CRC-16 or abandoned
+     - discard, count, queue NACK ``e``
+
+A NACK is outstanding from the time it is queued until a frame's SDF with
+``s == e`` arrives. While one is outstanding no other NACK is queued, so a
+burst of errors gives one NACK. A corrupted replay of the expected frame
+gives a NACK of its own. A request frame is allowed on a VC where this end is
+target, and a reply frame on a VC where it is initiator.
+
+ACK ``n`` acknowledges every frame up to and including ``n``. NACK ``n``
+acknowledges every frame before ``n`` and asks for a replay from ``n``. A
+received ACK or NACK whose number lies outside the unacknowledged window is
+ignored.
+
+Replay
+~~~~~~
+
+On a NACK, or when no ACK has advanced for the number of cycles in the
+TIMEOUT register while frames are unacknowledged, the transmitter aborts the
+frame it is sending and replays every unacknowledged frame, from the oldest,
+ahead of every VC. A replay takes no credit. An aborted new frame stays in the
+transmit buffer and is sent again later with the same sequence number. A NACK
+during a replay restarts the replay from the NACK's number. The timeout
+counter restarts when an ACK advances and when a replay starts.
+
+The retry latency is counted in clock edges from the edge that samples the
+NACK at ``lrx_*`` to the edge after which the SDF and first payload word of
+the replay stand at ``ltx_*``, with ``ltx_ready`` high. The specification's
+bound is 8.
+
+.. list-table:: Retry path
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - link receive input register samples the NACK
+   * - 1
+     - decoded control word, CRC-8 checked
+   * - 2
+     - replay request in the transmit engine
+   * - 3
+     - retry buffer address and enable
+   * - 4
+     - retry buffer access (clock to output 5.3 to 5.5 ns at the slow corner)
+   * - 5
+     - retry data register
+   * - 6
+     - link transmit output register
+
+Six edges are used, and two are left for placement.
+
+Flow control
+------------
+
+Each VC has one frame slot in the receive buffer. The receiver keeps a 4-bit
+count per VC, which advances when the slot is drained. An FCT carries the VC
+and that count. The transmitter keeps, per VC, a credit bit and the last
+count it received. After a restart the credit bit is set and the count is
+zero at both ends. Sending a new frame on the VC clears the credit bit, and
+an FCT whose count differs from the last one sets it. Replays use no credit.
+
+Every 64 cycles the receiver queues the FCT of the next VC in turn whose slot
+is free, so each free VC's count is repeated every 512 cycles and a lost FCT
+costs time, never credit.
+
+Pending control words
+~~~~~~~~~~~~~~~~~~~~~
+
+The transmitter sends pending control words in this order of priority: NACK,
+ACK, FCT. A pending word rides in the free slot beside the next EDF, or in a
+cycle with no frame to send. A NACK, and an ACK or FCT that has waited 64
+cycles, takes a whole cycle between two cycles of a frame. INIT and READY are
+sent only while the link is not running, as below.
+
+Link start and restart
+----------------------
+
+The link is in one of three states: INIT, READY and RUN. After the core
+leaves reset, and on a restart, the block enters INIT. It empties its
+transmit and receive buffer slots and its retry buffer, sets sequence numbers
+and credits as after reset, completes every outstanding AXI4 slave
+transaction with SLVERR, and marks the AXI4 master's transactions in flight
+so that they complete on the fabric and their results are dropped. The
+active role mask is taken from the ROLE register at this moment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Sends
+     - On a received word
+   * - INIT
+     - INIT every 16 cycles
+     - INIT or READY with the complementary mask: go to READY
+   * - READY
+     - READY (answer 0) every 16 cycles
+     - READY with the complementary mask: go to RUN
+   * - RUN
+     - frames and control words
+     - INIT: restart. READY with answer 0: send one READY with answer 1
+
+An INIT or READY whose mask is not the exact complement of the active mask is
+ignored and counted as a role error, so the link stays in INIT until the
+masks agree. A restart request from the CTRL register enters INIT at once,
+and so does the restart caused by an INIT received in RUN. A READY with
+answer 1 is never answered, so two running ends never exchange READY words
+without end. The link delivers words in order, so an INIT sent before a READY
+cannot arrive after it. Frames are accepted and sent only in RUN.
+
+Virtual channels and roles
+--------------------------
+
+Bit ``v`` of the role mask is one where this end is initiator on VC ``v``: it
+sends requests and receives replies there. Where the bit is zero this end is
+target: it receives requests and sends replies. The two ends' masks are
+complements. Replies never share a VC with requests in one direction, and the
+read-reply unit reserves reorder space and a write-response entry before a
+request is sent, so a reply frame is always drained and request and reply
+traffic cannot block each other.
+
+Frame selection
+~~~~~~~~~~~~~~~
+
+A VC is eligible when its transmit slot holds a frame, it has credit, the link
+runs, no replay is in progress and fewer than eight frames are
+unacknowledged. Among eligible VCs the transmitter picks, in order:
+
+#. the highest priority (QOS register, 3 highest),
+#. a VC that has sent fewer frames than its reservation in the current window
+   of 1,024 cycles,
+#. round robin, starting after the VC that sent last.
+
+Transactions
+------------
+
+AXI4 slave
+~~~~~~~~~~
+
+The ID map gives each AXI ID a VC. A request whose ID maps to a VC on which
+this end is target is not sent and is answered with SLVERR. The slave
+accepts up to eight write bursts awaiting their response (the write tag is
+the queue index) and returns B in the order of AW. A write response frame
+gives BRESP. The slave splits reads into pieces and allocates a tracker and
+reorder space for each piece, in AR order, before the piece's request frame
+is written. The number of trackers is ``READ_TRACKERS``.
+
+Read-reply unit
+~~~~~~~~~~~~~~~
+
+The trackers form one queue in AR order, and the tag is the tracker's index.
+Each piece reserves its beats in the 256-beat reorder buffer, which is used
+as a ring. A reply frame writes its beats at the piece's reserved place and
+marks the piece arrived. R returns the oldest piece's beats as soon as that
+piece has arrived, so bursts leave in AR order, whole and never interleaved,
+which keeps them in order per ID. A reply whose tag names no waiting piece is
+dropped and counted. Write response frames go to the slave with their tag.
+
+AXI4 master
+~~~~~~~~~~~
+
+The master takes request frames from the receive buffer round robin over the
+VCs on which this end is target, and issues each frame as one AXI4 burst with
+the VC's number as its ID, the frame's beat count, and its address, size,
+burst, lock, cache, prot and QoS. A VC with a read or a last write
+outstanding takes no further frame until its reply has been written, and a
+read is issued only when the VC's transmit slot is free, so R and B are
+always accepted. The write response of a burst goes after the B of its last
+frame and carries the first response that was not OKAY among its frames, or
+OKAY.
+
+A restart marks the transactions in flight: the master completes them on the
+fabric, writes the rest of a started W burst with WSTRB zero, and drops
+their results.
+
+Registers
+---------
+
+The register port is a four-phase request/acknowledge port on ``reg_clk``
+(see the interface description). Registers live in the ``clk`` domain and are
+reset by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``00``
+     - CTRL
+     - write
+     - 0
+     - bit 0: restart the link (write 1); reads zero
+   * - ``04``
+     - STATUS
+     - read
+     - 0
+     - bits 1:0 link state (0 INIT, 1 READY, 2 RUN); bits 15:8 active role
+       mask
+   * - ``08``
+     - ROLE
+     - read/write
+     - ``0F``
+     - bits 7:0 role mask used at the next restart
+   * - ``0C``
+     - TIMEOUT
+     - read/write
+     - ``0400``
+     - bits 15:0 cycles without ACK progress before a replay; zero turns the
+       timeout off
+   * - ``10``
+     - IDMAP0
+     - read/write
+     - ``32103210``
+     - VC of ID ``i`` (0 to 7) in bits ``4i+2:4i``
+   * - ``14``
+     - IDMAP1
+     - read/write
+     - ``32103210``
+     - VC of ID ``8 + i`` in bits ``4i+2:4i``
+   * - ``20 + 4v``
+     - QOS0 to QOS7
+     - read/write
+     - 0
+     - bits 1:0 priority; bits 15:8 reservation in frames per window
+   * - ``40 + 4i``
+     - COUNT0 to COUNT11
+     - read, write clears
+     - 0
+     - bits 15:0 event count, held at ``FFFF``
+
+Unused bits read zero and ignore writes. An unmapped address reads zero,
+ignores writes, and is acknowledged.
+
+.. list-table:: Event counters
+   :header-rows: 1
+
+   * - Counter
+     - Event
+   * - 0
+     - CRC-16 error in the expected frame
+   * - 1
+     - sequence gap
+   * - 2
+     - duplicate frame
+   * - 3
+     - control word CRC-8 error
+   * - 4
+     - framing error
+   * - 5
+     - frame of the wrong kind for its VC
+   * - 6
+     - frame on a full slot
+   * - 7
+     - NACK sent
+   * - 8
+     - NACK received
+   * - 9
+     - replay on timeout
+   * - 10
+     - role mismatch in INIT or READY
+   * - 11
+     - reply with an unknown tag
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_txb_data_lo``, ``u_txb_data_hi``, ``u_txb_flag``
+     - two 2P 256x32, one 2P 256x16
+     - transmit buffer, 32 entries per VC at ``{vc, entry}``
+   * - ``u_rxb_data_lo``, ``u_rxb_data_hi``, ``u_rxb_flag``
+     - as above
+     - receive buffer, the same layout
+   * - ``u_rtb_lo``, ``u_rtb_hi``
+     - two 1P 256x48
+     - retry buffer, 32 entries per slot at ``{seq % 8, entry}``, 72 of 96
+       bits used (data and byte flags)
+   * - ``u_rob_lo``, ``u_rob_hi``
+     - two 2P 256x32
+     - reorder buffer, one beat per entry
+
+A buffer entry is one payload entry. Its 16 flag bits hold the byte flags of
+its two words as they stand on the link (bits 7:0), the frame's last entry
+(bit 8), and an entry whose high word lies past the frame's end (bit 9). Every
+two-port memory writes on port A and reads on port B, and every port's clock
+runs through its own clock gate, enabled by the port's access. Read data is
+valid in the cycle after the read. No unit reads an entry in the cycle in
+which it is written.
+
+Throughput
+----------
+
+One largest write frame takes 33 cycles on the link, against 37 cycles a
+frame for four lanes at 2.5 Gbaud (64 data bits a cycle at 140 MHz is
+8.96 Gbit/s, against 8 Gbit/s of lane data). In one-way traffic the transmit
+and receive figures are therefore 33 cycles a frame. In two-way traffic each
+received frame owes an ACK and, once drained, an FCT. Both ride in the free
+slot beside the EDF of a largest write frame, but a frame of even length has
+none, so the two-way figure is up to 34 cycles. It is recorded, not bounded.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 7.142 ns (40 ns in shift)
+     - everything except the register port's front end
+   * - ``reg_clk``
+     - 40 ns
+     - register port front end, asynchronous to ``clk``
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously and released through
+two-flop synchronizers. ``test_mode`` bypasses the synchronizers and enables
+every clock gate. ``rst_n`` is also ARESETn of both AXI4 ports. A core reset
+alone restarts the link and holds every AXI4 ready and valid low while it
+lasts. A register port reset alone abandons the access in progress: the
+address and data holding registers are not reset, so the access is done once
+with its own data or not at all, and no other register changes. The crossing
+between the two domains is a four-phase level handshake, so either reset alone
+returns both sides to idle. A register access during a core reset waits
+without acknowledge until the core leaves reset. Every crossing path is
+bounded by a maximum delay of at most 7.0 ns.
+
+Scan has eight chains balanced within 10%, with a lockup latch where a chain
+changes clock domain. ``scan_en`` selects shift. The sign-off modes are
+``func`` and ``shift``. In ``shift`` both clocks run at 40 ns with
+``scan_en`` and ``test_mode`` at 1.

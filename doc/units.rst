@@ -1,0 +1,114 @@
+Internal interfaces
+===================
+
+The units of ``sfb_bridge`` meet at the signals below, all on the core clock.
+Memories, their clock gates and the two port arbiters stand at the top level,
+so a unit sees a memory port as plain request, address and data signals.
+Every top-level input goes first into a flip-flop, and every top-level output
+comes straight from a flip-flop. The one exception is the ready of an outgoing
+channel (``ltx_ready``, ``s_axi_bready``, ``s_axi_rready`` and the ``m_axi``
+readies of AW, W and AR), which steers the load of the output register
+directly, because a transfer happens in the cycle in which valid and ready are
+both high.
+
+Link control
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Driver
+     - Meaning
+   * - ``link_state``
+     - transmit engine
+     - INIT, READY or RUN
+   * - ``link_run``
+     - transmit engine
+     - the link is in RUN
+   * - ``link_flush``
+     - transmit engine
+     - one-cycle pulse on every entry to INIT: each unit empties the state
+       that the restart rules of the specification name
+   * - ``role``
+     - transmit engine
+     - active role mask, changed only with ``link_flush``
+
+A post, an allocation or a frame started before or in the cycle of
+``link_flush`` belongs to the old link and is dropped or completed with
+SLVERR. One started after it waits for RUN.
+
+Transmit buffer
+---------------
+
+The slave writes request frames on initiator VCs and the master writes reply
+frames on target VCs. A writer holds ``txb_req`` with its address, data and
+flags until ``txb_gnt``, which the top-level arbiter raises in the same cycle.
+A request never depends on the grant of the same cycle. The write reaches the
+memory one cycle after the grant through a register placed at the macros.
+
+Once every entry of a frame has been granted, the writer pulses
+``post_valid`` for one cycle, in the cycle after the last grant or later,
+with the VC and the frame's payload words (2 to 64). The top level turns the
+two writers' posts into ``tx_post`` and ``tx_post_words`` per VC. The
+transmit engine sets ``tx_slot_busy[v]`` at the post and clears it once the
+frame has been sent in full once. A writer starts a frame on VC ``v`` only
+while ``tx_slot_busy[v]`` is low and it has no frame of its own in progress
+there. The engine reads a frame no earlier than the cycle after its post.
+
+Receive buffer
+--------------
+
+The receive engine writes frames as they arrive into the slot of their VC,
+and pulses ``rx_frame_valid`` with the VC and payload words when a frame has
+been committed. The master consumes frames on VCs where ``role`` is zero and
+the read-reply unit those where it is one. A consumer holds ``rxb_req`` with
+its address until ``rxb_gnt``. The data and flags of a read granted in cycle
+``t`` stand on ``rxb_rd_data`` and ``rxb_rd_flag`` in cycle ``t + 2``. Both
+consumers see the bus and each takes only its own reads. When a consumer has
+read all it needs from slot ``v``, it pulses ``slot_free[v]`` for one cycle,
+and the receive engine counts the credit for the FCT.
+
+Control words
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``rxc_valid[w]``, ``rxc_word0``, ``rxc_word1``
+     - a received control word in slot ``w`` whose CRC-8 checked, other than
+       SDF, EDF and IDLE; one cycle
+   * - ``ack_pending``, ``ack_seq``, ``ack_taken``
+     - the receive engine holds the newest ACK to send; the transmit engine
+       pulses ``ack_taken`` in the cycle that the word is committed to its
+       output. An ACK queued in that same cycle stays pending.
+   * - ``nack_pending``, ``nack_seq``, ``nack_taken``
+     - the same for NACK
+   * - ``fct_pending[v]``, ``fct_count[4v+3:4v]``, ``fct_taken``,
+       ``fct_taken_vc``
+     - the same for each VC's FCT, one taken at a time
+
+Read trackers and write responses
+---------------------------------
+
+The slave allocates a read piece with ``rd_alloc_valid``, the AXI ID, the
+piece's beats minus one and an error flag. The read-reply unit answers in the
+same cycle with ``rd_alloc_ready`` (a tracker is free and, unless the error
+flag is set, the reorder buffer has room for the beats) and ``rd_alloc_tag``,
+and the piece is allocated when both are high. The ready depends on the
+registered queue state and the requested beats only. A piece with the error
+flag takes a tracker and no reorder space, is never sent, and returns its
+beats with SLVERR in its turn. On ``link_flush`` every piece that has not
+arrived returns SLVERR.
+
+The read-reply unit pulses ``wresp_valid`` with the write tag and BRESP when
+it drains a write response frame. On ``link_flush`` the slave completes every
+write still awaiting its response with SLVERR.
+
+Events
+------
+
+Each unit drives a vector of one-cycle event pulses in the counter order of
+the specification. The top level ORs them into the register port.

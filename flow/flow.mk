@@ -1,0 +1,134 @@
+# physical flow for sfb_bridge: orfs synthesis, then the project's own openroad stages
+SFB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(SFB_ROOT)/build/flow
+FLOW_PLATFORM = $(FLOW_BUILD)/platform
+FLOW_STAMPS = $(FLOW_BUILD)/stamps
+FLOW_LOGS = $(FLOW_BUILD)/logs
+FLOW_THREADS = 8
+FLOW_SDC ?= $(SFB_ROOT)/constraints/sfb_bridge.func.sdc
+FLOW_SCRIPTS = $(SFB_ROOT)/flow
+
+export SFB_ROOT FLOW_BUILD FLOW_PLATFORM FLOW_THREADS FLOW_SDC
+ifneq ($(FLOW_UTILIZATION),)
+export FLOW_UTILIZATION
+endif
+
+SFB_RTL = $(SFB_ROOT)/rtl/sfb_pkg.sv \
+          $(filter-out %/sfb_pkg.sv,$(sort $(wildcard $(SFB_ROOT)/rtl/*.sv))) \
+          $(sort $(wildcard $(SFB_ROOT)/rtl/kit/ihp/*.sv))
+SFB_SDC = $(sort $(wildcard $(SFB_ROOT)/constraints/*.sdc))
+
+ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp \
+       $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(FLOW_SCRIPTS)/config.mk WORK_HOME=$(FLOW_BUILD)/orfs \
+       NUM_CORES=$(FLOW_THREADS) FLOW_PLATFORM=$(FLOW_PLATFORM) SFB_ROOT=$(SFB_ROOT)
+ORFS_RESULTS = $(FLOW_BUILD)/orfs/results/ihp-sg13g2/sfb_bridge/base
+
+OPENROAD = openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
+
+# content stamps: a stage runs again when the hash of its inputs changes, not their dates
+define stamp
+	@mkdir -p $(FLOW_STAMPS)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# one openroad stage: script, log
+define stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(notdir $(1))"
+	@$(OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: flow-platform flow-synth flow-floorplan flow-macros flow-pins flow-scan flow-grid \
+        flow-global-place flow-detail-place flow-place place flow-images flow-report flow-check \
+        ci-place ci-place-planted
+FORCE:
+
+# platform
+$(FLOW_STAMPS)/platform.sum: FORCE
+	$(call stamp,$(FLOW_SCRIPTS)/setup_platform.sh,$(FLOW_HOME) $(PDK_ROOT))
+
+$(FLOW_PLATFORM)/.ready: $(FLOW_STAMPS)/platform.sum
+	$(FLOW_SCRIPTS)/setup_platform.sh $(FLOW_PLATFORM)
+	@touch $@
+
+flow-platform: $(FLOW_PLATFORM)/.ready
+
+# synthesis
+$(FLOW_STAMPS)/synth.sum: FORCE $(FLOW_PLATFORM)/.ready
+	$(call stamp,$(SFB_RTL) $(SFB_SDC) $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/synth_keep.tcl $(FLOW_STAMPS)/platform.sum,$(FLOW_THREADS))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sum
+	@echo "flow: synthesis"
+	@rm -rf $(FLOW_BUILD)/orfs
+	@$(ORFS) do-yosys-canonicalize do-yosys > $(FLOW_BUILD)/synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/synth.log; exit 1; }
+	@cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+flow-synth: $(FLOW_BUILD)/1_synth.v
+
+# floorplan, from the netlist
+$(FLOW_STAMPS)/floorplan.sum: FORCE $(FLOW_BUILD)/1_synth.v
+	$(call stamp,$(FLOW_BUILD)/1_synth.v $(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/load.tcl $(SFB_SDC),$(FLOW_SDC) $(FLOW_UTILIZATION))
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sum
+	$(call stage,$(FLOW_SCRIPTS)/floorplan.tcl,2_floorplan)
+
+# later stages, each from the database before it: stage, its database, the one before, other inputs
+define flow_stage
+$(FLOW_STAMPS)/$(1).sum: FORCE $(3)
+	$$(call stamp,$(3) $(FLOW_SCRIPTS)/$(1).tcl $(FLOW_SCRIPTS)/load.tcl $(4),$(FLOW_SDC))
+
+$(2): $(FLOW_STAMPS)/$(1).sum
+	$$(call stage,$(FLOW_SCRIPTS)/$(1).tcl,$(basename $(notdir $(2))))
+endef
+
+$(eval $(call flow_stage,macros,$(FLOW_BUILD)/3_macros.odb,$(FLOW_BUILD)/2_floorplan.odb))
+$(eval $(call flow_stage,pins,$(FLOW_BUILD)/4_pins.odb,$(FLOW_BUILD)/3_macros.odb,$(SFB_ROOT)/rtl/sfb_bridge.sv))
+$(eval $(call flow_stage,scan,$(FLOW_BUILD)/5_scan.odb,$(FLOW_BUILD)/4_pins.odb))
+$(eval $(call flow_stage,grid,$(FLOW_BUILD)/6_grid.odb,$(FLOW_BUILD)/5_scan.odb))
+$(eval $(call flow_stage,global_place,$(FLOW_BUILD)/7_global_place.odb,$(FLOW_BUILD)/6_grid.odb,$(SFB_SDC)))
+$(eval $(call flow_stage,detail_place,$(FLOW_BUILD)/8_detail_place.odb,$(FLOW_BUILD)/7_global_place.odb))
+
+flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
+flow-macros: $(FLOW_BUILD)/3_macros.odb
+flow-pins: $(FLOW_BUILD)/4_pins.odb
+flow-scan: $(FLOW_BUILD)/5_scan.odb
+flow-grid: $(FLOW_BUILD)/6_grid.odb
+flow-global-place: $(FLOW_BUILD)/7_global_place.odb
+flow-detail-place flow-place place: $(FLOW_BUILD)/8_detail_place.odb
+
+# placement figures
+$(FLOW_BUILD)/reports/place.txt: $(FLOW_BUILD)/8_detail_place.odb $(FLOW_SCRIPTS)/report.tcl
+	$(call stage,$(FLOW_SCRIPTS)/report.tcl,report)
+
+flow-report: $(FLOW_BUILD)/reports/place.txt
+
+# pictures of the placed layout and its estimated congestion
+$(FLOW_BUILD)/images/placed.png: $(FLOW_BUILD)/8_detail_place.odb $(FLOW_SCRIPTS)/images.tcl $(FLOW_SCRIPTS)/image_views.tcl
+	$(call stage,$(FLOW_SCRIPTS)/images.tcl,images)
+
+flow-images: export QT_QPA_PLATFORM = offscreen
+flow-images: $(FLOW_BUILD)/images/placed.png
+
+# ci: the flow through global placement, then constraints, memories and supplies in both modes
+FLOW_CHECK = $(OPENROAD) $(FLOW_SCRIPTS)/check_place.tcl
+
+flow-check: $(FLOW_BUILD)/7_global_place.odb
+	@mkdir -p $(FLOW_LOGS)
+	@for mode in func shift; do \
+	  echo "flow: check, $$mode"; \
+	  FLOW_SDC=$(SFB_ROOT)/constraints/sfb_bridge.$$mode.sdc $(FLOW_CHECK) > $(FLOW_LOGS)/check_$$mode.log 2>&1 \
+	    || { grep -E "^check:|ERROR" $(FLOW_LOGS)/check_$$mode.log; exit 1; }; \
+	done
+
+ci-place: flow-check
+
+# the same check must fail on a constraint that names a missing port
+ci-place-planted: $(FLOW_BUILD)/7_global_place.odb
+	@mkdir -p $(FLOW_LOGS)
+	@if FLOW_SDC=$(SFB_ROOT)/tests/cases/sfb_bridge.missing_port.sdc $(FLOW_CHECK) > $(FLOW_LOGS)/check_planted.log 2>&1; then \
+	  echo "flow: the planted constraint passed the check"; exit 1; \
+	else \
+	  grep -E "^check:" $(FLOW_LOGS)/check_planted.log; echo "flow: planted constraint caught"; \
+	fi

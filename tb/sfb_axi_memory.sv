@@ -1,0 +1,326 @@
+module sfb_axi_memory (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [3:0]  awid,
+  input  logic [31:0] awaddr,
+  input  logic [7:0]  awlen,
+  input  logic [2:0]  awsize,
+  input  logic [1:0]  awburst,
+  input  logic        awlock,
+  input  logic [3:0]  awcache,
+  input  logic [2:0]  awprot,
+  input  logic [3:0]  awqos,
+  input  logic        awvalid,
+  output logic        awready,
+  input  logic [63:0] wdata,
+  input  logic [7:0]  wstrb,
+  input  logic        wlast,
+  input  logic        wvalid,
+  output logic        wready,
+  output logic [3:0]  bid,
+  output logic [1:0]  bresp,
+  output logic        bvalid,
+  input  logic        bready,
+  input  logic [3:0]  arid,
+  input  logic [31:0] araddr,
+  input  logic [7:0]  arlen,
+  input  logic [2:0]  arsize,
+  input  logic [1:0]  arburst,
+  input  logic        arlock,
+  input  logic [3:0]  arcache,
+  input  logic [2:0]  arprot,
+  input  logic [3:0]  arqos,
+  input  logic        arvalid,
+  output logic        arready,
+  output logic [3:0]  rid,
+  output logic [63:0] rdata,
+  output logic [1:0]  rresp,
+  output logic        rlast,
+  output logic        rvalid,
+  input  logic        rready
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sfb_pkg::*;
+  import sfb_ref_model::*;
+  import sfb_bench_pkg::*;
+
+  // settings
+  int  ready_percent = 70;
+  int  latency_min = 1;
+  int  latency_max = 30;
+  bit  stall = 0;
+  bit  interleave = 1;
+  logic [7:0] target_mask = 8'hF0;
+
+  int  errors = 0;
+  int  writes_done = 0;
+  int  reads_done = 0;
+  int  interleaved_beats = 0;
+  longint cycle = 0;
+
+  byte_memory    memory;
+  bench_channels channel;
+
+  class memory_burst;
+    axi_burst     shape;
+    request_frame expected;
+    int           epoch;
+    int           beat;
+    longint       ready_cycle;
+    bit           flushed;
+    logic [1:0]   response;
+    served_read   record;
+  endclass
+
+  memory_burst write_bursts[$];
+  memory_burst read_queue[16][$];
+  memory_burst response_queue[16][$];
+  logic [63:0] w_data[$];
+  logic [7:0]  w_strobe[$];
+  logic        w_last[$];
+  int          r_current;
+  int          r_previous;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL m_axi memory cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic memory_burst accept(bit write, logic [3:0] id, logic [31:0] address, logic [7:0] length,
+                                         logic [2:0] size, logic [1:0] kind, logic lock, logic [3:0] cache,
+                                         logic [2:0] prot, logic [3:0] qos);
+    memory_burst burst;
+    request_frame candidate;
+    string problem;
+    burst = new();
+    burst.shape = new();
+    burst.shape.write = write;
+    burst.shape.id = id;
+    burst.shape.address = address;
+    burst.shape.beats = int'(length) + 1;
+    burst.shape.size = size;
+    burst.shape.kind = kind;
+    burst.shape.lock = lock;
+    burst.shape.cache = cache;
+    burst.shape.prot = prot;
+    burst.shape.qos = qos;
+    burst.beat = 0;
+    burst.flushed = channel.restart_window;
+    burst.epoch = -1;
+    burst.response = RESP_OKAY;
+    burst.expected = null;
+    if (id >= 8 || (!target_mask[id[2:0]] && !channel.restart_window)) fail($sformatf("%s with id %0d, not a vc where this end is target", write ? "AW" : "AR", id));
+    if (kind == 2'b11) fail($sformatf("%s with reserved burst type", write ? "AW" : "AR"));
+    if (size > 3) fail($sformatf("%s of size %0d on a 64-bit bus", write ? "AW" : "AR", size));
+    if (id < 8) begin
+      while (1) begin
+        if (write && channel.memory_writes[id].size() != 0) candidate = channel.memory_writes[id].pop_front();
+        else if (!write && channel.memory_reads[id].size() != 0) candidate = channel.memory_reads[id].pop_front();
+        else break;
+        problem = "";
+        if (candidate.address != address) problem = $sformatf("address %08h, frame says %08h", address, candidate.address);
+        else if (candidate.beats != int'(length) + 1) problem = $sformatf("%0d beats, frame says %0d", int'(length) + 1, candidate.beats);
+        else if ({candidate.size, candidate.burst, candidate.lock, candidate.cache, candidate.prot, candidate.qos}
+                 != {size, kind, lock, cache, prot, qos})
+          problem = $sformatf("size %0d burst %0d lock %0d cache %0d prot %0d qos %0d, frame says %0d %0d %0d %0d %0d %0d",
+                              size, kind, lock, cache, prot, qos, candidate.size, candidate.burst, candidate.lock,
+                              candidate.cache, candidate.prot, candidate.qos);
+        if (problem == "") begin
+          burst.expected = candidate;
+          burst.epoch = candidate.epoch;
+          break;
+        end
+        if (!candidate.optional) begin
+          fail($sformatf("%s id %0d: %s", write ? "AW" : "AR", id, problem));
+          burst.expected = candidate;
+          burst.epoch = candidate.epoch;
+          break;
+        end
+      end
+      if (burst.expected == null && !channel.restart_window)
+        fail($sformatf("%s id %0d address %08h with no request frame behind it", write ? "AW" : "AR", id, address));
+    end
+    burst.ready_cycle = cycle + random_between(latency_min, latency_max);
+    return burst;
+  endfunction
+
+  // w beats are matched to bursts in aw order
+  function automatic void take_w_beats();
+    memory_burst burst;
+    logic [31:0] address;
+    bit last_expected;
+    while (w_data.size() != 0 && write_bursts.size() != 0) begin
+      burst = write_bursts[0];
+      last_expected = burst.beat == burst.shape.beats - 1;
+      if (w_last[0] != last_expected) fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst", w_last[0], burst.beat, burst.shape.beats));
+      if (channel.restart_window) burst.flushed = 1;
+      if (burst.expected != null && burst.beat < burst.expected.data.size()) begin
+        if (w_strobe[0] != burst.expected.strobe[burst.beat] && !(burst.flushed && w_strobe[0] == 8'h00))
+          fail($sformatf("W id %0d beat %0d strobe %02h, frame says %02h", burst.shape.id, burst.beat, w_strobe[0], burst.expected.strobe[burst.beat]));
+        for (int lane = 0; lane < 8; lane++)
+          if (w_strobe[0][lane] && wdata_lane(w_data[0], lane) != wdata_lane(burst.expected.data[burst.beat], lane))
+            fail($sformatf("W id %0d beat %0d data %016h, frame says %016h", burst.shape.id, burst.beat, w_data[0], burst.expected.data[burst.beat]));
+      end
+      address = burst.shape.beat_address(burst.beat);
+      burst.response = first_error(burst.response, region_response(address));
+      memory.write_beat(address, w_data[0], w_strobe[0] & burst.shape.lane_mask(burst.beat));
+      void'(w_data.pop_front());
+      void'(w_strobe.pop_front());
+      void'(w_last.pop_front());
+      burst.beat++;
+      if (burst.beat == burst.shape.beats) begin
+        void'(write_bursts.pop_front());
+        burst.ready_cycle = cycle + random_between(latency_min, latency_max);
+        response_queue[burst.shape.id].push_back(burst);
+      end
+    end
+  endfunction
+
+  function automatic logic [7:0] wdata_lane(logic [63:0] value, int lane);
+    return value[8 * lane +: 8];
+  endfunction
+
+  function automatic int pick_response();
+    int candidates[$];
+    for (int id = 0; id < 16; id++)
+      if (response_queue[id].size() != 0 && response_queue[id][0].ready_cycle <= cycle) candidates.push_back(id);
+    if (candidates.size() == 0) return -1;
+    return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  function automatic int pick_read();
+    int candidates[$];
+    if (!interleave && r_current >= 0) return r_current;
+    for (int id = 0; id < 16; id++)
+      if (read_queue[id].size() != 0 && read_queue[id][0].ready_cycle <= cycle) candidates.push_back(id);
+    if (candidates.size() == 0) return -1;
+    return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  function automatic void reset_state();
+    write_bursts = {};
+    for (int id = 0; id < 16; id++) begin
+      read_queue[id] = {};
+      response_queue[id] = {};
+    end
+    w_data = {};
+    w_strobe = {};
+    w_last = {};
+    r_current = -1;
+    r_previous = -1;
+  endfunction
+
+  initial begin
+    channel = channels();
+    memory = new(8'hA5);
+    reset_state();
+    awready = 0;
+    wready = 0;
+    arready = 0;
+    bvalid = 0;
+    bid = 0;
+    bresp = 0;
+    rvalid = 0;
+    rid = 0;
+    rdata = 0;
+    rresp = 0;
+    rlast = 0;
+  end
+
+  memory_burst burst;
+  served_write written;
+  int          pick;
+  logic [31:0] beat_start;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_state();
+      awready <= 0;
+      wready <= 0;
+      arready <= 0;
+      bvalid <= 0;
+      rvalid <= 0;
+    end else begin
+      cycle <= cycle + 1;
+
+      // handshakes of the cycle that ended
+      if (awvalid && awready) write_bursts.push_back(accept(1, awid, awaddr, awlen, awsize, awburst, awlock, awcache, awprot, awqos));
+      if (wvalid && wready) begin
+        w_data.push_back(wdata);
+        w_strobe.push_back(wstrb);
+        w_last.push_back(wlast);
+      end
+      take_w_beats();
+      if (arvalid && arready) begin
+        burst = accept(0, arid, araddr, arlen, arsize, arburst, arlock, arcache, arprot, arqos);
+        burst.record = new();
+        burst.record.epoch = burst.epoch;
+        read_queue[arid].push_back(burst);
+      end
+
+      if (bvalid && bready) begin
+        burst = response_queue[bid].pop_front();
+        written = new();
+        written.epoch = burst.epoch;
+        written.response = burst.response;
+        channel.served_writes[bid[2:0]].push_back(written);
+        writes_done++;
+      end
+
+      if (rvalid && rready) begin
+        burst = read_queue[rid][0];
+        burst.record.data.push_back(rdata);
+        burst.record.response.push_back(rresp);
+        burst.beat++;
+        if (r_previous >= 0 && r_previous != int'(rid) && !rlast) interleaved_beats++;
+        r_previous = int'(rid);
+        if (rlast) begin
+          void'(read_queue[rid].pop_front());
+          if (rid < 8) channel.served_reads[rid[2:0]].push_back(burst.record);
+          reads_done++;
+          r_current = -1;
+        end
+      end
+
+      // b: any id whose oldest response is due
+      if (!bvalid || bready) begin
+        pick = pick_response();
+        bvalid <= 0;
+        if (pick >= 0 && $urandom_range(99) < 80) begin
+          bvalid <= 1;
+          bid <= 4'(pick);
+          bresp <= response_queue[pick][0].response;
+        end
+      end
+
+      // r: beats of different ids interleaved
+      if (!rvalid || rready) begin
+        rvalid <= 0;
+        pick = pick_read();
+        if (pick >= 0 && $urandom_range(99) < 85) begin
+          burst = read_queue[pick][0];
+          beat_start = burst.shape.beat_address(burst.beat);
+          rvalid <= 1;
+          rid <= 4'(pick);
+          rdata <= memory.read_beat(beat_start);
+          rresp <= region_response(beat_start);
+          rlast <= burst.beat == burst.shape.beats - 1;
+          r_current = (burst.beat == burst.shape.beats - 1) ? -1 : pick;
+        end
+      end
+
+      awready <= !stall && $urandom_range(99) < ready_percent;
+      wready <= !stall && $urandom_range(99) < ready_percent;
+      arready <= !stall && $urandom_range(99) < ready_percent;
+    end
+  end
+
+endmodule

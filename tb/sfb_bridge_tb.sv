@@ -1,0 +1,1454 @@
+module sfb_bridge_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sfb_pkg::*;
+  import sfb_ref_model::*;
+  import sfb_bench_pkg::*;
+
+  localparam logic [7:0] REG_CTRL    = 8'h00;
+  localparam logic [7:0] REG_STATUS  = 8'h04;
+  localparam logic [7:0] REG_ROLE    = 8'h08;
+  localparam logic [7:0] REG_TIMEOUT = 8'h0C;
+  localparam logic [7:0] REG_IDMAP0  = 8'h10;
+  localparam logic [7:0] REG_IDMAP1  = 8'h14;
+  localparam logic [7:0] REG_QOS     = 8'h20;
+  localparam logic [7:0] REG_COUNT   = 8'h40;
+
+  // clocks and resets
+  logic clk = 0;
+  logic reg_clk = 0;
+  logic rst_n = 0;
+  logic reg_rst_n = 0;
+  real  period_ns = 7.142;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.142;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #20 reg_clk = ~reg_clk;
+  end
+
+  // dut ports
+  logic [7:0]  scan_out;
+  logic [63:0] lrx_data;
+  logic [7:0]  lrx_flag;
+  logic        lrx_valid;
+  logic [63:0] ltx_data;
+  logic [7:0]  ltx_flag;
+  logic        ltx_valid;
+  logic        ltx_ready;
+
+  logic [3:0]  s_awid;
+  logic [31:0] s_awaddr;
+  logic [7:0]  s_awlen;
+  logic [2:0]  s_awsize;
+  logic [1:0]  s_awburst;
+  logic        s_awlock;
+  logic [3:0]  s_awcache;
+  logic [2:0]  s_awprot;
+  logic [3:0]  s_awqos;
+  logic        s_awvalid;
+  logic        s_awready;
+  logic [63:0] s_wdata;
+  logic [7:0]  s_wstrb;
+  logic        s_wlast;
+  logic        s_wvalid;
+  logic        s_wready;
+  logic [3:0]  s_bid;
+  logic [1:0]  s_bresp;
+  logic        s_bvalid;
+  logic        s_bready;
+  logic [3:0]  s_arid;
+  logic [31:0] s_araddr;
+  logic [7:0]  s_arlen;
+  logic [2:0]  s_arsize;
+  logic [1:0]  s_arburst;
+  logic        s_arlock;
+  logic [3:0]  s_arcache;
+  logic [2:0]  s_arprot;
+  logic [3:0]  s_arqos;
+  logic        s_arvalid;
+  logic        s_arready;
+  logic [3:0]  s_rid;
+  logic [63:0] s_rdata;
+  logic [1:0]  s_rresp;
+  logic        s_rlast;
+  logic        s_rvalid;
+  logic        s_rready;
+
+  logic [3:0]  m_awid;
+  logic [31:0] m_awaddr;
+  logic [7:0]  m_awlen;
+  logic [2:0]  m_awsize;
+  logic [1:0]  m_awburst;
+  logic        m_awlock;
+  logic [3:0]  m_awcache;
+  logic [2:0]  m_awprot;
+  logic [3:0]  m_awqos;
+  logic        m_awvalid;
+  logic        m_awready;
+  logic [63:0] m_wdata;
+  logic [7:0]  m_wstrb;
+  logic        m_wlast;
+  logic        m_wvalid;
+  logic        m_wready;
+  logic [3:0]  m_bid;
+  logic [1:0]  m_bresp;
+  logic        m_bvalid;
+  logic        m_bready;
+  logic [3:0]  m_arid;
+  logic [31:0] m_araddr;
+  logic [7:0]  m_arlen;
+  logic [2:0]  m_arsize;
+  logic [1:0]  m_arburst;
+  logic        m_arlock;
+  logic [3:0]  m_arcache;
+  logic [2:0]  m_arprot;
+  logic [3:0]  m_arqos;
+  logic        m_arvalid;
+  logic        m_arready;
+  logic [3:0]  m_rid;
+  logic [63:0] m_rdata;
+  logic [1:0]  m_rresp;
+  logic        m_rlast;
+  logic        m_rvalid;
+  logic        m_rready;
+
+  logic        reg_req = 0;
+  logic        reg_ack;
+  logic        reg_we = 0;
+  logic [7:0]  reg_addr = 0;
+  logic [31:0] reg_wdata = 0;
+  logic [31:0] reg_rdata;
+
+  sfb_bridge dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .lrx_data       (lrx_data),
+    .lrx_flag       (lrx_flag),
+    .lrx_valid      (lrx_valid),
+    .s_axi_awid     (s_awid),
+    .s_axi_awaddr   (s_awaddr),
+    .s_axi_awlen    (s_awlen),
+    .s_axi_awsize   (s_awsize),
+    .s_axi_awburst  (s_awburst),
+    .s_axi_awlock   (s_awlock),
+    .s_axi_awcache  (s_awcache),
+    .s_axi_awprot   (s_awprot),
+    .s_axi_awqos    (s_awqos),
+    .s_axi_awvalid  (s_awvalid),
+    .s_axi_awready  (s_awready),
+    .s_axi_wdata    (s_wdata),
+    .s_axi_wstrb    (s_wstrb),
+    .s_axi_wlast    (s_wlast),
+    .s_axi_wvalid   (s_wvalid),
+    .s_axi_wready   (s_wready),
+    .s_axi_bid      (s_bid),
+    .s_axi_bresp    (s_bresp),
+    .s_axi_bvalid   (s_bvalid),
+    .s_axi_bready   (s_bready),
+    .s_axi_arid     (s_arid),
+    .s_axi_araddr   (s_araddr),
+    .s_axi_arlen    (s_arlen),
+    .s_axi_arsize   (s_arsize),
+    .s_axi_arburst  (s_arburst),
+    .s_axi_arlock   (s_arlock),
+    .s_axi_arcache  (s_arcache),
+    .s_axi_arprot   (s_arprot),
+    .s_axi_arqos    (s_arqos),
+    .s_axi_arvalid  (s_arvalid),
+    .s_axi_arready  (s_arready),
+    .s_axi_rid      (s_rid),
+    .s_axi_rdata    (s_rdata),
+    .s_axi_rresp    (s_rresp),
+    .s_axi_rlast    (s_rlast),
+    .s_axi_rvalid   (s_rvalid),
+    .s_axi_rready   (s_rready),
+    .ltx_data       (ltx_data),
+    .ltx_flag       (ltx_flag),
+    .ltx_valid      (ltx_valid),
+    .ltx_ready      (ltx_ready),
+    .m_axi_awid     (m_awid),
+    .m_axi_awaddr   (m_awaddr),
+    .m_axi_awlen    (m_awlen),
+    .m_axi_awsize   (m_awsize),
+    .m_axi_awburst  (m_awburst),
+    .m_axi_awlock   (m_awlock),
+    .m_axi_awcache  (m_awcache),
+    .m_axi_awprot   (m_awprot),
+    .m_axi_awqos    (m_awqos),
+    .m_axi_awvalid  (m_awvalid),
+    .m_axi_awready  (m_awready),
+    .m_axi_wdata    (m_wdata),
+    .m_axi_wstrb    (m_wstrb),
+    .m_axi_wlast    (m_wlast),
+    .m_axi_wvalid   (m_wvalid),
+    .m_axi_wready   (m_wready),
+    .m_axi_bid      (m_bid),
+    .m_axi_bresp    (m_bresp),
+    .m_axi_bvalid   (m_bvalid),
+    .m_axi_bready   (m_bready),
+    .m_axi_arid     (m_arid),
+    .m_axi_araddr   (m_araddr),
+    .m_axi_arlen    (m_arlen),
+    .m_axi_arsize   (m_arsize),
+    .m_axi_arburst  (m_arburst),
+    .m_axi_arlock   (m_arlock),
+    .m_axi_arcache  (m_arcache),
+    .m_axi_arprot   (m_arprot),
+    .m_axi_arqos    (m_arqos),
+    .m_axi_arvalid  (m_arvalid),
+    .m_axi_arready  (m_arready),
+    .m_axi_rid      (m_rid),
+    .m_axi_rdata    (m_rdata),
+    .m_axi_rresp    (m_rresp),
+    .m_axi_rlast    (m_rlast),
+    .m_axi_rvalid   (m_rvalid),
+    .m_axi_rready   (m_rready),
+    .reg_req        (reg_req),
+    .reg_ack        (reg_ack),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_rdata      (reg_rdata)
+  );
+
+  sfb_far_end far (
+    .clk       (clk),
+    .ltx_data  (ltx_data),
+    .ltx_flag  (ltx_flag),
+    .ltx_valid (ltx_valid),
+    .ltx_ready (ltx_ready),
+    .lrx_data  (lrx_data),
+    .lrx_flag  (lrx_flag),
+    .lrx_valid (lrx_valid)
+  );
+
+  sfb_axi_traffic traffic (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (s_awid),
+    .awaddr  (s_awaddr),
+    .awlen   (s_awlen),
+    .awsize  (s_awsize),
+    .awburst (s_awburst),
+    .awlock  (s_awlock),
+    .awcache (s_awcache),
+    .awprot  (s_awprot),
+    .awqos   (s_awqos),
+    .awvalid (s_awvalid),
+    .awready (s_awready),
+    .wdata   (s_wdata),
+    .wstrb   (s_wstrb),
+    .wlast   (s_wlast),
+    .wvalid  (s_wvalid),
+    .wready  (s_wready),
+    .bid     (s_bid),
+    .bresp   (s_bresp),
+    .bvalid  (s_bvalid),
+    .bready  (s_bready),
+    .arid    (s_arid),
+    .araddr  (s_araddr),
+    .arlen   (s_arlen),
+    .arsize  (s_arsize),
+    .arburst (s_arburst),
+    .arlock  (s_arlock),
+    .arcache (s_arcache),
+    .arprot  (s_arprot),
+    .arqos   (s_arqos),
+    .arvalid (s_arvalid),
+    .arready (s_arready),
+    .rid     (s_rid),
+    .rdata   (s_rdata),
+    .rresp   (s_rresp),
+    .rlast   (s_rlast),
+    .rvalid  (s_rvalid),
+    .rready  (s_rready)
+  );
+
+  sfb_axi_memory memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awid    (m_awid),
+    .awaddr  (m_awaddr),
+    .awlen   (m_awlen),
+    .awsize  (m_awsize),
+    .awburst (m_awburst),
+    .awlock  (m_awlock),
+    .awcache (m_awcache),
+    .awprot  (m_awprot),
+    .awqos   (m_awqos),
+    .awvalid (m_awvalid),
+    .awready (m_awready),
+    .wdata   (m_wdata),
+    .wstrb   (m_wstrb),
+    .wlast   (m_wlast),
+    .wvalid  (m_wvalid),
+    .wready  (m_wready),
+    .bid     (m_bid),
+    .bresp   (m_bresp),
+    .bvalid  (m_bvalid),
+    .bready  (m_bready),
+    .arid    (m_arid),
+    .araddr  (m_araddr),
+    .arlen   (m_arlen),
+    .arsize  (m_arsize),
+    .arburst (m_arburst),
+    .arlock  (m_arlock),
+    .arcache (m_arcache),
+    .arprot  (m_arprot),
+    .arqos   (m_arqos),
+    .arvalid (m_arvalid),
+    .arready (m_arready),
+    .rid     (m_rid),
+    .rdata   (m_rdata),
+    .rresp   (m_rresp),
+    .rlast   (m_rlast),
+    .rvalid  (m_rvalid),
+    .rready  (m_rready)
+  );
+
+  sfb_port_checker port_check (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .reg_clk       (reg_clk),
+    .reg_rst_n     (reg_rst_n),
+    .scan_out      (scan_out),
+    .s_axi_awready (s_awready),
+    .s_axi_wready  (s_wready),
+    .s_axi_arready (s_arready),
+    .s_axi_bid     (s_bid),
+    .s_axi_bresp   (s_bresp),
+    .s_axi_bvalid  (s_bvalid),
+    .s_axi_bready  (s_bready),
+    .s_axi_rid     (s_rid),
+    .s_axi_rdata   (s_rdata),
+    .s_axi_rresp   (s_rresp),
+    .s_axi_rlast   (s_rlast),
+    .s_axi_rvalid  (s_rvalid),
+    .s_axi_rready  (s_rready),
+    .ltx_data      (ltx_data),
+    .ltx_flag      (ltx_flag),
+    .ltx_valid     (ltx_valid),
+    .ltx_ready     (ltx_ready),
+    .m_axi_aw      ({m_awid, m_awaddr, m_awlen, m_awsize, m_awburst, m_awlock, m_awcache, m_awprot, m_awqos}),
+    .m_axi_awvalid (m_awvalid),
+    .m_axi_awready (m_awready),
+    .m_axi_w       ({m_wdata, m_wstrb, m_wlast}),
+    .m_axi_wvalid  (m_wvalid),
+    .m_axi_wready  (m_wready),
+    .m_axi_bready  (m_bready),
+    .m_axi_ar      ({m_arid, m_araddr, m_arlen, m_arsize, m_arburst, m_arlock, m_arcache, m_arprot, m_arqos}),
+    .m_axi_arvalid (m_arvalid),
+    .m_axi_arready (m_arready),
+    .m_axi_rready  (m_rready),
+    .reg_req       (reg_req),
+    .reg_we        (reg_we),
+    .reg_ack       (reg_ack),
+    .reg_rdata     (reg_rdata)
+  );
+
+  // run state
+  string  test_name;
+  int     seed;
+  int     errors = 0;
+  bit     finished = 0;
+  longint cycle = 0;
+  longint cycle_limit = 200000;
+  bench_channels channel;
+  stimulus     stimuli;
+  axi_burst written[$];
+  logic [31:0] register_expected[logic [7:0]];
+  int     counter_base_read[EVENTS];
+  int     counter_base_model[EVENTS];
+  int     unknown_tags_sent = 0;
+  logic [7:0] dut_role = 8'h0F;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 30) $display("BENCH FAIL cycle %0d: %s", cycle, text);
+  endfunction
+
+  // watchdog
+  initial begin
+    forever begin
+      @(posedge clk);
+      if (cycle > cycle_limit) begin
+        $display("BENCH FAIL watchdog: run %s still going after %0d cycles", test_name, cycle_limit);
+        report_state();
+        errors++;
+        finished = 1;
+        $finish;
+      end
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // register port
+
+  // register accesses go through one process, so the port sees one four-phase handshake at a time
+  bit          job_write;
+  logic [7:0]  job_address;
+  logic [31:0] job_data;
+  logic [31:0] job_read_data;
+  bit          job_acked;
+  int          job_ticket = 0;
+  int          job_done = 0;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (job_ticket != job_done);
+      @(posedge reg_clk);
+      reg_we <= job_write;
+      reg_addr <= job_address;
+      reg_wdata <= job_data;
+      reg_req <= 1;
+      waited = 0;
+      job_acked = 0;
+      while (waited < 400) begin
+        @(posedge reg_clk);
+        waited++;
+        if (reg_ack) begin
+          job_acked = 1;
+          break;
+        end
+      end
+      job_read_data = reg_rdata;
+      reg_req <= 0;
+      if (!job_acked) fail($sformatf("no reg_ack for %s of address %02h", job_write ? "write" : "read", job_address));
+      waited = 0;
+      while (job_acked && reg_ack && waited < 400) begin
+        @(posedge reg_clk);
+        waited++;
+      end
+      if (reg_ack) fail("reg_ack never fell");
+      job_done = job_ticket;
+    end
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit acked);
+    job_write = write;
+    job_address = address;
+    job_data = data;
+    job_ticket++;
+    wait (job_done == job_ticket);
+    read_data = job_read_data;
+    acked = job_acked;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    bit acked;
+    reg_access(1, address, data, ignored, acked);
+    note_write(address, data);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    bit acked;
+    reg_access(0, address, 32'h0, data, acked);
+  endtask
+
+  function automatic logic [31:0] register_mask(logic [7:0] address);
+    if (address == REG_ROLE) return 32'h0000_00FF;
+    if (address == REG_TIMEOUT) return 32'h0000_FFFF;
+    if (address == REG_IDMAP0 || address == REG_IDMAP1) return 32'h7777_7777;
+    if (address >= REG_QOS && address < REG_QOS + 32 && address[1:0] == 0) return 32'h0000_FF03;
+    return 32'h0;
+  endfunction
+
+  function automatic void note_write(logic [7:0] address, logic [31:0] data);
+    if (register_mask(address) != 0) register_expected[address] = data & register_mask(address);
+    if (address == REG_IDMAP0) traffic.id_map[31:0] = data & 32'h7777_7777;
+    if (address == REG_IDMAP1) traffic.id_map[63:32] = data & 32'h7777_7777;
+    if (address == REG_TIMEOUT) far.own_timeout = 3000;
+  endfunction
+
+  function automatic void expect_reset_registers();
+    register_expected.delete();
+    register_expected[REG_ROLE] = 32'h0F;
+    register_expected[REG_TIMEOUT] = 32'h0400;
+    register_expected[REG_IDMAP0] = 32'h3210_3210;
+    register_expected[REG_IDMAP1] = 32'h3210_3210;
+    for (int vc = 0; vc < 8; vc++) register_expected[REG_QOS + 8'(4 * vc)] = 0;
+    traffic.id_map = 64'h3210_3210_3210_3210;
+  endfunction
+
+  task automatic do_check_registers(string when);
+    logic [31:0] value;
+    foreach (register_expected[address]) begin
+      reg_read(address, value);
+      if (value != register_expected[address])
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", when, address, value, register_expected[address]));
+    end
+  endtask
+
+  // event counters against the models, from a baseline taken while the link was quiet
+  function automatic int model_counter(int index);
+    case (index)
+      EV_NACK_SENT:   return far.dut_nacks_seen;
+      EV_NACK_RECV:   return far.nacks_delivered;
+      EV_TIMEOUT:     return far.timeout_replays;
+      EV_UNKNOWN_TAG: return unknown_tags_sent;
+      default:        return int'(far.dut_rx.events[index]);
+    endcase
+  endfunction
+
+  task automatic read_counters(output int values[EVENTS]);
+    logic [31:0] value;
+    for (int index = 0; index < EVENTS; index++) begin
+      reg_read(REG_COUNT + 8'(4 * index), value);
+      if (value[31:16] != 0) fail($sformatf("COUNT%0d reads %08h, bits 31:16 set", index, value));
+      values[index] = int'(value[15:0]);
+    end
+  endtask
+
+  task automatic do_counter_baseline();
+    int values[EVENTS];
+    read_counters(values);
+    for (int index = 0; index < EVENTS; index++) begin
+      counter_base_read[index] = values[index];
+      counter_base_model[index] = model_counter(index);
+    end
+  endtask
+
+  // the framing counter is held to a range: how many words of a broken frame count is left open
+  task automatic do_check_counters(string when, int framing_floor);
+    int values[EVENTS];
+    int seen;
+    int expected;
+    read_counters(values);
+    for (int index = 0; index < EVENTS; index++) begin
+      seen = values[index] - counter_base_read[index];
+      expected = model_counter(index) - counter_base_model[index];
+      if (index == EV_RX_FRAMING) begin
+        if (seen < framing_floor || seen > expected)
+          fail($sformatf("%s: COUNT4 (framing) advanced by %0d, expected %0d to %0d", when, seen, framing_floor, expected));
+      end else if (seen != expected) begin
+        fail($sformatf("%s: COUNT%0d advanced by %0d, expected %0d", when, index, seen, expected));
+      end
+      counter_base_read[index] = values[index];
+      counter_base_model[index] = model_counter(index);
+    end
+    $display("counters %s: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", when, values[0], values[1], values[2], values[3],
+             values[4], values[5], values[6], values[7], values[8], values[9], values[10], values[11]);
+  endtask
+
+  // stimulus
+
+  function automatic void send(axi_burst burst);
+    traffic.push(burst);
+    if (burst.write) written.push_back(burst);
+  endfunction
+
+  // a read of the same bytes as an earlier write, once its B has come back
+  function automatic void read_back(int count);
+    axi_burst source;
+    axi_burst read;
+    for (int index = 0; index < count && written.size() != 0; index++) begin
+      source = written.pop_front();
+      read = stimuli.make_burst(0, 4'($urandom_range(15)), source.beats, source.size, source.kind, source.address, 0);
+      traffic.push(read);
+    end
+  endfunction
+
+  // the far end's channels are those where the dut is target
+  function automatic int far_vc(int index);
+    int found;
+    found = 0;
+    for (int vc = 0; vc < 8; vc++) begin
+      if (!dut_role[vc]) begin
+        if (found == index % 4) return vc;
+        found++;
+      end
+    end
+    return 4 + index % 4;
+  endfunction
+
+  function automatic void far_send(axi_burst burst, int index);
+    burst.vc = 3'(far_vc(index));
+    channel.far_bursts.push_back(burst);
+  endfunction
+
+  function automatic bit quiet();
+    return traffic.idle() && far.far_idle() && !channel.restart_window;
+  endfunction
+
+  task automatic do_wait_quiet(int limit);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!quiet()) begin
+      fail($sformatf("traffic still outstanding after %0d cycles", limit));
+      report_state();
+    end
+    wait_cycles(80);
+  endtask
+
+  task automatic do_wait_link(int limit);
+    int waited;
+    waited = 0;
+    while (!(far.far_rx.state == STATE_RUN && far.dut_rx.state == STATE_RUN && !channel.restart_window) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) fail($sformatf("link not running after %0d cycles", limit));
+    wait_cycles(40);
+  endtask
+
+  function automatic void report_state();
+    $display("state: far link %0d dut model %0d, traffic writes %0d reads %0d queued %0d/%0d outstanding %0d/%0d, far idle %0d, restart window %0d",
+             far.far_rx.state, far.dut_rx.state, traffic.writes_done, traffic.reads_done, traffic.write_queue.size(),
+             traffic.read_queue.size(), traffic.outstanding_writes.size(), traffic.outstanding_reads.size(),
+             far.far_idle(), channel.restart_window);
+    $display("state: far sent %0d received %0d unacked %0d, dut next seq %0d ack point %0d, far bursts %0d",
+             far.frames_sent, far.frames_received, far.unacked.size(), far.dut_next_seq, far.dut_ack_point, channel.far_bursts.size());
+  endfunction
+
+  task automatic reset_core(int low_cycles);
+    expect_restart(channel);
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(low_cycles);
+    @(negedge clk);
+    rst_n = 1;
+    expect_reset_registers();
+  endtask
+
+  task automatic set_role(logic [7:0] mask);
+    traffic.role_either = traffic.role | mask;
+    dut_role = mask;
+    traffic.role = mask;
+    memory.target_mask = ~mask;
+    far.mask_setting = ~mask;
+  endtask
+
+  // random traffic both ways for a number of cycles
+  task automatic do_mixed_traffic(int cycles, int max_beats, bit far_traffic);
+    int stop;
+    stop = int'(cycle) + cycles;
+    while (int'(cycle) < stop) begin
+      if (traffic.write_queue.size() < 3) send(stimuli.any_burst(1, 4'($urandom_range(15)), max_beats, 0));
+      if (traffic.read_queue.size() < 2) begin
+        if ($urandom_range(1) == 0) read_back(1);
+        else traffic.push(stimuli.any_burst(0, 4'($urandom_range(15)), max_beats, 0));
+      end
+      if (far_traffic && channel.far_bursts.size() < 2) begin
+        far_send(stimuli.any_burst($urandom_range(1), 4'd0, max_beats, 1), $urandom_range(3));
+      end
+      wait_cycles(20 + $urandom_range(40));
+    end
+  endtask
+
+
+  // long helpers run in one process, so each is built once
+  typedef enum int {JOB_QUIET, JOB_LINK, JOB_REGISTERS, JOB_BASELINE, JOB_COUNTERS, JOB_TRAFFIC, JOB_INJECT} job_kind_t;
+  job_kind_t  service_kind;
+  string      service_text;
+  int         service_argument[4];
+  word_kind_t service_word;
+  int         service_ticket = 0;
+  int         service_done = 0;
+
+  task automatic run_job(job_kind_t kind, string text, int first = 0, int second = 0, int third = 0, int fourth = 0,
+                         word_kind_t word = WORD_NONE);
+    service_kind = kind;
+    service_text = text;
+    service_argument[0] = first;
+    service_argument[1] = second;
+    service_argument[2] = third;
+    service_argument[3] = fourth;
+    service_word = word;
+    service_ticket++;
+    wait (service_done == service_ticket);
+  endtask
+
+  initial begin
+    forever begin
+      wait (service_ticket != service_done);
+      case (service_kind)
+        JOB_QUIET:     do_wait_quiet(service_argument[0]);
+        JOB_LINK:      do_wait_link(service_argument[0]);
+        JOB_REGISTERS: do_check_registers(service_text);
+        JOB_BASELINE:  do_counter_baseline();
+        JOB_COUNTERS:  do_check_counters(service_text, service_argument[0]);
+        JOB_TRAFFIC:   do_mixed_traffic(service_argument[0], service_argument[1], service_argument[2] != 0);
+        JOB_INJECT:    do_inject(service_text, service_argument[0] != 0, service_word, service_argument[1] != 0, service_argument[2]);
+        default: ;
+      endcase
+      service_done = service_ticket;
+    end
+  end
+
+  task automatic wait_quiet(int limit);
+    run_job(JOB_QUIET, "", limit);
+  endtask
+
+  task automatic wait_link(int limit);
+    run_job(JOB_LINK, "", limit);
+  endtask
+
+  task automatic check_registers(string when);
+    run_job(JOB_REGISTERS, when);
+  endtask
+
+  task automatic counter_baseline();
+    run_job(JOB_BASELINE, "");
+  endtask
+
+  task automatic check_counters(string when, int framing_floor);
+    run_job(JOB_COUNTERS, when, framing_floor);
+  endtask
+
+  task automatic mixed_traffic(int cycles, int max_beats, bit far_traffic);
+    run_job(JOB_TRAFFIC, "", cycles, max_beats, far_traffic);
+  endtask
+
+  task automatic inject(string name, bit on_lrx, word_kind_t kind, bit drop, int framing_floor);
+    run_job(JOB_INJECT, name, on_lrx, drop, framing_floor, 0, kind);
+  endtask
+
+  // runs
+
+  function automatic void print_figure(string name, longint cycles, longint frames);
+    if (frames == 0) fail($sformatf("no window of 20 largest frames for %s", name));
+    else $display("FIGURE %s %0.2f", name, real'(cycles) / real'(frames));
+  endfunction
+
+  task automatic run_workload();
+    longint start;
+
+    // one way out: long write bursts, the far end only acknowledges and returns credit
+    far.ready_percent = 100;
+    far.ack_delay = 2;
+    far.drain_min = 1;
+    far.drain_max = 2;
+    far.hold_replies = 1;
+    traffic.valid_percent = 100;
+    traffic.bready_percent = 100;
+    traffic.rready_percent = 100;
+    far.ltx_phase = 1;
+    for (int index = 0; index < 8; index++) send(stimuli.random_burst(1, 4'(index % 4), BURST_INCR, 243, 3'd3, 0));
+    start = cycle;
+    while (far.dut_next_seq < 8'd70 && cycle - start < 9000) wait_cycles(50);
+    far.ltx_phase = 0;
+    far.close_windows();
+    far.hold_replies = 0;
+    wait_quiet(20000);
+
+    // one way in: long write bursts from the far end on its four channels
+    memory.ready_percent = 100;
+    memory.latency_min = 1;
+    memory.latency_max = 3;
+    far.measure_rx = 1;
+    for (int index = 0; index < 8; index++) far_send(stimuli.random_burst(1, 4'd0, BURST_INCR, 243, 3'd3, 1), index % 4);
+    wait_quiet(20000);
+    far.measure_rx = 0;
+    far.close_windows();
+
+    // both ways at once; single-frame bursts keep every channel's slot busy on the way out
+    far.ltx_phase = 2;
+    for (int index = 0; index < 8; index++) far_send(stimuli.random_burst(1, 4'd0, BURST_INCR, 243, 3'd3, 1), index % 4);
+    for (int index = 0; index < 48; index++) send(stimuli.random_burst(1, 4'(index % 4), BURST_INCR, 27, 3'd3, 0));
+    wait_quiet(30000);
+    far.ltx_phase = 0;
+    far.close_windows();
+
+    // single-frame write bursts over four channels, with only write responses coming back
+    far.ltx_phase = 3;
+    for (int index = 0; index < 40; index++) send(stimuli.random_burst(1, 4'(index % 4), BURST_INCR, 27, 3'd3, 0));
+    wait_quiet(30000);
+    far.ltx_phase = 0;
+    far.close_windows();
+
+    // mixed traffic for activity
+    traffic.valid_percent = 90;
+    memory.ready_percent = 80;
+    memory.latency_max = 20;
+    read_back(16);
+    mixed_traffic(6000, 256, 1);
+    read_back(32);
+    wait_quiet(30000);
+
+    print_figure("tx_frame_cycles", far.ltx_window_cycles[1], far.ltx_window_frames[1]);
+    print_figure("rx_frame_cycles", far.rx_window_cycles, far.rx_window_frames);
+    print_figure("twoway_frame_cycles", far.ltx_window_cycles[2], far.ltx_window_frames[2]);
+    print_figure("tx_single_frame_burst_cycles", far.ltx_window_cycles[3], far.ltx_window_frames[3]);
+    $display("windows: %0d, %0d, %0d and %0d frames", far.ltx_window_frames[1], far.rx_window_frames,
+             far.ltx_window_frames[2], far.ltx_window_frames[3]);
+  endtask
+
+  task automatic run_bursts();
+    logic [1:0] kind;
+    far.ready_percent = 75;
+    far.gap_percent = 5;
+    far.insert_percent = 5;
+    far.latency_max = 80;
+    traffic.valid_percent = 70;
+    traffic.bready_percent = 60;
+    traffic.rready_percent = 60;
+
+    // every kind, size and a spread of lengths, with sparse strobes
+    for (int index = 0; index < 48; index++) begin
+      kind = 2'(index % 3);
+      case (kind)
+        BURST_FIXED: send(stimuli.random_burst(1, 4'(index % 16), kind, 1 + index % 16, 3'(index % 4), 0));
+        BURST_WRAP:  send(stimuli.random_burst(1, 4'(index % 16), kind, 2 << (index % 4), 3'(index / 3 % 4), 0));
+        default:     send(stimuli.random_burst(1, 4'(index % 16), kind, (index % 6 == 5) ? 256 : 1 + $urandom_range(60), 3'(index / 3 % 4), 0));
+      endcase
+      if (index % 8 == 7) wait_cycles(400);
+    end
+    wait_quiet(40000);
+    read_back(48);
+    for (int index = 0; index < 8; index++) far_send(stimuli.any_burst($urandom_range(1), 4'd0, 64, 1), index % 4);
+    wait_quiet(40000);
+    mixed_traffic(3000, 64, 1);
+    read_back(40);
+    wait_quiet(40000);
+  endtask
+
+  task automatic run_retry();
+    int nacks;
+    far.ready_percent = 100;
+    far.ack_delay = 60;
+    traffic.valid_percent = 100;
+    traffic.bready_percent = 100;
+    traffic.rready_percent = 100;
+    counter_baseline();
+    for (int round = 0; round < 3; round++) begin
+      far.force_nack_mode = round + 1;
+      nacks = (round == 1) ? far.forced_in_replay : far.forced_nacks;
+      while ((round == 1 ? far.forced_in_replay : far.forced_nacks) < nacks + 10) begin
+        if (traffic.write_queue.size() < 4) send(stimuli.random_burst(1, 4'($urandom_range(3)), BURST_INCR, 27 + $urandom_range(80), 3'd3, 0));
+        if (channel.far_bursts.size() < 2) far_send(stimuli.any_burst($urandom_range(1), 4'd0, 32, 1), $urandom_range(3));
+        wait_cycles(30);
+        if (cycle > cycle_limit - 20000) break;
+      end
+    end
+    far.force_nack_mode = 0;
+    far.ack_delay = 4;
+    wait_quiet(30000);
+    read_back(40);
+    wait_quiet(30000);
+    check_counters("after forced NACKs", 0);
+    if (far.retry_count < 20) fail($sformatf("only %0d replays measured", far.retry_count));
+    $display("FIGURE retry_cycles %0d", far.retry_worst);
+    $display("retry: %0d forced NACKs, %0d inside a new frame, %0d inside a replay, %0d replays measured",
+             far.forced_nacks, far.forced_in_frame, far.forced_in_replay, far.retry_count);
+    if (far.forced_in_frame < 10 || far.forced_in_replay < 10) fail("too few NACKs inside frames or replays");
+  endtask
+
+  task automatic run_timeout();
+    int replays_before;
+    longint start;
+    counter_baseline();
+    reg_write(REG_TIMEOUT, 32'd300);
+    far.ack_delay = 2;
+
+    // acks held: replays come on the timeout
+    far.ack_hold = 1;
+    for (int index = 0; index < 4; index++) send(stimuli.random_burst(1, 4'(index), BURST_INCR, 54, 3'd3, 0));
+    start = cycle;
+    while (far.timeout_replays < 3 && cycle - start < 6000) wait_cycles(20);
+    far.ack_hold = 0;
+    wait_quiet(20000);
+    if (far.timeout_replays < 3) fail($sformatf("only %0d replays on timeout with ACKs held", far.timeout_replays));
+    $display("timeout: replays after %0d to %0d cycles without ACK progress, TIMEOUT 300", far.timeout_delay_best, far.timeout_delay_worst);
+    if (far.timeout_delay_best < 290 || far.timeout_delay_worst > 360)
+      fail($sformatf("replay on timeout after %0d to %0d cycles, TIMEOUT is 300", far.timeout_delay_best, far.timeout_delay_worst));
+    check_counters("ACKs held", 0);
+
+    // a lost nack: corrupt a frame, drop the nack, the timeout recovers
+    far.timeouts_are_errors = 0;
+    far.ltx_inject_kind = WORD_DATA;
+    far.lrx_inject_kind = WORD_NACK;
+    far.lrx_inject_drop = 1;
+    for (int index = 0; index < 3; index++) send(stimuli.random_burst(1, 4'(index), BURST_INCR, 40, 3'd3, 0));
+    wait_quiet(20000);
+    if (far.ltx_injected != 1 || far.lrx_injected != 1) fail("lost NACK was not injected");
+    check_counters("lost NACK", 0);
+
+    // a lost ack on the far end's side
+    far.lrx_inject_kind = WORD_ACK;
+    far.lrx_inject_drop = 1;
+    send(stimuli.random_burst(1, 4'd1, BURST_INCR, 20, 3'd3, 0));
+    wait_quiet(20000);
+    check_counters("lost ACK", 0);
+
+    // timeout zero turns replays off
+    reg_write(REG_TIMEOUT, 32'd0);
+    replays_before = far.timeout_replays;
+    far.ack_hold = 1;
+    send(stimuli.random_burst(1, 4'd2, BURST_INCR, 27, 3'd3, 0));
+    wait_cycles(3000);
+    if (far.timeout_replays != replays_before) fail("replay on timeout with TIMEOUT zero");
+    far.ack_hold = 0;
+    wait_quiet(20000);
+    reg_write(REG_TIMEOUT, 32'h400);
+    read_back(20);
+    wait_quiet(20000);
+    check_counters("timeout off", 0);
+  endtask
+
+  // one injection, with traffic to carry it, then the counters
+  task automatic do_inject(string name, bit on_lrx, word_kind_t kind, bit drop, int framing_floor);
+    longint start;
+    if (on_lrx) begin
+      far.lrx_inject_kind = kind;
+      far.lrx_inject_drop = drop;
+    end else begin
+      far.ltx_inject_kind = kind;
+      far.ltx_inject_drop = drop;
+    end
+    start = cycle;
+    while ((on_lrx ? far.lrx_inject_kind : far.ltx_inject_kind) != WORD_NONE && cycle - start < 4000) begin
+      if (traffic.write_queue.size() < 2) send(stimuli.random_burst(1, 4'($urandom_range(3)), BURST_INCR, 1 + $urandom_range(60), 3'd3, 0));
+      if (channel.far_bursts.size() < 1) far_send(stimuli.any_burst($urandom_range(1), 4'd0, 20, 1), $urandom_range(3));
+      wait_cycles(10);
+    end
+    if ((on_lrx ? far.lrx_inject_kind : far.ltx_inject_kind) != WORD_NONE) begin
+      fail($sformatf("%s: no word to inject on", name));
+      far.lrx_inject_kind = WORD_NONE;
+      far.ltx_inject_kind = WORD_NONE;
+    end
+    do_wait_quiet(20000);
+    do_check_counters(name, framing_floor);
+  endtask
+
+  task automatic run_errors();
+    far.timeouts_are_errors = 0;
+    far.own_timeout = 600;
+    reg_write(REG_TIMEOUT, 32'd500);
+    counter_baseline();
+
+    // words the dut receives
+    inject("lrx data corrupt", 1, WORD_DATA, 0, 0);
+    inject("lrx sdf corrupt", 1, WORD_SDF, 0, 0);
+    inject("lrx edf corrupt", 1, WORD_EDF, 0, 0);
+    inject("lrx ack corrupt", 1, WORD_ACK, 0, 0);
+    inject("lrx fct corrupt", 1, WORD_FCT, 0, 0);
+    inject("lrx data drop", 1, WORD_DATA, 1, 0);
+    inject("lrx sdf drop", 1, WORD_SDF, 1, 1);
+    inject("lrx edf drop", 1, WORD_EDF, 1, 0);
+    inject("lrx ack drop", 1, WORD_ACK, 1, 0);
+    inject("lrx fct drop", 1, WORD_FCT, 1, 0);
+
+    // words the dut sends
+    inject("ltx data corrupt", 0, WORD_DATA, 0, 0);
+    inject("ltx sdf corrupt", 0, WORD_SDF, 0, 0);
+    inject("ltx edf corrupt", 0, WORD_EDF, 0, 0);
+    inject("ltx ack corrupt", 0, WORD_ACK, 0, 0);
+    inject("ltx fct corrupt", 0, WORD_FCT, 0, 0);
+    inject("ltx data drop", 0, WORD_DATA, 1, 0);
+    inject("ltx edf drop", 0, WORD_EDF, 1, 0);
+    inject("ltx ack drop", 0, WORD_ACK, 1, 0);
+    inject("ltx fct drop", 0, WORD_FCT, 1, 0);
+
+    // nacks: a corrupted frame first gives the nack to lose
+    far.ltx_inject_kind = WORD_DATA;
+    inject("lrx nack corrupt", 1, WORD_NACK, 0, 0);
+    far.ltx_inject_kind = WORD_DATA;
+    inject("lrx nack drop", 1, WORD_NACK, 1, 0);
+    far.lrx_inject_kind = WORD_DATA;
+    far.lrx_inject_drop = 0;
+    inject("ltx nack corrupt", 0, WORD_NACK, 0, 0);
+    far.lrx_inject_kind = WORD_DATA;
+    far.lrx_inject_drop = 0;
+    inject("ltx nack drop", 0, WORD_NACK, 1, 0);
+
+    // wrong kind and unknown tag
+    far.wrong_kind_vc = 5;
+    wait_quiet(10000);
+    check_counters("wrong kind", 0);
+    far.unknown_tag = 5'd29;
+    far.unknown_tag_vc = 2;
+    unknown_tags_sent++;
+    wait_quiet(10000);
+    check_counters("unknown tag", 0);
+
+    // init and ready lost and corrupted across restarts from the far end
+    for (int round = 0; round < 4; round++) begin
+      far.restart_request = 1;
+      if (round < 2) begin
+        far.lrx_inject_kind = (round == 0) ? WORD_INIT : WORD_READY;
+        far.lrx_inject_drop = round == 1;
+      end else begin
+        far.ltx_inject_kind = (round == 2) ? WORD_INIT : WORD_READY;
+        far.ltx_inject_drop = round == 3;
+      end
+      wait_cycles(10);
+      wait_link(4000);
+      wait_cycles(200);
+    end
+    check_counters("INIT and READY", 0);
+    mixed_traffic(2000, 64, 1);
+    read_back(40);
+    wait_quiet(30000);
+  endtask
+
+  task automatic run_credit();
+    longint start;
+    int frames;
+    counter_baseline();
+
+    // credit held back on vc 0: one new frame and no more
+    far.fct_hold = 8'h01;
+    for (int index = 0; index < 3; index++) send(stimuli.random_burst(1, 4'd0, BURST_INCR, 27, 3'd3, 0));
+    wait_cycles(1500);
+    far.fct_hold = 8'h00;
+    wait_quiet(20000);
+
+    // lost fcts each way are made good by the repeats
+    far.ltx_inject_kind = WORD_FCT;
+    far.ltx_inject_drop = 1;
+    far_send(stimuli.random_burst(1, 4'd0, BURST_INCR, 27, 3'd3, 1), 1);
+    far_send(stimuli.random_burst(1, 4'd0, BURST_INCR, 27, 3'd3, 1), 1);
+    wait_quiet(20000);
+    far.lrx_inject_kind = WORD_FCT;
+    far.lrx_inject_drop = 1;
+    send(stimuli.random_burst(1, 4'd1, BURST_INCR, 27, 3'd3, 0));
+    send(stimuli.random_burst(1, 4'd1, BURST_INCR, 27, 3'd3, 0));
+    wait_quiet(20000);
+    check_counters("lost FCTs", 0);
+
+    // a frame sent without credit onto a full slot
+    // its nack comes while the frame is still going out, so the far end recovers on its own timeout
+    far.timeouts_are_errors = 0;
+    far.own_timeout = 800;
+    memory.stall = 1;
+    far_send(stimuli.random_burst(1, 4'd0, BURST_INCR, 27, 3'd3, 1), 2);
+    wait_cycles(400);
+    far.no_credit_vc = 6;
+    far_send(stimuli.random_burst(1, 4'd0, BURST_INCR, 8, 3'd3, 1), 2);
+    start = cycle;
+    while (far.dut_nacks_seen == counter_base_model[EV_NACK_SENT] && cycle - start < 3000) wait_cycles(10);
+    far.tx_pause = 1;
+    wait_cycles(100);
+    memory.stall = 0;
+    start = cycle;
+    while (far.dut_rx.slot_full[6] && cycle - start < 3000) wait_cycles(10);
+    far.tx_pause = 0;
+    wait_quiet(20000);
+    check_counters("frame on a full slot", 0);
+    far.timeouts_are_errors = 1;
+    far.own_timeout = 3000;
+
+    // credit exhaustion under load on every channel
+    far.drain_min = 50;
+    far.drain_max = 300;
+    mixed_traffic(4000, 128, 1);
+    far.drain_min = 1;
+    far.drain_max = 6;
+    read_back(30);
+    wait_quiet(40000);
+  endtask
+
+  task automatic run_roles();
+    logic [31:0] status;
+    int values[EVENTS];
+    int role_words;
+    counter_baseline();
+
+    // a role write during traffic waits for the restart
+    mixed_traffic(1000, 64, 1);
+    reg_write(REG_ROLE, 32'h33);
+    reg_read(REG_STATUS, status);
+    if (status[15:8] != 8'h0F) fail($sformatf("STATUS role %02h right after the ROLE write, expected 0F until a restart", status[15:8]));
+    mixed_traffic(600, 64, 1);
+    set_role(8'h33);
+    expect_restart(channel);
+    reg_write(REG_CTRL, 32'h1);
+    wait_link(6000);
+    wait_quiet(30000);
+    reg_read(REG_STATUS, status);
+    if (status != {16'h0, 8'h33, 8'h02}) fail($sformatf("STATUS %08h after the restart, expected 00003302", status));
+    mixed_traffic(3000, 64, 1);
+    read_back(30);
+    wait_quiet(30000);
+    counter_baseline();
+
+    // masks that do not agree keep both ends in INIT
+    far.mask_setting = 8'h33;
+    reg_write(REG_CTRL, 32'h1);
+    wait_cycles(1500);
+    far.mute = 1;
+    wait_cycles(100);
+    reg_read(REG_STATUS, status);
+    if (status[1:0] != 2'd0) fail($sformatf("link state %0d with masks that do not agree, expected INIT", status[1:0]));
+    role_words = int'(far.dut_rx.events[EV_ROLE]);
+    if (role_words - counter_base_model[EV_ROLE] < 10) fail($sformatf("only %0d role words sent", role_words - counter_base_model[EV_ROLE]));
+    check_counters("role mismatch", 0);
+    far.mute = 0;
+
+    // agreement again, and back to the reset roles
+    set_role(8'h33);
+    far.restart_request = 1;
+    wait_link(6000);
+    set_role(8'h0F);
+    reg_write(REG_ROLE, 32'h0F);
+    expect_restart(channel);
+    reg_write(REG_CTRL, 32'h1);
+    wait_link(6000);
+    reg_read(REG_STATUS, status);
+    if (status != 32'h0000_0F02) fail($sformatf("STATUS %08h after the second restart, expected 00000F02", status));
+    mixed_traffic(2000, 64, 1);
+    read_back(30);
+    wait_quiet(30000);
+  endtask
+
+  task automatic run_reads();
+    axi_burst burst;
+    longint start;
+    int beats;
+    far.latency_min = 0;
+    far.latency_max = 200;
+    traffic.rready_percent = 90;
+
+    // fill three pages, then two and three 256-beat reads on different channels
+    for (int index = 0; index < 3; index++) send(stimuli.random_burst(1, 4'(index), BURST_INCR, 256, 3'd3, 0));
+    wait_quiet(30000);
+    for (int round = 0; round < 3; round++) begin
+      for (int index = 0; index < 3; index++) begin
+        if (round == 0 && index == 2) continue;
+        burst = written[index];
+        traffic.push(stimuli.make_burst(0, 4'(index + 4 * round), 256, 3'd3, BURST_INCR, burst.address, 0));
+      end
+      wait_quiet(30000);
+    end
+    written = {};
+
+    // the far end's reads on every channel, answered interleaved
+    memory.interleave = 1;
+    memory.latency_max = 40;
+    for (int index = 0; index < 12; index++) far_send(stimuli.random_burst(0, 4'd0, BURST_INCR, 16 + $urandom_range(100), 3'd3, 1), index % 4);
+    wait_quiet(30000);
+    if (memory.interleaved_beats == 0) fail("no interleaved R beats at m_axi");
+
+    // read bandwidth with short and long reads
+    far.latency_min = 2;
+    far.latency_max = 10;
+    traffic.rready_percent = 100;
+    start = cycle;
+    beats = 0;
+    for (int index = 0; index < 24; index++) begin
+      burst = stimuli.random_burst(0, 4'(index % 4), BURST_INCR, (index % 3 == 0) ? 256 : 1 + $urandom_range(15), 3'd3, 0);
+      beats += burst.beats;
+      traffic.push(burst);
+    end
+    wait_quiet(40000);
+    $display("FIGURE read_beats_per_kcycle %0d", beats * 1000 / int'(cycle - start));
+    $display("reads: %0d beats in %0d cycles with READ_TRACKERS at its default", beats, cycle - start);
+  endtask
+
+  // the order of new sdfs after every channel became eligible in one cycle
+  task automatic qos_trial(string name, logic [15:0] priorities, logic [7:0] reserved, logic [7:0] reserve_values);
+    logic [2:0] order[$];
+    logic [2:0] seen[$];
+    logic [2:0] last;
+    int start_seq;
+    for (int vc = 0; vc < 4; vc++)
+      reg_write(REG_QOS + 8'(4 * vc), {16'h0, reserved[vc] ? reserve_values : 8'h00, 6'h0, priorities[2 * vc +: 2]});
+
+    // eight frames fill the window, then one frame waits on every channel
+    far.ack_hold = 1;
+    for (int index = 0; index < 8; index++) send(stimuli.random_burst(1, 4'(index % 4), BURST_INCR, 2, 3'd3, 0));
+    while (8'(far.dut_next_seq - far.dut_ack_point) < 8) wait_cycles(10);
+    wait_cycles(200);
+    last = far.dut_frames[8'(far.dut_next_seq - 8'd1)].vc;
+    start_seq = int'(far.dut_next_seq);
+    for (int vc = 0; vc < 4; vc++) send(stimuli.random_burst(1, 4'(vc), BURST_INCR, 2, 3'd3, 0));
+    wait_cycles(600);
+    far.ack_hold = 0;
+    wait_quiet(20000);
+    predict_selection(8'h0F, priorities, reserved, last, order);
+    seen = {};
+    for (int index = 0; index < 4; index++) seen.push_back(far.dut_frames[8'(start_seq + index)].vc);
+    if (seen != order)
+      fail($sformatf("%s: SDF order %0d %0d %0d %0d, expected %0d %0d %0d %0d", name, seen[0], seen[1], seen[2], seen[3],
+                     order[0], order[1], order[2], order[3]));
+    else $display("qos %s: order %0d %0d %0d %0d", name, seen[0], seen[1], seen[2], seen[3]);
+  endtask
+
+  task automatic run_qos();
+    reg_write(REG_TIMEOUT, 32'd0);
+    far.ready_percent = 100;
+    traffic.valid_percent = 100;
+    qos_trial("priority", {2'd1, 2'd3, 2'd0, 2'd2}, 8'h00, 8'd0);
+    qos_trial("priority over reservation", {2'd2, 2'd2, 2'd3, 2'd2}, 8'b0001, 8'd200);
+    qos_trial("reservation", {2'd1, 2'd1, 2'd1, 2'd1}, 8'b0100, 8'd200);
+    qos_trial("round robin", {2'd0, 2'd0, 2'd0, 2'd0}, 8'h00, 8'd0);
+    qos_trial("round robin again", {2'd0, 2'd0, 2'd0, 2'd0}, 8'h00, 8'd0);
+    qos_trial("round robin in the top class", {2'd3, 2'd0, 2'd3, 2'd3}, 8'h00, 8'd0);
+    reg_write(REG_TIMEOUT, 32'h400);
+    for (int vc = 0; vc < 4; vc++) reg_write(REG_QOS + 8'(4 * vc), 32'h0);
+    mixed_traffic(1500, 64, 1);
+    read_back(20);
+    wait_quiet(20000);
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    int values[EVENTS];
+
+    // reset values, with the link running
+    reg_read(REG_STATUS, value);
+    if (value != 32'h0000_0F02) fail($sformatf("STATUS %08h, expected 00000F02", value));
+    reg_read(REG_CTRL, value);
+    if (value != 0) fail($sformatf("CTRL reads %08h", value));
+    check_registers("reset values");
+    read_counters(values);
+    foreach (values[index]) if (values[index] != 0) fail($sformatf("COUNT%0d reads %0d after reset", index, values[index]));
+
+    // every read/write register with patterns, unused bits ignored
+    foreach (register_expected[address]) begin
+      if (address == REG_ROLE || address == REG_TIMEOUT) continue;
+      pattern = $urandom;
+      reg_write(address, pattern);
+      reg_read(address, value);
+      if (value != (pattern & register_mask(address))) fail($sformatf("register %02h reads %08h after writing %08h", address, value, pattern));
+      reg_write(address, ~pattern);
+      reg_read(address, value);
+      if (value != (~pattern & register_mask(address))) fail($sformatf("register %02h reads %08h after writing %08h", address, value, ~pattern));
+    end
+    reg_write(REG_ROLE, 32'hFFFF_FF0F);
+    reg_write(REG_TIMEOUT, 32'hFFFF_0400);
+    reg_write(REG_IDMAP0, 32'h3210_3210);
+    reg_write(REG_IDMAP1, 32'h3210_3210);
+    for (int vc = 0; vc < 8; vc++) reg_write(REG_QOS + 8'(4 * vc), 32'h0);
+    check_registers("after patterns");
+    reg_write(REG_ROLE, 32'h0000_00A5);
+    reg_read(REG_ROLE, value);
+    if (value != 32'hA5) fail($sformatf("ROLE reads %08h after writing A5", value));
+    reg_write(REG_ROLE, 32'h0F);
+
+    // read-only and unmapped addresses
+    reg_write(REG_STATUS, 32'hFFFF_FFFF);
+    reg_read(REG_STATUS, value);
+    if (value != 32'h0000_0F02) fail($sformatf("STATUS %08h after a write, expected 00000F02", value));
+    for (int address = 8'h18; address < 8'h20; address += 4) begin
+      reg_write(8'(address), 32'hFFFF_FFFF);
+      reg_read(8'(address), value);
+      if (value != 0) fail($sformatf("unmapped address %02h reads %08h", address, value));
+    end
+    for (int address = 8'h70; address < 256; address += 4) begin
+      reg_write(8'(address), 32'hFFFF_FFFF);
+      reg_read(8'(address), value);
+      if (value != 0) fail($sformatf("unmapped address %02h reads %08h", address, value));
+    end
+    check_registers("after unmapped writes");
+
+    // the id map steers traffic: ids onto vcs 4 to 7 are refused
+    reg_write(REG_IDMAP0, 32'h7654_3210);
+    reg_write(REG_IDMAP1, 32'h0123_4567);
+    mixed_traffic(1500, 32, 0);
+    read_back(20);
+    wait_quiet(20000);
+    reg_write(REG_IDMAP0, 32'h3210_3210);
+    reg_write(REG_IDMAP1, 32'h3210_3210);
+
+    // counters: make events, read, clear by writing
+    far.timeouts_are_errors = 0;
+    counter_baseline();
+    inject("lrx data corrupt", 1, WORD_DATA, 0, 0);
+    inject("lrx fct corrupt", 1, WORD_FCT, 0, 0);
+    read_counters(values);
+    if (values[EV_RX_CRC] == 0 || values[EV_RX_CTRL_CRC] == 0) fail("counters did not advance");
+    for (int index = 0; index < EVENTS; index++) begin
+      reg_write(REG_COUNT + 8'(4 * index), 32'h0);
+      reg_read(REG_COUNT + 8'(4 * index), value);
+      if (value != 0) fail($sformatf("COUNT%0d reads %08h after the clearing write", index, value));
+    end
+    counter_baseline();
+    check_registers("end");
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit acked;
+    traffic.valid_percent = 100;
+    far.latency_min = 1500;
+    far.latency_max = 2000;
+
+    // a read waits at the far end while the core resets, with traffic both ways
+    traffic.push(stimuli.random_burst(0, 4'd1, BURST_INCR, 40, 3'd3, 0));
+    wait_cycles(300);
+    mixed_traffic(500, 64, 1);
+    far.latency_min = 2;
+    far.latency_max = 40;
+    if (far.frames_received == 0) fail("no frame reached the far end before the reset");
+    reg_write(REG_TIMEOUT, 32'h123);
+    reset_core(20);
+
+    // an access in the first cycle after the reset ends
+    send(stimuli.random_burst(1, 4'd2, BURST_INCR, 8, 3'd3, 0));
+    traffic.push(stimuli.random_burst(0, 4'd3, BURST_INCR, 8, 3'd3, 0));
+    wait_link(6000);
+    wait_quiet(30000);
+    check_registers("after the core reset");
+    mixed_traffic(2000, 64, 1);
+    read_back(40);
+    wait_quiet(30000);
+
+    // a register access that waits out a core reset
+    fork
+      begin
+        wait_cycles(3);
+        reset_core(60);
+      end
+      begin
+        wait_cycles(1);
+        reg_access(0, REG_ROLE, 0, value, acked);
+        if (value != 32'h0F) fail($sformatf("ROLE read across a core reset gave %08h", value));
+      end
+    join
+    wait_link(6000);
+    mixed_traffic(1000, 64, 1);
+    wait_quiet(30000);
+  endtask
+
+  // reset of the register port alone at a given reg_clk edge of a write
+  task automatic port_reset_during(int edge_index, logic [7:0] address, logic [31:0] data);
+    logic [31:0] value;
+    logic [31:0] old_value;
+    int edges;
+    old_value = register_expected[address];
+    @(posedge reg_clk);
+    reg_we <= 1;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1;
+    edges = 0;
+    while (edges < edge_index) begin
+      @(posedge reg_clk);
+      edges++;
+      if (reg_ack) reg_req <= 0;
+    end
+    #7;
+    reg_rst_n = 0;
+    reg_req <= 0;
+    repeat (3) @(posedge reg_clk);
+    #5;
+    reg_rst_n = 1;
+
+    // an access in the first cycle after the reset ends
+    reg_read(address, value);
+    if (value != old_value && value != (data & register_mask(address)))
+      fail($sformatf("register port reset at edge %0d: register %02h reads %08h, expected %08h or %08h", edge_index, address,
+                     value, old_value, data & register_mask(address)));
+    register_expected[address] = value;
+    if (address == REG_IDMAP0) traffic.id_map[31:0] = value;
+  endtask
+
+  task automatic run_reg_reset();
+    traffic.valid_percent = 90;
+    fork
+      mixed_traffic(9000, 64, 1);
+      begin
+        for (int edge_index = 0; edge_index < 14; edge_index++) begin
+          port_reset_during(edge_index, REG_QOS + 8'(4 * (edge_index % 8)), 32'h0000_5502 ^ 32'(edge_index << 8));
+          check_registers($sformatf("register port reset at edge %0d", edge_index));
+        end
+      end
+    join
+    read_back(40);
+    wait_quiet(30000);
+  endtask
+
+  // end of run: memories against the model, every model's errors
+  task automatic finish_run();
+    int memory_errors;
+    wait_quiet(40000);
+    memory_errors = channel.far_image.compare(far.far_memory, "far memory", 10);
+    memory_errors += channel.near_image.compare(memory.memory, "m_axi memory", 10);
+    errors += memory_errors + far.errors + traffic.errors + memory.errors + port_check.errors;
+    $display("run %s: %0d cycles, s_axi %0d writes %0d reads (%0d beats, %0d bytes checked), far end %0d frames sent %0d received %0d requests done, m_axi %0d writes %0d reads, %0d restarts",
+             test_name, cycle, traffic.writes_done, traffic.reads_done, traffic.read_beats_checked, traffic.bytes_checked,
+             far.frames_sent, far.frames_received, far.requests_done, memory.writes_done, memory.reads_done, far.restarts - 1);
+    finished = 1;
+    $finish;
+  endtask
+
+  // the verdict comes last, after the simulator's own closing lines
+  final begin
+    if (!finished) $display("BENCH FAIL run %s ended early", test_name);
+    else if (errors != 0) $display("BENCH FAIL %0d errors", errors);
+    else $display("BENCH PASS");
+  end
+
+  initial begin
+    channel = channels();
+    stimuli = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    expect_reset_registers();
+    set_role(8'h0F);
+    case (test_name)
+      "workload":   cycle_limit = 160000;
+      "bursts":     cycle_limit = 200000;
+      "retry":      cycle_limit = 120000;
+      "timeout":    cycle_limit = 120000;
+      "errors":     cycle_limit = 250000;
+      "credit":     cycle_limit = 150000;
+      "roles":      cycle_limit = 150000;
+      "reads":      cycle_limit = 150000;
+      "qos":        cycle_limit = 100000;
+      "registers":  cycle_limit = 150000;
+      "core_reset": cycle_limit = 150000;
+      "reg_reset":  cycle_limit = 150000;
+      default: begin
+        $display("BENCH FAIL unknown test %s", test_name);
+        $finish;
+      end
+    endcase
+
+    // both resets, then the link
+    rst_n = 0;
+    reg_rst_n = 0;
+    repeat (10) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    #13;
+    reg_rst_n = 1;
+    wait_link(4000);
+
+    case (test_name)
+      "workload":   run_workload();
+      "bursts":     run_bursts();
+      "retry":      run_retry();
+      "timeout":    run_timeout();
+      "errors":     run_errors();
+      "credit":     run_credit();
+      "roles":      run_roles();
+      "reads":      run_reads();
+      "qos":        run_qos();
+      "registers":  run_registers();
+      "core_reset": run_core_reset();
+      "reg_reset":  run_reg_reset();
+      default: ;
+    endcase
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,1194 @@
+module sfb_far_end (
+  input  logic        clk,
+  input  logic [63:0] ltx_data,
+  input  logic [7:0]  ltx_flag,
+  input  logic        ltx_valid,
+  output logic        ltx_ready,
+  output logic [63:0] lrx_data,
+  output logic [7:0]  lrx_flag,
+  output logic        lrx_valid
+);
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import sfb_pkg::*;
+  import sfb_ref_model::*;
+  import sfb_bench_pkg::*;
+
+  // settings, written by the test sequence
+  logic [7:0] mask_setting = 8'hF0;
+  int  ack_delay = 4;
+  bit  ack_hold = 0;
+  int  drain_min = 1;
+  int  drain_max = 6;
+  bit  hold_replies = 0;
+  int  latency_min = 2;
+  int  latency_max = 40;
+  int  ready_percent = 100;
+  int  gap_percent = 0;
+  int  insert_percent = 0;
+  bit  mute = 0;
+  bit  tx_pause = 0;
+  int  own_timeout = 3000;
+  bit  timeouts_are_errors = 1;
+  logic [7:0] fct_hold = 8'h00;
+  bit  restart_request = 0;
+  int  no_credit_vc = -1;
+  int  wrong_kind_vc = -1;
+  int  unknown_tag_vc = -1;
+  logic [4:0] unknown_tag = 0;
+
+  // error injection, one armed word each way
+  word_kind_t lrx_inject_kind = WORD_NONE;
+  bit  lrx_inject_drop = 0;
+  int  lrx_injected = 0;
+  word_kind_t ltx_inject_kind = WORD_NONE;
+  bit  ltx_inject_drop = 0;
+  int  ltx_injected = 0;
+
+  // forced nacks: 1 inside a new frame, 2 inside a replay, 3 at any time
+  int  force_nack_mode = 0;
+  int  forced_nacks = 0;
+  int  forced_in_frame = 0;
+  int  forced_in_replay = 0;
+  longint last_forced_cycle = 0;
+
+  // measurement
+  // ltx phases: 1 one way, 2 both ways, 3 single-frame bursts
+  int  ltx_phase = 0;
+  bit  measure_rx = 0;
+  longint cycle = 0;
+  int  retry_worst = -1;
+  int  retry_count = 0;
+  longint ltx_window_cycles[4] = '{0, 0, 0, 0};
+  longint ltx_window_frames[4] = '{0, 0, 0, 0};
+  longint rx_window_cycles = 0;
+  longint rx_window_frames = 0;
+  int  timeout_delay_worst = 0;
+  int  timeout_delay_best = 1 << 30;
+
+  // state the test sequence reads
+  int  errors = 0;
+  int  dut_nacks_seen = 0;
+  int  nacks_delivered = 0;
+  int  timeout_replays = 0;
+  int  frames_received = 0;
+  int  frames_sent = 0;
+  int  requests_done = 0;
+  int  restarts = 0;
+  int  state_changes = 0;
+  int  fct_seen[8];
+
+  bit            trace = 0;
+  link_receiver  far_rx;
+  link_receiver  dut_rx;
+  byte_memory    far_memory;
+  bench_channels channel;
+
+  // this end's transmitter
+  logic [7:0]    active_mask;
+  logic [7:0]    tx_seq;
+  bit            credit[8];
+  logic [3:0]    dut_fct_count[8];
+  outgoing_frame unacked[$];
+  outgoing_frame queued[8][$];
+  longint        last_ack_progress;
+  int            replay_next;
+  bit            replaying;
+
+  // frame on the wire
+  logic [31:0]   emit_words[$];
+  logic [3:0]    emit_flags[$];
+  int            emit_index;
+  bit            emitting;
+  bit            emit_new;
+  outgoing_frame emit_frame;
+
+  // control words waiting
+  bit            nack_pending;
+  logic [7:0]    nack_pending_number;
+  bit            nack_forced;
+  bit            ack_pending;
+  logic [7:0]    ack_pending_number;
+  longint        ack_due;
+  bit            fct_pending[8];
+  logic [3:0]    far_fct_count[8];
+  int            fct_rotation;
+  int            pick_rotation;
+  bit            ready_answer_pending;
+  int            link_timer;
+  int            periodic_timer;
+  logic [1:0]    last_state;
+
+  // receive slots of this end
+  longint        drain_due[8];
+  bit            draining[8];
+
+  // what the dut has sent
+  logic [7:0]    dut_next_seq;
+  logic [7:0]    dut_ack_point;
+  logic [7:0]    dut_mask;
+  bit            dut_mask_known;
+  outgoing_frame dut_frames[256];
+  bit            dut_credit[8];
+  logic [3:0]    delivered_fct_count[8];
+  bit            tx_in_frame;
+  logic [31:0]   tx_sdf;
+  logic [31:0]   tx_payload[$];
+  bit            replay_expect_valid;
+  logic [7:0]    replay_expect;
+  bit            nack_since_replay;
+  longint        dut_progress_cycle;
+
+  // retry latency
+  bit            retry_waiting;
+  bit            retry_in_window;
+  logic [7:0]    retry_seq;
+  longint        retry_nack_cycle;
+
+  // frame rate runs
+  longint        ltx_prev_sdf;
+  bit            ltx_prev_largest;
+  int            ltx_run_frames;
+  longint        ltx_run_cycles;
+  int            ltx_run_phase;
+  longint        lrx_prev_sdf;
+  bit            lrx_prev_largest;
+  int            lrx_run_frames;
+  longint        lrx_run_cycles;
+
+  // requests of this end for the dut's axi4 master
+  typedef struct {
+    logic [1:0] kind;
+    logic [4:0] tag;
+    int         beats;
+    int         frames;
+    int         burst_index;
+  } awaiting_t;
+  awaiting_t     awaiting[8][$];
+  axi_burst      burst_table[int];
+  int            burst_serial;
+  bit            write_tag_busy[8];
+  bit            read_tag_busy[32];
+
+  // write bursts performed here, for their response
+  logic [1:0]    burst_response[8];
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL far end cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  // link start
+
+  function automatic void restart_link(string reason);
+    restarts++;
+    channel.epoch++;
+    channel.mark_optional();
+    channel.restart_window = 1;
+    channel.restart_pending = 0;
+    if (restarts > 1) $display("far end cycle %0d: restart (%s)", cycle, reason);
+    active_mask = mask_setting;
+    far_rx.role = active_mask;
+    far_rx.restart();
+    far_rx.restarted = 0;
+    tx_seq = 0;
+    for (int vc = 0; vc < 8; vc++) begin
+      credit[vc] = 1;
+      dut_fct_count[vc] = 0;
+      fct_pending[vc] = 0;
+      far_fct_count[vc] = 0;
+      draining[vc] = 0;
+      dut_credit[vc] = 1;
+      delivered_fct_count[vc] = 0;
+      queued[vc] = {};
+      awaiting[vc] = {};
+      burst_response[vc] = RESP_OKAY;
+    end
+    foreach (write_tag_busy[tag]) write_tag_busy[tag] = 0;
+    foreach (read_tag_busy[tag]) read_tag_busy[tag] = 0;
+    foreach (burst_table[index]) if (burst_table[index].write) channel.near_image.finish_burst(burst_table[index], 0, 1);
+    burst_table.delete();
+    unacked = {};
+    replaying = 0;
+    emitting = 0;
+    nack_pending = 0;
+    nack_forced = 0;
+    ack_pending = 0;
+    ready_answer_pending = 0;
+    link_timer = 15;
+    dut_next_seq = 0;
+    dut_ack_point = 0;
+    tx_in_frame = 0;
+    replay_expect_valid = 0;
+    nack_since_replay = 0;
+    retry_waiting = 0;
+    last_ack_progress = cycle;
+    dut_progress_cycle = cycle;
+  endfunction
+
+  function automatic bit far_idle();
+    if (channel.far_bursts.size() != 0) return 0;
+    for (int vc = 0; vc < 8; vc++) if (awaiting[vc].size() != 0 || queued[vc].size() != 0) return 0;
+    return unacked.size() == 0 && !emitting;
+  endfunction
+
+  // this end's requests, cut into frames once tags are free
+  function automatic void issue_far_bursts();
+    axi_burst burst;
+    request_frame frames[$];
+    outgoing_frame frame;
+    int free_tags[$];
+    int write_tag;
+    if (channel.far_bursts.size() == 0 || far_rx.state != STATE_RUN || channel.restart_window) return;
+    burst = channel.far_bursts[0];
+    split_burst(burst, frames);
+    free_tags = {};
+    if (burst.write) begin
+      write_tag = -1;
+      for (int tag = 0; tag < 8; tag++) if (!write_tag_busy[tag] && write_tag < 0) write_tag = tag;
+      if (write_tag < 0) return;
+      write_tag_busy[write_tag] = 1;
+      foreach (frames[index]) frames[index].tag = 5'(write_tag);
+    end else begin
+      for (int tag = 0; tag < 32; tag++) if (!read_tag_busy[tag]) free_tags.push_back(tag);
+      if (free_tags.size() < frames.size()) return;
+      foreach (frames[index]) begin
+        frames[index].tag = 5'(free_tags[index]);
+        read_tag_busy[free_tags[index]] = 1;
+      end
+    end
+    void'(channel.far_bursts.pop_front());
+    burst_serial++;
+    burst_table[burst_serial] = burst;
+    if (burst.write) channel.near_image.hold_burst(burst);
+    foreach (frames[index]) begin
+      frame = new();
+      frame.vc = burst.vc;
+      frames[index].payload(frame.payload);
+      frame.ready_cycle = cycle;
+      frame.kind_error = 0;
+      frame.burst_serial = burst_serial;
+      frame.largest = frame.payload.size() == 63;
+      queued[burst.vc].push_back(frame);
+    end
+  endfunction
+
+  // a request fully sent: the memory model and the reply list learn of it
+  function automatic void request_sent(outgoing_frame sent);
+    request_frame frame;
+    awaiting_t entry;
+    string problem;
+    frame = new();
+    problem = frame.parse(sent.vc, sent.payload);
+    frame.epoch = channel.epoch;
+    frame.burst_serial = sent.burst_serial;
+    frame.optional = 0;
+    if (frame.kind == KIND_WRITE) channel.memory_writes[sent.vc].push_back(frame);
+    else channel.memory_reads[sent.vc].push_back(frame);
+    if (frame.kind == KIND_READ || frame.last) begin
+      entry.kind = frame.kind;
+      entry.tag = frame.tag;
+      entry.beats = frame.beats;
+      entry.frames = (frame.kind == KIND_WRITE) ? burst_table[sent.burst_serial].pieces() : 1;
+      entry.burst_index = sent.burst_serial;
+      awaiting[sent.vc].push_back(entry);
+    end
+  endfunction
+
+  // replies from the dut's master, against what the memory model served
+  function automatic void check_reply(link_frame frame);
+    awaiting_t entry;
+    logic [31:0] head;
+    served_read served;
+    served_write written;
+    logic [1:0] response;
+    logic [63:0] beat_data;
+    int vc;
+    vc = frame.vc;
+    head = frame.payload[0];
+    if (awaiting[vc].size() == 0) begin
+      fail($sformatf("reply %08h on vc %0d with no request waiting", head, vc));
+      return;
+    end
+    entry = awaiting[vc].pop_front();
+    if (head[6:2] != entry.tag)
+      fail($sformatf("reply on vc %0d carries tag %0d, expected %0d", vc, head[6:2], entry.tag));
+    if (entry.kind == KIND_READ) begin
+      read_tag_busy[entry.tag] = 0;
+      if (head != read_reply_header(entry.tag, entry.beats))
+        fail($sformatf("read reply header %08h, expected %08h", head, read_reply_header(entry.tag, entry.beats)));
+      if (frame.payload.size() != 2 + 2 * entry.beats) begin
+        fail($sformatf("read reply of %0d words for %0d beats", frame.payload.size(), entry.beats));
+        return;
+      end
+      served = null;
+      while (channel.served_reads[vc].size() != 0 && (served == null || served.epoch != channel.epoch))
+        served = channel.served_reads[vc].pop_front();
+      if (served == null || served.epoch != channel.epoch) begin
+        fail($sformatf("read reply on vc %0d but the memory served no read there", vc));
+        return;
+      end
+      if (served.data.size() != entry.beats)
+        fail($sformatf("memory served %0d beats on vc %0d for a piece of %0d", served.data.size(), vc, entry.beats));
+      for (int beat = 0; beat < entry.beats && beat < served.data.size(); beat++) begin
+        beat_data = {frame.payload[3 + 2 * beat], frame.payload[2 + 2 * beat]};
+        if (frame.payload[1][2 * beat +: 2] != served.response[beat])
+          fail($sformatf("read reply vc %0d beat %0d rresp %0d, the memory gave %0d", vc, beat, frame.payload[1][2 * beat +: 2], served.response[beat]));
+        if (beat_data != served.data[beat])
+          fail($sformatf("read reply vc %0d beat %0d data %016h, the memory gave %016h", vc, beat, beat_data, served.data[beat]));
+      end
+      if (entry.beats < 16 && (frame.payload[1] >> (2 * entry.beats)) != 0)
+        fail($sformatf("read reply response word %08h has bits past beat %0d", frame.payload[1], entry.beats));
+    end else begin
+      write_tag_busy[entry.tag] = 0;
+      response = RESP_OKAY;
+      for (int count = 0; count < entry.frames; count++) begin
+        written = null;
+        while (channel.served_writes[vc].size() != 0 && (written == null || written.epoch != channel.epoch))
+          written = channel.served_writes[vc].pop_front();
+        if (written == null || written.epoch != channel.epoch) begin
+          fail($sformatf("write response on vc %0d before the memory answered frame %0d of the burst", vc, count));
+          break;
+        end
+        response = first_error(response, written.response);
+      end
+      if (head != write_response_header(entry.tag, response))
+        fail($sformatf("write response header %08h, expected %08h", head, write_response_header(entry.tag, response)));
+      channel.near_image.finish_burst(burst_table[entry.burst_index], 1, 0);
+      burst_table.delete(entry.burst_index);
+      if (frame.payload.size() != 2 || frame.payload[1] != 0)
+        fail($sformatf("write response of %0d words, word 1 %08h", frame.payload.size(), frame.payload[1]));
+    end
+    requests_done++;
+  endfunction
+
+  // request frames from the dut's slave, done here against the far memory
+  function automatic void perform_request(link_frame frame);
+    request_frame request;
+    request_frame expected;
+    string problem;
+    outgoing_frame reply;
+    logic [31:0] address;
+    logic [1:0]  response;
+    logic [1:0]  beat_response;
+    logic [63:0] beat_data;
+    int vc;
+    vc = frame.vc;
+    request = new();
+    problem = request.parse(frame.vc, frame.payload);
+    if (problem != "") begin
+      fail($sformatf("request frame on vc %0d: %s", vc, problem));
+      return;
+    end
+
+    // the slave's expected cut
+    expected = null;
+    if (request.kind == KIND_WRITE) begin
+      while (channel.expect_writes[vc].size() != 0) begin
+        expected = channel.expect_writes[vc].pop_front();
+        if (!expected.optional || expected.differs(request) == "") break;
+        channel.purged[vc].push_back(expected);
+        expected = null;
+      end
+    end else begin
+      while (channel.expect_reads[vc].size() != 0) begin
+        expected = channel.expect_reads[vc].pop_front();
+        if (!expected.optional || expected.differs(request) == "") break;
+        channel.purged[vc].push_back(expected);
+        expected = null;
+      end
+    end
+    // a frame of a burst from before the last restart leaves the expected one in place
+    if (expected != null && expected.differs(request) != "") begin
+      foreach (channel.purged[vc][index]) begin
+        if (channel.purged[vc][index].differs(request) == "") begin
+          if (request.kind == KIND_WRITE) channel.expect_writes[vc].push_front(expected);
+          else channel.expect_reads[vc].push_front(expected);
+          expected = null;
+          break;
+        end
+      end
+    end
+    if (expected == null) begin
+      foreach (channel.purged[vc][index])
+        if (expected == null && channel.purged[vc][index].differs(request) == "") expected = channel.purged[vc][index];
+      if (expected != null)
+        fail($sformatf("%s frame on vc %0d of burst #%0d, which the slave accepted before the last restart began, sent on the new link",
+                       request.kind == KIND_WRITE ? "write" : "read", vc, expected.burst_serial));
+      else if (!channel.restart_window)
+        fail($sformatf("unexpected %s frame on vc %0d address %08h", request.kind == KIND_WRITE ? "write" : "read", vc, request.address));
+      expected = null;
+    end else begin
+      problem = expected.differs(request);
+      if (problem != "")
+        fail($sformatf("%s frame on vc %0d of burst #%0d: %s", request.kind == KIND_WRITE ? "write" : "read", vc, expected.burst_serial, problem));
+    end
+
+    // perform it
+    reply = new();
+    reply.vc = 3'(vc);
+    reply.kind_error = 0;
+    reply.burst_serial = -1;
+    reply.largest = 0;
+    if (request.kind == KIND_WRITE) begin
+      response = RESP_OKAY;
+      for (int beat = 0; beat < request.beats; beat++) begin
+        address = request.beat_address(beat);
+        beat_response = region_response(address);
+        response = first_error(response, beat_response);
+        far_memory.write_beat(address, request.data[beat], request.strobe[beat]);
+      end
+      burst_response[vc] = first_error(burst_response[vc], response);
+      if (request.last) begin
+        reply.payload.push_back(write_response_header(request.tag, burst_response[vc]));
+        reply.payload.push_back(32'h0);
+        burst_response[vc] = RESP_OKAY;
+      end
+    end else begin
+      reply.payload.push_back(read_reply_header(request.tag, request.beats));
+      reply.payload.push_back(32'h0);
+      for (int beat = 0; beat < request.beats; beat++) begin
+        address = request.beat_address(beat);
+        beat_response = region_response(address);
+        beat_data = far_memory.read_beat(address);
+        reply.payload[1][2 * beat +: 2] = beat_response;
+        reply.payload.push_back(beat_data[31:0]);
+        reply.payload.push_back(beat_data[63:32]);
+      end
+    end
+    if (reply.payload.size() != 0) begin
+      reply.ready_cycle = cycle + random_between(latency_min, latency_max);
+      if (queued[vc].size() != 0 && queued[vc][$].ready_cycle > reply.ready_cycle) reply.ready_cycle = queued[vc][$].ready_cycle;
+      queued[vc].push_back(reply);
+    end
+  endfunction
+
+  function automatic void take_frame(link_frame frame);
+    frames_received++;
+    if (trace) $display("far end cycle %0d: frame seq %0d vc %0d header %08h %08h", cycle, frame.seq, frame.vc, frame.payload[0], frame.payload[1]);
+    draining[frame.vc] = 1;
+    drain_due[frame.vc] = cycle + random_between(drain_min, drain_max);
+    if (active_mask[frame.vc]) check_reply(frame);
+    else perform_request(frame);
+  endfunction
+
+  // the dut's unacknowledged frames are those it has sent in full
+  function automatic bit dut_window_holds(logic [7:0] number);
+    return 8'(number - dut_ack_point) < 8'(dut_next_seq - dut_ack_point);
+  endfunction
+
+  // the words as the dut receives them
+  function automatic void delivered(logic [63:0] data, logic [7:0] flags, logic valid);
+    logic [31:0] word;
+    if (!valid) return;
+    for (int slot = 0; slot < 2; slot++) begin
+      word = data[32 * slot +: 32];
+      if (flags[4 * slot +: 4] != FLAGS_CONTROL || !control_word_good(word)) continue;
+      case (word[7:0])
+        CHAR_ACK: begin
+          if (8'(word[15:8] - dut_ack_point) < 8'(dut_next_seq - dut_ack_point)) begin
+            dut_ack_point = word[15:8] + 8'd1;
+            dut_progress_cycle = cycle;
+          end
+        end
+        CHAR_NACK: begin
+          nacks_delivered++;
+          retry_waiting = 1;
+          retry_in_window = dut_window_holds(word[15:8]);
+          retry_seq = word[15:8];
+          retry_nack_cycle = cycle;
+          if (dut_window_holds(word[15:8])) begin
+            nack_since_replay = 1;
+            dut_ack_point = word[15:8];
+          end
+        end
+        CHAR_FCT: begin
+          if (word[15:12] != delivered_fct_count[word[10:8]]) dut_credit[word[10:8]] = 1;
+          delivered_fct_count[word[10:8]] = word[15:12];
+        end
+        default: ;
+      endcase
+    end
+    dut_rx.take_cycle(data, flags);
+    dut_rx.restarted = 0;
+  endfunction
+
+  // every cycle the dut sends must be well formed
+  function automatic void check_sent_word(logic [31:0] word, logic [3:0] flags, int slot);
+    if (flags != FLAGS_DATA && flags != FLAGS_CONTROL) fail($sformatf("ltx word %0d has flags %04b", slot, flags));
+    else if (flags == FLAGS_CONTROL && !known_character(word[7:0])) fail($sformatf("ltx word %0d has unknown character %08h", slot, word));
+    else if (flags == FLAGS_CONTROL && !control_word_good(word)) fail($sformatf("ltx word %0d %s has a bad crc-8 or reserved bits", slot, word_text(word, flags)));
+  endfunction
+
+  function automatic void ltx_rate_step();
+    if (ltx_phase != 0 && ltx_prev_largest && (ltx_run_frames == 0 || ltx_run_phase == ltx_phase)) begin
+      ltx_run_frames++;
+      ltx_run_cycles += cycle - ltx_prev_sdf;
+      ltx_run_phase = ltx_phase;
+    end else begin
+      if (ltx_run_frames >= 20) begin
+        ltx_window_cycles[ltx_run_phase] += ltx_run_cycles;
+        ltx_window_frames[ltx_run_phase] += ltx_run_frames;
+      end
+      ltx_run_frames = 0;
+      ltx_run_cycles = 0;
+    end
+    ltx_prev_sdf = cycle;
+    ltx_prev_largest = 0;
+  endfunction
+
+  function automatic void lrx_rate_step(bit largest);
+    if (measure_rx && lrx_prev_largest && largest) begin
+      lrx_run_frames++;
+      lrx_run_cycles += cycle - lrx_prev_sdf;
+    end else begin
+      if (lrx_run_frames >= 20) begin
+        rx_window_cycles += lrx_run_cycles;
+        rx_window_frames += lrx_run_frames;
+      end
+      lrx_run_frames = 0;
+      lrx_run_cycles = 0;
+    end
+    lrx_prev_sdf = cycle;
+    lrx_prev_largest = 0;
+  endfunction
+
+  function automatic void close_windows();
+    ltx_prev_largest = 0;
+    ltx_rate_step();
+    lrx_rate_step(0);
+  endfunction
+
+  // sequence, replay content, credit and window of the dut's frames
+  function automatic void dut_frame_start(logic [31:0] word);
+    logic [7:0] seq;
+    logic [7:0] behind;
+    seq = word[23:16];
+    behind = dut_next_seq - seq;
+    if (retry_waiting && retry_in_window && seq == retry_seq) begin
+      retry_count++;
+      if (int'(cycle - retry_nack_cycle - 2) > retry_worst) retry_worst = int'(cycle - retry_nack_cycle - 2);
+      retry_waiting = 0;
+    end
+    if (seq == dut_next_seq) begin
+      if (replay_expect_valid && !channel.restart_window && dut_window_holds(replay_expect))
+        fail($sformatf("new frame seq %0d before the replay reached unacknowledged seq %0d", seq, replay_expect));
+      replay_expect_valid = 0;
+      if (dut_next_seq == dut_ack_point) dut_progress_cycle = cycle;
+    end else if (behind >= 1 && behind <= 8) begin
+      if (!replay_expect_valid || replay_expect != seq) begin
+        if (nack_since_replay) nack_since_replay = 0;
+        else begin
+          timeout_replays++;
+          if (int'(cycle - dut_progress_cycle) > timeout_delay_worst) timeout_delay_worst = int'(cycle - dut_progress_cycle);
+          if (int'(cycle - dut_progress_cycle) < timeout_delay_best) timeout_delay_best = int'(cycle - dut_progress_cycle);
+        end
+        dut_progress_cycle = cycle;
+      end
+      replay_expect_valid = 1;
+      replay_expect = seq + 8'd1;
+      if (replay_expect == dut_next_seq) replay_expect_valid = 0;
+    end else if (!channel.restart_window) begin
+      fail($sformatf("SDF with seq %0d, next new seq %0d, oldest unacknowledged %0d", seq, dut_next_seq, dut_ack_point));
+    end
+  endfunction
+
+  function automatic bit same_payload(logic [31:0] first[$], logic [31:0] second[$]);
+    if (first.size() != second.size()) return 0;
+    foreach (first[index]) if (first[index] != second[index]) return 0;
+    return 1;
+  endfunction
+
+  function automatic void dut_frame_end(logic [31:0] sdf, logic [31:0] payload[$]);
+    logic [7:0] seq;
+    logic [2:0] vc;
+    outgoing_frame record;
+    seq = sdf[23:16];
+    vc = sdf[10:8];
+    if (seq == dut_next_seq) begin
+      if (!dut_credit[vc]) fail($sformatf("new frame seq %0d on vc %0d without credit", seq, vc));
+      dut_credit[vc] = 0;
+      if (8'(dut_next_seq - dut_ack_point) >= 8) fail($sformatf("ninth unacknowledged frame seq %0d sent", seq));
+      record = new();
+      record.vc = vc;
+      record.seq = seq;
+      record.payload = payload;
+      dut_frames[seq] = record;
+      dut_next_seq = dut_next_seq + 8'd1;
+    end else if (8'(dut_next_seq - seq) <= 8 && dut_frames[seq] != null) begin
+      if (dut_frames[seq].vc != vc || !same_payload(dut_frames[seq].payload, payload))
+        fail($sformatf("replay of seq %0d differs from the frame first sent", seq));
+    end
+  endfunction
+
+  function automatic void check_dut_nack(logic [7:0] number);
+    int found;
+    if (channel.restart_window) return;
+    found = -1;
+    foreach (dut_rx.nack_numbers[index]) if (found < 0 && dut_rx.nack_numbers[index] == number) found = index;
+    if (found < 0) fail($sformatf("dut sent NACK %0d that its receive rules never queued", number));
+    else for (int count = 0; count <= found; count++) void'(dut_rx.nack_numbers.pop_front());
+  endfunction
+
+  function automatic void check_dut_ack(logic [7:0] number);
+    if (channel.restart_window || dut_rx.state != STATE_RUN) return;
+    if (8'(dut_rx.expected - 8'd1 - number) >= 128)
+      fail($sformatf("dut sent ACK %0d but has accepted frames only up to %0d", number, dut_rx.expected - 8'd1));
+  endfunction
+
+  function automatic void check_sent_cycle(logic [63:0] data, logic [7:0] flags);
+    logic [31:0] word [2];
+    logic [3:0]  word_flags [2];
+    bit data_word [2];
+    bit control [2];
+    bit is_sdf [2];
+    bit is_edf [2];
+    for (int slot = 0; slot < 2; slot++) begin
+      word[slot] = data[32 * slot +: 32];
+      word_flags[slot] = flags[4 * slot +: 4];
+      check_sent_word(word[slot], word_flags[slot], slot);
+      data_word[slot] = word_flags[slot] == FLAGS_DATA;
+      is_sdf[slot] = word_flags[slot] == FLAGS_CONTROL && word[slot][7:0] == CHAR_SDF;
+      is_edf[slot] = word_flags[slot] == FLAGS_CONTROL && word[slot][7:0] == CHAR_EDF;
+      control[slot] = word_flags[slot] == FLAGS_CONTROL && !is_sdf[slot] && !is_edf[slot];
+    end
+    if (is_sdf[1]) fail("SDF in word 1");
+    if (is_sdf[0] && !data_word[1]) fail("SDF without a payload word beside it");
+    if (tx_in_frame && !is_sdf[0]
+        && !((data_word[0] && data_word[1]) || (data_word[0] && is_edf[1]) || (is_edf[0] && control[1]) || (control[0] && control[1])))
+      fail($sformatf("cycle inside a frame holds %s and %s", word_text(word[0], word_flags[0]), word_text(word[1], word_flags[1])));
+    if (!tx_in_frame && !is_sdf[0] && !(control[0] && control[1]))
+      fail($sformatf("cycle outside a frame holds %s and %s", word_text(word[0], word_flags[0]), word_text(word[1], word_flags[1])));
+
+    for (int slot = 0; slot < 2; slot++) begin
+      if (is_sdf[slot]) begin
+        ltx_rate_step();
+        dut_frame_start(word[slot]);
+        tx_in_frame = 1;
+        tx_sdf = word[slot];
+        tx_payload = {};
+      end else if (data_word[slot] && tx_in_frame) begin
+        tx_payload.push_back(word[slot]);
+        if (tx_payload.size() > FRAME_MAX_WORDS) begin
+          fail("frame longer than 64 payload words");
+          tx_in_frame = 0;
+        end
+      end else if (is_edf[slot]) begin
+        if (!tx_in_frame) fail("EDF outside a frame");
+        else begin
+          tx_in_frame = 0;
+          if (tx_payload.size() < 2) fail($sformatf("frame of %0d payload words", tx_payload.size()));
+          else if (frame_crc(tx_sdf, tx_payload) != word[slot][31:16])
+            fail($sformatf("frame seq %0d has crc %04h, computed %04h", tx_sdf[23:16], word[slot][31:16], frame_crc(tx_sdf, tx_payload)));
+          else begin
+            ltx_prev_largest = tx_payload.size() == 63 && tx_payload[0][1:0] == KIND_WRITE && tx_sdf[23:16] == dut_next_seq;
+            dut_frame_end(tx_sdf, tx_payload);
+          end
+        end
+      end else if (control[slot]) begin
+        case (word[slot][7:0])
+          CHAR_NACK: begin
+            dut_nacks_seen++;
+            check_dut_nack(word[slot][15:8]);
+          end
+          CHAR_ACK: check_dut_ack(word[slot][15:8]);
+          CHAR_FCT: fct_seen[word[slot][10:8]]++;
+          CHAR_INIT, CHAR_READY: begin
+            dut_mask = word[slot][15:8];
+            dut_mask_known = 1;
+            dut_rx.role = dut_mask;
+          end
+          default: ;
+        endcase
+      end
+    end
+  endfunction
+
+  // this end's transmitter
+
+  function automatic void ack_received(logic [7:0] number);
+    int count;
+    if (unacked.size() == 0) return;
+    count = int'(8'(number - unacked[0].seq)) + 1;
+    if (count > unacked.size()) return;
+    for (int index = 0; index < count; index++) void'(unacked.pop_front());
+    replay_next -= count;
+    if (replay_next < 0) replay_next = 0;
+    if (replay_next >= unacked.size()) replaying = 0;
+    last_ack_progress = cycle;
+  endfunction
+
+  function automatic void start_replay();
+    if (emitting && emit_new && !emit_frame.kind_error) credit[emit_frame.vc] = 1;
+    emitting = 0;
+    replaying = unacked.size() != 0;
+    replay_next = 0;
+    last_ack_progress = cycle;
+  endfunction
+
+  function automatic void nack_received(logic [7:0] number);
+    int count;
+    if (unacked.size() == 0) return;
+    count = int'(8'(number - unacked[0].seq));
+    if (count >= unacked.size()) return;
+    if (count > 0) ack_received(number - 8'd1);
+    start_replay();
+  endfunction
+
+  function automatic void take_controls();
+    logic [31:0] word;
+    while (far_rx.controls.size() != 0) begin
+      word = far_rx.controls.pop_front();
+      if (far_rx.state != STATE_RUN) continue;
+      case (word[7:0])
+        CHAR_ACK: ack_received(word[15:8]);
+        CHAR_NACK: nack_received(word[15:8]);
+        CHAR_FCT: begin
+          if (word[15:12] != dut_fct_count[word[10:8]]) begin
+            credit[word[10:8]] = 1;
+            dut_rx.slot_full[word[10:8]] = 0;
+          end
+          dut_fct_count[word[10:8]] = word[15:12];
+        end
+        default: ;
+      endcase
+    end
+  endfunction
+
+  // control words in order nack, ack, fct
+  function automatic bit next_control(output logic [31:0] word, output word_kind_t kind);
+    int vc;
+    if (nack_pending) begin
+      nack_pending = 0;
+      word = nack_word(nack_pending_number);
+      kind = WORD_NACK;
+      if (nack_forced) begin
+        nack_forced = 0;
+        forced_nacks++;
+      end
+      return 1;
+    end
+    if (ack_pending && !ack_hold && cycle >= ack_due) begin
+      ack_pending = 0;
+      word = ack_word(ack_pending_number);
+      kind = WORD_ACK;
+      return 1;
+    end
+    for (int step = 0; step < 8; step++) begin
+      vc = (fct_rotation + step) % 8;
+      if (fct_pending[vc] && !fct_hold[vc]) begin
+        fct_pending[vc] = 0;
+        fct_rotation = vc + 1;
+        word = fct_word(3'(vc), far_fct_count[vc]);
+        kind = WORD_FCT;
+        return 1;
+      end
+    end
+    if (ready_answer_pending) begin
+      ready_answer_pending = 0;
+      word = ready_word(active_mask, 1'b1);
+      kind = WORD_READY;
+      return 1;
+    end
+    word = idle_word();
+    kind = WORD_IDLE;
+    return 0;
+  endfunction
+
+  function automatic bit controls_waiting();
+    if (nack_pending || ready_answer_pending) return 1;
+    if (ack_pending && !ack_hold && cycle >= ack_due) return 1;
+    for (int vc = 0; vc < 8; vc++) if (fct_pending[vc] && !fct_hold[vc]) return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [31:0] inject_control(logic [31:0] word, word_kind_t kind);
+    if (lrx_inject_kind != kind || kind == WORD_NONE) return word;
+    lrx_inject_kind = WORD_NONE;
+    lrx_injected++;
+    $display("far end cycle %0d: %s %s on lrx", cycle, lrx_inject_drop ? "drop" : "corrupt", word_text(word, FLAGS_CONTROL));
+    if (lrx_inject_drop) return idle_word();
+    return word ^ 32'h0100_0000;
+  endfunction
+
+  function automatic void build_frame(outgoing_frame frame);
+    logic [31:0] sdf;
+    int position;
+    sdf = sdf_word(frame.vc, frame.seq);
+    emit_words = {};
+    emit_flags = {};
+    emit_words.push_back(sdf);
+    emit_flags.push_back(FLAGS_CONTROL);
+    foreach (frame.payload[index]) begin
+      emit_words.push_back(frame.payload[index]);
+      emit_flags.push_back(FLAGS_DATA);
+    end
+    emit_words.push_back(edf_word(frame_crc(sdf, frame.payload)));
+    emit_flags.push_back(FLAGS_CONTROL);
+    emit_index = 0;
+    emitting = 1;
+    emit_frame = frame;
+    if (lrx_inject_kind == WORD_DATA || lrx_inject_kind == WORD_SDF || lrx_inject_kind == WORD_EDF) begin
+      position = (lrx_inject_kind == WORD_SDF) ? 0 : (lrx_inject_kind == WORD_EDF) ? emit_words.size() - 1
+               : random_between(1, emit_words.size() - 2);
+      $display("far end cycle %0d: %s word %0d (%s) of frame seq %0d vc %0d on lrx", cycle, lrx_inject_drop ? "drop" : "corrupt",
+               position, lrx_inject_kind.name(), frame.seq, frame.vc);
+      if (lrx_inject_drop) begin
+        emit_words.delete(position);
+        emit_flags.delete(position);
+      end else if (lrx_inject_kind == WORD_DATA) emit_words[position] = emit_words[position] ^ 32'h0000_0100;
+      else emit_words[position] = emit_words[position] ^ 32'h0001_0000;
+      lrx_inject_kind = WORD_NONE;
+      lrx_injected++;
+    end
+  endfunction
+
+  function automatic int pick_new_frame();
+    int vc;
+    if (unacked.size() >= 8 || tx_pause || dut_rx.state != STATE_RUN) return -1;
+    for (int step = 0; step < 8; step++) begin
+      vc = (pick_rotation + step) % 8;
+      if (queued[vc].size() == 0 || queued[vc][0].ready_cycle > cycle) continue;
+      if (hold_replies && !active_mask[vc]) continue;
+      if (credit[vc] || no_credit_vc == vc) begin
+        pick_rotation = vc + 1;
+        return vc;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void start_new_frame(int vc);
+    outgoing_frame frame;
+    frame = queued[vc][0];
+    frame.seq = tx_seq;
+    emit_new = 1;
+    if (no_credit_vc == vc && !credit[vc]) begin
+      $display("far end cycle %0d: frame seq %0d on vc %0d without credit", cycle, tx_seq, vc);
+      no_credit_vc = -1;
+    end
+    credit[vc] = 0;
+    build_frame(frame);
+  endfunction
+
+  function automatic void start_replay_frame();
+    emit_new = 0;
+    build_frame(unacked[replay_next]);
+    replay_next++;
+    if (replay_next >= unacked.size()) replaying = 0;
+  endfunction
+
+  function automatic void frame_finished();
+    outgoing_frame frame;
+    if (!emit_new) return;
+    frame = queued[emit_frame.vc].pop_front();
+    unacked.push_back(frame);
+    if (frame.kind_error) credit[frame.vc] = 1;
+    if (unacked.size() == 1) last_ack_progress = cycle;
+    tx_seq = tx_seq + 8'd1;
+    frames_sent++;
+    if (frame.burst_serial > 0) request_sent(frame);
+  endfunction
+
+  // the next cycle on lrx
+  function automatic void next_cycle(output logic [63:0] data, output logic [7:0] flags, output logic valid);
+    logic [31:0] word0;
+    logic [31:0] word1;
+    word_kind_t kind0;
+    word_kind_t kind1;
+    logic [3:0] flags0;
+    logic [3:0] flags1;
+    int vc;
+    bit have;
+    data = 0;
+    flags = 0;
+    valid = 0;
+    if (mute) return;
+
+    // link start
+    if (far_rx.state != STATE_RUN) begin
+      emitting = 0;
+      link_timer++;
+      if (link_timer < 16) return;
+      link_timer = 0;
+      if (far_rx.state == STATE_INIT) word0 = inject_control(init_word(active_mask), WORD_INIT);
+      else word0 = inject_control(ready_word(active_mask, 1'b0), WORD_READY);
+      data = {idle_word(), word0};
+      flags = {FLAGS_CONTROL, FLAGS_CONTROL};
+      valid = 1;
+      return;
+    end
+
+    // a nack or a random control cycle between two cycles of a frame
+    if (emitting && emit_index > 0 && emit_index < emit_words.size() - 1
+        && (nack_pending || $urandom_range(99) < insert_percent)) begin
+      have = next_control(word0, kind0);
+      have = next_control(word1, kind1);
+      data = {inject_control(word1, kind1), inject_control(word0, kind0)};
+      flags = {FLAGS_CONTROL, FLAGS_CONTROL};
+      valid = 1;
+      return;
+    end
+    if (emitting && emit_index > 0 && $urandom_range(99) < gap_percent) return;
+
+    if (!emitting && !nack_pending && !tx_pause) begin
+      if (replaying && replay_next < unacked.size()) start_replay_frame();
+      else begin
+        replaying = 0;
+        vc = pick_new_frame();
+        if (vc >= 0) start_new_frame(vc);
+      end
+      if (emitting) lrx_rate_step(emit_new && emit_frame.largest);
+    end
+
+    if (emitting) begin
+      word0 = emit_words[emit_index];
+      flags0 = emit_flags[emit_index];
+      if (emit_index + 1 < emit_words.size()) begin
+        word1 = emit_words[emit_index + 1];
+        flags1 = emit_flags[emit_index + 1];
+        emit_index += 2;
+      end else begin
+        have = next_control(word1, kind1);
+        word1 = inject_control(word1, kind1);
+        flags1 = FLAGS_CONTROL;
+        emit_index += 1;
+      end
+      if (emit_index >= emit_words.size()) begin
+        emitting = 0;
+        if (emit_new && emit_frame.largest) lrx_prev_largest = 1;
+        frame_finished();
+      end
+      data = {word1, word0};
+      flags = {flags1, flags0};
+      valid = 1;
+      return;
+    end
+
+    if (controls_waiting()) begin
+      have = next_control(word0, kind0);
+      have = next_control(word1, kind1);
+      data = {inject_control(word1, kind1), inject_control(word0, kind0)};
+      flags = {FLAGS_CONTROL, FLAGS_CONTROL};
+      valid = 1;
+    end
+  endfunction
+
+  // words from the dut, after injection, into this end's receiver
+  function automatic void receive(logic [63:0] data, logic [7:0] flags);
+    logic [31:0] word;
+    logic [3:0]  word_flags;
+    word_kind_t  kind;
+    for (int slot = 0; slot < 2; slot++) begin
+      word = data[32 * slot +: 32];
+      word_flags = flags[4 * slot +: 4];
+      if (word_flags == FLAGS_DATA) kind = WORD_DATA;
+      else case (word[7:0])
+        CHAR_SDF:   kind = WORD_SDF;
+        CHAR_EDF:   kind = WORD_EDF;
+        CHAR_ACK:   kind = WORD_ACK;
+        CHAR_NACK:  kind = WORD_NACK;
+        CHAR_FCT:   kind = WORD_FCT;
+        CHAR_INIT:  kind = WORD_INIT;
+        CHAR_READY: kind = WORD_READY;
+        default:    kind = WORD_IDLE;
+      endcase
+      if (ltx_inject_kind != WORD_NONE && ltx_inject_kind == kind
+          && (kind != WORD_DATA || far_rx.frame_live)
+          && (kind != WORD_SDF || word[23:16] == far_rx.expected)) begin
+        $display("far end cycle %0d: %s %s on ltx", cycle, ltx_inject_drop ? "drop" : "corrupt", word_text(word, word_flags));
+        ltx_inject_kind = WORD_NONE;
+        ltx_injected++;
+        if (ltx_inject_drop) continue;
+        if (kind == WORD_DATA) word = word ^ 32'h0000_0100;
+        else if (kind == WORD_SDF || kind == WORD_EDF) word = word ^ 32'h0001_0000;
+        else word = word ^ 32'h0100_0000;
+      end
+      far_rx.take_word(word, word_flags);
+    end
+  endfunction
+
+  function automatic void after_receive();
+    link_frame frame;
+    if (far_rx.restarted) begin
+      restart_link("INIT received in RUN");
+      dut_rx.restart();
+      dut_rx.restarted = 0;
+      return;
+    end
+    if (far_rx.state != last_state) begin
+      last_state = far_rx.state;
+      state_changes++;
+      link_timer = 15;
+    end
+    take_controls();
+    while (far_rx.committed.size() != 0) begin
+      frame = far_rx.committed.pop_front();
+      take_frame(frame);
+    end
+    far_rx.aborted = {};
+    if (far_rx.nack_queued) begin
+      far_rx.nack_queued = 0;
+      nack_pending = 1;
+      nack_pending_number = far_rx.nack_number;
+      nack_forced = 0;
+      far_rx.nack_numbers = {};
+    end
+    if (far_rx.ack_queued) begin
+      far_rx.ack_queued = 0;
+      if (!ack_pending) ack_due = cycle + ack_delay;
+      ack_pending = 1;
+      ack_pending_number = far_rx.ack_number;
+    end
+    if (far_rx.ready_answer) begin
+      far_rx.ready_answer = 0;
+      ready_answer_pending = 1;
+    end
+  endfunction
+
+  // a forced nack once the dut is in the wanted phase; inside a replay needs a replay, so a plain nack starts one
+  function automatic void force_nack();
+    bit in_new_frame;
+    bit in_replay;
+    int window;
+    if (force_nack_mode == 0 || nack_pending || retry_waiting || far_rx.state != STATE_RUN) return;
+    window = int'(8'(dut_next_seq - dut_ack_point));
+    if (window == 0 || window > 8) return;
+    in_new_frame = tx_in_frame && tx_sdf[23:16] == dut_next_seq && tx_payload.size() > 4;
+    in_replay = tx_in_frame && tx_sdf[23:16] != dut_next_seq && tx_payload.size() > 2;
+    if (force_nack_mode == 1 && !in_new_frame) return;
+    if (force_nack_mode == 2 && !in_replay && cycle - last_forced_cycle < 200) return;
+    nack_pending = 1;
+    nack_forced = 1;
+    nack_pending_number = dut_ack_point + 8'($urandom_range(window - 1));
+    last_forced_cycle = cycle;
+    if (in_new_frame) forced_in_frame++;
+    if (in_replay) forced_in_replay++;
+  endfunction
+
+  function automatic void timers();
+    int vc;
+    for (vc = 0; vc < 8; vc++) begin
+      if (draining[vc] && cycle >= drain_due[vc]) begin
+        draining[vc] = 0;
+        far_rx.slot_full[vc] = 0;
+        far_fct_count[vc] = far_fct_count[vc] + 4'd1;
+        fct_pending[vc] = 1;
+      end
+    end
+    periodic_timer++;
+    if (periodic_timer >= 64 && far_rx.state == STATE_RUN) begin
+      periodic_timer = 0;
+      for (int step = 0; step < 8; step++) begin
+        vc = (fct_rotation + step) % 8;
+        if (!far_rx.slot_full[vc] && !draining[vc]) begin
+          fct_pending[vc] = 1;
+          break;
+        end
+      end
+    end
+    if (far_rx.state == STATE_RUN && unacked.size() != 0 && !replaying && cycle - last_ack_progress > own_timeout) begin
+      if (timeouts_are_errors) fail($sformatf("no ACK for frame seq %0d within %0d cycles", unacked[0].seq, own_timeout));
+      start_replay();
+    end
+    if (retry_waiting && cycle - retry_nack_cycle > 300) begin
+      if (retry_in_window && !channel.restart_window)
+        fail($sformatf("no replay from seq %0d within 300 cycles of the NACK", retry_seq));
+      retry_waiting = 0;
+    end
+  endfunction
+
+  // a frame of the wrong kind for its channel, and a reply that names no request
+  function automatic void queue_special(int vc, bit wrong_kind, logic [4:0] tag);
+    outgoing_frame frame;
+    frame = new();
+    frame.vc = 3'(vc);
+    frame.ready_cycle = cycle;
+    frame.kind_error = wrong_kind;
+    frame.burst_serial = -1;
+    frame.largest = 0;
+    if (!wrong_kind || active_mask[vc] == 1'b1) frame.payload = {read_reply_header(tag, 1), 32'h0, 32'h1234_5678, 32'h9ABC_DEF0};
+    else frame.payload = {request_header(KIND_READ, 5'd0, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1), 32'h0000_1000};
+    queued[vc].push_back(frame);
+  endfunction
+
+  initial begin
+    channel = channels();
+    trace = $test$plusargs("trace");
+    far_rx = new("far end", 8'hF0);
+    dut_rx = new("dut model", 8'h0F);
+    far_memory = new(8'h5A);
+    burst_serial = 0;
+    fct_rotation = 0;
+    pick_rotation = 0;
+    periodic_timer = 0;
+    ltx_prev_sdf = 0;
+    ltx_prev_largest = 0;
+    ltx_run_frames = 0;
+    ltx_run_cycles = 0;
+    ltx_run_phase = 0;
+    lrx_prev_sdf = 0;
+    lrx_prev_largest = 0;
+    lrx_run_frames = 0;
+    lrx_run_cycles = 0;
+    dut_mask = 8'h0F;
+    dut_mask_known = 0;
+    last_state = STATE_INIT;
+    emit_new = 0;
+    foreach (fct_seen[vc]) fct_seen[vc] = 0;
+    restart_link("power up");
+    lrx_data = 0;
+    lrx_flag = 0;
+    lrx_valid = 0;
+    ltx_ready = 1;
+  end
+
+  logic [63:0] next_data;
+  logic [7:0]  next_flag;
+  logic        next_valid;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (ltx_valid && ltx_ready) begin
+      check_sent_cycle(ltx_data, ltx_flag);
+      receive(ltx_data, ltx_flag);
+      after_receive();
+    end
+
+    if (restart_request) begin
+      restart_request = 0;
+      restart_link("requested");
+    end
+    if (far_rx.state == STATE_RUN && dut_rx.state == STATE_RUN && channel.restart_window && !channel.restart_pending) begin
+      channel.restart_window = 0;
+      channel.purge_optional();
+    end
+    if (wrong_kind_vc >= 0) begin
+      queue_special(wrong_kind_vc, 1, 5'd31);
+      wrong_kind_vc = -1;
+    end
+    if (unknown_tag_vc >= 0) begin
+      queue_special(unknown_tag_vc, 0, unknown_tag);
+      unknown_tag_vc = -1;
+    end
+
+    issue_far_bursts();
+    timers();
+    force_nack();
+    next_cycle(next_data, next_flag, next_valid);
+    delivered(next_data, next_flag, next_valid);
+    lrx_data <= next_data;
+    lrx_flag <= next_flag;
+    lrx_valid <= next_valid;
+    ltx_ready <= ($urandom_range(99) < ready_percent);
+  end
+
+endmodule

@@ -273,14 +273,17 @@ carries ``s`` on VC ``v``:
    * - ``s == e``, slot of ``v`` full
      - drop, count a credit error, queue NACK ``e``
    * - ``s == e``, kind not allowed on ``v``
-     - commit as received (``e`` advances, ACK queued) but write nothing and
-       leave the slot free; count a kind error
+     - commit as received (``e`` advances, ACK queued) but write nothing,
+       leave the slot free and advance the VC's FCT count as if the slot had
+       been drained, so the sender's credit returns; count a kind error
    * - ``e - s`` (mod 256) in 1 to 128
      - duplicate: drop, count, queue ACK ``e - 1`` again
    * - otherwise (a gap)
      - drop, count, queue NACK ``e`` unless one is outstanding
-   * - ``s == e``, bad CRC-16 or abandoned
+   * - ``s == e``, bad CRC-16
      - discard, count, queue NACK ``e``
+   * - ``s == e``, abandoned
+     - discard; the next SDF decides, and a gap there queues NACK ``e``
 
 A NACK is outstanding from the time it is queued until a frame's SDF with
 ``s == e`` arrives. While one is outstanding no other NACK is queued, so a

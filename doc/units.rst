@@ -51,7 +51,7 @@ Once every entry of a frame has been granted, the writer pulses
 ``post_valid`` for one cycle, in the cycle after the last grant or later,
 with the VC and the frame's payload words (2 to 64). The top level turns the
 two writers' posts into ``tx_post`` and ``tx_post_words`` per VC. The
-transmit engine sets ``tx_slot_busy[v]`` at the post and clears it once the
+transmit engine sets ``tx_slot_busy[v]`` in the cycle after the post and clears it once the
 frame has been sent in full once. A writer starts a frame on VC ``v`` only
 while ``tx_slot_busy[v]`` is low and it has no frame of its own in progress
 there. The engine reads a frame no earlier than the cycle after its post.
@@ -94,7 +94,8 @@ Read trackers and write responses
 ---------------------------------
 
 The slave allocates a read piece with ``rd_alloc_valid``, the AXI ID, the
-piece's beats minus one and an error flag. The read-reply unit answers in the
+piece's beats minus one, ``rd_alloc_last`` on the last piece of its burst and
+an error flag. The read-reply unit answers in the
 same cycle with ``rd_alloc_ready`` (a tracker is free and, unless the error
 flag is set, the reorder buffer has room for the beats) and ``rd_alloc_tag``,
 and the piece is allocated when both are high. The ready depends on the

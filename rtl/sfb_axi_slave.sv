@@ -50,6 +50,7 @@ module sfb_axi_slave (
   input  logic         rd_alloc_ready,
   output logic [3:0]   rd_alloc_id,
   output logic [3:0]   rd_alloc_beats,
+  output logic         rd_alloc_last,
   output logic         rd_alloc_error,
   input  logic [4:0]   rd_alloc_tag,
   input  logic         wresp_valid,
@@ -95,6 +96,16 @@ module sfb_axi_slave (
   logic        b_push;
   logic        b_room;
 
+  // buffered requests of the old link
+  logic        aw_accept;
+  logic [1:0]  aw_held;
+  logic [1:0]  aw_held_next;
+  logic [1:0]  aw_old;
+  logic        ar_accept;
+  logic [1:0]  ar_held;
+  logic [1:0]  ar_held_next;
+  logic [1:0]  ar_old;
+
   sfb_channel_buffer #(
     .WIDTH (61)
   ) u_aw_buffer (
@@ -134,6 +145,36 @@ module sfb_axi_slave (
     .out_ready (ar_take),
     .out_data  ({ar_id, ar_addr, ar_len, ar_size, ar_burst, ar_lock, ar_cache, ar_prot, ar_qos})
   );
+
+  // requests still buffered at a restart are answered SLVERR when taken
+  assign aw_accept    = s_axi_awvalid && s_axi_awready;
+  assign aw_held_next = aw_held + 2'(aw_accept) - 2'(aw_take);
+  assign ar_accept    = s_axi_arvalid && s_axi_arready;
+  assign ar_held_next = ar_held + 2'(ar_accept) - 2'(ar_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_held <= '0;
+      aw_old  <= '0;
+      ar_held <= '0;
+      ar_old  <= '0;
+    end else begin
+      aw_held <= aw_held_next;
+      ar_held <= ar_held_next;
+
+      if (link_flush) begin
+        aw_old <= aw_held_next;
+      end else if (aw_take && aw_old != '0) begin
+        aw_old <= aw_old - 2'd1;
+      end
+
+      if (link_flush) begin
+        ar_old <= ar_held_next;
+      end else if (ar_take && ar_old != '0) begin
+        ar_old <= ar_old - 2'd1;
+      end
+    end
+  end
 
   // write response queue, tag = index, in AW order
   logic       queue_valid [WRITE_TAGS];
@@ -222,7 +263,7 @@ module sfb_axi_slave (
   logic [15:0]  write_entry_flag;
 
   assign aw_vc      = id_map[4 * aw_id +: 3];
-  assign aw_send    = role[aw_vc] && !link_flush;
+  assign aw_send    = role[aw_vc] && !link_flush && aw_old == '0;
   assign aw_beats   = {1'b0, aw_len} + 9'd1;
   assign aw_aligned = aw_addr & (32'hFFFF_FFFF << aw_size);
 
@@ -500,8 +541,6 @@ module sfb_axi_slave (
   end
 
   // read bursts
-  // rd_alloc_valid stays high from one piece of a burst to the next and falls for at least a cycle after the last,
-  // because the read-reply unit marks the last piece of a burst from it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_state     <= READ_IDLE;
@@ -517,7 +556,7 @@ module sfb_axi_slave (
       unique case (read_state)
         READ_IDLE: begin
           if (ar_valid) begin
-            rd_alloc_error <= !role[ar_vc] || link_flush;
+            rd_alloc_error <= !role[ar_vc] || link_flush || ar_old != '0;
             rd_alloc_valid <= 1'b1;
             rd_alloc_beats <= (ar_beats > 9'd16) ? 4'd15 : ar_len[3:0];
             alloc_left     <= ar_beats;
@@ -598,7 +637,8 @@ module sfb_axi_slave (
     end
   end
 
-  assign rd_alloc_id = read_id;
+  assign rd_alloc_id   = read_id;
+  assign rd_alloc_last = alloc_left <= 9'd16;
 
   // stage register ahead of the port
   always_ff @(posedge clk or negedge rst_n) begin

@@ -253,6 +253,7 @@ module sfb_bridge #(
   logic              rd_alloc_ready;
   logic [3:0]        rd_alloc_id;
   logic [3:0]        rd_alloc_beats;
+  logic              rd_alloc_last;
   logic              rd_alloc_error;
   logic [4:0]        rd_alloc_tag;
   logic              wresp_valid;
@@ -387,6 +388,7 @@ module sfb_bridge #(
     .rd_alloc_ready   (rd_alloc_ready),
     .rd_alloc_id      (rd_alloc_id),
     .rd_alloc_beats   (rd_alloc_beats),
+    .rd_alloc_last    (rd_alloc_last),
     .rd_alloc_error   (rd_alloc_error),
     .rd_alloc_tag     (rd_alloc_tag),
     .wresp_valid      (wresp_valid),
@@ -426,6 +428,7 @@ module sfb_bridge #(
     .rd_alloc_ready   (rd_alloc_ready),
     .rd_alloc_id      (rd_alloc_id),
     .rd_alloc_beats   (rd_alloc_beats),
+    .rd_alloc_last    (rd_alloc_last),
     .rd_alloc_error   (rd_alloc_error),
     .rd_alloc_tag     (rd_alloc_tag),
     .wresp_valid      (wresp_valid),

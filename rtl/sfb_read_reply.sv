@@ -32,6 +32,7 @@ module sfb_read_reply #(
   output logic         rd_alloc_ready,
   input  logic [3:0]   rd_alloc_id,
   input  logic [3:0]   rd_alloc_beats,
+  input  logic         rd_alloc_last,
   input  logic         rd_alloc_error,
   output logic [4:0]   rd_alloc_tag,
   output logic         wresp_valid,
@@ -67,8 +68,6 @@ module sfb_read_reply #(
 
   logic [4:0]            alloc_beats;
   logic                  alloc;
-  logic                  check_valid;
-  logic [INDEX_BITS-1:0] check_index;
 
   // allocation
   assign alloc_beats    = {1'b0, rd_alloc_beats} + 5'd1;
@@ -213,18 +212,8 @@ module sfb_read_reply #(
       trackers_used <= '0;
       rob_tail      <= '0;
       rob_space     <= 9'd256;
-      check_valid   <= 1'b0;
-      check_index   <= '0;
       beat          <= '0;
     end else begin
-      // the slave holds rd_alloc_valid high between the pieces of one burst and drops it after the last,
-      // so a 16-beat piece learns in the next cycle whether it ends its burst
-      check_valid <= alloc;
-      check_index <= tail;
-      if (check_valid && !rd_alloc_valid) begin
-        tracker_last[check_index] <= 1'b1;
-      end
-
       if (arrive) begin
         tracker_arrived[consume_index] <= 1'b1;
       end
@@ -243,7 +232,7 @@ module sfb_read_reply #(
         tracker_arrived[tail]  <= rd_alloc_error || link_flush;
         tracker_error[tail]    <= rd_alloc_error || link_flush;
         tracker_reserved[tail] <= !rd_alloc_error;
-        tracker_last[tail]     <= rd_alloc_beats != 4'hF;
+        tracker_last[tail]     <= rd_alloc_last;
         tail <= (tail == INDEX_BITS'(READ_TRACKERS - 1)) ? '0 : tail + 1'b1;
         if (!rd_alloc_error) begin
           rob_tail <= rob_tail + {3'd0, alloc_beats};

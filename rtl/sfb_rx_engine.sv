@@ -68,6 +68,7 @@ module sfb_rx_engine (
   logic        nack_outstanding;
   logic [7:0]  slot_full;
   logic [3:0]  drain_count [8];
+  logic [7:0]  slot_drained;
 
   // frame step
   logic [15:0] crc_in;
@@ -87,7 +88,6 @@ module sfb_rx_engine (
   logic        crc_good;
   logic        good_end;
   logic        framing_error;
-  logic        abandon;
   logic        write_entry;
   logic        nack_request;
   logic        outstanding_now;
@@ -207,7 +207,6 @@ module sfb_rx_engine (
     end_even = 1'b0;
     end_odd = 1'b0;
     framing_error = 1'b0;
-    abandon = 1'b0;
     nack_request = 1'b0;
     queue_ack = 1'b0;
     queue_ack_seq = expect_seq;
@@ -223,16 +222,13 @@ module sfb_rx_engine (
       end else if (decoded_data[0] && decoded_data[1]) begin
         pair = count != 7'd63;
         framing_error = count == 7'd63;
-        abandon = count == 7'd63;
       end else if (decoded_data[0] && decoded_edf[1]) begin
         end_even = 1'b1;
       end else if (decoded_edf[0] && decoded_other[1]) begin
         end_odd = count != 7'd1;
         framing_error = count == 7'd1;
-        abandon = count == 7'd1;
       end else if (!(decoded_other[0] && decoded_other[1])) begin
         framing_error = 1'b1;
-        abandon = 1'b1;
       end
     end
     if (start) begin
@@ -260,7 +256,8 @@ module sfb_rx_engine (
       queue_ack = 1'b1;
       queue_ack_seq = expect_seq;
     end
-    if (crc_event || (abandon && expected)) begin
+    // an abandoned frame waits for the next sdf to show the gap
+    if (crc_event) begin
       nack_request = 1'b1;
     end
     outstanding_now = nack_outstanding && !(start && sdf_match);
@@ -385,6 +382,14 @@ module sfb_rx_engine (
   end
 
   // slot state, drain counts and fct requests
+  // a frame of the wrong kind is not written and returns its credit at once
+  always_comb begin
+    slot_drained = rx_slot_free;
+    if (kind_event) begin
+      slot_drained[frame_vc] = 1'b1;
+    end
+  end
+
   always_comb begin
     refresh_found = 1'b0;
     refresh_vc = 3'd0;
@@ -428,10 +433,10 @@ module sfb_rx_engine (
         end else if (rx_slot_free[v]) begin
           slot_full[v] <= 1'b0;
         end
-        if (rx_slot_free[v]) begin
+        if (slot_drained[v]) begin
           drain_count[v] <= drain_count[v] + 4'd1;
         end
-        if (rx_slot_free[v] || (link_run && refresh_timer == 6'd63 && refresh_found && refresh_vc == 3'(v))) begin
+        if (slot_drained[v] || (link_run && refresh_timer == 6'd63 && refresh_found && refresh_vc == 3'(v))) begin
           fct_pending[v] <= 1'b1;
         end else if (fct_taken && fct_taken_vc == 3'(v)) begin
           fct_pending[v] <= 1'b0;

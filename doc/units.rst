@@ -50,11 +50,53 @@ memory one cycle after the grant through a register placed at the macros.
 Once every entry of a frame has been granted, the writer pulses
 ``post_valid`` for one cycle, in the cycle after the last grant or later,
 with the VC and the frame's payload words (2 to 64). The top level turns the
-two writers' posts into ``tx_post`` and ``tx_post_words`` per VC. The
-transmit engine sets ``tx_slot_busy[v]`` in the cycle after the post and clears it once the
-frame has been sent in full once. A writer starts a frame on VC ``v`` only
-while ``tx_slot_busy[v]`` is low and it has no frame of its own in progress
-there. The engine reads a frame no earlier than the cycle after its post.
+two writers' posts into ``tx_post`` and ``tx_post_words`` per VC, and the
+transmit engine reports the state of each slot back to the writers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Driver
+     - Meaning
+   * - ``tx_post[v]``, ``tx_post_words[7v+6:7v]``
+     - top level
+     - a frame of the given payload words stands in slot ``v``; one cycle
+   * - ``tx_slot_busy[v]``
+     - transmit engine
+     - slot ``v`` holds a posted frame that has not yet been sent in full,
+       from the cycle after the post
+   * - ``tx_slot_safe[6v+5:6v]``
+     - transmit engine
+     - entries of slot ``v``, counted from entry 0, that may be overwritten
+       while ``tx_slot_busy[v]`` is high (0 to 32)
+
+The engine copies each entry of a new frame into the retry buffer as it sends
+it, and an entry whose copy has been written is safe. ``tx_slot_safe[v]`` is
+zero in the cycle after the post and rises by one with each copy. It becomes
+32 when the frame's last entry has been copied, so entries past the frame's
+end are released only then. It is 32 whenever the slot is not busy.
+
+A writer posts a frame on VC ``v`` only while ``tx_slot_busy[v]`` is low and
+only after its own previous post on ``v`` has shown in ``tx_slot_busy[v]``.
+It may write the next frame into the slot before that, entry ``i`` only while
+``tx_slot_busy[v]`` is low or ``i`` is below ``tx_slot_safe[v]``. The slave
+writes the entries of a write frame in address order (header, beats, then
+the strobe entries) behind the engine in this way, and holds the finished
+frame until the slot is free. The master writes a reply frame only into a
+slot that is not busy. The engine reads a frame no earlier than the cycle
+after its post.
+
+When a replay aborts a new frame, the frame stays posted and
+``tx_slot_safe[v]`` keeps its count ``w`` until the frame is sent again, so
+the writer cannot overwrite more of it. The frame is resent with the same
+sequence number. Its entries below ``w`` are read back from the retry buffer
+slot of that number, and the rest come from the transmit buffer and are
+copied as before. The retry buffer has a single port, and the resend reads
+it at issue while the copies are written three cycles after issue. The reads
+therefore never meet a write, because a resend with entries in the retry
+buffer is always the first new frame after a replay and its retry entries
+come first.
 
 Receive buffer
 --------------

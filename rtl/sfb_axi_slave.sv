@@ -46,6 +46,7 @@ module sfb_axi_slave (
   output logic [2:0]   post_vc,
   output logic [6:0]   post_words,
   input  logic [7:0]   tx_slot_busy,
+  input  logic [47:0]  tx_slot_safe,
   output logic         rd_alloc_valid,
   input  logic         rd_alloc_ready,
   output logic [3:0]   rd_alloc_id,
@@ -204,15 +205,26 @@ module sfb_axi_slave (
   // transmit buffer stage, shared by write and read frames
   logic       stage_free;
   logic       stage_last;
-  logic [2:0] stage_vc;
-  logic [6:0] stage_words;
+  logic       stage_read;
   logic [7:0] own_busy;
   logic       post_seen;
   logic       post_settled;
   logic [2:0] post_seen_vc;
   logic [2:0] post_settled_vc;
   logic [7:0] slot_busy;
+  logic [5:0] slot_safe [8];
   logic [7:0] slot_open;
+  logic       last_granted;
+  logic       write_last_load;
+  logic       write_unposted;
+  logic       write_granted;
+  logic       write_fire;
+  logic [2:0] write_post_vc;
+  logic [6:0] write_post_words;
+  logic       read_unposted;
+  logic       read_granted;
+  logic       read_fire;
+  logic [2:0] read_post_vc;
 
   assign stage_free = !txb_req || txb_gnt;
   assign slot_open  = ~slot_busy & ~own_busy;
@@ -242,7 +254,9 @@ module sfb_axi_slave (
   logic [4:0]   frame_beats;
   logic [4:0]   frame_beat;
   logic [1:0]   strobe_entry;
-  logic [63:0]  strobe_bits;
+  logic [215:0] strobe_bits;
+  logic [255:0] strobe_all;
+  logic [63:0]  strobe_word;
 
   logic [2:0]   aw_vc;
   logic         aw_send;
@@ -251,6 +265,7 @@ module sfb_axi_slave (
   logic         write_active;
   logic         write_load;
   logic         frame_end;
+  logic         entry_clear;
   logic         burst_sent;
   logic         burst_drained;
   logic         burst_done;
@@ -314,24 +329,26 @@ module sfb_axi_slave (
   assign piece_beats = (frame_left >= 9'd16) ? 5'd16 : frame_left[4:0];
 
   // read frames go ahead of write entries, since they are one entry each
-  assign read_load  = tags_held != '0 && stage_free && slot_open[read_vc] && !link_flush;
+  assign read_load  = tags_held != '0 && stage_free && slot_open[read_vc] && (!read_unposted || read_fire) && !link_flush;
   assign read_header = {2'b00, 1'b1, read_qos, read_prot, read_cache, read_lock, read_burst, read_size,
                         piece_beats - 5'd1, tag_fifo[tag_read], KIND_READ};
 
-  // write production
+  // write production. entries are written in address order, strobes last, so that a frame can
+  // follow the engine into a busy slot as far as the engine's safe count allows.
   assign write_active = write_state == WRITE_HEADER || write_state == WRITE_BEATS || write_state == WRITE_STROBE;
-  assign frame_end    = frame_beat == frame_beats + 5'd1;
+  assign frame_end    = strobe_entry == frame_beats[4:3];
+  assign entry_clear  = !slot_busy[write_vc] || {1'b0, write_entry_addr[4:0]} < slot_safe[write_vc];
 
   always_comb begin
     write_load = 1'b0;
     w_take     = 1'b0;
     unique case (write_state)
-      WRITE_HEADER: write_load = stage_free && !read_load && slot_open[write_vc] && !link_flush;
+      WRITE_HEADER: write_load = stage_free && !read_load && !own_busy[write_vc] && entry_clear && !link_flush;
       WRITE_BEATS: begin
-        write_load = stage_free && !read_load && w_valid;
+        write_load = stage_free && !read_load && w_valid && entry_clear;
         w_take     = write_load;
       end
-      WRITE_STROBE: write_load = stage_free && !read_load;
+      WRITE_STROBE: write_load = stage_free && !read_load && entry_clear && (!frame_end || !write_unposted || write_fire);
       WRITE_DRAIN:  w_take     = w_valid;
       default: begin
         write_load = 1'b0;
@@ -362,7 +379,7 @@ module sfb_axi_slave (
       end
       WRITE_STROBE: begin
         write_entry_addr = {write_vc, frame_beats + 5'd2 + {3'd0, strobe_entry}};
-        write_entry_data = strobe_bits;
+        write_entry_data = strobe_word;
         write_entry_flag[FLAG_LAST]     = frame_end;
         write_entry_flag[FLAG_LOW_ONLY] = frame_end && !frame_beats[2];
       end
@@ -392,7 +409,7 @@ module sfb_axi_slave (
         WRITE_BEATS: begin
           if (write_load) begin
             frame_beat <= frame_beat + 5'd1;
-            if (frame_beat[2:0] == 3'd7 || frame_beat == frame_beats) begin
+            if (frame_beat == frame_beats) begin
               write_state <= WRITE_STROBE;
             end
           end
@@ -401,12 +418,8 @@ module sfb_axi_slave (
         WRITE_STROBE: begin
           if (write_load) begin
             strobe_entry <= strobe_entry + 2'd1;
-            if (!frame_end) begin
-              write_state <= WRITE_BEATS;
-            end else if (beats_left != 9'd0) begin
-              write_state <= WRITE_HEADER;
-            end else begin
-              write_state <= WRITE_IDLE;
+            if (frame_end) begin
+              write_state <= (beats_left != 9'd0) ? WRITE_HEADER : WRITE_IDLE;
             end
           end
         end
@@ -463,10 +476,18 @@ module sfb_axi_slave (
     frame_step_base <= frame_base + (32'd27 << write_size);
 
     if (write_state == WRITE_BEATS && write_load) begin
-      if (frame_beat[2:0] == 3'd0) begin
-        strobe_bits <= {56'd0, w_strb};
-      end else begin
-        strobe_bits[8 * frame_beat[2:0] +: 8] <= w_strb;
+      strobe_bits[8 * frame_beat +: 8] <= w_strb;
+    end
+  end
+
+  // strobe entry, bytes past the frame's last beat are zero
+  assign strobe_all = {40'd0, strobe_bits};
+
+  always_comb begin
+    strobe_word = strobe_all[64 * strobe_entry +: 64];
+    for (int j = 0; j < 8; j++) begin
+      if ({strobe_entry, 3'(j)} > frame_beats) begin
+        strobe_word[8 * j +: 8] = 8'h00;
       end
     end
   end
@@ -640,6 +661,55 @@ module sfb_axi_slave (
   assign rd_alloc_id   = read_id;
   assign rd_alloc_last = alloc_left <= 9'd16;
 
+  // a frame is posted once its last entry is granted and its slot has emptied. a write frame
+  // written behind the engine may wait there, so read and write frames keep their own post, and
+  // the write post goes first when both are due.
+  assign last_granted    = txb_gnt && stage_last;
+  assign write_last_load = write_load && write_state == WRITE_STROBE && frame_end;
+  assign write_fire      = (write_granted || (last_granted && !stage_read)) && !slot_busy[write_post_vc] && !link_flush;
+  assign read_fire       = (read_granted || (last_granted && stage_read)) && !write_fire && !link_flush;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_unposted <= 1'b0;
+      write_granted  <= 1'b0;
+      read_unposted  <= 1'b0;
+      read_granted   <= 1'b0;
+    end else if (link_flush) begin
+      write_unposted <= 1'b0;
+      write_granted  <= 1'b0;
+      read_unposted  <= 1'b0;
+      read_granted   <= 1'b0;
+    end else begin
+      if (write_last_load) begin
+        write_unposted <= 1'b1;
+      end else if (write_fire) begin
+        write_unposted <= 1'b0;
+      end
+      if (write_fire) begin
+        write_granted <= 1'b0;
+      end else if (last_granted && !stage_read) begin
+        write_granted <= 1'b1;
+      end
+      if (read_load) begin
+        read_unposted <= 1'b1;
+      end else if (read_fire) begin
+        read_unposted <= 1'b0;
+      end
+      if (read_fire) begin
+        read_granted <= 1'b0;
+      end else if (last_granted && stage_read) begin
+        read_granted <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < 8; v++) begin
+      slot_safe[v] <= tx_slot_safe[6 * v +: 6];
+    end
+  end
+
   // stage register ahead of the port
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -653,7 +723,7 @@ module sfb_axi_slave (
       if (stage_free) begin
         txb_req <= read_load || write_load;
       end
-      post_valid <= txb_gnt && stage_last && !link_flush;
+      post_valid   <= write_fire || read_fire;
       post_seen    <= post_valid;
       post_settled <= post_seen;
       slot_busy    <= tx_slot_busy;
@@ -679,22 +749,32 @@ module sfb_axi_slave (
 
   always_ff @(posedge clk) begin
     if (read_load) begin
-      txb_addr    <= {read_vc, 5'd0};
-      txb_data    <= {piece_addr, read_header};
-      txb_flag    <= 16'(1) << FLAG_LAST;
-      stage_last  <= 1'b1;
-      stage_vc    <= read_vc;
-      stage_words <= 7'd2;
+      txb_addr   <= {read_vc, 5'd0};
+      txb_data   <= {piece_addr, read_header};
+      txb_flag   <= 16'(1) << FLAG_LAST;
+      stage_last <= 1'b1;
+      stage_read <= 1'b1;
     end else if (write_load) begin
-      txb_addr    <= write_entry_addr;
-      txb_data    <= write_entry_data;
-      txb_flag    <= write_entry_flag;
-      stage_last  <= write_state == WRITE_STROBE && frame_end;
-      stage_vc    <= write_vc;
-      stage_words <= write_frame_words(frame_beats);
+      txb_addr   <= write_entry_addr;
+      txb_data   <= write_entry_data;
+      txb_flag   <= write_entry_flag;
+      stage_last <= write_state == WRITE_STROBE && frame_end;
+      stage_read <= 1'b0;
     end
-    post_vc      <= stage_vc;
-    post_words   <= stage_words;
+    if (read_load) begin
+      read_post_vc <= read_vc;
+    end
+    if (write_last_load) begin
+      write_post_vc    <= write_vc;
+      write_post_words <= write_frame_words(frame_beats);
+    end
+    if (write_fire) begin
+      post_vc    <= write_post_vc;
+      post_words <= write_post_words;
+    end else begin
+      post_vc    <= read_post_vc;
+      post_words <= 7'd2;
+    end
     post_seen_vc    <= post_vc;
     post_settled_vc <= post_seen_vc;
   end

@@ -209,6 +209,7 @@ module sfb_bridge #(
   logic [7:0]        tx_post;
   logic [55:0]       tx_post_words;
   logic [7:0]        tx_slot_busy;
+  logic [47:0]       tx_slot_safe;
 
   // receive buffer
   logic              rxb_wr_en;
@@ -313,6 +314,7 @@ module sfb_bridge #(
     .tx_post          (tx_post),
     .tx_post_words    (tx_post_words),
     .tx_slot_busy     (tx_slot_busy),
+    .tx_slot_safe     (tx_slot_safe),
     .rxc_valid        (rxc_valid),
     .rxc_word0        (rxc_word0),
     .rxc_word1        (rxc_word1),
@@ -384,6 +386,7 @@ module sfb_bridge #(
     .post_vc          (slave_post_vc),
     .post_words       (slave_post_words),
     .tx_slot_busy     (tx_slot_busy),
+    .tx_slot_safe     (tx_slot_safe),
     .rd_alloc_valid   (rd_alloc_valid),
     .rd_alloc_ready   (rd_alloc_ready),
     .rd_alloc_id      (rd_alloc_id),

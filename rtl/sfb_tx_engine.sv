@@ -17,6 +17,7 @@ module sfb_tx_engine (
   input  logic [7:0]   tx_post,
   input  logic [55:0]  tx_post_words,
   output logic [7:0]   tx_slot_busy,
+  output logic [47:0]  tx_slot_safe,
   input  logic [1:0]   rxc_valid,
   input  logic [31:0]  rxc_word0,
   input  logic [31:0]  rxc_word1,
@@ -56,6 +57,8 @@ module sfb_tx_engine (
     logic       low_only;
     logic       odd;
     logic       replay;
+    logic       retry;
+    logic       last;
     logic [2:0] vc;
     logic [7:0] seq;
     logic [6:0] words;
@@ -97,6 +100,7 @@ module sfb_tx_engine (
   logic [7:0]  sent_count [8];
   logic [7:0]  under_reserve;
   logic [9:0]  window_timer;
+  logic [5:0]  safe [8];
 
   // new frames issued and not yet committed, oldest first
   logic [1:0]  flight_valid;
@@ -123,6 +127,7 @@ module sfb_tx_engine (
   logic [6:0]  frame_words;
   logic [5:0]  frame_cycle;
   logic [4:0]  frame_last_entry;
+  logic [5:0]  frame_split;
 
   // pipeline
   step_t       issue;
@@ -154,6 +159,7 @@ module sfb_tx_engine (
   logic [2:0]  start_vc;
   logic [6:0]  start_words;
   logic [4:0]  start_last_entry;
+  logic [5:0]  start_split;
   logic        urgent;
   logic        any_pending;
   logic [6:0]  ack_wait;
@@ -390,10 +396,12 @@ module sfb_tx_engine (
       start_seq = replay_request ? oldest : replay_next;
       start_vc = table_vc[start_seq[2:0]];
       start_words = table_words[start_seq[2:0]];
+      start_split = 6'd32;
     end else begin
       start_seq = issue_seq;
       start_vc = chosen_vc;
       start_words = post_words[chosen_vc];
+      start_split = safe[chosen_vc];
     end
     start_last_entry = 5'((start_words - 7'd1) >> 1);
   end
@@ -406,6 +414,8 @@ module sfb_tx_engine (
       issue.read = 1'b1;
       issue.odd = start_words[0];
       issue.replay = start_replay;
+      issue.retry = start_split != 6'd0;
+      issue.last = start_last_entry == 5'd0;
       issue.vc = start_vc;
       issue.seq = start_seq;
       issue.words = start_words;
@@ -417,6 +427,8 @@ module sfb_tx_engine (
       issue.low_only = issue.read && frame_cycle[4:0] == frame_last_entry && frame_words[0];
       issue.odd = frame_words[0];
       issue.replay = frame_replay;
+      issue.retry = {1'b0, frame_cycle[4:0]} < frame_split;
+      issue.last = frame_cycle[4:0] == frame_last_entry;
       issue.vc = frame_vc;
       issue.seq = frame_seq;
       issue.words = frame_words;
@@ -441,6 +453,7 @@ module sfb_tx_engine (
       frame_words <= '0;
       frame_cycle <= '0;
       frame_last_entry <= '0;
+      frame_split <= '0;
     end else if (link_flush) begin
       frame_busy <= 1'b0;
     end else if (start_frame) begin
@@ -451,6 +464,7 @@ module sfb_tx_engine (
       frame_words <= start_words;
       frame_cycle <= 6'd1;
       frame_last_entry <= start_last_entry;
+      frame_split <= start_split;
     end else if (continue_frame) begin
       frame_cycle <= frame_cycle + 6'd1;
       if (issue.edf) begin
@@ -497,7 +511,7 @@ module sfb_tx_engine (
       txb_rd_en <= 1'b0;
       txb_rd_addr <= '0;
     end else begin
-      txb_rd_en <= issue.read && !issue.replay;
+      txb_rd_en <= issue.read && !issue.retry;
       txb_rd_addr <= {issue.vc, issue.entry};
     end
   end
@@ -509,17 +523,19 @@ module sfb_tx_engine (
     rtb_data_q <= {rtb_rd_data[83:48], rtb_rd_data[35:0]};
   end
 
-  // replays read the retry buffer at issue and new frames are copied in at the output step.
-  // the two never meet, because a replay starts by dropping every step not yet pushed and new
-  // frames wait for the replay to end, so the write takes the port without looking at the issue.
-  assign rtb_write = push && stage_d.read && !stage_d.replay;
+  // retry entries are read at issue and transmit buffer entries are copied in at the output
+  // step, so the write takes the port without looking at the issue. the two never meet. a replay
+  // starts by dropping every step not yet pushed, and only the first new frame after a replay
+  // has retry entries. within a frame the retry entries come first, and the first copy is
+  // written three cycles after the last retry read.
+  assign rtb_write = push && stage_d.read && !stage_d.retry;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rtb_en <= 1'b0;
       rtb_we <= 1'b0;
     end else begin
-      rtb_en <= (issue.read && issue.replay) || rtb_write;
+      rtb_en <= (issue.read && issue.retry) || rtb_write;
       rtb_we <= rtb_write;
     end
   end
@@ -535,7 +551,7 @@ module sfb_tx_engine (
 
   // payload realignment, sdf and edf
   always_comb begin
-    if (stage_d.replay) begin
+    if (stage_d.retry) begin
       entry_data = {rtb_data_q[67:36], rtb_data_q[31:0]};
       entry_flag = {rtb_data_q[71:68], rtb_data_q[35:32]};
     end else begin
@@ -838,6 +854,34 @@ module sfb_tx_engine (
       if (tx_post[v]) begin
         post_words[v] <= tx_post_words[7 * v +: 7];
       end
+    end
+  end
+
+  // entries of the posted frame already copied to the retry buffer. the count stays put while
+  // the frame is aborted, and the resend reads those entries back from the retry buffer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int v = 0; v < 8; v++) begin
+        safe[v] <= 6'd32;
+      end
+    end else if (link_flush) begin
+      for (int v = 0; v < 8; v++) begin
+        safe[v] <= 6'd32;
+      end
+    end else begin
+      for (int v = 0; v < 8; v++) begin
+        if (tx_post[v]) begin
+          safe[v] <= 6'd0;
+        end else if (rtb_write && stage_d.vc == 3'(v)) begin
+          safe[v] <= stage_d.last ? 6'd32 : {1'b0, stage_d.entry} + 6'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      tx_slot_safe[6 * v +: 6] = safe[v];
     end
   end
 

@@ -584,11 +584,27 @@ Throughput
 
 One largest write frame takes 33 cycles on the link, against 37 cycles a
 frame for four lanes at 2.5 Gbaud (64 data bits a cycle at 140 MHz is
-8.96 Gbit/s, against 8 Gbit/s of lane data). In one-way traffic the transmit
-and receive figures are therefore 33 cycles a frame. In two-way traffic each
-received frame owes an ACK and, once drained, an FCT. Both ride in the free
-slot beside the EDF of a largest write frame, but a frame of even length has
-none, so the two-way figure is up to 34 cycles. It is recorded, not bounded.
+8.96 Gbit/s, against 8 Gbit/s of lane data). The specification's bound is 33
+cycles a largest frame in each direction in one-way traffic, in which the far
+end only acknowledges and returns credit.
+
+Each VC holds one frame at the receiver, so a frame on a VC can start only
+once the FCT for the previous frame on that VC has come back. The round trip
+from the EDF to the returned credit is about nine cycles (far-end commit,
+FCT, decode, credit, selection), so a stream of frames on one VC runs at
+about 42 cycles a frame, and only frames that alternate between VCs reach 33.
+Frames arriving from the far end on several VCs do reach 33. An AXI4 write
+burst, however, goes on the one VC that its ID maps to, and AXI4 gives the W
+beats of one burst before those of the next, so a long burst is sent one VC
+at a time. The transmit figure of a long-burst stream is therefore bounded by
+the credit round trip, not by the buffers or the engines.
+
+Bursts of one largest frame each, on IDs spread over four VCs, alternate VCs
+but each owes a write response. Every such response costs the transmitter an
+ACK and an FCT, two control words a frame against one free slot beside each
+EDF, so that stream runs at about 34 cycles a frame. In two-way traffic each
+received frame owes an ACK and, once drained, an FCT in the same way. The
+two-way figure is recorded, not bounded.
 
 Clocks and resets
 -----------------

@@ -858,7 +858,12 @@ module sfb_axi_master (
         if (read_hit[v] && read_active[v] && read_count[v] == 4'd0) begin
           read_resp[v] <= {30'h0, r_resp_q};
         end else if (read_hit[v] && read_active[v]) begin
-          read_resp[v][2 * read_count[v] +: 2] <= r_resp_q;
+          // constant slices only, because yosys writes a variable slice as an out-of-range select that verilator misreads
+          for (int beat = 1; beat < 16; beat++) begin
+            if (read_count[v] == 4'(beat)) begin
+              read_resp[v][2 * beat +: 2] <= r_resp_q;
+            end
+          end
         end
 
         if (link_flush) begin

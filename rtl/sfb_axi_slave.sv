@@ -475,8 +475,13 @@ module sfb_axi_slave (
     // the next frame's base runs one cycle behind frame_base, which changes at least three cycles before it is used again
     frame_step_base <= frame_base + (32'd27 << write_size);
 
+    // constant slices only, because yosys writes a variable slice as an out-of-range select that verilator misreads
     if (write_state == WRITE_BEATS && write_load) begin
-      strobe_bits[8 * frame_beat +: 8] <= w_strb;
+      for (int beat = 0; beat < 27; beat++) begin
+        if (frame_beat == 5'(beat)) begin
+          strobe_bits[8 * beat +: 8] <= w_strb;
+        end
+      end
     end
   end
 

@@ -1,5 +1,5 @@
 module sfb_bridge #(
-  parameter int READ_TRACKERS = 16
+  parameter int READ_TRACKERS = 8
 ) (
   // clocks, resets, test
   input  logic         clk,

@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
-.PHONY: all ci test kit-names kit-names-planted lock-check signoff-fast signoff-early
+.PHONY: all ci test ci-checks ci-flow kit-names kit-names-planted signoff-fast signoff-early
 
 all: bench place
 
@@ -18,7 +18,16 @@ kit-names:
 kit-names-planted:
 	! tclsh scripts/check_kit_names.tcl tests/cases/kit_name_planted.sv
 
+# sign-off groups that need only the sources: the lock, the bench, coverage and mutants
 signoff-fast:
-	signoff run signoff/sfb_bridge.toml --only lock,design,bench
+	signoff run signoff/sfb_bridge.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/fast
 
-test ci: kit-names kit-names-planted signoff-fast ci-place signoff-early floorplan-check
+# constraints and taps of the placed design in both modes
+signoff-early: $(FLOW_BUILD)/8_detail_place.odb
+	signoff run signoff/sfb_bridge.toml --early $(FLOW_BUILD)/8_detail_place.odb --out build/signoff/early
+
+ci-checks: kit-names kit-names-planted signoff-fast
+
+ci-flow: ci-place floorplan-check floorplan-check-planted signoff-early
+
+test ci: ci-checks ci-flow

@@ -66,7 +66,6 @@ set db [ord::get_db]
 puts "floorplan: [regroup_ties $block [$db findMaster sg13g2_tielo] L_LO tie_low] low ties"
 puts "floorplan: [regroup_ties $block [$db findMaster sg13g2_tiehi] L_HI tie_high] high ties"
 
-
 # outline from 52% utilization over cells and macros, 1.6:1, rows of 3.78 um and sites of 0.48 um
 set cell_area 0
 set macro_area 0

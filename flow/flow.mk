@@ -1,4 +1,4 @@
-# physical flow for sfb_bridge: orfs synthesis, then the project's own openroad stages
+# paths and tools; orfs synthesizes, the later stages are the project's own openroad scripts
 SFB_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(SFB_ROOT)/build/flow
 FLOW_PLATFORM = $(FLOW_BUILD)/platform
@@ -40,10 +40,13 @@ define stage
 	@$(OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: flow-platform flow-synth flow-floorplan flow-macros flow-pins flow-scan flow-grid \
+.PHONY: flow-clean flow-platform flow-synth flow-floorplan flow-macros flow-pins flow-scan flow-grid \
         flow-global-place flow-detail-place flow-place place flow-images flow-report flow-check \
         ci-place ci-place-planted
 FORCE:
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
 
 # platform
 $(FLOW_STAMPS)/platform.sum: FORCE
@@ -57,7 +60,7 @@ flow-platform: $(FLOW_PLATFORM)/.ready
 
 # synthesis
 $(FLOW_STAMPS)/synth.sum: FORCE $(FLOW_PLATFORM)/.ready
-	$(call stamp,$(SFB_RTL) $(SFB_SDC) $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/synth_keep.tcl $(FLOW_STAMPS)/platform.sum,$(FLOW_THREADS))
+	$(call stamp,$(SFB_RTL) $(SFB_ROOT)/constraints/sfb_bridge.func.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/synth_keep.tcl $(FLOW_STAMPS)/platform.sum,$(FLOW_THREADS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sum
 	@echo "flow: synthesis"
@@ -122,7 +125,7 @@ flow-check: $(FLOW_BUILD)/7_global_place.odb
 	    || { grep -E "^check:|ERROR" $(FLOW_LOGS)/check_$$mode.log; exit 1; }; \
 	done
 
-ci-place: flow-check
+ci-place: flow-check ci-place-planted
 
 # the same check must fail on a constraint that names a missing port
 ci-place-planted: $(FLOW_BUILD)/7_global_place.odb
@@ -131,4 +134,26 @@ ci-place-planted: $(FLOW_BUILD)/7_global_place.odb
 	  echo "flow: the planted constraint passed the check"; exit 1; \
 	else \
 	  grep -E "^check:" $(FLOW_LOGS)/check_planted.log; echo "flow: planted constraint caught"; \
+	fi
+
+# ci: outline and starting utilization, memories, keep-outs, pins, scan and layers of the placed design
+FLOORPLAN_CHECK = $(OPENROAD) $(FLOW_SCRIPTS)/check_floorplan.tcl
+
+floorplan-check: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/8_detail_place.odb
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: floorplan check"
+	@CHECK_DB=$(FLOW_BUILD)/2_floorplan.odb CHECK_START_UTILIZATION=1 $(FLOORPLAN_CHECK) > $(FLOW_LOGS)/floorplan_start.log 2>&1 \
+	  || { grep -E "^check:|ERROR" $(FLOW_LOGS)/floorplan_start.log; exit 1; }
+	@CHECK_DB=$(FLOW_BUILD)/8_detail_place.odb $(FLOORPLAN_CHECK) > $(FLOW_LOGS)/floorplan.log 2>&1 \
+	  || { grep -E "^check:|ERROR" $(FLOW_LOGS)/floorplan.log; exit 1; }
+	@grep -E "^check:" $(FLOW_LOGS)/floorplan_start.log $(FLOW_LOGS)/floorplan.log | sed 's/^[^:]*://'
+
+# the same check must fail on a turned memory and two swapped pins
+floorplan-check-planted: $(FLOW_BUILD)/8_detail_place.odb
+	@mkdir -p $(FLOW_LOGS)
+	@$(OPENROAD) $(SFB_ROOT)/tests/cases/floorplan_damage.tcl > $(FLOW_LOGS)/floorplan_damage.log 2>&1
+	@if CHECK_DB=$(FLOW_BUILD)/check_damaged.odb $(FLOORPLAN_CHECK) > $(FLOW_LOGS)/floorplan_planted.log 2>&1; then \
+	  echo "flow: the damaged floorplan passed the check"; exit 1; \
+	else \
+	  grep -E "^check:" $(FLOW_LOGS)/floorplan_planted.log; echo "flow: damaged floorplan caught"; \
 	fi

@@ -11,11 +11,11 @@ add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
 
 # the clock roots stay the buffers that the wrappers chose; the resizer must still be free to
 # buffer the nets into memories and clock gates, so those are not held
 set_dont_touch [get_cells *_root.u_cell]
-set_voltage_domain -name CORE -power VDD -ground VSS
 
 # cell rows on Metal1, fed from TopMetal1 straps, which are the block's supply pins;
 # the processor's TopMetal2 grid crosses them from above

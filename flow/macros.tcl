@@ -28,9 +28,9 @@ if {[dict size $macros] != [llength [concat $west_stack $east_stack]]} {
 set channel [ord::microns_to_dbu 60]
 set halo [ord::microns_to_dbu 20]
 set core [$block getCoreArea]
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
 
 proc place_stack {names side} {
   global block macros channel halo core row_height site_width
@@ -71,8 +71,17 @@ set east_boxes [place_stack $east_stack east]
 # the south band lies below both stacks and their lowest channels
 set band_top [expr {min([lindex $west_boxes 0 1], [lindex $east_boxes 0 1]) - $channel}]
 set band [ord::dbu_to_microns [expr {$band_top - [$core yMin]}]]
-set centre [ord::dbu_to_microns [expr {[lindex $east_boxes 0 0] - [lindex $west_boxes 0 2]}]]
+set east_edge [tcl::mathfunc::min {*}[lmap box $east_boxes {lindex $box 0}]]
+set west_edge [tcl::mathfunc::max {*}[lmap box $west_boxes {lindex $box 2}]]
+set centre [ord::dbu_to_microns [expr {$east_edge - $west_edge}]]
 puts [format "macros: south band %.1f um tall, %.1f um between the stacks" $band $centre]
+foreach boxes [list $west_boxes $east_boxes] side {west east} {
+  set gaps {}
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    lappend gaps [format %.2f [ord::dbu_to_microns [expr {[lindex $boxes $index 1] - [lindex $boxes [expr {$index - 1}] 3]}]]]
+  }
+  puts "macros: $side stack gaps from the bottom $gaps um"
+}
 if {$band < 300 || $centre < 300} {
   utl::error FLW 3 "macros: the stacks leave too little room for the logic"
 }

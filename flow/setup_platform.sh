@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# run-time copy of the ORFS ihp-sg13g2 platform, with the project's SRAMs, tracks and layer stack
 set -euo pipefail
 
+# stock platform, copied outside the repository
 target=${1:?usage: setup_platform.sh TARGET_DIR}
 stock=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -22,3 +22,89 @@ sdc = ["constraints/sfb_bridge.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sfb_bridge.shift.sdc"]
+
+# functional ports in shift keep their functional budgets, so that shift
+# paths through them stay bounded while the tester holds them
+[[timing.port]]
+name = ["lrx_*", "ltx_*"]
+modes = ["shift"]
+input_ns = [0.1, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["s_axi_*", "m_axi_*"]
+modes = ["shift"]
+input_ns = [0.1, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = ["reg_*"]
+modes = ["shift"]
+input_ns = [0.1, 18.0]
+output_ns = [0.0, 18.0]
+
+# the tester reaches the scan ports through the processor's test access
+# logic, which takes a quarter of the period each way
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.1, 1.785]
+output_ns = [0.0, 1.785]
+
+# register port handshake, both ways through two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.port_request"]
+reason = "four-phase request from the register port clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.core_acknowledge"]
+reason = "four-phase acknowledge from the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.hold_write", "u_reg_port.hold_address", "u_reg_port.hold_write_data"]
+reason = "held while the request is high, taken once the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_read_data"]
+reason = "held while the acknowledge is high, taken once the synchronized acknowledge rises"
+
+# resets and test mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through the reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives the reset pins directly"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "held by the tester for a whole mode"
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement"
+
+# constant outputs of the master
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awid[3]", "m_axi_arid[3]", "m_axi_awlen[7]", "m_axi_awlen[6]", "m_axi_awlen[5]", "m_axi_arlen[7]", "m_axi_arlen[6]", "m_axi_arlen[5]", "m_axi_arlen[4]"]
+reason = "the master issues every request with its VC number (0 to 7) as ID, a write frame holds at most 27 beats and a read piece at most 16"

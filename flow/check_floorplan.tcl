@@ -1,0 +1,225 @@
+source $::env(SFB_ROOT)/flow/load.tcl
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/7_global_place.odb"}]
+read_db $database
+set block [ord::get_db_block]
+set failures {}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+# outline: 1.6:1, and the starting utilization of the floorplan stage
+set core [$block getCoreArea]
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+set ratio [expr {$core_width / $core_height}]
+if {abs($ratio - 1.6) > 0.02} {
+  lappend failures "outline: core is [format %.3f $ratio]:1"
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {[info exists ::env(CHECK_START_UTILIZATION)]} {
+  if {abs($utilization - 52.0) > 1.0} {
+    lappend failures "utilization: [format %.1f $utilization]% at the floorplan, against 52%"
+  }
+} elseif {$utilization > 62.0} {
+  lappend failures "utilization: [format %.1f $utilization]% placed, above the 62% that routes"
+}
+puts "check: core [format %.1f $core_width] x [format %.1f $core_height] um, utilization [format %.1f $utilization]%"
+
+# the floorplan stage has no memories or pins placed yet
+if {[info exists ::env(CHECK_START_UTILIZATION)]} {
+  foreach failure $failures {
+    puts "check: $failure"
+  }
+  if {[llength $failures]} {
+    utl::error FLW 31 "check: [llength $failures] outline failures"
+  }
+  puts "check: outline clean"
+  exit
+}
+
+# memories: two stacks, lowest R0, then facing pairs MX below R0, 60 um channels, 20 um halos
+set stacks {
+  west {u_rxb_flag u_rxb_data_lo u_rxb_data_hi u_rob_lo u_rob_hi}
+  east {u_rtb_lo u_rtb_hi u_txb_flag u_txb_data_lo u_txb_data_hi}
+}
+set memory_boxes {}
+dict for {side names} $stacks {
+  set below ""
+  set index 0
+  foreach name $names {
+    set inst [$block findInst $name.u_macro]
+    if {$inst eq "NULL"} {
+      lappend failures "$name: no memory"
+      continue
+    }
+    set box [$inst getBBox]
+    lappend memory_boxes $box
+    set expected [expr {$index % 2 ? "MX" : "R0"}]
+    if {[$inst getOrient] ne $expected} {
+      lappend failures "$name: [$inst getOrient], expected $expected"
+    }
+    if {$side eq "west" && [$box xMin] != [$core xMin]} {
+      lappend failures "$name: not against the west edge"
+    }
+    if {$side eq "east" && [um [expr {[$core xMax] - [$box xMax]}]] > 0.5} {
+      lappend failures "$name: not against the east edge"
+    }
+    if {$below ne ""} {
+      set gap [um [expr {[$box yMin] - [$below yMax]}]]
+      set wanted [expr {$index % 2 ? 20.0 : 60.0}]
+      if {$gap < $wanted || $gap > $wanted + 5.0} {
+        lappend failures "$name: [format %.1f $gap] um above the memory below, expected $wanted"
+      }
+    } elseif {[um [expr {[$box yMin] - [$core yMin]}]] < 300.0} {
+      lappend failures "$name: lowest memory leaves a south band under 300 um"
+    }
+    set below $box
+    incr index
+  }
+}
+
+# keep-outs: no cell centre inside a memory's box or a halo blockage; global placement is not
+# legal yet, so a cell may still straddle an edge there
+set keepouts $memory_boxes
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    lappend keepouts [$blockage getBBox]
+  }
+}
+if {[llength $keepouts] < [llength $memory_boxes] + 4} {
+  lappend failures "keep-outs: [expr {[llength $keepouts] - [llength $memory_boxes]}] halo blockages, expected one between each pair"
+}
+set intruders 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach keepout $keepouts {
+    if {$x > [$keepout xMin] && $x < [$keepout xMax] && $y > [$keepout yMin] && $y < [$keepout yMax]} {
+      incr intruders
+      break
+    }
+  }
+}
+if {$intruders} {
+  lappend failures "keep-outs: $intruders cells inside a memory or a halo"
+}
+
+# pins: the rtl's port order, buses lsb first; wide interfaces west to east on the south edge
+set ports {}
+set rtl [open $::env(SFB_ROOT)/rtl/sfb_bridge.sv]
+foreach line [split [read $rtl] \n] {
+  if {[regexp {^\s*(?:input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)} $line -> msb lsb name]} {
+    if {$msb eq ""} {
+      lappend ports $name
+    } else {
+      for {set bit $lsb} {$bit <= $msb} {incr bit} {
+        lappend ports "$name\[$bit\]"
+      }
+    }
+  }
+}
+close $rtl
+
+set die [$block getDieArea]
+set west_stack_bottom [[[$block findInst u_rxb_flag.u_macro] getBBox] yMin]
+set south {}
+foreach group {lrx_* s_axi_* ltx_* m_axi_*} {
+  foreach port $ports {
+    if {[string match $group $port]} {
+      lappend south $port
+    }
+  }
+}
+set last_x -1
+foreach port $ports {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    lappend failures "$port: not in the layout"
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+  if {$layer ni {Metal2 Metal3}} {
+    lappend failures "$port: pin on $layer"
+  }
+  if {$port in $south} {
+    if {[$box yMin] != [$die yMin]} {
+      lappend failures "$port: not on the south edge"
+    }
+    if {[$box xMin] <= $last_x} {
+      lappend failures "$port: out of order on the south edge"
+    }
+    set last_x [$box xMin]
+  } else {
+    if {[$box xMin] != [$die xMin]} {
+      lappend failures "$port: not on the west edge"
+    } elseif {[$box yMax] > $west_stack_bottom} {
+      lappend failures "$port: beside the west stack"
+    }
+  }
+}
+
+# scan: every flip-flop is a scan flip-flop, eight chains in and out
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr flops
+  } elseif {[string match sg13g2_df* $master]} {
+    incr plain
+  }
+}
+if {$plain} {
+  lappend failures "scan: $plain flip-flops without scan"
+}
+foreach prefix {scan_in scan_out} {
+  set count [llength [lsearch -all -glob $ports "$prefix\\\[*"]]
+  if {$count != 8} {
+    lappend failures "scan: $count $prefix ports, expected 8"
+  }
+}
+puts "check: $flops scan flip-flops"
+
+# layers: signals on Metal2 to Metal5, nothing on TopMetal2
+set platform_config [open $platform/config.mk]
+set settings [read $platform_config]
+close $platform_config
+foreach {key wanted} {MIN_ROUTING_LAYER Metal2 MAX_ROUTING_LAYER Metal5} {
+  if {![regexp "export $key\\s*\\??=\\s*(\\S+)" $settings -> value] || $value ne $wanted} {
+    lappend failures "layers: $key is not $wanted"
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal2"} {
+        lappend failures "layers: [$net getName] has a shape on TopMetal2"
+        break
+      }
+    }
+  }
+}
+
+foreach failure [lrange $failures 0 49] {
+  puts "check: $failure"
+}
+if {[llength $failures]} {
+  utl::error FLW 30 "check: [llength $failures] floorplan failures"
+}
+puts "check: floorplan, pins, scan and layers clean"

@@ -11,8 +11,9 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# placed layout
+# placed layout, and a small copy for the readme
 save_image -width 2400 $build/images/placed.png
+save_image -width 800 $build/images/placed_small.png
 
 # estimated congestion over the outline and the memories
 gui::set_display_controls "Instances/StdCells/*" visible false

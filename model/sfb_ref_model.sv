@@ -17,11 +17,23 @@ package sfb_ref_model;
 
   localparam logic [31:0] IDLE_WORD = 32'h0;
 
-  // error regions of both memories
+  // error regions of both memories; in the mixed region the response changes from beat to beat
   function automatic logic [1:0] region_response(logic [31:0] address);
+    logic [15:0] mixed;
     if (address[31:16] == 16'h00F0) return RESP_SLVERR;
     if (address[31:16] == 16'h00F1) return RESP_DECERR;
+    if (address[31:24] == 8'h08) begin
+      mixed = 16'(address[15:3]) * 16'h9E37;
+      if (mixed[15:13] == 3'd0) return RESP_SLVERR;
+      if (mixed[15:13] == 3'd1) return RESP_DECERR;
+    end
     return RESP_OKAY;
+  endfunction
+
+  // an exclusive read of the mixed region gets EXOKAY where a plain read gets OKAY
+  function automatic logic [1:0] read_response(logic [31:0] address, logic lock);
+    if (lock && address[31:24] == 8'h08 && region_response(address) == RESP_OKAY) return RESP_EXOKAY;
+    return region_response(address);
   endfunction
 
   // contents of a byte that was never written
@@ -633,10 +645,9 @@ package sfb_ref_model;
       ack_number = number;
     endfunction
 
-    // a frame broken by a framing error is nacked at once; one cut short by an sdf waits for the next sdf
-    function void abandon(bit broken = 0);
+    // an abandoned frame queues no nack: the next sdf shows the gap
+    function void abandon();
       link_frame frame;
-      if (in_frame && frame_live && broken) queue_nack(expected);
       if (in_frame && frame_live) begin
         frame = new();
         frame.vc = frame_vc;
@@ -691,7 +702,7 @@ package sfb_ref_model;
       logic [15:0] crc;
       if (frame_payload.size() < 2) begin
         framing_error();
-        abandon(1);
+        abandon();
         return;
       end
       if (frame_live) begin
@@ -752,13 +763,13 @@ package sfb_ref_model;
         frame_payload.push_back(word);
         if (frame_payload.size() > FRAME_MAX_WORDS) begin
           framing_error();
-          abandon(1);
+          abandon();
         end
         return;
       end
       if (flags != FLAGS_CONTROL || !known_character(word[7:0])) begin
         framing_error();
-        abandon(1);
+        abandon();
         return;
       end
       if (!control_word_good(word)) begin
@@ -811,12 +822,19 @@ package sfb_ref_model;
              || (is_char(word0, flags0, CHAR_SDF) && is_data(flags1));
         if (!legal) begin
           framing_error();
-          abandon(1);
+          abandon();
           return;
         end
       end else if (is_char(word1, flags1, CHAR_SDF)) begin
         take_word(word0, flags0);
         framing_error();
+        return;
+      end
+      // an sdf needs the first payload word beside it
+      if (is_char(word0, flags0, CHAR_SDF) && !is_data(flags1)) begin
+        framing_error();
+        abandon();
+        if (is_control(word1, flags1)) take_word(word1, flags1);
         return;
       end
       take_word(word0, flags0);

@@ -54,12 +54,16 @@ module sfb_axi_memory (
   bit  stall = 0;
   bit  interleave = 1;
   logic [7:0] target_mask = 8'hF0;
+  int  read_error_percent = 8;
 
   int  errors = 0;
   int  writes_done = 0;
   int  reads_done = 0;
   int  interleaved_beats = 0;
+  int  read_errors_given = 0;
+  int  flushed_beats = 0;
   longint cycle = 0;
+  longint clock_count = 0;
 
   byte_memory    memory;
   bench_channels channel;
@@ -71,9 +75,15 @@ module sfb_axi_memory (
     int           beat;
     longint       ready_cycle;
     bit           flushed;
+    longint       accept_clock;
+    int           strobed_after_flush;
     logic [1:0]   response;
     served_read   record;
   endclass
+
+  // beats that may still carry strobes after a restart: those already read from the receive buffer
+  localparam int FLUSH_DELAY = 8;
+  localparam int FLUSH_BEATS = 4;
 
   memory_burst write_bursts[$];
   memory_burst read_queue[16][$];
@@ -81,6 +91,7 @@ module sfb_axi_memory (
   logic [63:0] w_data[$];
   logic [7:0]  w_strobe[$];
   logic        w_last[$];
+  longint      w_clock[$];
   int          r_current;
   int          r_previous;
 
@@ -114,6 +125,8 @@ module sfb_axi_memory (
     burst.shape.qos = qos;
     burst.beat = 0;
     burst.flushed = channel.restart_window;
+    burst.accept_clock = clock_count;
+    burst.strobed_after_flush = 0;
     burst.epoch = -1;
     burst.response = RESP_OKAY;
     burst.expected = null;
@@ -161,7 +174,7 @@ module sfb_axi_memory (
       burst = write_bursts[0];
       last_expected = burst.beat == burst.shape.beats - 1;
       if (w_last[0] != last_expected) fail($sformatf("WLAST %0d on beat %0d of a %0d-beat burst", w_last[0], burst.beat, burst.shape.beats));
-      if (channel.restart_window) burst.flushed = 1;
+      if (channel.restart_window || (channel.flush_cycle >= 0 && burst.accept_clock <= channel.flush_cycle)) burst.flushed = 1;
       if (burst.expected != null && burst.beat < burst.expected.data.size()) begin
         if (w_strobe[0] != burst.expected.strobe[burst.beat] && !(burst.flushed && w_strobe[0] == 8'h00))
           fail($sformatf("W id %0d beat %0d strobe %02h, frame says %02h", burst.shape.id, burst.beat, w_strobe[0], burst.expected.strobe[burst.beat]));
@@ -169,12 +182,14 @@ module sfb_axi_memory (
           if (w_strobe[0][lane] && wdata_lane(w_data[0], lane) != wdata_lane(burst.expected.data[burst.beat], lane))
             fail($sformatf("W id %0d beat %0d data %016h, frame says %016h", burst.shape.id, burst.beat, w_data[0], burst.expected.data[burst.beat]));
       end
+      check_flushed_beat(burst, w_clock[0], w_strobe[0]);
       address = burst.shape.beat_address(burst.beat);
       burst.response = first_error(burst.response, region_response(address));
       memory.write_beat(address, w_data[0], w_strobe[0] & burst.shape.lane_mask(burst.beat));
       void'(w_data.pop_front());
       void'(w_strobe.pop_front());
       void'(w_last.pop_front());
+      void'(w_clock.pop_front());
       burst.beat++;
       if (burst.beat == burst.shape.beats) begin
         void'(write_bursts.pop_front());
@@ -182,6 +197,33 @@ module sfb_axi_memory (
         response_queue[burst.shape.id].push_back(burst);
       end
     end
+  endfunction
+
+  // after a restart the rest of a burst in flight carries no strobes; beats already on their way may
+  function automatic void check_flushed_beat(memory_burst burst, longint beat_clock, logic [7:0] strobe);
+    if (channel.flush_cycle < 0 || burst.accept_clock > channel.flush_cycle) return;
+    if (beat_clock <= channel.flush_cycle + FLUSH_DELAY) return;
+    flushed_beats++;
+    if (strobe == 0) return;
+    burst.strobed_after_flush++;
+    if (burst.strobed_after_flush == FLUSH_BEATS + 1)
+      fail($sformatf("W id %0d beat %0d carries strobe %02h %0d cycles after a restart that found the burst in flight",
+                     burst.shape.id, burst.beat, strobe, beat_clock - channel.flush_cycle));
+  endfunction
+
+  // exclusive reads get EXOKAY, and any beat may fail
+  function automatic logic [1:0] read_beat_response(memory_burst burst, logic [31:0] address);
+    logic [1:0] response;
+    int roll;
+    response = region_response(address);
+    if (response != RESP_OKAY) return response;
+    roll = $urandom_range(99);
+    if (roll < read_error_percent) begin
+      read_errors_given++;
+      return roll[0] ? RESP_DECERR : RESP_SLVERR;
+    end
+    if (burst.shape.lock) return RESP_EXOKAY;
+    return RESP_OKAY;
   endfunction
 
   function automatic logic [7:0] wdata_lane(logic [63:0] value, int lane);
@@ -214,6 +256,7 @@ module sfb_axi_memory (
     w_data = {};
     w_strobe = {};
     w_last = {};
+    w_clock = {};
     r_current = -1;
     r_previous = -1;
   endfunction
@@ -240,6 +283,8 @@ module sfb_axi_memory (
   int          pick;
   logic [31:0] beat_start;
 
+  always @(posedge clk) clock_count <= clock_count + 1;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reset_state();
@@ -257,6 +302,7 @@ module sfb_axi_memory (
         w_data.push_back(wdata);
         w_strobe.push_back(wstrb);
         w_last.push_back(wlast);
+        w_clock.push_back(clock_count);
       end
       take_w_beats();
       if (arvalid && arready) begin
@@ -311,7 +357,7 @@ module sfb_axi_memory (
           rvalid <= 1;
           rid <= 4'(pick);
           rdata <= memory.read_beat(beat_start);
-          rresp <= region_response(beat_start);
+          rresp <= read_beat_response(burst, beat_start);
           rlast <= burst.beat == burst.shape.beats - 1;
           r_current = (burst.beat == burst.shape.beats - 1) ? -1 : pick;
         end

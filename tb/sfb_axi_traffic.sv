@@ -164,11 +164,11 @@ module sfb_axi_traffic (
     burst = outstanding_reads[0];
     if (id != burst.id) fail($sformatf("R id %0d beat %0d, oldest read is %s (bursts return whole and in AR order)", id, r_beat, burst.text()));
     address = burst.beat_address(r_beat);
-    expected = burst.refused ? RESP_SLVERR : region_response(address);
+    expected = burst.refused ? RESP_SLVERR : read_response(address, burst.lock);
     if (response != expected && !(burst.restart_seen && response == RESP_SLVERR))
       fail($sformatf("RRESP %0d on beat %0d of %s, expected %0d", response, r_beat, burst.text(), expected));
     if (last != (r_beat == burst.beats - 1)) fail($sformatf("RLAST %0d on beat %0d of %s", last, r_beat, burst.text()));
-    if (response == RESP_OKAY && expected == RESP_OKAY) begin
+    if (response == expected && (expected == RESP_OKAY || expected == RESP_EXOKAY)) begin
       read_beats_checked++;
       for (int lane = 0; lane < 8; lane++) begin
         if (channel.far_image.still_checkable(burst, r_beat, lane)) begin

@@ -44,6 +44,7 @@ package sfb_bench_pkg;
     bit           restart_pending;
     int           generation;
     int           epoch;
+    longint       flush_cycle;
 
     function new();
       far_image = new(8'h5A);
@@ -52,6 +53,7 @@ package sfb_bench_pkg;
       restart_pending = 0;
       generation = 0;
       epoch = 0;
+      flush_cycle = -1;
     endfunction
 
     // expectations of the old link may still be met by work in flight; requests accepted since the restart began are not stale
@@ -103,10 +105,12 @@ package sfb_bench_pkg;
   class stimulus;
     logic [31:0] next_page;
     logic [31:0] next_near_page;
+    logic [31:0] next_mixed_page;
 
     function new();
       next_page = 32'h0010_0000;
       next_near_page = 32'h2000_0000;
+      next_mixed_page = 32'h0800_0000;
     endfunction
 
     function logic [31:0] take_page(bit near);
@@ -167,7 +171,15 @@ package sfb_bench_pkg;
         offset = 32'($urandom_range(int'(4096 - span)));
         if ($urandom_range(2) != 0) offset = offset & ~((32'd1 << size) - 1);
       end
-      if ($urandom_range(15) == 0 && !near) page = {16'h00F0 | 16'($urandom_range(1)), 4'h0, 12'h000} + {20'($urandom_range(15)), 12'h000};
+      // error pages are shared, since nothing is written there; mixed pages are written in part, so each is fresh
+      if ($urandom_range(15) == 0 && !near) begin
+        if ($urandom_range(2) == 0) begin
+          page = next_mixed_page;
+          next_mixed_page += 32'h1000;
+        end else begin
+          page = {16'h00F0 | 16'($urandom_range(1)), 4'h0, 12'h000} + {20'($urandom_range(15)), 12'h000};
+        end
+      end
       return make_burst(write, id, beats, size, kind, page + offset, 2);
     endfunction
 

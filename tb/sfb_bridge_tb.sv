@@ -408,6 +408,7 @@ module sfb_bridge_tb;
   logic [31:0] job_data;
   logic [31:0] job_read_data;
   bit          job_acked;
+  int          job_ack_flood;
   int          job_ticket = 0;
   int          job_done = 0;
 
@@ -427,6 +428,7 @@ module sfb_bridge_tb;
         waited++;
         if (reg_ack) begin
           job_acked = 1;
+          job_ack_flood = far.flood_words;
           break;
         end
       end
@@ -629,6 +631,7 @@ module sfb_bridge_tb;
     expect_restart(channel);
     @(negedge clk);
     rst_n = 0;
+    far.forget_link_words();
     wait_cycles(low_cycles);
     @(negedge clk);
     rst_n = 1;
@@ -908,6 +911,20 @@ module sfb_bridge_tb;
     read_back(20);
     wait_quiet(20000);
     check_counters("timeout off", 0);
+
+    // a short timeout with acks held drives COUNT9 past 8192
+    reg_write(REG_TIMEOUT, 32'd4);
+    far.ack_hold = 1;
+    replays_before = far.timeout_replays;
+    send(stimuli.random_burst(1, 4'd3, BURST_INCR, 1, 3'd3, 0));
+    start = cycle;
+    while (far.timeout_replays - replays_before < 8300 && cycle - start < 100000) wait_cycles(100);
+    far.ack_hold = 0;
+    reg_write(REG_TIMEOUT, 32'h400);
+    wait_quiet(20000);
+    $display("timeout: %0d replays on a timeout of 4 in %0d cycles", far.timeout_replays - replays_before, cycle - start);
+    if (far.timeout_replays - replays_before < 8192) fail("fewer than 8192 replays on the short timeout");
+    check_counters("short timeout", 0);
   endtask
 
   // one injection, with traffic to carry it, then the counters
@@ -936,6 +953,8 @@ module sfb_bridge_tb;
   endtask
 
   task automatic run_errors();
+    logic [3:0] fct_before;
+    longint start;
     far.timeouts_are_errors = 0;
     far.own_timeout = 600;
     reg_write(REG_TIMEOUT, 32'd500);
@@ -952,6 +971,20 @@ module sfb_bridge_tb;
     inject("lrx edf drop", 1, WORD_EDF, 1, 0);
     inject("lrx ack drop", 1, WORD_ACK, 1, 0);
     inject("lrx fct drop", 1, WORD_FCT, 1, 0);
+
+    // an sdf with no payload beside it is one framing error and starts no frame
+    far.lone_sdf = 1;
+    wait_cycles(200);
+    if (far.lone_sdfs_sent != 1) fail("lone SDF was not sent");
+    wait_quiet(10000);
+    check_counters("SDF without payload", 1);
+
+    // nacks while the dut sends its largest frames
+    for (int round = 0; round < 4; round++) begin
+      send(stimuli.random_burst(1, 4'(round), BURST_INCR, 243, 3'd3, 0));
+      wait_cycles(100 + 40 * round);
+      inject("lrx data corrupt beside long frames", 1, WORD_DATA, 0, 0);
+    end
 
     // words the dut sends
     inject("ltx data corrupt", 0, WORD_DATA, 0, 0);
@@ -976,17 +1009,26 @@ module sfb_bridge_tb;
     far.lrx_inject_drop = 0;
     inject("ltx nack drop", 0, WORD_NACK, 1, 0);
 
-    // wrong kind and unknown tag
+    // a frame of the wrong kind commits and its credit returns
+    fct_before = far.dut_fct_count[5];
     far.wrong_kind_vc = 5;
     wait_quiet(10000);
+    start = cycle;
+    while (!far.credit[5] && cycle - start < 1200) wait_cycles(10);
+    if (!far.credit[5]) fail("no credit back on vc 5 after a frame of the wrong kind");
+    if (far.dut_fct_count[5] != fct_before + 4'd1)
+      fail($sformatf("FCT count of vc 5 went from %0d to %0d for one frame of the wrong kind", fct_before, far.dut_fct_count[5]));
     check_counters("wrong kind", 0);
+    far_send(stimuli.random_burst(0, 4'd0, BURST_INCR, 4, 3'd3, 1), 1);
+    wait_quiet(10000);
     far.unknown_tag = 5'd29;
     far.unknown_tag_vc = 2;
     unknown_tags_sent++;
     wait_quiet(10000);
     check_counters("unknown tag", 0);
 
-    // init and ready lost and corrupted across restarts from the far end
+    // init and ready lost and corrupted across restarts from the far end, with stray frames during init
+    far.stray_frame_seq = 77;
     for (int round = 0; round < 4; round++) begin
       far.restart_request = 1;
       if (round < 2) begin
@@ -1000,6 +1042,7 @@ module sfb_bridge_tb;
       wait_link(4000);
       wait_cycles(200);
     end
+    far.stray_frame_seq = -1;
     check_counters("INIT and READY", 0);
     mixed_traffic(2000, 64, 1);
     read_back(40);
@@ -1087,7 +1130,8 @@ module sfb_bridge_tb;
     wait_quiet(30000);
     counter_baseline();
 
-    // masks that do not agree keep both ends in INIT
+    // masks that do not agree keep both ends in INIT; frames sent meanwhile are dropped
+    far.stray_frame_seq = 77;
     far.mask_setting = 8'h33;
     reg_write(REG_CTRL, 32'h1);
     wait_cycles(1500);
@@ -1098,12 +1142,14 @@ module sfb_bridge_tb;
     role_words = int'(far.dut_rx.events[EV_ROLE]);
     if (role_words - counter_base_model[EV_ROLE] < 10) fail($sformatf("only %0d role words sent", role_words - counter_base_model[EV_ROLE]));
     check_counters("role mismatch", 0);
+    if (far.stray_frames_sent < 10) fail($sformatf("only %0d stray frames sent outside RUN", far.stray_frames_sent));
     far.mute = 0;
 
     // agreement again, and back to the reset roles
     set_role(8'h33);
     far.restart_request = 1;
     wait_link(6000);
+    far.stray_frame_seq = -1;
     set_role(8'h0F);
     reg_write(REG_ROLE, 32'h0F);
     expect_restart(channel);
@@ -1189,6 +1235,81 @@ module sfb_bridge_tb;
     else $display("qos %s: order %0d %0d %0d %0d", name, seen[0], seen[1], seen[2], seen[3]);
   endtask
 
+  // the reserved vc sends its one frame, then all four wait; a window boundary between may renew it
+  task automatic reservation_used(logic [7:0] vcs, logic [2:0] reserved, longint align_to, output int outcome,
+                                  output longint reserve_cycle);
+    logic [2:0] used_order[$];
+    logic [2:0] fresh_order[$];
+    logic [2:0] seen[$];
+    logic [2:0] others[$];
+    logic [2:0] last;
+    int start_seq;
+    longint offset;
+    for (int vc = 0; vc < 8; vc++) begin
+      if (!vcs[vc]) continue;
+      reg_write(REG_QOS + 8'(4 * vc), {16'h0, vc == int'(reserved) ? 8'd1 : 8'd0, 6'h0, 2'd1});
+      if (vc != int'(reserved)) others.push_back(3'(vc));
+    end
+
+    // ids 0 to 3 reach the four vcs under both id maps used here
+    far.ack_hold = 1;
+    for (int index = 0; index < 7; index++) send(stimuli.random_burst(1, 4'(others[index % 3] % 4), BURST_INCR, 2, 3'd3, 0));
+    while (8'(far.dut_next_seq - far.dut_ack_point) < 7) wait_cycles(2);
+    if (align_to >= 0) begin
+      offset = (cycle - align_to) % 1024;
+      while (offset < 480 || offset > 560) begin
+        wait_cycles(1);
+        offset = (cycle - align_to) % 1024;
+      end
+    end
+    send(stimuli.random_burst(1, 4'(reserved % 4), BURST_INCR, 2, 3'd3, 0));
+    while (8'(far.dut_next_seq - far.dut_ack_point) < 8) wait_cycles(1);
+    reserve_cycle = cycle;
+    last = far.dut_frames[8'(far.dut_next_seq - 8'd1)].vc;
+    if (last != reserved) fail($sformatf("reservation trial: eighth frame went on vc %0d, expected %0d", last, reserved));
+    start_seq = int'(far.dut_next_seq);
+    for (int index = 0; index < 4; index++) send(stimuli.random_burst(1, 4'(index), BURST_INCR, 2, 3'd3, 0));
+    wait_cycles(250);
+    far.ack_hold = 0;
+    wait_quiet(20000);
+    predict_selection(vcs, 16'h5555, 8'h00, last, used_order);
+    predict_selection(vcs, 16'h5555, 8'(1) << reserved, last, fresh_order);
+    seen = {};
+    for (int index = 0; index < 4; index++) seen.push_back(far.dut_frames[8'(start_seq + index)].vc);
+    $display("qos reservation trial on vc %0d: SDF order %0d %0d %0d %0d, reservation used at cycle %0d", reserved,
+             seen[0], seen[1], seen[2], seen[3], reserve_cycle);
+    if (seen == used_order) outcome = 1;
+    else if (seen == fresh_order) outcome = 0;
+    else begin
+      outcome = -1;
+      fail($sformatf("reservation trial on vc %0d: SDF order %0d %0d %0d %0d, expected %0d %0d %0d %0d", reserved,
+                     seen[0], seen[1], seen[2], seen[3], used_order[0], used_order[1], used_order[2], used_order[3]));
+    end
+  endtask
+
+  // two trials half a window apart, so a window boundary can fall inside at most one of them
+  task automatic reservation_trials(logic [7:0] vcs, logic [2:0] reserved);
+    int first;
+    int second;
+    longint first_cycle;
+    longint second_cycle;
+    reservation_used(vcs, reserved, -1, first, first_cycle);
+    reservation_used(vcs, reserved, first_cycle, second, second_cycle);
+    if (first == 0 && second == 0)
+      fail($sformatf("vc %0d had sent its reserved frame in the window and still went first in both trials", reserved));
+    for (int vc = 0; vc < 8; vc++) if (vcs[vc]) reg_write(REG_QOS + 8'(4 * vc), 32'h0);
+  endtask
+
+  task automatic swap_roles(logic [7:0] mask, logic [31:0] id_map);
+    reg_write(REG_ROLE, {24'h0, mask});
+    set_role(mask);
+    expect_restart(channel);
+    reg_write(REG_CTRL, 32'h1);
+    wait_link(6000);
+    reg_write(REG_IDMAP0, id_map);
+    reg_write(REG_IDMAP1, id_map);
+  endtask
+
   task automatic run_qos();
     reg_write(REG_TIMEOUT, 32'd0);
     far.ready_percent = 100;
@@ -1199,6 +1320,16 @@ module sfb_bridge_tb;
     qos_trial("round robin", {2'd0, 2'd0, 2'd0, 2'd0}, 8'h00, 8'd0);
     qos_trial("round robin again", {2'd0, 2'd0, 2'd0, 2'd0}, 8'h00, 8'd0);
     qos_trial("round robin in the top class", {2'd3, 2'd0, 2'd3, 2'd3}, 8'h00, 8'd0);
+    reservation_trials(8'h0F, 3'd3);
+    swap_roles(8'hF0, 32'h7654_7654);
+
+    // with the roles swapped the far end reads through vcs 0 to 3, and half the beats fail at m_axi
+    memory.read_error_percent = 50;
+    for (int index = 0; index < 24; index++)
+      far_send(stimuli.random_burst(0, 4'd0, BURST_INCR, 16, 3'(index % 4), 1), index < 16 ? 0 : index);
+    wait_quiet(20000);
+    memory.read_error_percent = 8;
+    swap_roles(8'h0F, 32'h3210_3210);
     reg_write(REG_TIMEOUT, 32'h400);
     for (int vc = 0; vc < 4; vc++) reg_write(REG_QOS + 8'(4 * vc), 32'h0);
     mixed_traffic(1500, 64, 1);
@@ -1280,12 +1411,68 @@ module sfb_bridge_tb;
       if (value != 0) fail($sformatf("COUNT%0d reads %08h after the clearing write", index, value));
     end
     counter_baseline();
+
+    // invalid words drive the framing counter past 8192 and on to its limit, read while it moves
+    flood_counter();
+    counter_baseline();
     check_registers("end");
+  endtask
+
+  task automatic flood_counter();
+    logic [31:0] value;
+    int start;
+    int words_before;
+    int words_after;
+    int previous;
+    int reads;
+    int lag;
+    int lag_least = 1000;
+    int lag_most = 0;
+    int lag_floor;
+    logic [7:0] address;
+    // the value is taken at the access; the acknowledge then crosses two flip-flops on reg_clk and this
+    // bench sees reg_ack one reg_clk edge after it rises, so the value trails by three reg_clk periods
+    lag_floor = int'(3.0 * 40.0 / period_ns);
+    address = REG_COUNT + 8'(4 * EV_RX_FRAMING);
+    reg_write(address, 32'h0);
+    start = far.flood_words;
+    far.flood = 1;
+    previous = 0;
+    reads = 0;
+    while (far.flood_words - start < 9000) begin
+      words_before = far.flood_words - start;
+      reg_read(address, value);
+      words_after = far.flood_words - start;
+      reads++;
+      lag = job_ack_flood - start - int'(value);
+      if (lag < lag_least) lag_least = lag;
+      if (lag > lag_most) lag_most = lag;
+      if (lag < lag_floor)
+        fail($sformatf("COUNT4 read %0d trails the invalid words by only %0d at reg_ack, so it was not taken at the access", value, lag));
+      if (int'(value) < previous || int'(value) > words_after || int'(value) + 8 < words_before)
+        fail($sformatf("COUNT4 read %0d during the flood, between %0d and %0d invalid words, after reading %0d", value, words_before, words_after, previous));
+      previous = int'(value);
+    end
+    far.flood = 0;
+    wait_cycles(40);
+    reg_read(address, value);
+    if (value != 32'(far.flood_words - start))
+      fail($sformatf("COUNT4 reads %0d words_after %0d invalid words", value, far.flood_words - start));
+    far.flood = 1;
+    while (far.flood_words - start < 65600) wait_cycles(100);
+    far.flood = 0;
+    wait_cycles(40);
+    reg_read(address, value);
+    if (value != 32'h0000_FFFF) fail($sformatf("COUNT4 reads %08h words_after %0d invalid words, expected FFFF", value, far.flood_words - start));
+    $display("flood: %0d invalid words, %0d reads while counting, read values %0d to %0d words behind reg_ack",
+             far.flood_words - start, reads, lag_least, lag_most);
+    reg_write(address, 32'h0);
   endtask
 
   task automatic run_core_reset();
     logic [31:0] value;
     bit acked;
+    longint start;
     traffic.valid_percent = 100;
     far.latency_min = 1500;
     far.latency_max = 2000;
@@ -1309,6 +1496,21 @@ module sfb_bridge_tb;
     mixed_traffic(2000, 64, 1);
     read_back(40);
     wait_quiet(30000);
+
+    // a restart while the master holds write bursts: the rest of their w beats carry no strobes
+    memory.ready_percent = 4;
+    for (int index = 0; index < 4; index++) far_send(stimuli.random_burst(1, 4'd0, BURST_INCR, 80, 3'd3, 1), index);
+    start = cycle;
+    while (memory.write_bursts.size() < 2 && cycle - start < 4000) wait_cycles(5);
+    if (memory.write_bursts.size() < 2) fail("the master never held two write bursts");
+    wait_cycles(40);
+    far.restart_request = 1;
+    wait_cycles(10);
+    wait_link(6000);
+    memory.ready_percent = 70;
+    wait_quiet(30000);
+    if (memory.flushed_beats == 0) fail("no W beat came after the restart");
+    $display("core_reset: %0d W beats after the restart", memory.flushed_beats);
 
     // a register access that waits out a core reset
     fork
@@ -1385,6 +1587,8 @@ module sfb_bridge_tb;
     $display("run %s: %0d cycles, s_axi %0d writes %0d reads (%0d beats, %0d bytes checked), far end %0d frames sent %0d received %0d requests done, m_axi %0d writes %0d reads, %0d restarts",
              test_name, cycle, traffic.writes_done, traffic.reads_done, traffic.read_beats_checked, traffic.bytes_checked,
              far.frames_sent, far.frames_received, far.requests_done, memory.writes_done, memory.reads_done, far.restarts - 1);
+    $display("checks: %0d INIT/READY spacings (widest %0d), %0d NACK latencies (worst %0d), %0d m_axi read errors given",
+             far.link_words_checked, far.link_spacing_worst, far.nack_latency_count, far.nack_latency_worst, memory.read_errors_given);
     finished = 1;
     $finish;
   endtask

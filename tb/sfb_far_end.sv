@@ -38,6 +38,9 @@ module sfb_far_end (
   int  wrong_kind_vc = -1;
   int  unknown_tag_vc = -1;
   logic [4:0] unknown_tag = 0;
+  int  stray_frame_seq = -1;
+  bit  flood = 0;
+  bit  lone_sdf = 0;
 
   // error injection, one armed word each way
   word_kind_t lrx_inject_kind = WORD_NONE;
@@ -79,6 +82,13 @@ module sfb_far_end (
   int  restarts = 0;
   int  state_changes = 0;
   int  fct_seen[8];
+  int  stray_frames_sent = 0;
+  int  flood_words = 0;
+  int  lone_sdfs_sent = 0;
+  int  link_words_checked = 0;
+  int  link_spacing_worst = 0;
+  int  nack_latency_worst = 0;
+  int  nack_latency_count = 0;
 
   bit            trace = 0;
   link_receiver  far_rx;
@@ -139,7 +149,18 @@ module sfb_far_end (
   bit            replay_expect_valid;
   logic [7:0]    replay_expect;
   bit            nack_since_replay;
+  longint        last_nack_cycle;
   longint        dut_progress_cycle;
+
+  // nacks the dut owes, with the cycle each was queued and the ltx stalls up to then
+  longint        nack_queued_cycle[$];
+  longint        nack_queued_stalls[$];
+  longint        ltx_stalls;
+
+  // spacing of the dut's init and ready words
+  longint        last_init_cycle;
+  longint        last_ready_cycle;
+  longint        last_link_stalls;
 
   // retry latency
   bit            retry_waiting;
@@ -228,9 +249,16 @@ module sfb_far_end (
     tx_in_frame = 0;
     replay_expect_valid = 0;
     nack_since_replay = 0;
+    last_nack_cycle = -1000;
     retry_waiting = 0;
     last_ack_progress = cycle;
     dut_progress_cycle = cycle;
+    last_init_cycle = -1;
+    last_ready_cycle = -1;
+    nack_queued_cycle = {};
+    nack_queued_stalls = {};
+    dut_rx.nack_numbers = {};
+    if (restarts > 1) channel.flush_cycle = cycle;
   endfunction
 
   function automatic bit far_idle();
@@ -456,7 +484,7 @@ module sfb_far_end (
       reply.payload.push_back(32'h0);
       for (int beat = 0; beat < request.beats; beat++) begin
         address = request.beat_address(beat);
-        beat_response = region_response(address);
+        beat_response = read_response(address, request.lock);
         beat_data = far_memory.read_beat(address);
         reply.payload[1][2 * beat +: 2] = beat_response;
         reply.payload.push_back(beat_data[31:0]);
@@ -487,6 +515,7 @@ module sfb_far_end (
   // the words as the dut receives them
   function automatic void delivered(logic [63:0] data, logic [7:0] flags, logic valid);
     logic [31:0] word;
+    int nacks_before;
     if (!valid) return;
     for (int slot = 0; slot < 2; slot++) begin
       word = data[32 * slot +: 32];
@@ -504,8 +533,10 @@ module sfb_far_end (
           retry_in_window = dut_window_holds(word[15:8]);
           retry_seq = word[15:8];
           retry_nack_cycle = cycle;
-          if (dut_window_holds(word[15:8])) begin
+          // the frame still going out counts as unacknowledged, so a nack for it starts a replay
+          if (dut_window_holds(word[15:8]) || (tx_in_frame && word[15:8] == dut_next_seq && tx_sdf[23:16] == dut_next_seq)) begin
             nack_since_replay = 1;
+            last_nack_cycle = cycle;
             dut_ack_point = word[15:8];
           end
         end
@@ -516,8 +547,13 @@ module sfb_far_end (
         default: ;
       endcase
     end
+    nacks_before = dut_rx.nack_numbers.size();
     dut_rx.take_cycle(data, flags);
     dut_rx.restarted = 0;
+    for (int index = nacks_before; index < dut_rx.nack_numbers.size(); index++) begin
+      nack_queued_cycle.push_back(cycle);
+      nack_queued_stalls.push_back(ltx_stalls);
+    end
   endfunction
 
   // every cycle the dut sends must be well formed
@@ -584,7 +620,8 @@ module sfb_far_end (
       if (dut_next_seq == dut_ack_point) dut_progress_cycle = cycle;
     end else if (behind >= 1 && behind <= 8) begin
       if (!replay_expect_valid || replay_expect != seq) begin
-        if (nack_since_replay) nack_since_replay = 0;
+        // nacks in quick succession may restart a replay twice with no sdf between
+        if (nack_since_replay || cycle - last_nack_cycle <= 24) nack_since_replay = 0;
         else begin
           timeout_replays++;
           if (int'(cycle - dut_progress_cycle) > timeout_delay_worst) timeout_delay_worst = int'(cycle - dut_progress_cycle);
@@ -628,19 +665,52 @@ module sfb_far_end (
     end
   endfunction
 
+  // a nack goes out between two cycles of a frame, so it never waits for the frame to end; the limit
+  // covers the receive and transmit pipelines
+  localparam int NACK_LATENCY_LIMIT = 12;
+
   function automatic void check_dut_nack(logic [7:0] number);
     int found;
+    int latency;
     if (channel.restart_window) return;
     found = -1;
     foreach (dut_rx.nack_numbers[index]) if (found < 0 && dut_rx.nack_numbers[index] == number) found = index;
-    if (found < 0) fail($sformatf("dut sent NACK %0d that its receive rules never queued", number));
-    else for (int count = 0; count <= found; count++) void'(dut_rx.nack_numbers.pop_front());
+    if (found < 0) begin
+      fail($sformatf("dut sent NACK %0d that its receive rules never queued", number));
+      return;
+    end
+    latency = int'(cycle - nack_queued_cycle[found] - (ltx_stalls - nack_queued_stalls[found]));
+    nack_latency_count++;
+    if (latency > nack_latency_worst) nack_latency_worst = latency;
+    if (latency > NACK_LATENCY_LIMIT)
+      fail($sformatf("NACK %0d sent %0d cycles (ltx stalls aside) after the word that caused it reached lrx", number, latency));
+    for (int count = 0; count <= found; count++) begin
+      void'(dut_rx.nack_numbers.pop_front());
+      void'(nack_queued_cycle.pop_front());
+      void'(nack_queued_stalls.pop_front());
+    end
   endfunction
 
   function automatic void check_dut_ack(logic [7:0] number);
     if (channel.restart_window || dut_rx.state != STATE_RUN) return;
     if (8'(dut_rx.expected - 8'd1 - number) >= 128)
       fail($sformatf("dut sent ACK %0d but has accepted frames only up to %0d", number, dut_rx.expected - 8'd1));
+  endfunction
+
+  // init and ready repeat every 16 cycles; a stall on ltx moves the next one
+  function automatic void check_link_spacing(string name, longint previous);
+    int spacing;
+    if (previous < 0) return;
+    spacing = int'(cycle - previous);
+    link_words_checked++;
+    if (spacing > link_spacing_worst) link_spacing_worst = spacing;
+    if (ltx_stalls == last_link_stalls && spacing != 16)
+      fail($sformatf("%s words %0d cycles apart, expected 16", name, spacing));
+  endfunction
+
+  function automatic void forget_link_words();
+    last_init_cycle = -1;
+    last_ready_cycle = -1;
   endfunction
 
   function automatic void check_sent_cycle(logic [63:0] data, logic [7:0] flags);
@@ -704,6 +774,16 @@ module sfb_far_end (
             dut_mask = word[slot][15:8];
             dut_mask_known = 1;
             dut_rx.role = dut_mask;
+            if (word[slot][7:0] == CHAR_INIT) begin
+              check_link_spacing("INIT", last_init_cycle);
+              last_init_cycle = cycle;
+              last_ready_cycle = -1;
+            end else if (!word[slot][16]) begin
+              check_link_spacing("READY", last_ready_cycle);
+              last_ready_cycle = cycle;
+              last_init_cycle = -1;
+            end
+            last_link_stalls = ltx_stalls;
           end
           default: ;
         endcase
@@ -726,7 +806,7 @@ module sfb_far_end (
   endfunction
 
   function automatic void start_replay();
-    if (emitting && emit_new && !emit_frame.kind_error) credit[emit_frame.vc] = 1;
+    if (emitting && emit_new) credit[emit_frame.vc] = 1;
     emitting = 0;
     replaying = unacked.size() != 0;
     replay_next = 0;
@@ -890,11 +970,26 @@ module sfb_far_end (
     if (!emit_new) return;
     frame = queued[emit_frame.vc].pop_front();
     unacked.push_back(frame);
-    if (frame.kind_error) credit[frame.vc] = 1;
     if (unacked.size() == 1) last_ack_progress = cycle;
     tx_seq = tx_seq + 8'd1;
     frames_sent++;
     if (frame.burst_serial > 0) request_sent(frame);
+  endfunction
+
+  // a two-word read request that the dut must drop outside RUN
+  function automatic void stray_frame(bit second, output logic [63:0] data, output logic [7:0] flags);
+    logic [31:0] sdf;
+    logic [31:0] payload[$];
+    sdf = sdf_word(3'd4, 8'(stray_frame_seq));
+    payload = {request_header(KIND_READ, 5'd3, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1), 32'h0000_2000};
+    if (!second) begin
+      data = {payload[0], sdf};
+      flags = {FLAGS_DATA, FLAGS_CONTROL};
+    end else begin
+      data = {edf_word(frame_crc(sdf, payload)), payload[1]};
+      flags = {FLAGS_CONTROL, FLAGS_DATA};
+      stray_frames_sent++;
+    end
   endfunction
 
   // the next cycle on lrx
@@ -912,10 +1007,15 @@ module sfb_far_end (
     valid = 0;
     if (mute) return;
 
-    // link start
+    // link start, with a stray frame between init words if asked
     if (far_rx.state != STATE_RUN) begin
       emitting = 0;
       link_timer++;
+      if (stray_frame_seq >= 0 && far_rx.state == STATE_INIT && (link_timer == 6 || link_timer == 7)) begin
+        stray_frame(link_timer == 7, data, flags);
+        valid = 1;
+        return;
+      end
       if (link_timer < 16) return;
       link_timer = 0;
       if (far_rx.state == STATE_INIT) word0 = inject_control(init_word(active_mask), WORD_INIT);
@@ -937,6 +1037,27 @@ module sfb_far_end (
       return;
     end
     if (emitting && emit_index > 0 && $urandom_range(99) < gap_percent) return;
+
+    // invalid words outside frames, control words beside them
+    if (flood && !emitting) begin
+      have = next_control(word1, kind1);
+      data = {word1, 32'hF1F0_0D00 | 32'(flood_words[7:0])};
+      flags = {FLAGS_CONTROL, 4'b0101};
+      valid = 1;
+      flood_words++;
+      return;
+    end
+
+    // an sdf with a control word beside it instead of payload
+    if (lone_sdf && !emitting) begin
+      have = next_control(word1, kind1);
+      data = {word1, sdf_word(3'd4, tx_seq)};
+      flags = {FLAGS_CONTROL, FLAGS_CONTROL};
+      valid = 1;
+      lone_sdf = 0;
+      lone_sdfs_sent++;
+      return;
+    end
 
     if (!emitting && !nack_pending && !tx_pause) begin
       if (replaying && replay_next < unacked.size()) start_replay_frame();
@@ -1142,6 +1263,8 @@ module sfb_far_end (
     dut_mask_known = 0;
     last_state = STATE_INIT;
     emit_new = 0;
+    ltx_stalls = 0;
+    last_link_stalls = 0;
     foreach (fct_seen[vc]) fct_seen[vc] = 0;
     restart_link("power up");
     lrx_data = 0;
@@ -1156,6 +1279,7 @@ module sfb_far_end (
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (ltx_valid && !ltx_ready) ltx_stalls++;
 
     if (ltx_valid && ltx_ready) begin
       check_sent_cycle(ltx_data, ltx_flag);

@@ -32,8 +32,9 @@ protocol model property or flow run that covers it.
      - INIT then READY over the in-order link, READY answered once with the
        answer bit, and a restart that empties the buffers, ends slave
        transactions with SLVERR and drops the master's results.
-     - protocol model ``sfb_link`` (lost INIT and READY, both resets, the
-       restart); bench run ``core_reset`` (core reset with a read
+     - protocol model ``sfb_link``, configurations ``link_restart`` and
+       ``link_progress`` (a lost word, either end's core reset, the
+       software restart); bench run ``core_reset`` (core reset with a read
        outstanding at the far end)
    * - R3
      - Equal role masks after a one-end reset or between two register writes
@@ -42,7 +43,8 @@ protocol model property or flow run that covers it.
      - Role masks travel in INIT and READY; the link stays in INIT, counting
        role errors, until the masks are complements; ROLE takes effect at a
        restart.
-     - protocol model ``sfb_link`` (mismatched masks); bench run ``roles``
+     - protocol model ``sfb_link``, configuration ``link_restart``, which
+       starts with the ROLE reset value at both ends; bench run ``roles``
        (ROLE written during traffic, then a restart, and a mismatched far
        mask)
    * - R4

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each run below decided something, and has a record of its own. Timing is
+at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup
+uncertainty, with placement parasitics and ideal clocks, so hold is not yet
+meaningful and no run has reached routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Placed cells
+   * - `first placement`_
+     - before 2695225
+     - detailed placement
+     - -1.886
+     - -1,024.6
+     - not judged
+     - not measured
+     - not run
+     - not kept
+     - 45,882
+   * - `timing-driven placement`_
+     - 02e2f61
+     - detailed placement
+     - +0.025
+     - 0
+     - not judged
+     - RUDY peak 131%
+     - not run
+     - 844,360
+     - 46,501
+   * - `READ_TRACKERS at 8`_
+     - e102b69
+     - detailed placement
+     - +0.042
+     - 0
+     - not judged
+     - RUDY peak 120%, 0.34% of tiles over 100%
+     - not run
+     - 796,886
+     - 43,554
+
+The bench runs that decided the transmit path are in `transmit frame
+rate`_, and the tool fault that the mutants check met is in `Yosys reading
+of variable slices`_.
+
+.. _first placement: 001_first_placement.rst
+.. _timing-driven placement: 001_first_placement.rst
+.. _READ_TRACKERS at 8: 002_read_trackers.rst
+.. _transmit frame rate: 003_frame_rate.rst
+.. _Yosys reading of variable slices: 004_variable_slices.rst
+
+The placed layout and its estimated congestion, from the last run:
+
+.. image:: placed.png
+.. image:: congestion.png

@@ -122,7 +122,7 @@ var
   faults : 0..FAULTS;
   resets : 0..RESETS;
 
--- helpers
+-- functions
 function other(e : end_t) : end_t;
 begin
   return 1 - e;

@@ -303,9 +303,14 @@ On a NACK, or when no ACK has advanced for the number of cycles in the
 TIMEOUT register while frames are unacknowledged, the transmitter aborts the
 frame it is sending and replays every unacknowledged frame, from the oldest,
 ahead of every VC. A replay takes no credit. An aborted new frame stays in the
-transmit buffer and is sent again later with the same sequence number. A NACK
-during a replay restarts the replay from the NACK's number. The timeout
-counter restarts when an ACK advances and when a replay starts.
+transmit buffer, keeps its credit and its sequence number, and is the next new
+frame sent after the replay, before frame selection runs again. A new frame
+joins the retry table when its EDF is committed to the output. A NACK during
+a replay restarts the replay from the NACK's number. A NACK that names the
+next new sequence number acknowledges every frame and neither aborts nor
+replays. The timeout counter stops while a replay is in progress, and
+restarts when an ACK advances and when the replay's last frame has been
+sent.
 
 The retry latency is counted in clock edges from the edge that samples the
 NACK at ``lrx_*`` to the edge after which the SDF and first payload word of
@@ -341,8 +346,8 @@ Each VC has one frame slot in the receive buffer. The receiver keeps a 4-bit
 count per VC, which advances when the slot is drained. An FCT carries the VC
 and that count. The transmitter keeps, per VC, a credit bit and the last
 count it received. After a restart the credit bit is set and the count is
-zero at both ends. Sending a new frame on the VC clears the credit bit, and
-an FCT whose count differs from the last one sets it. Replays use no credit.
+zero at both ends. Committing a new frame's EDF on the VC clears the credit
+bit, and an FCT whose count differs from the last one sets it. Replays use no credit.
 
 Every 64 cycles the receiver queues the FCT of the next VC in turn whose slot
 is free, so each free VC's count is repeated every 512 cycles and a lost FCT
@@ -375,22 +380,68 @@ active role mask is taken from the ROLE register at this moment.
      - Sends
      - On a received word
    * - INIT
-     - INIT every 16 cycles
-     - INIT or READY with the complementary mask: go to READY
+     - INIT at once, then every 16 cycles
+     - INIT, or READY with answer 0, with the complementary mask: go to
+       READY
    * - READY
-     - READY (answer 0) every 16 cycles
+     - READY (answer 0) at once, then every 16 cycles
      - READY with the complementary mask: go to RUN
    * - RUN
      - frames and control words
-     - INIT: restart. READY with answer 0: send one READY with answer 1
+     - INIT with any mask: restart. READY with answer 0: send one READY
+       with answer 1
 
-An INIT or READY whose mask is not the exact complement of the active mask is
-ignored and counted as a role error, so the link stays in INIT until the
-masks agree. A restart request from the CTRL register enters INIT at once,
+For the first 256 cycles after every entry to INIT the block drops every
+received word, so that words of the previous link still on their way cannot
+start the new one. The 256 cycles must exceed the link's round trip. In INIT
+and READY, an INIT or READY whose mask is not the exact complement of the
+active mask is ignored and counted as a role error, so the link stays in INIT
+until the masks agree. A READY with answer 1 is ignored in INIT, and an INIT
+is ignored in READY. Frames, ACK, NACK and FCT received in INIT or READY are
+dropped without a count. A restart request from the CTRL register enters INIT at once,
 and so does the restart caused by an INIT received in RUN. A READY with
 answer 1 is never answered, so two running ends never exchange READY words
 without end. The link delivers words in order, so an INIT sent before a READY
 cannot arrive after it. Frames are accepted and sent only in RUN.
+
+Protocol checking
+~~~~~~~~~~~~~~~~~
+
+The rules above were model-checked with two Murphi models, described under
+*Protocol models*: one of the words between two ends, and one of the
+transmit engine's retry path cycle by cycle. Six rules of the first draft
+failed there, and each now reads as corrected above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Counterexample
+     - Rule as corrected
+   * - an INIT and a READY answer of the previous link started the new one,
+       and a frame from before the restart was delivered
+     - 256 quiet cycles after every entry to INIT
+   * - a READY with answer 1, left over from the previous link, moved INIT
+       to READY
+     - INIT leaves only on INIT or on READY with answer 0
+   * - an INIT with a mismatched mask, received in RUN, was ignored and the
+       far end waited in INIT for ever
+     - INIT restarts a running link whatever its mask
+   * - an aborted frame had given up its credit and could not be resent
+     - credit is cleared when the EDF is committed
+   * - a frame selected after a replay took the aborted frame's sequence
+       number
+     - the aborted frame is the next new frame
+   * - a timeout during a replay started a second replay and broke the
+       retry bound
+     - the timeout counter stops during a replay
+
+Decisions taken to write the models, and now part of this specification: a
+NACK ``n`` lies in the window when ``n`` is at most the number of
+unacknowledged frames past the oldest, and an ACK when it is less; an ACK
+during a replay moves the replay up to the oldest frame that remains; the
+pending ACK holds only the newest number; a corrupted SDF is acted on with
+the sequence number and VC that it carries; several READY words with
+answer 0 received in RUN get one answer.
 
 Virtual channels and roles
 --------------------------
@@ -605,6 +656,62 @@ ACK and an FCT, two control words a frame against one free slot beside each
 EDF, so that stream runs at about 34 cycles a frame. In two-way traffic each
 received frame owes an ACK and, once drained, an FCT in the same way. The
 two-way figure is recorded, not bounded.
+
+Floorplan
+---------
+
+The core is sized from the synthesized netlist at 52% starting utilization
+over cells and macros, at 1.6:1. With 645,900 um2 of cells (ABC's buffers
+removed) and 834,300 um2 of SRAMs, it is 2,134.6 by 1,334.3 um. SRAMs hold
+more than half of the instance area, so the cells fill about 40% of the free
+area, and the floorplan is limited by routing channels and by the south edge,
+not by area.
+
+Every SRAM has its signal pins on Metal2 along its lower long edge and its
+supply pins upright on Metal4, and blocks Metal1 to Metal4. The SRAMs
+therefore stand only against the west, north and east edges, unrotated (R0
+faces the pins south, MX north), and no SRAM row crosses the core. In each
+stack the lowest SRAM is R0 and faces the south band, and the others stand
+in facing pairs (MX below, R0 above) that share one channel, with a halo
+between pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stack, bottom to top
+     - Height
+   * - west (receive side): RX flags, RX data low, RX data high, reorder
+       low, reorder high
+     - 5 x 137.0 + 2 x 63.4 + 2 x 21.8 = 855 um
+   * - east (transmit side): retry low, retry high, TX flags, TX data low,
+       TX data high
+     - 2 x 118.8 + 3 x 137.0 + 62.7 + 63.4 + 21.1 + 21.8 = 818 um
+
+Channels of 60 um and halos of 20 um, snapped up to the 3.78 um row grid,
+come to 62.7 to 63.4 um and 21.1 to 21.8 um. The stacks leave a south band
+of 416 um under the west stack and 728 um between the stacks. The engines,
+the AXI4 interface logic and the port registers fill the south band, and
+the remaining logic the centre. The receive engine sits under the receive
+stack, near the link receive pins, and the transmit engine under the
+transmit stack, on either side of the AXI4 slave pins, which keeps the
+retry path short. Halos are hard placement blockages and the mouths of the
+shared channels soft ones.
+
+The south edge holds 711 pins at 3.0 um on 2,134.6 um, so the order of the
+interface hub, which interleaves link and AXI4 groups, uses the edge almost
+in full. The west edge holds the other 97 pins at 4.9 um, below the west
+stack.
+
+SRAM read margin
+~~~~~~~~~~~~~~~~
+
+An SRAM read takes 5.25 to 5.40 ns from clock to output at the slow corner
+over its load range. With 5% late derate on it (0.27 ns), 0.2 ns of setup
+uncertainty and about 0.37 ns of setup time at the capture flip-flop, the
+read leaves about 0.9 ns of the 7.142 ns period for the wire and for any
+lateness of the SRAM clock behind its capture register. Every read port
+therefore ends in a register placed at the macro with no logic in between,
+and the SRAM clock gates are balanced with those registers.
 
 Clocks and resets
 -----------------

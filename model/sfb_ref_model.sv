@@ -17,6 +17,8 @@ package sfb_ref_model;
 
   localparam logic [31:0] IDLE_WORD = 32'h0;
 
+  localparam int LINK_QUIET_CYCLES = 256;
+
   // error regions of both memories; in the mixed region the response changes from beat to beat
   function automatic logic [1:0] region_response(logic [31:0] address);
     logic [15:0] mixed;
@@ -609,12 +611,37 @@ package sfb_ref_model;
     bit          restarted;
     bit          ready_answer;
 
+    // quiet time after every entry to INIT; where the entry time is known only to within a few
+    // cycles, the doubtful cycles follow the sure ones and a word taken in them is counted apart
+    int          quiet_length;
+    int          quiet_left;
+    int          doubt_left;
+    int          doubtful_words;
+
     function new(string receiver_name, logic [7:0] role_mask);
       name = receiver_name;
       role = role_mask;
       foreach (events[i]) events[i] = 0;
+      quiet_length = LINK_QUIET_CYCLES;
+      doubtful_words = 0;
       reset_link();
       state = STATE_INIT;
+      begin_quiet(quiet_length, 0);
+    endfunction
+
+    // the next tick() falls in the same cycle, so one more is loaded
+    function void begin_quiet(int sure, int doubt);
+      quiet_left = sure + 1;
+      doubt_left = doubt;
+    endfunction
+
+    function void tick();
+      if (quiet_left > 0) quiet_left--;
+      else if (doubt_left > 0) doubt_left--;
+    endfunction
+
+    function bit doubtful();
+      return quiet_left == 0 && doubt_left > 0;
     endfunction
 
     function void reset_link();
@@ -631,6 +658,7 @@ package sfb_ref_model;
       reset_link();
       state = STATE_INIT;
       restarted = 1;
+      begin_quiet(quiet_length, 0);
     endfunction
 
     function void queue_nack(logic [7:0] number);
@@ -734,6 +762,11 @@ package sfb_ref_model;
       if (word[7:0] == CHAR_IDLE) return;
       if (word[7:0] == CHAR_INIT || word[7:0] == CHAR_READY) begin
         mask = word[15:8];
+        if (quiet_left > 0) return;
+        if (doubt_left > 0) begin
+          doubtful_words++;
+          return;
+        end
         if (state == STATE_RUN) begin
           if (word[7:0] == CHAR_INIT) begin
             restart();
@@ -746,8 +779,13 @@ package sfb_ref_model;
           events[EV_ROLE]++;
           return;
         end
-        if (state == STATE_INIT) state = STATE_READY;
-        else if (word[7:0] == CHAR_READY) state = STATE_RUN;
+
+        // INIT leaves only on INIT or READY with answer 0, and READY ignores INIT
+        if (state == STATE_INIT) begin
+          if (word[7:0] == CHAR_INIT || word[16] == 1'b0) state = STATE_READY;
+        end else if (word[7:0] == CHAR_READY) begin
+          state = STATE_RUN;
+        end
         return;
       end
       controls.push_back(word);

@@ -74,6 +74,9 @@ module sfb_tx_engine (
   logic [3:0]  link_timer;
   logic        ready_answer;
   logic        restart;
+  logic [8:0]  quiet_timer;
+  logic        replay_sending;
+  logic        quiet;
 
   // acknowledgement window and retry table
   logic [7:0]  oldest;
@@ -215,6 +218,8 @@ module sfb_tx_engine (
   logic [7:0]  new_oldest;
   logic        any_init_ok;
   logic        any_ready_ok;
+  logic        any_init;
+  logic [1:0]  nack_at_end;
   logic        any_ready_first;
   logic        role_error;
   logic [7:0]  replay_behind;
@@ -242,25 +247,44 @@ module sfb_tx_engine (
       fct_rx_vc[w] = word[10:8];
       fct_rx_count[w] = word[15:12];
       nack_in_window[w] = is_nack[w] && (number[w] - oldest) < unacked;
+      nack_at_end[w] = is_nack[w] && unacked != 8'd0 && (number[w] - oldest) == unacked;
       ack_in_window[w] = is_ack[w] && (number[w] - oldest) < unacked;
     end
   end
 
-  // the later word wins, and a nack wins over an ack of the same cycle
+  // The later word wins, and a nack wins over an ack of the same cycle. A nack that names the
+  // next new frame acknowledges every frame and asks for no replay, since nothing is missing.
   always_comb begin
     nack_accept = running && |nack_in_window;
-    ack_accept = running && !nack_accept && |ack_in_window;
+    ack_accept = running && !nack_accept && |(ack_in_window | nack_at_end);
     if (nack_accept) begin
       new_oldest = nack_in_window[1] ? number[1] : number[0];
+    end else if (ack_in_window[1] || nack_at_end[1]) begin
+      new_oldest = ack_in_window[1] ? number[1] + 8'd1 : number[1];
     end else begin
-      new_oldest = (ack_in_window[1] ? number[1] : number[0]) + 8'd1;
+      new_oldest = ack_in_window[0] ? number[0] + 8'd1 : number[0];
     end
-    any_init_ok = |(is_init & mask_ok);
-    any_ready_ok = |(is_ready & mask_ok);
-    any_ready_first = |(is_ready & mask_ok & ~answer);
-    role_error = |((is_init | is_ready) & ~mask_ok);
-    restart = start_pending || restart_req || (running && any_init_ok);
+    any_init_ok = !quiet && |(is_init & mask_ok);
+    any_ready_ok = !quiet && |(is_ready & mask_ok);
+    any_ready_first = !quiet && |(is_ready & mask_ok & ~answer);
+    any_init = !quiet && |is_init;
+    role_error = !quiet && !running && |((is_init | is_ready) & ~mask_ok);
+    restart = start_pending || restart_req || (running && any_init);
   end
+
+  // Received words are dropped for 256 cycles after every entry to INIT, so that words of the
+  // previous link, still on their way, cannot start the new one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_timer <= '0;
+    end else if (restart) begin
+      quiet_timer <= 9'd256;
+    end else if (quiet_timer != 9'd0) begin
+      quiet_timer <= quiet_timer - 9'd1;
+    end
+  end
+
+  assign quiet = quiet_timer != 9'd0;
 
   // link state machine
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,7 +301,7 @@ module sfb_tx_engine (
         state <= LINK_INIT;
         link_run <= 1'b0;
         role <= role_cfg;
-      end else if (state == LINK_INIT && (any_init_ok || any_ready_ok)) begin
+      end else if (state == LINK_INIT && (any_init_ok || any_ready_first)) begin
         state <= LINK_READY;
       end else if (state == LINK_READY && any_ready_ok) begin
         state <= LINK_RUN;
@@ -295,7 +319,7 @@ module sfb_tx_engine (
       link_timer <= '0;
       ready_answer <= 1'b0;
     end else begin
-      if (state == LINK_INIT && (any_init_ok || any_ready_ok)) begin
+      if (state == LINK_INIT && (any_init_ok || any_ready_first)) begin
         link_timer <= '0;
       end else if (link_timer != 4'd0 || issue_link) begin
         link_timer <= link_timer + 4'd1;
@@ -775,6 +799,13 @@ module sfb_tx_engine (
     end
   end
 
+  // the timeout holds until the replay's last frame has left the pipeline for the output queue
+  assign replay_sending = replay_active
+                       || (frame_busy && frame_replay)
+                       || (stage_a.valid && stage_a.replay)
+                       || (stage_m.valid && stage_m.replay)
+                       || (stage_d.valid && stage_d.replay);
+
   // replay on timeout when no ack advances
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -782,7 +813,7 @@ module sfb_tx_engine (
       timeout_hit <= 1'b0;
     end else begin
       timeout_hit <= 1'b0;
-      if (link_flush || !running || commit_seq == oldest || nack_accept || ack_accept || kill || replay_request) begin
+      if (link_flush || !running || commit_seq == oldest || nack_accept || ack_accept || kill || timeout_hit || replay_request || replay_sending) begin
         timeout_timer <= '0;
       end else if (timeout_cycles != 16'd0 && timeout_timer >= timeout_cycles - 16'd1) begin
         timeout_timer <= '0;

@@ -377,6 +377,9 @@ module sfb_bridge_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  int m_reads_issued = 0;
+  always @(posedge clk) if (m_arvalid && m_arready) m_reads_issued++;
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 30) $display("BENCH FAIL cycle %0d: %s", cycle, text);
@@ -480,7 +483,10 @@ module sfb_bridge_tb;
     if (register_mask(address) != 0) register_expected[address] = data & register_mask(address);
     if (address == REG_IDMAP0) traffic.id_map[31:0] = data & 32'h7777_7777;
     if (address == REG_IDMAP1) traffic.id_map[63:32] = data & 32'h7777_7777;
-    if (address == REG_TIMEOUT) far.own_timeout = 3000;
+    if (address == REG_TIMEOUT) begin
+      far.own_timeout = 3000;
+      far.dut_timeout = int'(data[15:0]);
+    end
   endfunction
 
   function automatic void expect_reset_registers();
@@ -491,6 +497,7 @@ module sfb_bridge_tb;
     register_expected[REG_IDMAP1] = 32'h3210_3210;
     for (int vc = 0; vc < 8; vc++) register_expected[REG_QOS + 8'(4 * vc)] = 0;
     traffic.id_map = 64'h3210_3210_3210_3210;
+    far.dut_timeout = 32'h400;
   endfunction
 
   task automatic do_check_registers(string when);
@@ -532,7 +539,7 @@ module sfb_bridge_tb;
   endtask
 
   // the framing counter is held to a range: how many words of a broken frame count is left open
-  task automatic do_check_counters(string when, int framing_floor);
+  task automatic do_check_counters(string when, int framing_floor, int timeout_slack);
     int values[EVENTS];
     int seen;
     int expected;
@@ -543,6 +550,9 @@ module sfb_bridge_tb;
       if (index == EV_RX_FRAMING) begin
         if (seen < framing_floor || seen > expected)
           fail($sformatf("%s: COUNT4 (framing) advanced by %0d, expected %0d to %0d", when, seen, framing_floor, expected));
+      end else if (index == EV_TIMEOUT && timeout_slack != 0) begin
+        if (seen < expected || seen > expected + timeout_slack)
+          fail($sformatf("%s: COUNT9 (timeout) advanced by %0d, expected %0d to %0d", when, seen, expected, expected + timeout_slack));
       end else if (seen != expected) begin
         fail($sformatf("%s: COUNT%0d advanced by %0d, expected %0d", when, index, seen, expected));
       end
@@ -632,9 +642,11 @@ module sfb_bridge_tb;
     @(negedge clk);
     rst_n = 0;
     far.forget_link_words();
+    far.dut_core_reset(0);
     wait_cycles(low_cycles);
     @(negedge clk);
     rst_n = 1;
+    far.dut_core_reset(1);
     expect_reset_registers();
   endtask
 
@@ -664,7 +676,7 @@ module sfb_bridge_tb;
   endtask
 
 
-  // long helpers run in one process, so each is built once
+  // long tasks run in one process, so each is built once
   typedef enum int {JOB_QUIET, JOB_LINK, JOB_REGISTERS, JOB_BASELINE, JOB_COUNTERS, JOB_TRAFFIC, JOB_INJECT} job_kind_t;
   job_kind_t  service_kind;
   string      service_text;
@@ -694,7 +706,7 @@ module sfb_bridge_tb;
         JOB_LINK:      do_wait_link(service_argument[0]);
         JOB_REGISTERS: do_check_registers(service_text);
         JOB_BASELINE:  do_counter_baseline();
-        JOB_COUNTERS:  do_check_counters(service_text, service_argument[0]);
+        JOB_COUNTERS:  do_check_counters(service_text, service_argument[0], service_argument[1]);
         JOB_TRAFFIC:   do_mixed_traffic(service_argument[0], service_argument[1], service_argument[2] != 0);
         JOB_INJECT:    do_inject(service_text, service_argument[0] != 0, service_word, service_argument[1] != 0, service_argument[2]);
         default: ;
@@ -719,8 +731,8 @@ module sfb_bridge_tb;
     run_job(JOB_BASELINE, "");
   endtask
 
-  task automatic check_counters(string when, int framing_floor);
-    run_job(JOB_COUNTERS, when, framing_floor);
+  task automatic check_counters(string when, int framing_floor, int timeout_slack = 0);
+    run_job(JOB_COUNTERS, when, framing_floor, timeout_slack);
   endtask
 
   task automatic mixed_traffic(int cycles, int max_beats, bit far_traffic);
@@ -832,6 +844,7 @@ module sfb_bridge_tb;
 
   task automatic run_retry();
     int nacks;
+    int taken;
     far.ready_percent = 100;
     far.ack_delay = 60;
     traffic.valid_percent = 100;
@@ -848,12 +861,24 @@ module sfb_bridge_tb;
         if (cycle > cycle_limit - 20000) break;
       end
     end
+    // a nack naming the frame going out acknowledges the window and leaves that frame alone
+    far.force_nack_mode = 4;
+    far.force_nack_words = 8;
+    nacks = far.forced_nacks;
+    taken = far.next_nacks_taken;
+    while (far.forced_nacks < nacks + 8 && cycle < cycle_limit - 20000) begin
+      if (traffic.write_queue.size() < 4) send(stimuli.random_burst(1, 4'($urandom_range(3)), BURST_INCR, 27 + $urandom_range(80), 3'd3, 0));
+      wait_cycles(30);
+    end
     far.force_nack_mode = 0;
+    far.force_nack_words = 4;
     far.ack_delay = 4;
     wait_quiet(30000);
     read_back(40);
     wait_quiet(30000);
     check_counters("after forced NACKs", 0);
+    if (far.next_nacks_taken - taken < 6)
+      fail($sformatf("only %0d of 8 NACKs naming the next new frame reached the DUT before that frame's EDF", far.next_nacks_taken - taken));
     if (far.retry_count < 20) fail($sformatf("only %0d replays measured", far.retry_count));
     $display("FIGURE retry_cycles %0d", far.retry_worst);
     $display("retry: %0d forced NACKs, %0d inside a new frame, %0d inside a replay, %0d replays measured",
@@ -912,6 +937,32 @@ module sfb_bridge_tb;
     wait_quiet(20000);
     check_counters("timeout off", 0);
 
+    // a nack for the older of two frames while tiny timeouts fire: every replay goes out whole
+    for (int timeout = 1; timeout <= 3; timeout++) begin
+      int retries;
+      reg_write(REG_TIMEOUT, 32'(timeout));
+      far.ack_hold = 1;
+      far.retry_worst = -1;
+      retries = far.retry_count;
+      send(stimuli.make_burst(1, 4'd0, 8, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+      send(stimuli.make_burst(1, 4'd1, 8, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+      start = cycle;
+      while (8'(far.dut_next_seq - far.dut_ack_point) < 2 && cycle - start < 2000) wait_cycles(1);
+      wait_cycles(30);
+      far.nack_pending_number = far.dut_ack_point;
+      far.nack_pending = 1;
+      wait_cycles(300);
+      far.ack_hold = 0;
+      reg_write(REG_TIMEOUT, 32'h400);
+      wait_quiet(20000);
+      if (far.retry_count == retries) fail($sformatf("timeout_hold: no replay measured after the NACK with TIMEOUT %0d", timeout));
+      else if (far.retry_worst > 8) fail($sformatf("timeout_hold: retry latency %0d with TIMEOUT %0d, bound 8", far.retry_worst, timeout));
+    end
+    $display("timeout: %0d replays aborted, %0d of them with no NACK", far.replay_aborts, far.replay_aborts_unexplained);
+
+    // a timeout replay that starts next to one of the three nacks is taken for the nack's own
+    check_counters("timeout hold", 0, 3);
+
     // a short timeout with acks held drives COUNT9 past 8192
     reg_write(REG_TIMEOUT, 32'd4);
     far.ack_hold = 1;
@@ -949,7 +1000,7 @@ module sfb_bridge_tb;
       far.ltx_inject_kind = WORD_NONE;
     end
     do_wait_quiet(20000);
-    do_check_counters(name, framing_floor);
+    do_check_counters(name, framing_floor, 0);
   endtask
 
   task automatic run_errors();
@@ -1096,6 +1147,9 @@ module sfb_bridge_tb;
     far.timeouts_are_errors = 1;
     far.own_timeout = 3000;
 
+    aborted_frame_keeps_credit();
+    aborted_frame_goes_first();
+
     // credit exhaustion under load on every channel
     far.drain_min = 50;
     far.drain_max = 300;
@@ -1104,6 +1158,75 @@ module sfb_bridge_tb;
     far.drain_max = 6;
     read_back(30);
     wait_quiet(40000);
+  endtask
+
+  // the timeout fires while vc 1's frame follows vc 0's; vc 1's frame is resent with no new FCT
+  task automatic aborted_frame_keeps_credit();
+    longint start;
+    int aborts;
+    int resumed;
+    logic [7:0] first_seq;
+    wait_quiet(20000);
+    counter_baseline();
+    aborts = far.new_aborts;
+    resumed = far.resumed_frames;
+    first_seq = far.dut_next_seq;
+    reg_write(REG_TIMEOUT, 32'd20);
+    far.ack_hold = 1;
+    far.fct_hold = 8'h02;
+    send(stimuli.make_burst(1, 4'd0, 1, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+    send(stimuli.make_burst(1, 4'd1, 27, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+
+    // a 33-cycle frame always outlasts this timeout, so acks flow again once it has been cut
+    start = cycle;
+    while (far.new_aborts == aborts && cycle - start < 1500) wait_cycles(1);
+    far.ack_hold = 0;
+    while (8'(far.dut_next_seq - first_seq) < 2 && cycle - start < 1500) wait_cycles(1);
+    if (far.new_aborts == aborts) fail("abort_credit: no new frame was aborted by the timeout");
+    else if (far.resumed_frames == resumed) fail("abort_credit: the aborted frame was not sent again");
+    if (8'(far.dut_next_seq - first_seq) < 2)
+      fail($sformatf("abort_credit: vc 1's frame not committed %0d cycles after its abort, with its FCT held", cycle - start));
+    else if (far.dut_frames[8'(first_seq + 1)].vc != 3'd1)
+      fail($sformatf("abort_credit: frame seq %0d went on vc %0d, expected vc 1", first_seq + 1, far.dut_frames[8'(first_seq + 1)].vc));
+    far.ack_hold = 0;
+    far.fct_hold = 8'h00;
+    reg_write(REG_TIMEOUT, 32'h400);
+    wait_quiet(20000);
+    check_counters("aborted frame keeps its credit", 0);
+  endtask
+
+  // a nack aborts vc 0's frame; round robin would now pick vc 1, but vc 0's frame goes first
+  task automatic aborted_frame_goes_first();
+    longint start;
+    int aborts;
+    int resumed;
+    int nacks;
+    wait_quiet(20000);
+    counter_baseline();
+    reg_write(REG_TIMEOUT, 32'd0);
+    far.ack_hold = 1;
+    send(stimuli.make_burst(1, 4'd2, 1, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+    start = cycle;
+    while (far.dut_next_seq == far.dut_ack_point && cycle - start < 1000) wait_cycles(1);
+    aborts = far.new_aborts;
+    resumed = far.resumed_frames;
+    nacks = far.forced_nacks;
+    // vc 1's short burst is posted while vc 0's frame is still on the link, before the nack
+    far.force_nack_mode = 1;
+    far.force_nack_words = 30;
+    send(stimuli.make_burst(1, 4'd0, 27, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+    send(stimuli.make_burst(1, 4'd1, 1, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+    start = cycle;
+    while (far.forced_nacks == nacks && cycle - start < 1500) wait_cycles(1);
+    far.force_nack_mode = 0;
+    far.force_nack_words = 4;
+    wait_cycles(200);
+    if (far.new_aborts == aborts) fail("resume: the NACK aborted no new frame");
+    else if (far.resumed_frames == resumed) fail("resume: the aborted frame was not sent again");
+    far.ack_hold = 0;
+    reg_write(REG_TIMEOUT, 32'h400);
+    wait_quiet(20000);
+    check_counters("aborted frame goes first", 0);
   endtask
 
   task automatic run_roles();
@@ -1159,6 +1282,138 @@ module sfb_bridge_tb;
     if (status != 32'h0000_0F02) fail($sformatf("STATUS %08h after the second restart, expected 00000F02", status));
     mixed_traffic(2000, 64, 1);
     read_back(30);
+    wait_quiet(30000);
+
+    stale_words_after_restart();
+    quiet_time_length();
+    mismatched_init_in_run();
+    mixed_traffic(1000, 64, 1);
+    wait_quiet(30000);
+  endtask
+
+  // old INIT, READY answer and frames reach the dut in its quiet time, and a READY answer after it
+  task automatic stale_words_after_restart();
+    logic [31:0] status;
+    longint start;
+    longint entry;
+    int reads_before;
+    int readies;
+    logic [31:0] address;
+    address = stimuli.take_page(1);
+    reads_before = m_reads_issued;
+    expect_restart(channel);
+    far.begin_script();
+    readies = far.dut_ready_words;
+    start = cycle;
+    reg_write(REG_CTRL, 32'h1);
+    while (far.dut_last_init_cycle < start && cycle - start < 2000) wait_cycles(1);
+    entry = cycle;
+    far.dut_restarted(0);
+
+    // stale words inside the quiet time
+    far.script_control(init_word(~dut_role));
+    far.script_frame(8'd0, address);
+    far.script_control(ready_word(~dut_role, 1'b1));
+    far.script_frame(8'd0, address);
+    wait_cycles(150);
+    if (far.dut_ready_words != readies)
+      fail($sformatf("quiet: DUT sent READY at cycle %0d after INIT, READY and frames reached it within its quiet time", far.dut_last_ready_cycle));
+
+    // after the quiet time a READY with answer 1 leaves INIT as it is
+    while (cycle - entry < 300) wait_cycles(1);
+    far.script_control(ready_word(~dut_role, 1'b1));
+    far.script_gap(20);
+    far.script_control(ready_word(~dut_role, 1'b1));
+    far.script_frame(8'd0, address);
+    wait_cycles(80);
+    if (far.dut_ready_words != readies)
+      fail($sformatf("init_answer: DUT sent READY at cycle %0d after a READY with answer 1 in INIT", far.dut_last_ready_cycle));
+    if (cycle - far.dut_last_init_cycle > 20) fail($sformatf("init_answer: last INIT from the DUT at cycle %0d", far.dut_last_init_cycle));
+    reg_read(REG_STATUS, status);
+    if (status[1:0] != 2'd0) fail($sformatf("init_answer: link state %0d, expected INIT", status[1:0]));
+    if (m_reads_issued != reads_before) fail("quiet: a request frame sent outside RUN reached m_axi");
+
+    // an INIT after the quiet time is taken
+    far.script_control(init_word(~dut_role));
+    wait_cycles(60);
+    if (far.dut_ready_words == readies) fail("quiet: no READY from the DUT after an INIT past its quiet time");
+    far.end_script();
+    wait_link(6000);
+    wait_quiet(30000);
+  endtask
+
+  // the far end restarts the link with an INIT at a known cycle and probes the end of the quiet time;
+  // the restarting INIT reaches lrx in script cycle 0, and cycles 2 and 256 still fall in the quiet time
+  task automatic quiet_time_length();
+    int readies;
+    longint ready_at;
+    expect_restart(channel);
+    far.begin_script();
+    readies = far.dut_ready_words;
+    far.dut_first_ready_cycle = -1;
+    far.script_control(init_word(~dut_role));
+    far.script_gap(1);
+    far.script_control(init_word(~dut_role));
+    far.script_gap(253);
+    far.script_control(init_word(~dut_role));
+    far.script_gap(15);
+    far.script_control(init_word(~dut_role));
+    far.script_gap(40);
+    while (far.script_data.size() != 0) wait_cycles(1);
+    ready_at = (far.dut_ready_words == readies) ? -1 : far.dut_first_ready_cycle - far.script_start;
+    if (ready_at < 0) fail("quiet: no READY from the DUT after an INIT 272 cycles after the restarting INIT");
+    else if (ready_at <= 272)
+      fail($sformatf("quiet: DUT sent READY %0d cycles after the restarting INIT reached lrx, so an INIT in its quiet time (script cycle %0d) was taken",
+                     ready_at, ready_at <= 256 ? 2 : 256));
+    else if (ready_at > 272 + 30) fail($sformatf("quiet: READY %0d cycles after the restarting INIT", ready_at));
+    $display("quiet: first READY %0d cycles after the restarting INIT reached lrx", ready_at);
+    far.end_script();
+    wait_link(6000);
+    wait_quiet(30000);
+  endtask
+
+  // a write waits for its response when the far end restarts with a mask that does not agree
+  task automatic mismatched_init_in_run();
+    logic [31:0] status;
+    longint start;
+    int errors_before;
+    int inits;
+    int role_before;
+    axi_burst burst;
+    counter_baseline();
+    far.hold_replies = 1;
+    burst = stimuli.make_burst(1, 4'd0, 4, 3'd3, BURST_INCR, stimuli.take_page(0), 0);
+    send(burst);
+    start = cycle;
+    while (far.frames_received == 0 || far.queued[0].size() == 0) begin
+      wait_cycles(1);
+      if (cycle - start > 3000) break;
+    end
+    wait_cycles(40);
+    errors_before = traffic.write_errors;
+    inits = far.dut_init_words;
+    role_before = int'(far.dut_rx.events[EV_ROLE]);
+    expect_restart(channel);
+    far.mask_setting = 8'h33;
+    far.restart_request = 1;
+    start = cycle;
+    while (far.dut_init_words == inits && cycle - start < 100) wait_cycles(1);
+    if (far.dut_init_words == inits) fail("run_init: DUT in RUN ignored an INIT with a mask that does not agree");
+    far.hold_replies = 0;
+    wait_cycles(600);
+    reg_read(REG_STATUS, status);
+    if (status[1:0] != 2'd0) fail($sformatf("run_init: link state %0d with masks that do not agree, expected INIT", status[1:0]));
+    if (traffic.write_errors != errors_before + 1)
+      fail($sformatf("run_init: %0d writes ended with an error response, expected the outstanding one with SLVERR",
+                     traffic.write_errors - errors_before));
+    if (int'(far.dut_rx.events[EV_ROLE]) - role_before < 10) fail("run_init: fewer than ten mismatched INIT words after the quiet time");
+    far.mute = 1;
+    wait_cycles(100);
+    check_counters("mismatched INIT in RUN", 0);
+    far.mute = 0;
+    set_role(8'h0F);
+    far.restart_request = 1;
+    wait_link(6000);
     wait_quiet(30000);
   endtask
 
@@ -1589,6 +1844,8 @@ module sfb_bridge_tb;
              far.frames_sent, far.frames_received, far.requests_done, memory.writes_done, memory.reads_done, far.restarts - 1);
     $display("checks: %0d INIT/READY spacings (widest %0d), %0d NACK latencies (worst %0d), %0d m_axi read errors given",
              far.link_words_checked, far.link_spacing_worst, far.nack_latency_count, far.nack_latency_worst, memory.read_errors_given);
+    $display("link rules: %0d new frames aborted and %0d resumed, %0d replays aborted, %0d NACKs naming the next new frame taken before its EDF, %0d link words at the edge of the quiet time",
+             far.new_aborts, far.resumed_frames, far.replay_aborts, far.next_nacks_taken, far.dut_rx.doubtful_words);
     finished = 1;
     $finish;
   endtask
@@ -1612,7 +1869,7 @@ module sfb_bridge_tb;
       "workload":   cycle_limit = 160000;
       "bursts":     cycle_limit = 200000;
       "retry":      cycle_limit = 120000;
-      "timeout":    cycle_limit = 120000;
+      "timeout":    cycle_limit = 160000;
       "errors":     cycle_limit = 250000;
       "credit":     cycle_limit = 150000;
       "roles":      cycle_limit = 150000;
@@ -1633,6 +1890,7 @@ module sfb_bridge_tb;
     repeat (10) @(posedge clk);
     @(negedge clk);
     rst_n = 1;
+    far.dut_core_reset(1);
     #13;
     reg_rst_n = 1;
     wait_link(4000);

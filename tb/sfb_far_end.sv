@@ -41,6 +41,29 @@ module sfb_far_end (
   int  stray_frame_seq = -1;
   bit  flood = 0;
   bit  lone_sdf = 0;
+  bit  link_script = 0;
+  bit  deaf = 0;
+
+  // cycles played on lrx in place of this end's own while link_script is set
+  logic [63:0] script_data[$];
+  logic [7:0]  script_flags[$];
+  bit          script_valid[$];
+  int          script_popped;
+  longint      script_start;
+
+  // link words and aborts seen on ltx
+  int  dut_init_words = 0;
+  int  dut_ready_words = 0;
+  longint dut_last_init_cycle = -1;
+  longint dut_last_ready_cycle = -1;
+  longint dut_first_ready_cycle = -1;
+  int  new_aborts = 0;
+  int  replay_aborts = 0;
+  int  replay_aborts_unexplained = 0;
+  bit  resume_pending = 0;
+  logic [2:0] resume_vc;
+  logic [7:0] resume_seq;
+  int  resumed_frames = 0;
 
   // error injection, one armed word each way
   word_kind_t lrx_inject_kind = WORD_NONE;
@@ -50,8 +73,9 @@ module sfb_far_end (
   bit  ltx_inject_drop = 0;
   int  ltx_injected = 0;
 
-  // forced nacks: 1 inside a new frame, 2 inside a replay, 3 at any time
+  // forced nacks: 1 inside a new frame, 2 inside a replay, 3 at any time, 4 naming the new frame going out
   int  force_nack_mode = 0;
+  int  force_nack_words = 4;
   int  forced_nacks = 0;
   int  forced_in_frame = 0;
   int  forced_in_replay = 0;
@@ -157,6 +181,20 @@ module sfb_far_end (
   longint        nack_queued_stalls[$];
   longint        ltx_stalls;
 
+  // quiet time of the dut, from the cycle that it could have entered INIT
+  localparam int QUIET_MARGIN = 3;
+  localparam int INIT_LATENCY_MAX = 16;
+  longint        init_stalls_base;
+
+  // a nack naming the next new frame, and whether the dut took it before that frame's edf
+  localparam int COMMIT_RACE_CYCLES = 10;
+  int            dut_timeout = 1024;
+  bit            next_nack_valid;
+  bit            next_nack_taken;
+  longint        next_nack_cycle;
+  longint        next_nack_stalls;
+  int            next_nacks_taken = 0;
+
   // spacing of the dut's init and ready words
   longint        last_init_cycle;
   longint        last_ready_cycle;
@@ -250,6 +288,9 @@ module sfb_far_end (
     replay_expect_valid = 0;
     nack_since_replay = 0;
     last_nack_cycle = -1000;
+    next_nack_valid = 0;
+    next_nack_taken = 0;
+    resume_pending = 0;
     retry_waiting = 0;
     last_ack_progress = cycle;
     dut_progress_cycle = cycle;
@@ -533,11 +574,20 @@ module sfb_far_end (
           retry_in_window = dut_window_holds(word[15:8]);
           retry_seq = word[15:8];
           retry_nack_cycle = cycle;
-          // the frame still going out counts as unacknowledged, so a nack for it starts a replay
-          if (dut_window_holds(word[15:8]) || (tx_in_frame && word[15:8] == dut_next_seq && tx_sdf[23:16] == dut_next_seq)) begin
+          if (dut_window_holds(word[15:8])) begin
             nack_since_replay = 1;
             last_nack_cycle = cycle;
             dut_ack_point = word[15:8];
+          end else if (word[15:8] == dut_next_seq) begin
+            // a nack naming the next new frame acknowledges every frame; if that frame is going out,
+            // its edf may already be committed inside the dut, and then the nack is one in the window
+            dut_ack_point = word[15:8];
+            dut_progress_cycle = cycle;
+            next_nack_valid = 1;
+            next_nack_taken = !(tx_in_frame && tx_sdf[23:16] == dut_next_seq);
+            next_nack_cycle = cycle;
+            next_nack_stalls = ltx_stalls;
+            if (trace) $display("far end cycle %0d: NACK %0d names the next new frame, in frame %0d", cycle, word[15:8], tx_in_frame);
           end
         end
         CHAR_FCT: begin
@@ -549,6 +599,7 @@ module sfb_far_end (
     end
     nacks_before = dut_rx.nack_numbers.size();
     dut_rx.take_cycle(data, flags);
+    if (dut_rx.restarted) dut_rx.begin_quiet(LINK_QUIET_CYCLES - QUIET_MARGIN, 2 * QUIET_MARGIN);
     dut_rx.restarted = 0;
     for (int index = nacks_before; index < dut_rx.nack_numbers.size(); index++) begin
       nack_queued_cycle.push_back(cycle);
@@ -608,6 +659,31 @@ module sfb_far_end (
     logic [7:0] behind;
     seq = word[23:16];
     behind = dut_next_seq - seq;
+
+    // an sdf inside a frame aborts it: a new frame must be the next new frame, a replayed one
+    // only gives way to a nack, since the timeout is held while a replay runs
+    if (tx_in_frame && !channel.restart_window) begin
+      if (tx_sdf[23:16] == dut_next_seq) begin
+        new_aborts++;
+        resume_pending = 1;
+        resume_vc = tx_sdf[10:8];
+        resume_seq = tx_sdf[23:16];
+      end else begin
+        replay_aborts++;
+        if (cycle - last_nack_cycle > 24) begin
+          replay_aborts_unexplained++;
+          fail($sformatf("replay of seq %0d aborted by SDF seq %0d with no NACK in the last 24 cycles", tx_sdf[23:16], seq));
+        end
+      end
+    end
+    if (seq == dut_next_seq && resume_pending) begin
+      resume_pending = 0;
+      resumed_frames++;
+      if (!channel.restart_window && (word[10:8] != resume_vc || seq != resume_seq))
+        fail($sformatf("first new frame after an abort is vc %0d seq %0d, the aborted frame was vc %0d seq %0d",
+                       word[10:8], seq, resume_vc, resume_seq));
+    end
+
     if (retry_waiting && retry_in_window && seq == retry_seq) begin
       retry_count++;
       if (int'(cycle - retry_nack_cycle - 2) > retry_worst) retry_worst = int'(cycle - retry_nack_cycle - 2);
@@ -620,7 +696,12 @@ module sfb_far_end (
       if (dut_next_seq == dut_ack_point) dut_progress_cycle = cycle;
     end else if (behind >= 1 && behind <= 8) begin
       if (!replay_expect_valid || replay_expect != seq) begin
+        if (next_nack_valid && next_nack_taken && cycle - next_nack_cycle <= 24 && !nack_since_replay
+            && (dut_timeout == 0 || cycle - dut_progress_cycle < dut_timeout - 16) && !channel.restart_window)
+          fail($sformatf("replay from seq %0d after a NACK that named the next new frame %0d", seq, dut_next_seq));
         // nacks in quick succession may restart a replay twice with no sdf between
+        if (trace) $display("far end cycle %0d: replay from seq %0d, nack since %0d, last nack %0d, progress %0d", cycle, seq,
+                            nack_since_replay, last_nack_cycle, dut_progress_cycle);
         if (nack_since_replay || cycle - last_nack_cycle <= 24) nack_since_replay = 0;
         else begin
           timeout_replays++;
@@ -659,9 +740,20 @@ module sfb_far_end (
       record.payload = payload;
       dut_frames[seq] = record;
       dut_next_seq = dut_next_seq + 8'd1;
+      if (next_nack_valid && !next_nack_taken) begin
+        if (cycle - next_nack_cycle - (ltx_stalls - next_nack_stalls) <= COMMIT_RACE_CYCLES) begin
+          last_nack_cycle = next_nack_cycle;
+          dut_ack_point = seq;
+          next_nack_valid = 0;
+        end else begin
+          next_nack_taken = 1;
+          next_nacks_taken++;
+        end
+      end
     end else if (8'(dut_next_seq - seq) <= 8 && dut_frames[seq] != null) begin
       if (dut_frames[seq].vc != vc || !same_payload(dut_frames[seq].payload, payload))
         fail($sformatf("replay of seq %0d differs from the frame first sent", seq));
+      if (seq + 8'd1 == dut_next_seq) dut_progress_cycle = cycle;
     end
   endfunction
 
@@ -775,6 +867,14 @@ module sfb_far_end (
             dut_mask_known = 1;
             dut_rx.role = dut_mask;
             if (word[slot][7:0] == CHAR_INIT) begin
+              dut_init_words++;
+              dut_last_init_cycle = cycle;
+            end else if (!word[slot][16]) begin
+              dut_ready_words++;
+              dut_last_ready_cycle = cycle;
+              if (dut_first_ready_cycle < 0) dut_first_ready_cycle = cycle;
+            end
+            if (word[slot][7:0] == CHAR_INIT) begin
               check_link_spacing("INIT", last_init_cycle);
               last_init_cycle = cycle;
               last_ready_cycle = -1;
@@ -817,8 +917,9 @@ module sfb_far_end (
     int count;
     if (unacked.size() == 0) return;
     count = int'(8'(number - unacked[0].seq));
-    if (count >= unacked.size()) return;
+    if (count > unacked.size()) return;
     if (count > 0) ack_received(number - 8'd1);
+    if (count == unacked.size()) return;
     start_replay();
   endfunction
 
@@ -871,7 +972,7 @@ module sfb_far_end (
         return 1;
       end
     end
-    if (ready_answer_pending) begin
+    if (ready_answer_pending && !dut_rx.doubtful()) begin
       ready_answer_pending = 0;
       word = ready_word(active_mask, 1'b1);
       kind = WORD_READY;
@@ -883,7 +984,7 @@ module sfb_far_end (
   endfunction
 
   function automatic bit controls_waiting();
-    if (nack_pending || ready_answer_pending) return 1;
+    if (nack_pending || (ready_answer_pending && !dut_rx.doubtful())) return 1;
     if (ack_pending && !ack_hold && cycle >= ack_due) return 1;
     for (int vc = 0; vc < 8; vc++) if (fct_pending[vc] && !fct_hold[vc]) return 1;
     return 0;
@@ -1005,6 +1106,16 @@ module sfb_far_end (
     data = 0;
     flags = 0;
     valid = 0;
+    if (link_script) begin
+      if (script_data.size() != 0) begin
+        if (script_popped == 0) script_start = cycle;
+        script_popped++;
+        data = script_data.pop_front();
+        flags = script_flags.pop_front();
+        valid = script_valid.pop_front();
+      end
+      return;
+    end
     if (mute) return;
 
     // link start, with a stray frame between init words if asked
@@ -1016,7 +1127,7 @@ module sfb_far_end (
         valid = 1;
         return;
       end
-      if (link_timer < 16) return;
+      if (link_timer < 16 || dut_rx.doubtful()) return;
       link_timer = 0;
       if (far_rx.state == STATE_INIT) word0 = inject_control(init_word(active_mask), WORD_INIT);
       else word0 = inject_control(ready_word(active_mask, 1'b0), WORD_READY);
@@ -1085,6 +1196,7 @@ module sfb_far_end (
       if (emit_index >= emit_words.size()) begin
         emitting = 0;
         if (emit_new && emit_frame.largest) lrx_prev_largest = 1;
+        if (!emit_new && !replaying) last_ack_progress = cycle;
         frame_finished();
       end
       data = {word1, word0};
@@ -1132,16 +1244,77 @@ module sfb_far_end (
         else if (kind == WORD_SDF || kind == WORD_EDF) word = word ^ 32'h0001_0000;
         else word = word ^ 32'h0100_0000;
       end
-      far_rx.take_word(word, word_flags);
+      if (!deaf) far_rx.take_word(word, word_flags);
     end
+  endfunction
+
+  // the dut restarted on its own: its entry to INIT lies a few cycles before its INIT reached ltx
+  function automatic void dut_restarted(longint stalls);
+    int early;
+    early = INIT_LATENCY_MAX + int'(stalls);
+    dut_rx.restart();
+    dut_rx.restarted = 0;
+    dut_rx.begin_quiet(LINK_QUIET_CYCLES - early - QUIET_MARGIN, early + 2 * QUIET_MARGIN);
+  endfunction
+
+  // a core reset: the entry follows the release of rst_n through its synchronizer
+  function automatic void dut_core_reset(bit released);
+    dut_rx.restart();
+    dut_rx.restarted = 0;
+    if (released) dut_rx.begin_quiet(LINK_QUIET_CYCLES - QUIET_MARGIN, 4 + 2 * QUIET_MARGIN);
+    else dut_rx.begin_quiet(1 << 20, 0);
+  endfunction
+
+  // scripted lrx cycles
+  function automatic void script_gap(int cycles);
+    repeat (cycles) begin
+      script_data.push_back(0);
+      script_flags.push_back(0);
+      script_valid.push_back(0);
+    end
+  endfunction
+
+  function automatic void script_control(logic [31:0] word);
+    script_data.push_back({idle_word(), word});
+    script_flags.push_back({FLAGS_CONTROL, FLAGS_CONTROL});
+    script_valid.push_back(1);
+  endfunction
+
+  // a one-beat read request on vc 4, where the dut is target under the reset roles
+  function automatic void script_frame(logic [7:0] seq, logic [31:0] address);
+    logic [31:0] sdf;
+    logic [31:0] payload[$];
+    sdf = sdf_word(3'd4, seq);
+    payload = {request_header(KIND_READ, 5'd1, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1), address};
+    script_data.push_back({payload[0], sdf});
+    script_flags.push_back({FLAGS_DATA, FLAGS_CONTROL});
+    script_valid.push_back(1);
+    script_data.push_back({edf_word(frame_crc(sdf, payload)), payload[1]});
+    script_flags.push_back({FLAGS_CONTROL, FLAGS_DATA});
+    script_valid.push_back(1);
+  endfunction
+
+  function automatic void begin_script();
+    script_data = {};
+    script_flags = {};
+    script_valid = {};
+    script_popped = 0;
+    script_start = -1;
+    link_script = 1;
+    deaf = 1;
+  endfunction
+
+  function automatic void end_script();
+    link_script = 0;
+    deaf = 0;
+    restart_link("script ended");
   endfunction
 
   function automatic void after_receive();
     link_frame frame;
     if (far_rx.restarted) begin
       restart_link("INIT received in RUN");
-      dut_rx.restart();
-      dut_rx.restarted = 0;
+      if (dut_rx.state == STATE_RUN) dut_restarted(ltx_stalls - init_stalls_base);
       return;
     end
     if (far_rx.state != last_state) begin
@@ -1182,13 +1355,17 @@ module sfb_far_end (
     if (force_nack_mode == 0 || nack_pending || retry_waiting || far_rx.state != STATE_RUN) return;
     window = int'(8'(dut_next_seq - dut_ack_point));
     if (window == 0 || window > 8) return;
-    in_new_frame = tx_in_frame && tx_sdf[23:16] == dut_next_seq && tx_payload.size() > 4;
+    in_new_frame = tx_in_frame && tx_sdf[23:16] == dut_next_seq && tx_payload.size() > force_nack_words;
     in_replay = tx_in_frame && tx_sdf[23:16] != dut_next_seq && tx_payload.size() > 2;
-    if (force_nack_mode == 1 && !in_new_frame) return;
+    if ((force_nack_mode == 1 || force_nack_mode == 4) && !in_new_frame) return;
+
+    // the nack at the window end must reach the dut well before the frame's edf
+    if (force_nack_mode == 4 && (tx_payload[0][1:0] != KIND_WRITE
+        || write_payload_words(int'(tx_payload[0][11:7]) + 1) - tx_payload.size() < 40)) return;
     if (force_nack_mode == 2 && !in_replay && cycle - last_forced_cycle < 200) return;
     nack_pending = 1;
     nack_forced = 1;
-    nack_pending_number = dut_ack_point + 8'($urandom_range(window - 1));
+    nack_pending_number = (force_nack_mode == 4) ? dut_next_seq : dut_ack_point + 8'($urandom_range(window - 1));
     last_forced_cycle = cycle;
     if (in_new_frame) forced_in_frame++;
     if (in_replay) forced_in_replay++;
@@ -1264,6 +1441,7 @@ module sfb_far_end (
     last_state = STATE_INIT;
     emit_new = 0;
     ltx_stalls = 0;
+    init_stalls_base = 0;
     last_link_stalls = 0;
     foreach (fct_seen[vc]) fct_seen[vc] = 0;
     restart_link("power up");
@@ -1285,6 +1463,7 @@ module sfb_far_end (
       check_sent_cycle(ltx_data, ltx_flag);
       receive(ltx_data, ltx_flag);
       after_receive();
+      init_stalls_base = ltx_stalls;
     end
 
     if (restart_request) begin
@@ -1309,6 +1488,8 @@ module sfb_far_end (
     force_nack();
     next_cycle(next_data, next_flag, next_valid);
     delivered(next_data, next_flag, next_valid);
+    far_rx.tick();
+    dut_rx.tick();
     lrx_data <= next_data;
     lrx_flag <= next_flag;
     lrx_valid <= next_valid;

@@ -49,6 +49,16 @@ meaningful and no run has reached routing.
      - not run
      - 796,886
      - 43,554
+   * - `link rules`_
+     - 9061bec
+     - detailed placement
+     - +0.033
+     - 0
+     - not judged
+     - RUDY peak 130%, 0.16% of tiles over 100%
+     - not run
+     - 798,817
+     - 43,614
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, and the tool fault that the mutants check met is in `Yosys reading
@@ -57,6 +67,7 @@ of variable slices`_.
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
+.. _link rules: 005_link_rules.rst
 .. _transmit frame rate: 003_frame_rate.rst
 .. _Yosys reading of variable slices: 004_variable_slices.rst
 

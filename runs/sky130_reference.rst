@@ -1,0 +1,222 @@
+sky130 reference
+================
+
+The bridge's RTL is also synthesized on sky130 (sky130_fd_sc_hd), with the
+sky130 wrappers of the memories, clock gates and clock buffers, as a
+reference for the IHP SG13G2 product. The netlist is then run through the
+project's testbench in Verilator. Closing timing on sky130 is not a goal.
+
+The run used the RTL of commit d6707ee with the uncommitted change to the
+transmit engine that was in the work tree at the time, and the testbench and
+reference model as they stood when the bench was built.
+``build/sky130/sources.sha256`` and ``build/sky130/bench/sources.sha256``
+record the exact sources.
+
+Synthesis
+---------
+
+``make sky130-synth`` runs the ORFS synthesis steps on the sky130hd platform,
+flat, with the ABC script that ORFS calls its area script and a 7,142 ps
+target, at the platform's typical corner (tt, 25 C, 1.80 V). The typical
+corner is used because the SRAM macro (sky130_sram_1kbyte_1rw1r_32x256_8)
+has a typical Liberty view only. Its LEF and Liberty are added to the
+platform's, and every kit cell that a wrapper instantiates is kept as
+written. The netlist is ``build/sky130/sfb_bridge.v`` and the counts are in
+``build/sky130/counts.txt``.
+
+Beside it are the counts of the product's own synthesis netlist of the same
+RTL (``build/flow/1_synth.v``, slow corner), read the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - sky130 reference
+     - IHP product
+   * - Standard cells
+     - 30,160
+     - 48,855
+   * - Cells without buffers
+     - 28,763
+     - 37,521
+   * - Buffers
+     - 1,397
+     - 11,334
+   * - Flip-flops
+     - 7,636
+     - 7,636
+   * - Clock gates
+     - 18
+     - 18
+   * - SRAM macros
+     - 12
+     - 10
+
+Buffers are the plain and clock buffers (buf and clkbuf on sky130, buf on
+IHP), the two clock-root buffers included. The flip-flops are dfrtp (2,296),
+dfstp (61), dfxtp (793) and edfxtp (4,486). There are no latches and two tie
+cells. The sky130 macro is 256 words of 32 bits with one read-write and one
+read port. Each 2P wrapper takes one macro (six of 256x32 and two of 256x16),
+and each 1P 256x48 wrapper takes two, so 12 macros are expected and 12 are
+present. The 256x16 wrappers and the upper macro of each 256x48 use 16 of
+the 32 bits.
+
+Memory wrappers
+---------------
+
+The OpenRAM model registers its inputs at the rising edge, writes at the
+falling edge, and drives read data 3 ns after the falling edge. At 7.142 ns
+that is 6.57 ns into the cycle, so the data is there at the next rising edge,
+and the model sets it to X 1 ns after the next rising edge of the same port.
+The wrappers gate each port's clock with its enable, so the output keeps its
+value while the port is idle. The RTL registers every memory output at the
+first edge after the read, with no logic in front.
+
+``make sky130-sram-check`` drives each sky130 wrapper with 20,000 cycles of
+random traffic (half of the reads take the entry written the cycle before, no
+2P read takes the entry written in the same cycle) and compares its output
+with the product's semantics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Reads checked
+     - Wrong
+     - Idle cycles checked
+     - Wrong
+   * - 2P 256x32
+     - 9,819
+     - 0
+     - 9,922
+     - 0
+   * - 2P 256x16
+     - 9,747
+     - 0
+     - 9,991
+     - 0
+   * - 1P 256x48
+     - 7,445
+     - 0
+     - 2,376
+     - 0
+
+One difference stands: a write through the 1P wrapper clocks the macro's
+read-write port, so its output goes to X and stays so until the next read
+(9,920 of 9,920 such cycles), where the IHP macro keeps the last read data.
+The transmit engine registers the retry buffer's output at the edge after
+each read and uses it only for retry entries, and the bench's retry run
+passes on the netlist. With a 5 ns period the data arrives after the next
+edge and the check fails every read of every wrapper, which shows that it
+sees the read timing.
+
+The contract that no 2P entry is read in the cycle it is written is not
+checked by the bench. The OpenRAM model prints a warning when it sees such a
+read, and no bench log contains one.
+
+Bench
+-----
+
+``make sky130-bench`` builds the testbench on the netlist with the kit's
+cell models (``-DFUNCTIONAL -DUNIT_DELAY=``), its primitives file and the
+memory model, and runs the twelve runs three at a time. The memory model is
+copied under ``build/`` with VERBOSE set to 0, because it otherwise prints
+every access.
+
+The first build failed every run on the first cycles after reset::
+
+   BENCH FAIL port check cycle 12: an s_axi ready is high 3 cycles after rst_n rose
+   BENCH FAIL far end cycle 16: cycle outside a frame holds data 00000000 and data 00000000
+   BENCH FAIL cycle 4011: link not running after 4000 cycles
+
+Verilator 5.046 updates the kit's sequential table primitives (udp_dff and
+udp_dlatch) with blocking assignments, so a value passes through several
+flip-flops on one clock edge. Two chained dfxtp_1 cells showed it alone: the
+second stage took the input on the same edge as the first, and the reset
+synchronizer released the core one cycle early. The netlist is not at fault.
+The bench now uses a run-time copy of the kit's primitives file without the
+seven sequential primitives, and ``flow/sky130/sim_primitives.v`` gives
+modules of the same names with nonblocking updates. With them the two-cell
+chain steps one stage an edge.
+
+With these primitives, ten of the twelve runs pass (``make sky130-bench``,
+sources as recorded in ``build/sky130/bench/sources.sha256``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - First failure
+   * - workload
+     - pass
+     -
+   * - bursts
+     - pass
+     -
+   * - retry
+     - pass
+     -
+   * - timeout
+     - FAIL
+     - cycle 2639: replay on timeout after 270 to 337 cycles, TIMEOUT is 300
+   * - errors
+     - pass
+     -
+   * - credit
+     - pass
+     -
+   * - roles
+     - FAIL
+     - cycle 15715: quiet: DUT sent READY 264 cycles after the restarting
+       INIT reached lrx, so an INIT in its quiet time (script cycle 256) was
+       taken
+   * - reads
+     - pass
+     -
+   * - qos
+     - pass
+     -
+   * - registers
+     - pass
+     -
+   * - core_reset
+     - pass
+     -
+   * - reg_reset
+     - pass
+     -
+
+The workload figures on the netlist were::
+
+   FIGURE tx_frame_cycles 41.64
+   FIGURE rx_frame_cycles 33.00
+   FIGURE twoway_frame_cycles 47.26
+   FIGURE tx_single_frame_burst_cycles 33.90
+
+The two failures are not the netlist's. One copy of the testbench and model
+was built three ways: the RTL with the IHP wrappers and models (as ``make
+bench`` builds it), the RTL with the sky130 wrappers and models, and the
+sky130 netlist. Each build passed the same ten runs and failed timeout and
+roles with the same first message. Both RTL builds gave identical logs. The
+netlist's logs differ in cycle numbers and figures (tx_frame_cycles 41.64
+against 41.54), and a trace of every port of the bridge from that build
+showed why: the testbench's AXI4 memory drove a different ready pattern on
+m_axi from cycle 11 on, while every output of the bridge was still the same
+as in the RTL. The testbench's random stimulus therefore differs between an
+RTL and a netlist build, and the netlist runs are not cycle for cycle the RTL
+runs. The two failing runs stand as misses of the RTL as it was in the work
+tree.
+
+None of the logs contains the memory model's warning of a read and a write
+of one entry in the same cycle.
+
+Not checked
+-----------
+
+No timing analysis was run on the sky130 netlist. The macro's read data
+arrives after the falling edge, so in silicon the path from a macro to its
+register has about half a cycle, less the access time. The 0.04 ns slew limit
+on the macro's address and mask pins was not looked at either. No placement,
+routing or power figures exist for sky130. The bench ran with zero delays on
+every cell, so it shows function and not timing.

@@ -10,46 +10,61 @@ sky130 as a reference.
 
 ![Placed layout](runs/placed_small.png)
 
-The layout above is the placed design (run `READ_TRACKERS at 8` in
-[runs](runs/runs.rst)): the receive-side SRAMs stand against the west edge,
+The layout above is the placed design of commit `9061bec` (run `link rules`
+in [runs](runs/runs.rst)): the receive-side SRAMs stand against the west edge,
 the transmit side against the east edge, and every wide interface leaves on
 the south edge.
 
 ## Status
 
 The design is **not signed off**. The RTL, the bench, the protocol models and
-the flow through detailed placement are in place. Clock tree, routing, GDS
-and the full sign-off run are not yet done, so no check that needs a routed
-layout has run. The figures below come from commit `f3d32f6` and the runs it
-names, except where a row says otherwise.
+the flow through detailed placement are in place, and `make ci` passes. Clock
+tree, routing, GDS and the full sign-off run are not yet done, so no check
+that needs a routed layout has run. Every figure below comes from commit
+`9061bec`: the bench and sign-off figures from `signoff run --only
+lock,design,bench,coverage,mutants`, the layout figures from the CI flow.
 
-| Target | Specification | Measured | Run | State |
+| Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock | 140 MHz at the slow corner | setup WNS +0.042 ns, TNS 0, placed, ideal clocks | flow, `READ_TRACKERS at 8` | met at placement |
-| Placed cells | about 32,000 | 43,554 | flow, `READ_TRACKERS at 8` | over (see below) |
-| Starting utilization | 52% at 1.6:1 | 52.0%, 2,134.6 x 1,334.3 um | floorplan check | met |
+| Core clock | 140 MHz at the slow corner | setup WNS +0.033 ns, TNS 0, placed, ideal clocks | flow, detailed placement | met at placement |
+| Placed cells | about 32,000 | 43,614 | flow, detailed placement | over (see below) |
+| Starting utilization | 52% at 1.6:1 | 51.8%, 2,135.5 x 1,338.1 um | floorplan check | met |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
-| Transmit frame rate | 33 cycles a largest frame | 41.49 (long bursts), 33.9 (one-frame bursts on four VCs) | bench `workload` | missed |
-| Bench | every run passes | 12 of 12 | `signoff --only bench` | met |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff --only mutants` | met |
-| Early constraints, both modes | clean | lock, sdc, constrained, exceptions pass | `signoff --early` | met |
+| Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.9 (one-frame bursts on four VCs) | bench `workload` | missed |
+| Bench | every run passes | 12 of 12 | `signoff`, bench | met |
+| Coverage | 90% of lines and branches | 98.6% and 98.1% | `signoff`, coverage | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff`, mutants | met |
+| Constraints, both modes | clean | sdc, constrained, exceptions pass | `signoff --early` | met |
 | Clock tree: insertion, skew | 3.0 ns, 0.6 ns | not built | | open |
 | Setup and hold, both modes and corners | no violation | not run (no routed layout) | | open |
 | Static IR drop | 3% per rail | not run | | open |
 | DRC and LVS | clean | not run | | open |
-| sky130 reference | synthesizes, passes the bench | not run | | open |
+| sky130 reference | synthesizes, passes the bench | not yet in the repository | | open |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending):
 
 - The transmit frame rate of long write bursts is 41.5 cycles a frame. A
   burst's frames share one VC and the receiver holds one frame per VC, so
   each waits about nine cycles for its credit (specification, Throughput).
-- The placed cell count is 43,554 at the lowest accepted `READ_TRACKERS`
+  Bursts of one frame on four VCs reach 33.9, limited by the ACK and FCT
+  that each burst's write response costs.
+- The placed cell count is 43,614 at the lowest accepted `READ_TRACKERS`
   (8). The locked planned size (`cells = 64000`) differs from the
   specification's 32,000.
-- Scan chains are replaced but not yet stitched.
+- Scan chains are replaced but not yet stitched, and the scan shift
+  simulation does not exist yet.
+
+Weaknesses found and not yet answered:
+
+- Three mutants survive. One accepts an SDF whose reserved bits are set,
+  which no bench run sends. The other two (the receive engine's expected
+  sequence number outside a frame, and the slave's read grant after a core
+  reset) were argued unobservable at the ports, which no proof has shown.
+- The 256 quiet cycles after every entry to INIT must exceed the link's
+  round trip, which the specification assumes and nothing measures.
+- The AXI4 master holds one 16-beat reply buffer, so reads on several VCs
+  take turns at the far end.
 
 ## Layout of the repository
 
@@ -75,8 +90,8 @@ It scans the RTL and bench for kit cell names, runs `signoff` on the lock,
 the design description, the bench, coverage and mutants, runs the flow
 through detailed placement with its constraint, floorplan and scan checks in
 both modes, and runs `signoff --early` on the placed design. Each own check
-is also run on a planted bad input, which it must reject. The run takes about
-20 minutes on 15 cores.
+is also run on a planted bad input, which it must reject. It took 8 minutes
+in a clean clone on this 15-core machine, with other work running beside it.
 
 Other targets: `make bench` (the bench alone), `make place` (the flow through
 detailed placement, in `build/flow/`), `make flow-images`, and `make model`

@@ -9,6 +9,7 @@ all: bench place
 include tb/bench.mk
 include flow/flow.mk
 include protocol/model.mk
+include flow/sky130/sky130.mk
 
 # kit names stay inside the wrappers and the constraints
 kit-names:

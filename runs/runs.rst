@@ -61,13 +61,15 @@ meaningful and no run has reached routing.
      - 43,614
 
 The bench runs that decided the transmit path are in `transmit frame
-rate`_, and the tool fault that the mutants check met is in `Yosys reading
-of variable slices`_.
+rate`_, the tool fault that the mutants check met is in `Yosys reading of
+variable slices`_, and the sky130 synthesis and its bench run are in `sky130
+reference`_.
 
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
 .. _link rules: 005_link_rules.rst
+.. _sky130 reference: sky130_reference.rst
 .. _transmit frame rate: 003_frame_rate.rst
 .. _Yosys reading of variable slices: 004_variable_slices.rst
 

@@ -40,7 +40,7 @@ lock,design,bench,coverage,mutants`, the layout figures from the CI flow.
 | Setup and hold, both modes and corners | no violation | not run (no routed layout) | | open |
 | Static IR drop | 3% per rail | not run | | open |
 | DRC and LVS | clean | not run | | open |
-| sky130 reference | synthesizes, passes the bench | not yet in the repository | | open |
+| sky130 reference | synthesizes, passes the bench | 30,642 cells, 12 macros; 12 of 12 runs pass on the netlist (commit `41298a5`) | `make sky130-synth sky130-bench` | met |
 
 Open items, each with its cause, stand in [signoff/pending](signoff/pending):
 

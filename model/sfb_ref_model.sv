@@ -863,13 +863,13 @@ package sfb_ref_model;
           abandon();
           return;
         end
-      end else if (is_char(word1, flags1, CHAR_SDF)) begin
+      end else if (is_char(word1, flags1, CHAR_SDF) && control_word_good(word1)) begin
         take_word(word0, flags0);
         framing_error();
         return;
       end
-      // an sdf needs the first payload word beside it
-      if (is_char(word0, flags0, CHAR_SDF) && !is_data(flags1)) begin
+      // an sdf needs the first payload word beside it; one with reserved bits set is only a bad control word
+      if (is_char(word0, flags0, CHAR_SDF) && control_word_good(word0) && !is_data(flags1)) begin
         framing_error();
         abandon();
         if (is_control(word1, flags1)) take_word(word1, flags1);

@@ -708,7 +708,8 @@ module sfb_bridge_tb;
         JOB_BASELINE:  do_counter_baseline();
         JOB_COUNTERS:  do_check_counters(service_text, service_argument[0], service_argument[1]);
         JOB_TRAFFIC:   do_mixed_traffic(service_argument[0], service_argument[1], service_argument[2] != 0);
-        JOB_INJECT:    do_inject(service_text, service_argument[0] != 0, service_word, service_argument[1] != 0, service_argument[2]);
+        JOB_INJECT:    do_inject(service_text, service_argument[0] != 0, service_word, service_argument[1] != 0, service_argument[2],
+                                 service_argument[3] != 0);
         default: ;
       endcase
       service_done = service_ticket;
@@ -739,8 +740,8 @@ module sfb_bridge_tb;
     run_job(JOB_TRAFFIC, "", cycles, max_beats, far_traffic);
   endtask
 
-  task automatic inject(string name, bit on_lrx, word_kind_t kind, bit drop, int framing_floor);
-    run_job(JOB_INJECT, name, on_lrx, drop, framing_floor, 0, kind);
+  task automatic inject(string name, bit on_lrx, word_kind_t kind, bit drop, int framing_floor, bit floor_per_cycle = 0);
+    run_job(JOB_INJECT, name, on_lrx, drop, framing_floor, floor_per_cycle, kind);
   endtask
 
   // runs
@@ -978,8 +979,9 @@ module sfb_bridge_tb;
     check_counters("short timeout", 0);
   endtask
 
-  // one injection, with traffic to carry it, then the counters
-  task automatic do_inject(string name, bit on_lrx, word_kind_t kind, bit drop, int framing_floor);
+  // one injection, with traffic to carry it, then the counters; with floor_per_cycle every cycle of
+  // the corrupted frame must raise COUNT4 at least once
+  task automatic do_inject(string name, bit on_lrx, word_kind_t kind, bit drop, int framing_floor, bit floor_per_cycle);
     longint start;
     if (on_lrx) begin
       far.lrx_inject_kind = kind;
@@ -1000,12 +1002,34 @@ module sfb_bridge_tb;
       far.ltx_inject_kind = WORD_NONE;
     end
     do_wait_quiet(20000);
+    if (floor_per_cycle) framing_floor = far.lrx_injected_cycles;
     do_check_counters(name, framing_floor, 0);
+  endtask
+
+  // an sdf with reserved bits set is a bad control word, so its frame must be sent again before any ack
+  task automatic reserved_sdf(string name, int low_bit, int high_bit);
+    int bad_controls;
+    bad_controls = int'(far.dut_rx.events[EV_RX_CTRL_CRC]);
+    far.sdf_flip = 32'(1) << $urandom_range(high_bit, low_bit);
+    far.watch_armed = 1;
+    inject(name, 1, WORD_SDF, 0, 0, 1);
+    far.sdf_flip = 32'h0001_0000;
+    if (far.watch_armed) begin
+      fail($sformatf("%s: no frame was corrupted", name));
+      far.watch_armed = 0;
+    end else begin
+      if (far.watch_sends < 2) fail($sformatf("%s: frame seq %0d was not sent again", name, far.watch_seq));
+      if (far.watch_valid) fail($sformatf("%s: frame seq %0d was never acknowledged", name, far.watch_seq));
+    end
+    if (int'(far.dut_rx.events[EV_RX_CTRL_CRC]) != bad_controls + 1)
+      fail($sformatf("%s: %0d bad control words in the model, expected 1", name, int'(far.dut_rx.events[EV_RX_CTRL_CRC]) - bad_controls));
+    far.watch_valid = 0;
   endtask
 
   task automatic run_errors();
     logic [3:0] fct_before;
     longint start;
+    int reserved_words;
     far.timeouts_are_errors = 0;
     far.own_timeout = 600;
     reg_write(REG_TIMEOUT, 32'd500);
@@ -1029,6 +1053,20 @@ module sfb_bridge_tb;
     if (far.lone_sdfs_sent != 1) fail("lone SDF was not sent");
     wait_quiet(10000);
     check_counters("SDF without payload", 1);
+
+    // sdfs with reserved bits set, opening a frame and in word 1 between frames
+    reserved_sdf("lrx sdf reserved 15:11", 11, 15);
+    reserved_sdf("lrx sdf reserved 31:24", 24, 31);
+    reserved_words = int'(far.dut_rx.events[EV_RX_CTRL_CRC]);
+    far.side_words.push_back(sdf_word(3'd4, far.tx_seq) | (32'(1) << $urandom_range(15, 11)));
+    far.side_words.push_back(sdf_word(3'd4, far.tx_seq) | (32'(1) << $urandom_range(31, 24)));
+    wait_cycles(200);
+    if (far.side_words.size() != 0) fail("SDFs with reserved bits were not sent in word 1");
+    wait_quiet(10000);
+    if (int'(far.dut_rx.events[EV_RX_CTRL_CRC]) != reserved_words + 2)
+      fail($sformatf("%0d bad control words in the model for two SDFs with reserved bits in word 1, expected 2",
+                     int'(far.dut_rx.events[EV_RX_CTRL_CRC]) - reserved_words));
+    check_counters("SDF with reserved bits in word 1", 0);
 
     // nacks while the dut sends its largest frames
     for (int round = 0; round < 4; round++) begin

@@ -41,6 +41,8 @@ module sfb_far_end (
   int  stray_frame_seq = -1;
   bit  flood = 0;
   bit  lone_sdf = 0;
+  logic [31:0] sdf_flip = 32'h0001_0000;
+  logic [31:0] side_words[$];
   bit  link_script = 0;
   bit  deaf = 0;
 
@@ -69,6 +71,7 @@ module sfb_far_end (
   word_kind_t lrx_inject_kind = WORD_NONE;
   bit  lrx_inject_drop = 0;
   int  lrx_injected = 0;
+  int  lrx_injected_cycles = 0;
   word_kind_t ltx_inject_kind = WORD_NONE;
   bit  ltx_inject_drop = 0;
   int  ltx_injected = 0;
@@ -113,6 +116,12 @@ module sfb_far_end (
   int  link_spacing_worst = 0;
   int  nack_latency_worst = 0;
   int  nack_latency_count = 0;
+
+  // a frame whose sdf was corrupted, followed until the dut acknowledges it
+  bit  watch_armed = 0;
+  bit  watch_valid = 0;
+  logic [7:0] watch_seq;
+  int  watch_sends = 0;
 
   bit            trace = 0;
   link_receiver  far_rx;
@@ -898,6 +907,13 @@ module sfb_far_end (
     if (unacked.size() == 0) return;
     count = int'(8'(number - unacked[0].seq)) + 1;
     if (count > unacked.size()) return;
+    for (int index = 0; index < count; index++) begin
+      if (watch_valid && unacked[index].seq == watch_seq) begin
+        if (watch_sends < 2)
+          fail($sformatf("ACK %0d covers seq %0d, whose only sending had an SDF with reserved bits set", number, watch_seq));
+        watch_valid = 0;
+      end
+    end
     for (int index = 0; index < count; index++) void'(unacked.pop_front());
     replay_next -= count;
     if (replay_next < 0) replay_next = 0;
@@ -1025,10 +1041,21 @@ module sfb_far_end (
         emit_words.delete(position);
         emit_flags.delete(position);
       end else if (lrx_inject_kind == WORD_DATA) emit_words[position] = emit_words[position] ^ 32'h0000_0100;
+      else if (lrx_inject_kind == WORD_SDF) emit_words[position] = emit_words[position] ^ sdf_flip;
       else emit_words[position] = emit_words[position] ^ 32'h0001_0000;
+      // the edf follows the corrupted sdf, so only the reserved bits can keep the frame out
+      if (lrx_inject_kind == WORD_SDF && !lrx_inject_drop && watch_armed) begin
+        emit_words[emit_words.size() - 1] = edf_word(frame_crc(emit_words[0], frame.payload));
+        watch_armed = 0;
+        watch_valid = 1;
+        watch_seq = frame.seq;
+        watch_sends = 0;
+      end
+      lrx_injected_cycles = (emit_words.size() + 1) / 2;
       lrx_inject_kind = WORD_NONE;
       lrx_injected++;
     end
+    if (watch_valid && frame.seq == watch_seq) watch_sends++;
   endfunction
 
   function automatic int pick_new_frame();
@@ -1167,6 +1194,15 @@ module sfb_far_end (
       valid = 1;
       lone_sdf = 0;
       lone_sdfs_sent++;
+      return;
+    end
+
+    // a queued word in word 1 beside a control word
+    if (side_words.size() != 0 && !emitting) begin
+      have = next_control(word0, kind0);
+      data = {side_words.pop_front(), word0};
+      flags = {FLAGS_CONTROL, FLAGS_CONTROL};
+      valid = 1;
       return;
     end
 

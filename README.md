@@ -34,7 +34,7 @@ lock,design,bench,coverage,mutants`, the layout figures from the CI flow.
 | Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.9 (one-frame bursts on four VCs) | bench `workload` | missed |
 | Bench | every run passes | 12 of 12 | `signoff`, bench | met |
 | Coverage | 90% of lines and branches | 98.6% and 98.1% | `signoff`, coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | `signoff`, mutants | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (bench of commit after `9061bec`) | `signoff`, mutants | met |
 | Constraints, both modes | clean | sdc, constrained, exceptions pass | `signoff --early` | met |
 | Clock tree: insertion, skew | 3.0 ns, 0.6 ns | not built | | open |
 | Setup and hold, both modes and corners | no violation | not run (no routed layout) | | open |
@@ -57,10 +57,10 @@ Open items, each with its cause, stand in [signoff/pending](signoff/pending):
 
 Weaknesses found and not yet answered:
 
-- Three mutants survive. One accepts an SDF whose reserved bits are set,
-  which no bench run sends. The other two (the receive engine's expected
-  sequence number outside a frame, and the slave's read grant after a core
-  reset) were argued unobservable at the ports, which no proof has shown.
+- Two control mutants survive: the receive engine's expected sequence
+  number written outside a frame, and the slave's read grant left unreset
+  after a core reset. Both were argued unobservable at the ports, which no
+  proof has shown.
 - The 256 quiet cycles after every entry to INIT must exceed the link's
   round trip, which the specification assumes and nothing measures.
 - The AXI4 master holds one 16-beat reply buffer, so reads on several VCs

@@ -20,9 +20,10 @@ the south edge.
 The design is **not signed off**. The RTL, the bench, the protocol models and
 the flow through detailed placement are in place, and `make ci` passes. Clock
 tree, routing, GDS and the full sign-off run are not yet done, so no check
-that needs a routed layout has run. Every figure below comes from commit
-`9061bec`: the bench and sign-off figures from `signoff run --only
-lock,design,bench,coverage,mutants`, the layout figures from the CI flow.
+that needs a routed layout has run. Every figure below comes from the RTL of
+commit `9061bec`, which later commits leave unchanged: the bench and sign-off
+figures from `signoff run --only lock,design,bench,coverage,mutants`, the
+layout figures from the CI flow.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -34,7 +35,7 @@ lock,design,bench,coverage,mutants`, the layout figures from the CI flow.
 | Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.9 (one-frame bursts on four VCs) | bench `workload` | missed |
 | Bench | every run passes | 12 of 12 | `signoff`, bench | met |
 | Coverage | 90% of lines and branches | 98.6% and 98.1% | `signoff`, coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (bench of commit after `9061bec`) | `signoff`, mutants | met |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (bench of `8555ea7`) | `signoff`, mutants | met |
 | Constraints, both modes | clean | sdc, constrained, exceptions pass | `signoff --early` | met |
 | Clock tree: insertion, skew | 3.0 ns, 0.6 ns | not built | | open |
 | Setup and hold, both modes and corners | no violation | not run (no routed layout) | | open |

@@ -10,6 +10,7 @@ include tb/bench.mk
 include flow/flow.mk
 include protocol/model.mk
 include flow/sky130/sky130.mk
+include scripts/xcheck.mk
 
 # kit names stay inside the wrappers and the constraints
 kit-names:
@@ -27,7 +28,7 @@ signoff-fast:
 signoff-early: $(FLOW_BUILD)/8_detail_place.odb
 	signoff run signoff/sfb_bridge.toml --early $(FLOW_BUILD)/8_detail_place.odb --out build/signoff/early
 
-ci-checks: kit-names kit-names-planted signoff-fast
+ci-checks: kit-names kit-names-planted xcheck xcheck-planted signoff-fast
 
 ci-flow: ci-place floorplan-check floorplan-check-planted signoff-early
 

@@ -87,7 +87,9 @@ The test command, which CI runs, is
 
     make ci
 
-It scans the RTL and bench for kit cell names, runs `signoff` on the lock,
+It scans the RTL and bench for kit cell names, runs a four-state Icarus
+simulation in which no control output may be unknown after reset, runs
+`signoff` on the lock,
 the design description, the bench, coverage and mutants, runs the flow
 through detailed placement with its constraint, floorplan and scan checks in
 both modes, and runs `signoff --early` on the placed design. Each own check

@@ -41,7 +41,8 @@ define stage
 endef
 
 .PHONY: flow-clean flow-platform flow-synth flow-floorplan flow-macros flow-pins flow-scan flow-grid \
-        flow-global-place flow-detail-place flow-place place flow-images flow-report flow-check \
+        flow-global-place flow-detail-place flow-place place flow-scan-stitch flow-cts \
+        flow-global-route flow-detail-route flow-final flow-gds route flow-images flow-route-images flow-report flow-check \
         ci-place ci-place-planted
 FORCE:
 
@@ -92,6 +93,29 @@ $(eval $(call flow_stage,scan,$(FLOW_BUILD)/5_scan.odb,$(FLOW_BUILD)/4_pins.odb)
 $(eval $(call flow_stage,grid,$(FLOW_BUILD)/6_grid.odb,$(FLOW_BUILD)/5_scan.odb))
 $(eval $(call flow_stage,global_place,$(FLOW_BUILD)/7_global_place.odb,$(FLOW_BUILD)/6_grid.odb,$(SFB_SDC)))
 $(eval $(call flow_stage,detail_place,$(FLOW_BUILD)/8_detail_place.odb,$(FLOW_BUILD)/7_global_place.odb))
+$(eval $(call flow_stage,scan_stitch,$(FLOW_BUILD)/9_scan_stitch.odb,$(FLOW_BUILD)/8_detail_place.odb))
+
+# clock tree and routing, at the slow and the fast corner
+FLOW_CORNERS = $(FLOW_SCRIPTS)/corners.tcl
+$(eval $(call flow_stage,cts,$(FLOW_BUILD)/10_cts.odb,$(FLOW_BUILD)/9_scan_stitch.odb,$(FLOW_CORNERS) $(SFB_SDC)))
+$(eval $(call flow_stage,global_route,$(FLOW_BUILD)/11_global_route.odb,$(FLOW_BUILD)/10_cts.odb,$(FLOW_CORNERS) $(SFB_SDC)))
+$(eval $(call flow_stage,detail_route,$(FLOW_BUILD)/12_detail_route.odb,$(FLOW_BUILD)/11_global_route.odb,$(FLOW_CORNERS)))
+$(eval $(call flow_stage,final,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/12_detail_route.odb,$(FLOW_CORNERS) $(SFB_SDC)))
+
+# gds: the final def streamed by klayout with the cells' and memories' own layouts
+FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
+            $(sort $(wildcard $(FLOW_PLATFORM)/lef/RM_IHPSG13_*.lef))
+FLOW_GDS = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(sort $(wildcard $(FLOW_PLATFORM)/gds/RM_IHPSG13_*.gds))
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	@echo "flow: gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD) \
+	  --map-files $(FLOW_PLATFORM)/sg13g2.map > $(FLOW_LOGS)/6_final_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  klayout -zz -rd design_name=sfb_bridge -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(FLOW_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/6_final_gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
 
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-macros: $(FLOW_BUILD)/3_macros.odb
@@ -100,6 +124,12 @@ flow-scan: $(FLOW_BUILD)/5_scan.odb
 flow-grid: $(FLOW_BUILD)/6_grid.odb
 flow-global-place: $(FLOW_BUILD)/7_global_place.odb
 flow-detail-place flow-place place: $(FLOW_BUILD)/8_detail_place.odb
+flow-scan-stitch: $(FLOW_BUILD)/9_scan_stitch.odb
+flow-cts: $(FLOW_BUILD)/10_cts.odb
+flow-global-route: $(FLOW_BUILD)/11_global_route.odb
+flow-detail-route: $(FLOW_BUILD)/12_detail_route.odb
+flow-final: $(FLOW_BUILD)/6_final.odb
+flow-gds route: $(FLOW_BUILD)/6_final.gds
 
 # placement figures
 $(FLOW_BUILD)/reports/place.txt: $(FLOW_BUILD)/8_detail_place.odb $(FLOW_SCRIPTS)/report.tcl
@@ -113,6 +143,13 @@ $(FLOW_BUILD)/images/placed.png: $(FLOW_BUILD)/8_detail_place.odb $(FLOW_SCRIPTS
 
 flow-images: export QT_QPA_PLATFORM = offscreen
 flow-images: $(FLOW_BUILD)/images/placed.png
+
+# pictures of the routed layout and its clock trees
+$(FLOW_BUILD)/images/routed.png: $(FLOW_BUILD)/6_final.odb $(FLOW_SCRIPTS)/route_images.tcl $(FLOW_SCRIPTS)/route_views.tcl
+	$(call stage,$(FLOW_SCRIPTS)/route_images.tcl,route_images)
+
+flow-route-images: export QT_QPA_PLATFORM = offscreen
+flow-route-images: $(FLOW_BUILD)/images/routed.png
 
 # ci: the flow through global placement, then constraints, memories and supplies in both modes
 FLOW_CHECK = $(OPENROAD) $(FLOW_SCRIPTS)/check_place.tcl

@@ -3,8 +3,9 @@ Runs
 
 Each run below decided something, and has a record of its own. Timing is
 at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup
-uncertainty, with placement parasitics and ideal clocks, so hold is not yet
-meaningful and no run has reached routing.
+uncertainty, with placement parasitics. Runs before the clock tree have
+ideal clocks, so their hold is not judged. No run has reached detailed
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -59,6 +60,16 @@ meaningful and no run has reached routing.
      - not run
      - 798,817
      - 43,614
+   * - `global route`_
+     - between f3d32f6 and 9061bec
+     - global route, failed
+     - +0.023 after the tree
+     - 0
+     - +0.050 after the tree
+     - 3,010 (GRT-0116)
+     - not run
+     - not measured
+     - not measured
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -69,6 +80,7 @@ reference`_.
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
 .. _link rules: 005_link_rules.rst
+.. _global route: 006_global_route.rst
 .. _sky130 reference: sky130_reference.rst
 .. _transmit frame rate: 003_frame_rate.rst
 .. _Yosys reading of variable slices: 004_variable_slices.rst

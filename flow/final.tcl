@@ -1,0 +1,37 @@
+source $::env(SFB_ROOT)/flow/corners.tcl
+read_db $build/12_detail_route.odb
+set block [ord::get_db_block]
+
+# Fill without decap cells: sg13g2_decap_* beside routed Metal1 breaks M1.b.
+filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# the database and its def go out before extraction, which drops the router's patches
+write_db $build/6_final.odb
+write_def $build/6_final.def
+
+# timing on extracted parasitics, both corners
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+define_process_corner -ext_model_index 0 X
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} error]} {
+  puts "final: extraction failed ($error), timing on placement parasitics instead"
+  estimate_parasitics -placement
+}
+puts "final: functional mode, extracted"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+foreach corner {slow fast} {
+  foreach clock {clk reg_clk} {
+    puts "final: $clock at the $corner corner"
+    report_clock_latency -clocks $clock -scenes $corner -digits 3
+  }
+}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
+  > $build/reports/final_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
+  > $build/reports/final_hold.txt

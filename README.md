@@ -18,8 +18,10 @@ the south edge.
 ## Status
 
 The design is **not signed off**. The RTL, the bench, the protocol models and
-the flow through detailed placement are in place, and `make ci` passes. Clock
-tree, routing, GDS and the full sign-off run are not yet done, so no check
+the flow through detailed placement are in place, and `make ci` passes. Scan
+stitching and the clock tree run, but global routing overflows at the mouth
+of the receive buffer's SRAM channel (run `global route`), so the floorplan
+must change before detailed routing, GDS and the full sign-off run. No check
 that needs a routed layout has run. Every figure below comes from the RTL of
 commit `9061bec`, which later commits leave unchanged: the bench and sign-off
 figures from `signoff run --only lock,design,bench,coverage,mutants`, the
@@ -37,7 +39,8 @@ layout figures from the CI flow.
 | Coverage | 90% of lines and branches | 98.6% and 98.1% | `signoff`, coverage | met |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (bench of `8555ea7`) | `signoff`, mutants | met |
 | Constraints, both modes | clean | sdc, constrained, exceptions pass | `signoff --early` | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | not built | | open |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.695 ns, 0.562 ns at the slow corner, placement parasitics, RTL before `9061bec` | flow, run `global route` | met before routing |
+| Global routing | no overflow | 3,010 overflow, in one SRAM channel mouth | flow, run `global route` | missed |
 | Setup and hold, both modes and corners | no violation | not run (no routed layout) | | open |
 | Static IR drop | 3% per rail | not run | | open |
 | DRC and LVS | clean | not run | | open |
@@ -53,8 +56,11 @@ Open items, each with its cause, stand in [signoff/pending](signoff/pending):
 - The placed cell count is 43,614 at the lowest accepted `READ_TRACKERS`
   (8). The locked planned size (`cells = 64000`) differs from the
   specification's 32,000.
-- Scan chains are replaced but not yet stitched, and the scan shift
-  simulation does not exist yet.
+- Global routing overflows (3,010) where about 393 nets leave the channel
+  between the two facing receive-buffer data SRAMs through a 63 um mouth.
+  The stack of facing pairs in the floorplan cannot carry the buffer's
+  paths, and the floorplan is to be reworked and reviewed.
+- The scan shift simulation through every chain does not exist yet.
 
 Weaknesses found and not yet answered:
 

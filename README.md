@@ -46,7 +46,7 @@ layout figures from the CI flow.
 | DRC and LVS | clean | not run | | open |
 | sky130 reference | synthesizes, passes the bench | 30,642 cells, 12 macros; 12 of 12 runs pass on the netlist (commit `41298a5`) | `make sky130-synth sky130-bench` | met |
 
-Open items, each with its cause, stand in [signoff/pending](signoff/pending):
+Open items stand in [signoff/pending](signoff/pending) with their causes:
 
 - The transmit frame rate of long write bursts is 41.5 cycles a frame. A
   burst's frames share one VC and the receiver holds one frame per VC, so

@@ -11,6 +11,7 @@ include flow/flow.mk
 include protocol/model.mk
 include flow/sky130/sky130.mk
 include scripts/xcheck.mk
+include scripts/scan.mk
 
 # kit names stay inside the wrappers and the constraints
 kit-names:

@@ -40,6 +40,7 @@ layout figures from the CI flow.
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (bench of `8555ea7`) | `signoff`, mutants | met |
 | Constraints, both modes | clean | sdc, constrained, exceptions pass | `signoff --early` | met |
 | Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.695 ns, 0.562 ns at the slow corner, placement parasitics, RTL before `9061bec` | flow, run `global route` | met before routing |
+| Scan | eight chains within 10%, shifted through | 954 and 955 flip-flops, every chain returns its pattern at its length | `make scan-shift` on the stitched database of run `global route` | met |
 | Global routing | no overflow | 3,010 overflow, in one SRAM channel mouth | flow, run `global route` | missed |
 | Setup and hold, both modes and corners | no violation | not run (no routed layout) | | open |
 | Static IR drop | 3% per rail | not run | | open |
@@ -60,7 +61,6 @@ Open items stand in [signoff/pending](signoff/pending) with their causes:
   between the two facing receive-buffer data SRAMs through a 63 um mouth.
   The stack of facing pairs in the floorplan cannot carry the buffer's
   paths, and the floorplan is to be reworked and reviewed.
-- The scan shift simulation through every chain does not exist yet.
 
 Weaknesses found and not yet answered:
 

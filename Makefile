@@ -12,6 +12,9 @@ include protocol/model.mk
 include flow/sky130/sky130.mk
 include scripts/xcheck.mk
 include scripts/scan.mk
+include scripts/clock_tree.mk
+include flow/handoff.mk
+include scripts/signoff.mk
 
 # kit names stay inside the wrappers and the constraints
 kit-names:

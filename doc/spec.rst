@@ -180,40 +180,44 @@ word in bits 31:0. Entry 0 is the two-word transaction header.
      - tag
      - tag of the request
    * - 11:7
-     - beats in this frame, minus one
+     - beats in this frame, minus one, or 31 (see below)
      - beats in this reply, minus one (read reply), zero (write response)
-   * - 14:12
-     - AxSIZE
-     - BRESP in bits 13:12 (write response), zero (read reply)
-   * - 16:15
+   * - 13:12
+     - AxSIZE bits 1:0
+     - BRESP (write response), zero (read reply)
+   * - 15:14
      - AxBURST
      - zero
-   * - 17
+   * - 16
      - AxLOCK
      - zero
-   * - 21:18
+   * - 20:17
      - AxCACHE
      - zero
-   * - 24:22
+   * - 23:21
      - AxPROT
      - zero
-   * - 28:25
+   * - 27:24
      - AxQOS
      - zero
-   * - 29
-     - last frame of the write burst (write), one (read)
+   * - 31:28
+     - AXI ID
      - zero
-   * - 31:30
-     - zero
-     - zero
+
+A write frame that is followed by more frames of its burst always holds 27
+beats and carries 31 in bits 11:7. The last write frame of a burst carries
+its beats minus one (0 to 26), and a read request its beats minus one (0 to
+15). AxSIZE never exceeds 3 on the 64-bit data bus, so its bit 2 is not
+carried.
 
 Header word 1 is the address of the frame's first beat in a request, the
 responses of a read reply (RRESP of beat ``k`` in bits ``2k+1:2k``), and zero
 in a write response.
 
-The AXI ID is not carried. The tag names the requester's own tracker, which
-holds the ID, and the far master issues every request of a VC with the VC's
-number as its ID.
+The tag names the requester's own tracker or write-queue entry. The AXI ID
+is carried so that the far master can issue the request with it, which keeps
+exclusive accesses of two IDs that share a VC apart at the far fabric's
+exclusive monitor.
 
 .. list-table:: Frame layouts
    :header-rows: 1
@@ -457,14 +461,32 @@ traffic cannot block each other.
 Frame selection
 ~~~~~~~~~~~~~~~
 
-A VC is eligible when its transmit slot holds a frame, it has credit, the link
-runs, no replay is in progress and fewer than eight frames are
-unacknowledged. Among eligible VCs the transmitter picks, in order:
+A VC is eligible when its transmit slot holds a whole frame or the read
+request register holds a frame of that VC, the VC has credit, the link runs,
+no replay is in progress and fewer than eight frames are unacknowledged.
+Among eligible VCs the transmitter picks, in order:
 
 #. the highest priority (QOS register, 3 highest),
 #. a VC that has sent fewer frames than its reservation in the current window
    of 1,024 cycles,
 #. round robin, starting after the VC that sent last.
+
+When the register and the slot of the chosen VC both hold a frame, they take
+turns.
+
+Read requests
+~~~~~~~~~~~~~
+
+A read request frame never enters the transmit buffer. The slave holds the
+next one (its VC and its two header words) in the read request register, and
+the transmitter sends it as a new frame of that VC, with the VC's credit, the
+next sequence number and a copy in the retry buffer. A write frame of the
+same VC can meanwhile be filling the VC's transmit slot, because AXI4 lets a
+master withhold W data until R data has arrived (a DMA that copies through a
+small FIFO with one ID does so). An aborted read request frame stays in the
+register and is the next new frame after the replay. A restart empties the
+register. The transmit buffer therefore holds write request frames and reply
+frames only.
 
 Transactions
 ------------
@@ -479,6 +501,12 @@ the queue index) and returns B in the order of AW. A write response frame
 gives BRESP. The slave splits reads into pieces and allocates a tracker and
 reorder space for each piece, in AR order, before the piece's request frame
 is written. The number of trackers is ``READ_TRACKERS``.
+
+An ID map entry can be written during traffic. An AW whose ID now maps to
+another VC than a write of the same ID that still awaits its B waits until
+that B has been returned, because writes of one ID must take effect in
+order and two VCs are not ordered. Reads need no such rule, because R
+returns whole bursts in AR order.
 
 Read-reply unit
 ~~~~~~~~~~~~~~~
@@ -496,9 +524,13 @@ AXI4 master
 
 The master takes request frames from the receive buffer round robin over the
 VCs on which this end is target, and issues each frame as one AXI4 burst with
-the VC's number as its ID, the frame's beat count, and its address, size,
-burst, lock, cache, prot and QoS. A VC with a read or a last write
-outstanding takes no further frame until its reply has been written, and a
+the AXI ID, beat count, address, size, burst, lock, cache, prot and QoS of
+its header. A VC with a read or a last write outstanding takes no further
+frame until its reply has been written, so the transactions outstanding on
+one VC always belong to one burst and one ID. A frame also waits while
+another VC has a transaction outstanding with the same ID, so every
+outstanding ID belongs to one VC, R and B are steered back to it by RID and
+BID, and the read data of two VCs never interleave into one reply slot. A
 read is issued only when the VC's transmit slot is free, so R and B are
 always accepted. The write response of a burst goes after the B of its last
 frame and carries the first response that was not OKAY among its frames, or

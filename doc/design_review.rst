@@ -77,8 +77,10 @@ protocol model property or flow run that covers it.
      - IDs 3 and 11 on VC 3, issued by the far master with their own IDs:
        interleaved R beats stopped every R at that end.
      - high
-     - The master issues every request of a VC with the VC's number as its
-       ID, and a read only when the VC's reply slot is free.
+     - A VC takes no further request while a read of it is outstanding, an
+       ID is outstanding on one VC at a time, and a read is issued only when
+       the VC's reply slot is free. (The first fix issued every request of a
+       VC with the VC's number as its ID, which R12 replaced.)
      - bench run ``reads``: the memory on ``m_axi`` interleaves R beats of
        different IDs
    * - R8
@@ -113,3 +115,83 @@ protocol model property or flow run that covers it.
        sharing a 60 um channel.
      - CI floorplan check (orientation, channels, keep-outs) and the
        placement congestion map in runs/
+
+Second review
+-------------
+
+A second read of the requirements and the plan found six more cases. Each
+became a directed bench run, which was run on the design as it stood: R15
+and R17 passed unchanged, and the other four failed and were fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - IDs 1 and 2 share one VC and increment one counter by exclusive
+       access. The far master issued both with the VC's number as ID, so its
+       exclusive monitor saw one master, ID 1's stale exclusive write got
+       EXOKAY and an increment was lost.
+     - high
+     - The request header carries the AXI ID (bits 31:28, with AxSIZE cut
+       to two bits and the last-frame mark folded into the beat count), and
+       the far master issues each request with it. A request waits while
+       its ID is outstanding on another VC, so R and B are steered back by
+       RID and BID.
+     - bench run ``case_exclusive``: counter value and every EXOKAY and
+       OKAY against per-ID monitors; the memory on ``m_axi`` checks that an
+       outstanding ID belongs to one VC
+   * - R13
+     - A DMA on one ID gave AW for 32 beats and 16 W beats, then issued AR
+       and waited for R before giving more W. The read request could not
+       enter the VC's transmit slot, which the unfinished write frame held,
+       so neither completed.
+     - high
+     - Read requests wait in one register outside the transmit buffer, and
+       the transmitter sends them on their VC with its credit, taking turns
+       with the slot.
+     - bench run ``case_dma_read``
+   * - R14
+     - ID 2 wrote 1 to an address on VC 1, the ID map moved ID 2 to VC 5,
+       and ID 2 wrote 2 there. The second write overtook the first on the
+       other VC and the address ended at 1.
+     - high
+     - A write whose ID now maps to another VC than an earlier write of the
+       same ID waits until that write's B has been returned. R already
+       returns in AR order, so reads need no rule.
+     - bench run ``case_id_remap``: the far end holds VC 1's requests, and
+       the address must end at 2
+   * - R15
+     - Both ends entered READY together over a link with 40 cycles of delay
+       each way. An end that answered every READY in RUN would keep READY
+       words circulating for ever.
+     - medium
+     - No change: READY carries an answer bit, and a running end answers
+       only a READY with answer 0, with answer 1.
+     - bench run ``case_ready_echo``: READY words counted after both ends
+       run
+   * - R16
+     - With complementary masks, ID 5 mapped to VC 5, on which this end is
+       target. Each refused read still took a tracker, so sixteen of them
+       behind one read waiting for its reply stopped reads on every ID.
+     - medium
+     - A refused read takes no tracker. Its SLVERR beats return on R between
+       two whole bursts, after every older read of its own ID.
+     - bench run ``case_target_vc``: 20 refused reads and writes, then 16
+       refused reads and a read on another ID behind a held read
+   * - R17
+     - The far end restarted while the master held beat 11 of a 27-beat
+       write with WREADY low for 300 cycles. Beats taken from the receive
+       slot after the restart could carry a newer frame's data to the old
+       address, or the burst could stop short of WLAST.
+     - high
+     - No change: the master ends the burst with WSTRB zero on the remaining
+       beats, and the receive slot is not marked drained by a burst cut off
+       by a restart.
+     - bench run ``case_restart_wready``: strobes of beats 12 to 27, old
+       bytes unchanged, WLAST, later frames on the VC performed once

@@ -147,7 +147,8 @@ them, at the far end.
        responses for the burst, or OKAY; RRESP is the far end's, beat by
        beat
    * - the ID maps to a VC on which this end is target
-     - SLVERR, the burst is not sent; W beats are taken
+     - SLVERR, the burst is not sent and takes no read tracker; W beats are
+       taken, and the write takes one of the eight places awaiting B
    * - a link restart found the burst outstanding
      - SLVERR for B, or for every beat of R not yet returned
 
@@ -158,9 +159,11 @@ read data, and AR waits beyond that.
 AXI4 master
 -----------
 
-The master issues every request of VC ``v`` with ID ``v``, one burst per
-frame, with the address, size, burst, lock, cache, prot and QoS of the
-request. A write burst of more than 27 beats, and a read burst of more than
+The master issues every request with the AXI ID that it had at the
+initiator, one burst per frame, with the address, size, burst, lock, cache,
+prot and QoS of the request. An ID is outstanding on one VC at a time, and a
+request waits while its ID is outstanding on another VC, in either
+direction. A write burst of more than 27 beats, and a read burst of more than
 16, arrives as several bursts on consecutive addresses of the same kind. The
 master keeps BREADY and RREADY high, and takes R beats of different IDs
 interleaved. Its own W bursts are never interleaved.
@@ -184,8 +187,8 @@ Ordering and shared resources
    * - two reads with the same ID
      - performed in AR order; R returns the bursts whole and in AR order
    * - two IDs mapped to one VC
-     - performed in the order accepted, on one far-end ID; their responses
-       return in that order
+     - performed in the order accepted, each with its own ID at the far end,
+       so exclusive accesses of the two IDs are told apart
    * - requests with IDs on different VCs
      - the order is free
    * - a write and then a read of one address
@@ -194,12 +197,19 @@ Ordering and shared resources
    * - R and B for requests accepted at once
      - the order between the R and B channels is free
    * - reads of several IDs
-     - R returns every burst in AR order over all IDs, never interleaved; an
-       AXI4 master must not rely on that beyond order per ID
+     - R returns every burst in AR order over all IDs, never interleaved; a
+       read refused with SLVERR (its ID maps to a target VC) can return ahead
+       of older bursts of other IDs, never of its own ID
    * - a register write during traffic
      - IDMAP applies to AW and AR accepted after ``reg_ack`` rises, QOS to
        frames selected after it, TIMEOUT at once; ROLE waits for the next
        restart
+   * - two writes with the same ID, the ID map changed between them
+     - performed in AW order: the second write's frame is held until the
+       first write's B has been returned
+   * - a write burst whose W data waits for a read of the same ID
+     - the read proceeds, because read requests never wait for the transmit
+       slot of their VC
    * - a write to CTRL bit 0 during traffic
      - the link restarts, and every outstanding slave transaction ends with
        SLVERR at both ends

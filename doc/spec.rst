@@ -205,7 +205,8 @@ word in bits 31:0. Entry 0 is the two-word transaction header.
      - zero
 
 A write frame that is followed by more frames of its burst always holds 27
-beats and carries 31 in bits 11:7. The last write frame of a burst carries
+beats and carries 31 in bits 11:7. The values 27 to 30 are never sent, and
+a write frame that carries one is taken as a last frame. The last write frame of a burst carries
 its beats minus one (0 to 26), and a read request its beats minus one (0 to
 15). AxSIZE never exceeds 3 on the 64-bit data bus, so its bit 2 is not
 carried.
@@ -472,7 +473,8 @@ Among eligible VCs the transmitter picks, in order:
 #. round robin, starting after the VC that sent last.
 
 When the register and the slot of the chosen VC both hold a frame, they take
-turns.
+turns, and after a restart the register goes first. Frames cut off by a
+replay are resent first, in the order they were cut off, whatever the turn.
 
 Read requests
 ~~~~~~~~~~~~~
@@ -495,7 +497,11 @@ AXI4 slave
 ~~~~~~~~~~
 
 The ID map gives each AXI ID a VC. A request whose ID maps to a VC on which
-this end is target is not sent and is answered with SLVERR. The slave
+this end is target is not sent and is answered with SLVERR. Such a write
+takes one of the eight places awaiting B, so that B keeps AW order. Such a
+read takes no tracker. Its SLVERR beats return on R between two whole
+bursts, after every older read of the same ID, and can pass older reads of
+other IDs. The slave
 accepts up to eight write bursts awaiting their response (the write tag is
 the queue index) and returns B in the order of AW. A write response frame
 gives BRESP. The slave splits reads into pieces and allocates a tracker and
@@ -528,13 +534,13 @@ the AXI ID, beat count, address, size, burst, lock, cache, prot and QoS of
 its header. A VC with a read or a last write outstanding takes no further
 frame until its reply has been written, so the transactions outstanding on
 one VC always belong to one burst and one ID. A frame also waits while
-another VC has a transaction outstanding with the same ID, so every
+another VC has a read or a write outstanding with the same ID, so every
 outstanding ID belongs to one VC, R and B are steered back to it by RID and
 BID, and the read data of two VCs never interleave into one reply slot. A
 read is issued only when the VC's transmit slot is free, so R and B are
 always accepted. The write response of a burst goes after the B of its last
 frame and carries the first response that was not OKAY among its frames, or
-OKAY.
+frame, or OKAY.
 
 A restart marks the transactions in flight: the master completes them on the
 fabric, writes the rest of a started W burst with WSTRB zero, and drops

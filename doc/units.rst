@@ -41,8 +41,9 @@ SLVERR. One started after it waits for RUN.
 Transmit buffer
 ---------------
 
-The slave writes request frames on initiator VCs and the master writes reply
-frames on target VCs. A writer holds ``txb_req`` with its address, data and
+The slave writes the frames of write requests on initiator VCs and the master
+writes reply frames on target VCs. Read request frames do not enter the
+transmit buffer (see below). A writer holds ``txb_req`` with its address, data and
 flags until ``txb_gnt``, which the top-level arbiter raises in the same cycle.
 A request never depends on the grant of the same cycle. The write reaches the
 memory one cycle after the grant through a register placed at the macros.
@@ -98,6 +99,42 @@ therefore never meet a write, because a resend with entries in the retry
 buffer is always the first new frame after a replay and its retry entries
 come first.
 
+Read request register
+---------------------
+
+The slave holds the next read request frame in one register outside the
+transmit buffer: its VC and its single entry, the two header words. The
+transmit engine treats the register as a second slot of that VC. The frame
+takes the VC's credit and a new sequence number, and its entry is copied into
+the retry buffer like any other, so a replay reads it from there. It may be
+sent while a write frame of the same VC is still being written into the VC's
+slot. When the register and the slot of one VC both hold a frame, the engine
+takes them in turn, and after a restart the register goes first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Driver
+     - Meaning
+   * - ``request_valid``
+     - slave
+     - the register holds a frame
+   * - ``request_vc``, ``request_data``
+     - slave
+     - its VC and its entry, header word 0 in bits 31:0; stable while
+       ``request_valid`` is high
+   * - ``request_taken``
+     - transmit engine
+     - the frame's EDF was committed in the cycle before; one cycle
+
+The slave loads the next frame in the cycle of ``request_taken`` or later,
+and the engine ignores ``request_valid`` while ``request_taken`` is high. A
+frame aborted by a replay stays in the register and is sent again with its
+sequence number as the next new frame, in the order of the aborted frames.
+``link_flush`` empties the register, and the read-reply unit ends the piece
+with SLVERR like every other piece that has not arrived.
+
 Receive buffer
 --------------
 
@@ -143,8 +180,18 @@ flag is set, the reorder buffer has room for the beats) and ``rd_alloc_tag``,
 and the piece is allocated when both are high. The ready depends on the
 registered queue state and the requested beats only. A piece with the error
 flag takes a tracker and no reorder space, is never sent, and returns its
-beats with SLVERR in its turn. On ``link_flush`` every piece that has not
-arrived returns SLVERR.
+beats with SLVERR in its turn. The slave sets the error flag on the pieces
+of an AR that was buffered at a restart or taken in the cycle of
+``link_flush``. On
+``link_flush`` every piece that has not arrived returns SLVERR.
+
+A read whose ID maps to a target VC takes no tracker. The slave holds
+``rd_refuse_valid`` with the ID on ``rd_alloc_id`` and the burst's beats (1
+to 256) on ``rd_refuse_beats`` until ``rd_refuse_ready``, and takes no other
+AR meanwhile. The read-reply unit holds one such burst and returns all its
+beats with SLVERR between two bursts on R, once every tracker of the same ID
+that was allocated before it has been released. The burst may therefore
+overtake older bursts of other IDs, never one of its own ID.
 
 The read-reply unit pulses ``wresp_valid`` with the write tag and BRESP when
 it drains a write response frame. On ``link_flush`` the slave completes every

@@ -32,9 +32,14 @@ package sfb_ref_model;
     return RESP_OKAY;
   endfunction
 
-  // an exclusive read of the mixed region gets EXOKAY where a plain read gets OKAY
+  // both memories keep an exclusive monitor per axi id over this region
+  function automatic bit exclusive_region(logic [31:0] address);
+    return address[31:24] == 8'h0C;
+  endfunction
+
+  // an exclusive read of the mixed or the monitored region gets EXOKAY where a plain read gets OKAY
   function automatic logic [1:0] read_response(logic [31:0] address, logic lock);
-    if (lock && address[31:24] == 8'h08 && region_response(address) == RESP_OKAY) return RESP_EXOKAY;
+    if (lock && (address[31:24] == 8'h08 || exclusive_region(address)) && region_response(address) == RESP_OKAY) return RESP_EXOKAY;
     return region_response(address);
   endfunction
 
@@ -129,13 +134,14 @@ package sfb_ref_model;
 
   // transaction headers
 
+  // a write frame that more frames of its burst follow holds 27 beats and carries 31 as its count
   function automatic logic [31:0] request_header(logic [1:0] kind, logic [4:0] tag, int beats,
                                                  logic [2:0] size, logic [1:0] burst, logic lock,
                                                  logic [3:0] cache, logic [2:0] prot, logic [3:0] qos,
-                                                 logic last);
-    logic [4:0] beats_minus_one;
-    beats_minus_one = 5'(beats - 1);
-    return {2'b00, last, qos, prot, cache, lock, burst, size, beats_minus_one, tag, kind};
+                                                 logic last, logic [3:0] id);
+    logic [4:0] count;
+    count = (kind == KIND_WRITE && !last) ? 5'd31 : 5'(beats - 1);
+    return {id, qos, prot, cache, lock, burst, size[1:0], count, tag, kind};
   endfunction
 
   function automatic logic [31:0] read_reply_header(logic [4:0] tag, int beats);
@@ -151,6 +157,35 @@ package sfb_ref_model;
   function automatic int write_payload_words(int beats);
     return 2 + 2 * beats + (beats + 3) / 4;
   endfunction
+
+  // one reservation per axi id, set by an exclusive read
+  class exclusive_monitor;
+    bit          valid[16];
+    logic [28:0] line[16];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (valid[id]) valid[id] = 0;
+    endfunction
+
+    function void reserve(logic [3:0] id, logic [31:0] address);
+      valid[id] = 1;
+      line[id] = address[31:3];
+    endfunction
+
+    function bit holds(logic [3:0] id, logic [31:0] address);
+      return valid[id] && line[id] == address[31:3];
+    endfunction
+
+    // a write ends the reservations of every other id on its address, and an exclusive write its own too
+    function void written(logic [3:0] id, logic [31:0] address, bit exclusive);
+      for (int other = 0; other < 16; other++)
+        if (valid[other] && line[other] == address[31:3] && (other != int'(id) || exclusive)) valid[other] = 0;
+    endfunction
+  endclass
 
   // one axi burst, with the bench's prediction of its outcome
   class axi_burst;
@@ -179,6 +214,12 @@ package sfb_ref_model;
     bit          checkable[];
     int unsigned version[];
     longint      accept_cycle;
+    int          forced_response;
+
+    // outcome as the initiator saw it
+    bit          done;
+    logic [1:0]  outcome;
+    logic [63:0] outcome_data[$];
 
     function new();
       write = 0;
@@ -199,6 +240,9 @@ package sfb_ref_model;
       beats_done = 0;
       expected_bresp = RESP_OKAY;
       accept_cycle = 0;
+      forced_response = -1;
+      done = 0;
+      outcome = RESP_OKAY;
     endfunction
 
     function logic [31:0] beat_address(int beat);
@@ -261,6 +305,7 @@ package sfb_ref_model;
   // one request frame as the far end sees it, or as the slave is expected to cut it
   class request_frame;
     logic [2:0]  vc;
+    logic [3:0]  id;
     logic [1:0]  kind;
     logic [4:0]  tag;
     int          beats;
@@ -291,7 +336,7 @@ package sfb_ref_model;
     endfunction
 
     function logic [31:0] header();
-      return request_header(kind, tag, beats, size, burst, lock, cache, prot, qos, last);
+      return request_header(kind, tag, beats, size, burst, lock, cache, prot, qos, last, id);
     endfunction
 
     function void payload(ref logic [31:0] words[$]);
@@ -324,25 +369,29 @@ package sfb_ref_model;
       kind = head[1:0];
       tag = head[6:2];
       beats = int'(head[11:7]) + 1;
-      size = head[14:12];
-      burst = head[16:15];
-      lock = head[17];
-      cache = head[21:18];
-      prot = head[24:22];
-      qos = head[28:25];
-      last = head[29];
+      size = {1'b0, head[13:12]};
+      burst = head[15:14];
+      lock = head[16];
+      cache = head[20:17];
+      prot = head[23:21];
+      qos = head[27:24];
+      id = head[31:28];
+      last = 1;
       address = words[1];
-      if (head[31:30] != 0) return $sformatf("header bits 31:30 set in %08h", head);
       data = {};
       strobe = {};
       if (kind == KIND_READ) begin
         if (words.size() != 2) return $sformatf("read request of %0d words", words.size());
         if (beats > READ_PIECE_BEATS) return $sformatf("read request of %0d beats", beats);
-        if (!last) return "read request without header bit 29";
         return "";
       end
       if (kind != KIND_WRITE) return $sformatf("request frame of kind %0d", kind);
-      if (beats > WRITE_FRAME_BEATS) return $sformatf("write frame of %0d beats", beats);
+      if (head[11:7] == 5'd31) begin
+        beats = WRITE_FRAME_BEATS;
+        last = 0;
+      end else if (beats > WRITE_FRAME_BEATS) begin
+        return $sformatf("write frame with count field %0d", head[11:7]);
+      end
       expected_words = write_payload_words(beats);
       if (words.size() != expected_words)
         return $sformatf("write frame of %0d beats has %0d words, expected %0d", beats, words.size(), expected_words);
@@ -360,6 +409,7 @@ package sfb_ref_model;
     // compare with an expected frame, all fields but the tag
     function string differs(request_frame other);
       if (vc != other.vc) return $sformatf("vc %0d, expected %0d", vc, other.vc);
+      if (id != other.id) return $sformatf("id %0d, expected %0d", id, other.id);
       if (kind != other.kind) return $sformatf("kind %0d, expected %0d", kind, other.kind);
       if (beats != other.beats) return $sformatf("%0d beats, expected %0d", beats, other.beats);
       if (address != other.address) return $sformatf("address %08h, expected %08h", address, other.address);
@@ -388,6 +438,7 @@ package sfb_ref_model;
       if (burst.kind != BURST_WRAP && count > burst.piece_beats()) count = burst.piece_beats();
       frame = new();
       frame.vc = burst.vc;
+      frame.id = burst.id;
       frame.kind = burst.write ? KIND_WRITE : KIND_READ;
       frame.tag = 0;
       frame.beats = count;

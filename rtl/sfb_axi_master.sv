@@ -139,8 +139,10 @@ module sfb_axi_master (
   logic [7:0]  wresp_ready;
   logic [3:0]  write_count [8];
   logic [4:0]  write_tag [8];
+  logic [3:0]  write_id [8];
   logic [1:0]  write_resp [8];
   logic [4:0]  read_tag [8];
+  logic [3:0]  read_id [8];
   logic [3:0]  read_last_beat [8];
   logic [3:0]  read_count [8];
   logic [31:0] read_resp [8];
@@ -187,11 +189,16 @@ module sfb_axi_master (
   // header stage
   logic [1:0]  header_state;
   logic [2:0]  header_vc;
-  logic [29:0] header_word;
+  logic [31:0] header_word;
   logic [31:0] header_addr;
   logic [1:0]  header_kind;
+  logic [4:0]  header_beats;
+  logic [3:0]  header_id;
   logic [4:0]  header_last_beat;
   logic        header_last_frame;
+  logic [3:0]  check_id;
+  logic [7:0]  id_busy;
+  logic        id_clear;
   logic [4:0]  read_beats;
   logic [5:0]  read_credit_need;
   logic        read_credit_ok;
@@ -218,25 +225,28 @@ module sfb_axi_master (
   logic [4:0]  queue_last_beat [2];
   logic [1:0]  queue_flushed;
 
+  // a write frame that more frames of its burst follow holds 27 beats and carries 31
   assign header_kind = header_word[1:0];
-  assign header_last_beat = header_word[11:7];
-  assign header_last_frame = header_word[29];
+  assign header_beats = header_word[11:7];
+  assign header_id = header_word[31:28];
+  assign header_last_frame = header_beats != 5'd31;
+  assign header_last_beat = header_last_frame ? header_beats : 5'd26;
   // a frame dispatched in the flush cycle belongs to the old link and is marked like every other
   assign header_decoded = header_state == HEADER_DECODED;
 
   // reads hold at most sixteen beats, so a longer count field is cut to four bits
-  assign read_beats = {1'b0, header_last_beat[3:0]} + 5'd1;
+  assign read_beats = {1'b0, header_beats[3:0]} + 5'd1;
 
-  assign dispatch_read = header_decoded && header_kind == KIND_READ && !tx_slot_busy[header_vc] && ar_in_ready && read_credit_ok;
+  assign dispatch_read = header_decoded && header_kind == KIND_READ && !tx_slot_busy[header_vc] && ar_in_ready && read_credit_ok && id_clear;
   assign defer_read = header_decoded && header_kind == KIND_READ && tx_slot_busy[header_vc];
-  assign dispatch_write = header_decoded && header_kind == KIND_WRITE && aw_in_ready && !queue_valid[1];
+  assign dispatch_write = header_decoded && header_kind == KIND_WRITE && aw_in_ready && !queue_valid[1] && id_clear;
   assign discard_frame = header_decoded && header_kind[1];
 
   // id, addr, len, size, burst, lock, cache, prot, qos
   logic [7:0]  request_length;
 
-  assign request_length = header_kind == KIND_READ ? {4'h0, header_last_beat[3:0]} : {3'b000, header_last_beat};
-  assign request_fields = {1'b0, header_vc, header_addr, request_length, header_word[14:12], header_word[16:15], header_word[17], header_word[21:18], header_word[24:22], header_word[28:25]};
+  assign request_length = header_kind == KIND_READ ? {4'h0, header_beats[3:0]} : {3'b000, header_last_beat};
+  assign request_fields = {header_id, header_addr, request_length, {1'b0, header_word[13:12]}, header_word[15:14], header_word[16], header_word[20:17], header_word[23:21], header_word[27:24]};
 
   sfb_axi_output_slice #(
     .WIDTH     (61)
@@ -485,9 +495,27 @@ module sfb_axi_master (
     end
   end
 
+  // a frame waits while another vc has a transaction of its id outstanding, so that r and b find
+  // their vc by id. only this stage issues, so a check made a cycle early can only be stale busy.
+  assign check_id = return_header ? rxb_rd_data[31:28] : header_id;
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      id_busy[v] = header_vc != 3'(v) && ((write_count[v] != 4'd0 && write_id[v] == check_id) || (read_active[v] && read_id[v] == check_id));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      id_clear <= 1'b0;
+    end else begin
+      id_clear <= id_busy == 8'h00;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (return_header) begin
-      header_word <= rxb_rd_data[29:0];
+      header_word <= rxb_rd_data[31:0];
       header_addr <= rxb_rd_data[63:32];
     end
   end
@@ -606,6 +634,7 @@ module sfb_axi_master (
 
   // r beats
   logic        r_beat;
+  logic [7:0]  read_hit;
   logic [2:0]  r_vc;
   logic        r_known;
   logic [3:0]  r_count;
@@ -616,8 +645,17 @@ module sfb_axi_master (
   logic [4:0]  r_retired;
 
   assign r_beat = r_valid_q && r_ready_q;
-  assign r_vc = r_id_q[2:0];
-  assign r_known = r_beat && !r_id_q[3] && read_active[r_vc];
+
+  // an id is outstanding on one vc at most
+  always_comb begin
+    r_vc = 3'd0;
+    for (int v = 0; v < 8; v++) begin
+      read_hit[v] = r_beat && read_active[v] && read_id[v] == r_id_q;
+      r_vc = r_vc | (read_hit[v] ? 3'(v) : 3'd0);
+    end
+  end
+
+  assign r_known = read_hit != 8'h00;
   assign r_count = read_count[r_vc];
   assign r_remaining = read_last_beat[r_vc] - r_count;
 
@@ -673,12 +711,15 @@ module sfb_axi_master (
 
   // b responses
   logic        b_beat;
-  logic [2:0]  b_vc;
-  logic        b_known;
+  logic [7:0]  write_hit;
 
   assign b_beat = b_valid_q && b_ready_q;
-  assign b_vc = b_id_q[2:0];
-  assign b_known = b_beat && !b_id_q[3] && write_count[b_vc] != 4'd0;
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      write_hit[v] = b_beat && write_count[v] != 4'd0 && write_id[v] == b_id_q;
+    end
+  end
 
   // transmit buffer writes, headers ahead of reply beats
   logic [7:0]  wresp_candidates;
@@ -780,7 +821,6 @@ module sfb_axi_master (
   // per virtual channel bookkeeping
   logic [3:0]  write_count_next [8];
   logic [7:0]  read_active_next;
-  logic [7:0]  read_hit;
   logic [7:0]  read_ends;
 
   always_comb begin
@@ -789,10 +829,9 @@ module sfb_axi_master (
       if (dispatch_write && header_vc == 3'(v)) begin
         write_count_next[v] = write_count_next[v] + 4'd1;
       end
-      if (b_known && b_vc == 3'(v)) begin
+      if (write_hit[v]) begin
         write_count_next[v] = write_count_next[v] - 4'd1;
       end
-      read_hit[v] = r_beat && r_id_q == 4'(v);
       read_ends[v] = r_last_q || read_count[v] == read_last_beat[v];
       read_active_next[v] = read_active[v];
       if (dispatch_read && header_vc == 3'(v)) begin
@@ -896,13 +935,13 @@ module sfb_axi_master (
 
         if (link_flush || (load_wresp && wresp_vc == 3'(v))) begin
           write_resp[v] <= RESP_OKAY;
-        end else if (b_known && b_vc == 3'(v) && !write_flushed[v] && write_resp[v] == RESP_OKAY) begin
+        end else if (write_hit[v] && !write_flushed[v] && write_resp[v] == RESP_OKAY) begin
           write_resp[v] <= b_resp_q;
         end
 
         if (link_flush) begin
           wresp_ready[v] <= 1'b0;
-        end else if (b_known && b_vc == 3'(v) && !write_flushed[v] && last_pending[v] && write_count[v] == 4'd1) begin
+        end else if (write_hit[v] && !write_flushed[v] && last_pending[v] && write_count[v] == 4'd1) begin
           wresp_ready[v] <= 1'b1;
         end else if (load_wresp && wresp_vc == 3'(v)) begin
           wresp_ready[v] <= 1'b0;
@@ -915,7 +954,11 @@ module sfb_axi_master (
     for (int v = 0; v < 8; v++) begin
       if (dispatch_read && header_vc == 3'(v)) begin
         read_tag[v] <= header_word[6:2];
-        read_last_beat[v] <= header_last_beat[3:0];
+        read_id[v] <= header_id;
+        read_last_beat[v] <= header_beats[3:0];
+      end
+      if (dispatch_write && header_vc == 3'(v)) begin
+        write_id[v] <= header_id;
       end
       if (dispatch_write && header_last_frame && header_vc == 3'(v)) begin
         write_tag[v] <= header_word[6:2];

@@ -47,6 +47,10 @@ module sfb_axi_slave (
   output logic [6:0]   post_words,
   input  logic [7:0]   tx_slot_busy,
   input  logic [47:0]  tx_slot_safe,
+  output logic         request_valid,
+  output logic [2:0]   request_vc,
+  output logic [63:0]  request_data,
+  input  logic         request_taken,
   output logic         rd_alloc_valid,
   input  logic         rd_alloc_ready,
   output logic [3:0]   rd_alloc_id,
@@ -54,6 +58,9 @@ module sfb_axi_slave (
   output logic         rd_alloc_last,
   output logic         rd_alloc_error,
   input  logic [4:0]   rd_alloc_tag,
+  output logic         rd_refuse_valid,
+  input  logic         rd_refuse_ready,
+  output logic [8:0]   rd_refuse_beats,
   input  logic         wresp_valid,
   input  logic [2:0]   wresp_tag,
   input  logic [1:0]   wresp_resp
@@ -183,6 +190,7 @@ module sfb_axi_slave (
   logic       queue_wait  [WRITE_TAGS];
   logic [1:0] queue_resp  [WRITE_TAGS];
   logic [3:0] queue_id    [WRITE_TAGS];
+  logic [2:0] queue_vc    [WRITE_TAGS];
   logic [2:0] queue_head;
   logic [2:0] queue_tail;
   logic [3:0] queue_used;
@@ -202,10 +210,9 @@ module sfb_axi_slave (
     .out_data  ({s_axi_bid, s_axi_bresp})
   );
 
-  // transmit buffer stage, shared by write and read frames
+  // transmit buffer stage
   logic       stage_free;
   logic       stage_last;
-  logic       stage_read;
   logic [7:0] own_busy;
   logic       post_seen;
   logic       post_settled;
@@ -213,7 +220,6 @@ module sfb_axi_slave (
   logic [2:0] post_settled_vc;
   logic [7:0] slot_busy;
   logic [5:0] slot_safe [8];
-  logic [7:0] slot_open;
   logic       last_granted;
   logic       write_last_load;
   logic       write_unposted;
@@ -221,13 +227,8 @@ module sfb_axi_slave (
   logic       write_fire;
   logic [2:0] write_post_vc;
   logic [6:0] write_post_words;
-  logic       read_unposted;
-  logic       read_granted;
-  logic       read_fire;
-  logic [2:0] read_post_vc;
 
   assign stage_free = !txb_req || txb_gnt;
-  assign slot_open  = ~slot_busy & ~own_busy;
 
   // write bursts
   typedef enum logic [2:0] {
@@ -240,6 +241,7 @@ module sfb_axi_slave (
 
   write_state_t write_state;
   logic [2:0]   write_tag;
+  logic [3:0]   write_id;
   logic [2:0]   write_vc;
   logic [2:0]   write_size;
   logic [1:0]   write_burst;
@@ -260,6 +262,7 @@ module sfb_axi_slave (
 
   logic [2:0]   aw_vc;
   logic         aw_send;
+  logic         aw_wait;
   logic [8:0]   aw_beats;
   logic [31:0]  aw_aligned;
   logic         write_active;
@@ -282,11 +285,23 @@ module sfb_axi_slave (
   assign aw_beats   = {1'b0, aw_len} + 9'd1;
   assign aw_aligned = aw_addr & (32'hFFFF_FFFF << aw_size);
 
+  // a write of the same id that awaits its response on another vc goes first, since the far end
+  // orders writes of one id only within a vc
+  always_comb begin
+    aw_wait = 1'b0;
+    for (int index = 0; index < WRITE_TAGS; index++) begin
+      if (queue_valid[index] && queue_id[index] == aw_id && queue_vc[index] != aw_vc) begin
+        aw_wait = 1'b1;
+      end
+    end
+  end
+
   // reads
   typedef enum logic [1:0] {
     READ_IDLE,
     READ_ALLOC,
-    READ_FINISH
+    READ_FINISH,
+    READ_REFUSE
   } read_state_t;
 
   read_state_t read_state;
@@ -328,9 +343,9 @@ module sfb_axi_slave (
   assign tag_push   = alloc && !rd_alloc_error && !link_flush;
   assign piece_beats = (frame_left >= 9'd16) ? 5'd16 : frame_left[4:0];
 
-  // read frames go ahead of write entries, since they are one entry each
-  assign read_load  = tags_held != '0 && stage_free && slot_open[read_vc] && (!read_unposted || read_fire) && !link_flush;
-  assign read_header = {2'b00, 1'b1, read_qos, read_prot, read_cache, read_lock, read_burst, read_size,
+  // the next read request frame waits in its own register for the transmit engine
+  assign read_load   = tags_held != '0 && (!request_valid || request_taken) && !link_flush;
+  assign read_header = {read_id, read_qos, read_prot, read_cache, read_lock, read_burst, read_size[1:0],
                         piece_beats - 5'd1, tag_fifo[tag_read], KIND_READ};
 
   // write production. entries are written in address order, strobes last, so that a frame can
@@ -343,12 +358,12 @@ module sfb_axi_slave (
     write_load = 1'b0;
     w_take     = 1'b0;
     unique case (write_state)
-      WRITE_HEADER: write_load = stage_free && !read_load && !own_busy[write_vc] && entry_clear && !link_flush;
+      WRITE_HEADER: write_load = stage_free && !own_busy[write_vc] && entry_clear && !link_flush;
       WRITE_BEATS: begin
-        write_load = stage_free && !read_load && w_valid && entry_clear;
+        write_load = stage_free && w_valid && entry_clear;
         w_take     = write_load;
       end
-      WRITE_STROBE: write_load = stage_free && !read_load && entry_clear && (!frame_end || !write_unposted || write_fire);
+      WRITE_STROBE: write_load = stage_free && entry_clear && (!frame_end || !write_unposted || write_fire);
       WRITE_DRAIN:  w_take     = w_valid;
       default: begin
         write_load = 1'b0;
@@ -361,12 +376,13 @@ module sfb_axi_slave (
   assign burst_sent     = write_state == WRITE_STROBE && write_load && frame_end && beats_left == 9'd0;
   assign burst_drained  = write_state == WRITE_DRAIN && w_take && beats_left == 9'd1;
   assign burst_done     = burst_sent || burst_drained;
-  assign start_burst    = aw_valid && queue_used != 4'd8 && (write_state == WRITE_IDLE || burst_done);
+  assign start_burst    = aw_valid && queue_used != 4'd8 && !aw_wait && (write_state == WRITE_IDLE || burst_done);
   assign aw_take        = start_burst;
   assign drain_on_flush = link_flush && write_state != WRITE_IDLE && !burst_done && beats_after != 9'd0;
 
-  assign write_header = {2'b00, beats_left <= 9'd27, write_qos, write_prot, write_cache, write_lock, write_burst, write_size,
-                         frame_beats, 2'b00, write_tag, KIND_WRITE};
+  // a frame that more frames of its burst follow carries 31 as its beat count
+  assign write_header = {write_id, write_qos, write_prot, write_cache, write_lock, write_burst, write_size[1:0],
+                         (beats_left <= 9'd27) ? frame_beats : 5'd31, 2'b00, write_tag, KIND_WRITE};
 
   always_comb begin
     write_entry_addr = {write_vc, 5'd0};
@@ -454,6 +470,7 @@ module sfb_axi_slave (
   always_ff @(posedge clk) begin
     if (start_burst) begin
       write_tag       <= queue_tail;
+      write_id        <= aw_id;
       write_vc        <= aw_vc;
       write_size      <= aw_size;
       write_burst     <= aw_burst;
@@ -563,6 +580,7 @@ module sfb_axi_slave (
     end
     if (start_burst) begin
       queue_id[queue_tail] <= aw_id;
+      queue_vc[queue_tail] <= aw_vc;
     end
   end
 
@@ -580,14 +598,21 @@ module sfb_axi_slave (
       tags_held      <= '0;
     end else begin
       unique case (read_state)
+        // a read whose id maps to a target vc takes no tracker and is answered by the read-reply unit
         READ_IDLE: begin
           if (ar_valid) begin
-            rd_alloc_error <= !role[ar_vc] || link_flush || ar_old != '0;
-            rd_alloc_valid <= 1'b1;
+            rd_alloc_error <= link_flush || ar_old != '0;
+            rd_alloc_valid <= role[ar_vc];
             rd_alloc_beats <= (ar_beats > 9'd16) ? 4'd15 : ar_len[3:0];
             alloc_left     <= ar_beats;
             frame_left     <= ar_beats;
-            read_state     <= READ_ALLOC;
+            read_state     <= role[ar_vc] ? READ_ALLOC : READ_REFUSE;
+          end
+        end
+
+        READ_REFUSE: begin
+          if (rd_refuse_ready) begin
+            read_state <= READ_IDLE;
           end
         end
 
@@ -666,25 +691,22 @@ module sfb_axi_slave (
   assign rd_alloc_id   = read_id;
   assign rd_alloc_last = alloc_left <= 9'd16;
 
-  // a frame is posted once its last entry is granted and its slot has emptied. a write frame
-  // written behind the engine may wait there, so read and write frames keep their own post, and
-  // the write post goes first when both are due.
+  assign rd_refuse_valid = read_state == READ_REFUSE;
+  assign rd_refuse_beats = alloc_left;
+
+  // a frame is posted once its last entry is granted and its slot has emptied, since a frame
+  // written behind the engine may wait there
   assign last_granted    = txb_gnt && stage_last;
   assign write_last_load = write_load && write_state == WRITE_STROBE && frame_end;
-  assign write_fire      = (write_granted || (last_granted && !stage_read)) && !slot_busy[write_post_vc] && !link_flush;
-  assign read_fire       = (read_granted || (last_granted && stage_read)) && !write_fire && !link_flush;
+  assign write_fire      = (write_granted || last_granted) && !slot_busy[write_post_vc] && !link_flush;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_unposted <= 1'b0;
       write_granted  <= 1'b0;
-      read_unposted  <= 1'b0;
-      read_granted   <= 1'b0;
     end else if (link_flush) begin
       write_unposted <= 1'b0;
       write_granted  <= 1'b0;
-      read_unposted  <= 1'b0;
-      read_granted   <= 1'b0;
     end else begin
       if (write_last_load) begin
         write_unposted <= 1'b1;
@@ -693,18 +715,8 @@ module sfb_axi_slave (
       end
       if (write_fire) begin
         write_granted <= 1'b0;
-      end else if (last_granted && !stage_read) begin
+      end else if (last_granted) begin
         write_granted <= 1'b1;
-      end
-      if (read_load) begin
-        read_unposted <= 1'b1;
-      end else if (read_fire) begin
-        read_unposted <= 1'b0;
-      end
-      if (read_fire) begin
-        read_granted <= 1'b0;
-      end else if (last_granted && stage_read) begin
-        read_granted <= 1'b1;
       end
     end
   end
@@ -726,9 +738,9 @@ module sfb_axi_slave (
       slot_busy    <= '0;
     end else begin
       if (stage_free) begin
-        txb_req <= read_load || write_load;
+        txb_req <= write_load;
       end
-      post_valid   <= write_fire || read_fire;
+      post_valid   <= write_fire;
       post_seen    <= post_valid;
       post_settled <= post_seen;
       slot_busy    <= tx_slot_busy;
@@ -736,9 +748,6 @@ module sfb_axi_slave (
       // own_busy covers a frame from its header until the registered copy of tx_slot_busy has risen
       if (post_settled) begin
         own_busy[post_settled_vc] <= 1'b0;
-      end
-      if (read_load) begin
-        own_busy[read_vc] <= 1'b1;
       end
       if (write_load && write_state == WRITE_HEADER) begin
         own_busy[write_vc] <= 1'b1;
@@ -753,35 +762,40 @@ module sfb_axi_slave (
   end
 
   always_ff @(posedge clk) begin
-    if (read_load) begin
-      txb_addr   <= {read_vc, 5'd0};
-      txb_data   <= {piece_addr, read_header};
-      txb_flag   <= 16'(1) << FLAG_LAST;
-      stage_last <= 1'b1;
-      stage_read <= 1'b1;
-    end else if (write_load) begin
+    if (write_load) begin
       txb_addr   <= write_entry_addr;
       txb_data   <= write_entry_data;
       txb_flag   <= write_entry_flag;
       stage_last <= write_state == WRITE_STROBE && frame_end;
-      stage_read <= 1'b0;
-    end
-    if (read_load) begin
-      read_post_vc <= read_vc;
     end
     if (write_last_load) begin
       write_post_vc    <= write_vc;
       write_post_words <= write_frame_words(frame_beats);
     end
-    if (write_fire) begin
-      post_vc    <= write_post_vc;
-      post_words <= write_post_words;
-    end else begin
-      post_vc    <= read_post_vc;
-      post_words <= 7'd2;
-    end
+    post_vc         <= write_post_vc;
+    post_words      <= write_post_words;
     post_seen_vc    <= post_vc;
     post_settled_vc <= post_seen_vc;
+  end
+
+  // read request register, emptied by a restart
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else if (link_flush) begin
+      request_valid <= 1'b0;
+    end else if (read_load) begin
+      request_valid <= 1'b1;
+    end else if (request_taken) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_load) begin
+      request_vc   <= read_vc;
+      request_data <= {piece_addr, read_header};
+    end
   end
 
 endmodule

@@ -210,6 +210,10 @@ module sfb_bridge #(
   logic [55:0]       tx_post_words;
   logic [7:0]        tx_slot_busy;
   logic [47:0]       tx_slot_safe;
+  logic              request_valid;
+  logic [2:0]        request_vc;
+  logic [63:0]       request_data;
+  logic              request_taken;
 
   // receive buffer
   logic              rxb_wr_en;
@@ -257,6 +261,9 @@ module sfb_bridge #(
   logic              rd_alloc_last;
   logic              rd_alloc_error;
   logic [4:0]        rd_alloc_tag;
+  logic              rd_refuse_valid;
+  logic              rd_refuse_ready;
+  logic [8:0]        rd_refuse_beats;
   logic              wresp_valid;
   logic [2:0]        wresp_tag;
   logic [1:0]        wresp_resp;
@@ -315,6 +322,10 @@ module sfb_bridge #(
     .tx_post_words    (tx_post_words),
     .tx_slot_busy     (tx_slot_busy),
     .tx_slot_safe     (tx_slot_safe),
+    .request_valid    (request_valid),
+    .request_vc       (request_vc),
+    .request_data     (request_data),
+    .request_taken    (request_taken),
     .rxc_valid        (rxc_valid),
     .rxc_word0        (rxc_word0),
     .rxc_word1        (rxc_word1),
@@ -387,6 +398,10 @@ module sfb_bridge #(
     .post_words       (slave_post_words),
     .tx_slot_busy     (tx_slot_busy),
     .tx_slot_safe     (tx_slot_safe),
+    .request_valid    (request_valid),
+    .request_vc       (request_vc),
+    .request_data     (request_data),
+    .request_taken    (request_taken),
     .rd_alloc_valid   (rd_alloc_valid),
     .rd_alloc_ready   (rd_alloc_ready),
     .rd_alloc_id      (rd_alloc_id),
@@ -394,6 +409,9 @@ module sfb_bridge #(
     .rd_alloc_last    (rd_alloc_last),
     .rd_alloc_error   (rd_alloc_error),
     .rd_alloc_tag     (rd_alloc_tag),
+    .rd_refuse_valid  (rd_refuse_valid),
+    .rd_refuse_ready  (rd_refuse_ready),
+    .rd_refuse_beats  (rd_refuse_beats),
     .wresp_valid      (wresp_valid),
     .wresp_tag        (wresp_tag),
     .wresp_resp       (wresp_resp)
@@ -434,6 +452,9 @@ module sfb_bridge #(
     .rd_alloc_last    (rd_alloc_last),
     .rd_alloc_error   (rd_alloc_error),
     .rd_alloc_tag     (rd_alloc_tag),
+    .rd_refuse_valid  (rd_refuse_valid),
+    .rd_refuse_ready  (rd_refuse_ready),
+    .rd_refuse_beats  (rd_refuse_beats),
     .wresp_valid      (wresp_valid),
     .wresp_tag        (wresp_tag),
     .wresp_resp       (wresp_resp),

@@ -35,6 +35,9 @@ module sfb_read_reply #(
   input  logic         rd_alloc_last,
   input  logic         rd_alloc_error,
   output logic [4:0]   rd_alloc_tag,
+  input  logic         rd_refuse_valid,
+  output logic         rd_refuse_ready,
+  input  logic [8:0]   rd_refuse_beats,
   output logic         wresp_valid,
   output logic [2:0]   wresp_tag,
   output logic [1:0]   wresp_resp,
@@ -89,6 +92,18 @@ module sfb_read_reply #(
   logic                  head_final;
   logic                  issue;
   logic                  release_tracker;
+  logic                  room;
+  logic                  mid_burst;
+
+  // refused burst, answered with SLVERR between two bursts once the older trackers of its id are gone
+  logic                  refuse_pending;
+  logic                  refuse_started;
+  logic [3:0]            refuse_id;
+  logic [7:0]            refuse_left;
+  logic [READ_TRACKERS-1:0] refuse_wait;
+  logic                  refuse_claim;
+  logic                  refuse_issue;
+  logic                  refuse_take;
 
   logic [LEVEL_BITS-1:0] queue_level;
   logic                  stage1_valid;
@@ -122,8 +137,13 @@ module sfb_read_reply #(
 
   // the queue holds QUEUE_DEPTH + 1 beats, counted with the three read stages so that no beat is ever refused
   assign in_flight       = 4'(queue_level) + 4'(stage1_valid) + 4'(stage2_valid) + 4'(stage3_valid);
-  assign issue           = head_valid && head_arrived && in_flight <= 4'(QUEUE_DEPTH);
+  assign room            = in_flight <= 4'(QUEUE_DEPTH);
+  assign refuse_claim    = refuse_pending && (refuse_started || (refuse_wait == '0 && !mid_burst));
+  assign refuse_issue    = refuse_claim && room;
+  assign issue           = head_valid && head_arrived && room && !refuse_claim;
   assign release_tracker = issue && head_final;
+  assign refuse_take     = rd_refuse_valid && !refuse_pending;
+  assign rd_refuse_ready = !refuse_pending;
 
   // reply frame consumer
   typedef enum logic [2:0] {
@@ -254,6 +274,44 @@ module sfb_read_reply #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mid_burst      <= 1'b0;
+      refuse_pending <= 1'b0;
+      refuse_started <= 1'b0;
+      refuse_left    <= '0;
+      refuse_wait    <= '0;
+    end else begin
+      if (issue) begin
+        mid_burst <= !(head_last && head_final);
+      end
+
+      if (refuse_take) begin
+        refuse_pending <= 1'b1;
+        refuse_left    <= 8'(rd_refuse_beats - 9'd1);
+        for (int index = 0; index < READ_TRACKERS; index++) begin
+          refuse_wait[index] <= tracker_valid[index] && tracker_id[index] == rd_alloc_id
+                             && !(release_tracker && head == INDEX_BITS'(index));
+        end
+      end else begin
+        if (release_tracker) begin
+          refuse_wait[head] <= 1'b0;
+        end
+        if (refuse_issue) begin
+          refuse_started <= refuse_left != 8'd0;
+          refuse_pending <= refuse_left != 8'd0;
+          refuse_left    <= refuse_left - 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (refuse_take) begin
+      refuse_id <= rd_alloc_id;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (alloc) begin
       tracker_id[tail]    <= rd_alloc_id;
@@ -273,7 +331,7 @@ module sfb_read_reply #(
       stage3_valid <= 1'b0;
       rob_rd_en    <= 1'b0;
     end else begin
-      stage1_valid <= issue;
+      stage1_valid <= issue || refuse_issue;
       stage2_valid <= stage1_valid;
       stage3_valid <= stage2_valid;
       rob_rd_en    <= issue && !head_error;
@@ -287,6 +345,11 @@ module sfb_read_reply #(
       stage1_resp <= head_error ? RESP_SLVERR : head_resp[2 * beat +: 2];
       stage1_last <= head_last && head_final;
       stage1_zero <= head_error;
+    end else if (refuse_issue) begin
+      stage1_id   <= refuse_id;
+      stage1_resp <= RESP_SLVERR;
+      stage1_last <= refuse_left == 8'd0;
+      stage1_zero <= 1'b1;
     end
     stage2_id   <= stage1_id;
     stage2_resp <= stage1_resp;

@@ -18,6 +18,10 @@ module sfb_tx_engine (
   input  logic [55:0]  tx_post_words,
   output logic [7:0]   tx_slot_busy,
   output logic [47:0]  tx_slot_safe,
+  input  logic         request_valid,
+  input  logic [2:0]   request_vc,
+  input  logic [63:0]  request_data,
+  output logic         request_taken,
   input  logic [1:0]   rxc_valid,
   input  logic [31:0]  rxc_word0,
   input  logic [31:0]  rxc_word1,
@@ -53,6 +57,7 @@ module sfb_tx_engine (
     logic       link_ready;
     logic       first;
     logic       read;
+    logic       request;
     logic       edf;
     logic       low_only;
     logic       odd;
@@ -108,11 +113,19 @@ module sfb_tx_engine (
   // new frames issued and not yet committed, oldest first
   logic [1:0]  flight_valid;
   logic [2:0]  flight_vc [2];
+  logic [1:0]  flight_request;
   logic [7:0]  flight_mask;
 
   // new frames cut off by a replay, resent first and in order
   logic [1:0]  abort_valid;
   logic [2:0]  abort_vc [2];
+  logic [1:0]  abort_request;
+
+  // read request frame held by the slave
+  logic        request_ready;
+  logic        request_first;
+  logic [7:0]  request_on;
+  logic [7:0]  request_turn;
 
   // frame selection
   logic [7:0]  eligible;
@@ -120,11 +133,13 @@ module sfb_tx_engine (
   logic [2:0]  select_vc;
   logic        chosen_valid;
   logic [2:0]  chosen_vc;
+  logic        chosen_request;
   logic [2:0]  last_sender;
 
   // frame being issued
   logic        frame_busy;
   logic        frame_replay;
+  logic        frame_request;
   logic [2:0]  frame_vc;
   logic [7:0]  frame_seq;
   logic [6:0]  frame_words;
@@ -332,11 +347,16 @@ module sfb_tx_engine (
     end
   end
 
-  // eligibility and selection, registered for the next frame start
+  // eligibility and selection, registered for the next frame start. the read request register
+  // counts as a second slot of its vc, and the two take turns when both hold a frame.
+  assign request_ready = request_valid && !request_taken && !(flight_valid[0] && flight_request[0]) && !(flight_valid[1] && flight_request[1]);
+  assign request_first = request_ready && (!posted[request_vc] || request_turn[request_vc]);
+
   always_comb begin
     for (int v = 0; v < 8; v++) begin
       flight_mask[v] = (flight_valid[0] && flight_vc[0] == 3'(v)) || (flight_valid[1] && flight_vc[1] == 3'(v));
-      eligible[v] = posted[v] && credit[v] && !flight_mask[v];
+      request_on[v] = request_ready && request_vc == 3'(v);
+      eligible[v] = (posted[v] || request_on[v]) && credit[v] && !flight_mask[v];
     end
     if (!running || replay_active || replay_request || window_full) begin
       eligible = '0;
@@ -356,15 +376,19 @@ module sfb_tx_engine (
     if (!rst_n) begin
       chosen_valid <= 1'b0;
       chosen_vc <= '0;
+      chosen_request <= 1'b0;
     end else if (link_flush) begin
       chosen_valid <= 1'b0;
       chosen_vc <= '0;
+      chosen_request <= 1'b0;
     end else if (abort_valid[0]) begin
       chosen_valid <= eligible[abort_vc[0]];
       chosen_vc <= abort_vc[0];
+      chosen_request <= abort_request[0];
     end else begin
       chosen_valid <= select_found;
       chosen_vc <= select_vc;
+      chosen_request <= request_first && select_vc == request_vc;
     end
   end
 
@@ -424,8 +448,8 @@ module sfb_tx_engine (
     end else begin
       start_seq = issue_seq;
       start_vc = chosen_vc;
-      start_words = post_words[chosen_vc];
-      start_split = safe[chosen_vc];
+      start_words = chosen_request ? 7'd2 : post_words[chosen_vc];
+      start_split = chosen_request ? 6'd0 : safe[chosen_vc];
     end
     start_last_entry = 5'((start_words - 7'd1) >> 1);
   end
@@ -436,6 +460,7 @@ module sfb_tx_engine (
       issue.valid = 1'b1;
       issue.first = 1'b1;
       issue.read = 1'b1;
+      issue.request = start_new && chosen_request;
       issue.odd = start_words[0];
       issue.replay = start_replay;
       issue.retry = start_split != 6'd0;
@@ -450,6 +475,7 @@ module sfb_tx_engine (
       issue.edf = !issue.read;
       issue.low_only = issue.read && frame_cycle[4:0] == frame_last_entry && frame_words[0];
       issue.odd = frame_words[0];
+      issue.request = frame_request;
       issue.replay = frame_replay;
       issue.retry = {1'b0, frame_cycle[4:0]} < frame_split;
       issue.last = frame_cycle[4:0] == frame_last_entry;
@@ -472,6 +498,7 @@ module sfb_tx_engine (
     if (!rst_n) begin
       frame_busy <= 1'b0;
       frame_replay <= 1'b0;
+      frame_request <= 1'b0;
       frame_vc <= '0;
       frame_seq <= '0;
       frame_words <= '0;
@@ -483,6 +510,7 @@ module sfb_tx_engine (
     end else if (start_frame) begin
       frame_busy <= 1'b1;
       frame_replay <= start_replay;
+      frame_request <= issue.request;
       frame_vc <= start_vc;
       frame_seq <= start_seq;
       frame_words <= start_words;
@@ -535,7 +563,7 @@ module sfb_tx_engine (
       txb_rd_en <= 1'b0;
       txb_rd_addr <= '0;
     end else begin
-      txb_rd_en <= issue.read && !issue.retry;
+      txb_rd_en <= issue.read && !issue.retry && !issue.request;
       txb_rd_addr <= {issue.vc, issue.entry};
     end
   end
@@ -567,17 +595,21 @@ module sfb_tx_engine (
   always_ff @(posedge clk) begin
     if (rtb_write) begin
       rtb_addr <= {stage_d.seq[2:0], stage_d.entry};
-      rtb_wr_data <= {12'h000, txb_flag_q[7:4], txb_data_q[63:32], 12'h000, txb_flag_q[3:0], txb_data_q[31:0]};
+      rtb_wr_data <= {12'h000, entry_flag[7:4], entry_data[63:32], 12'h000, entry_flag[3:0], entry_data[31:0]};
     end else begin
       rtb_addr <= {issue.seq[2:0], issue.entry};
     end
   end
 
-  // payload realignment, sdf and edf
+  // payload realignment, sdf and edf. a read request frame takes its one entry from the slave's
+  // register, which holds it until the frame is committed.
   always_comb begin
     if (stage_d.retry) begin
       entry_data = {rtb_data_q[67:36], rtb_data_q[31:0]};
       entry_flag = {rtb_data_q[71:68], rtb_data_q[35:32]};
+    end else if (stage_d.request) begin
+      entry_data = request_data;
+      entry_flag = {FLAGS_DATA, FLAGS_DATA};
     end else begin
       entry_data = txb_data_q;
       entry_flag = txb_flag_q;
@@ -856,7 +888,7 @@ module sfb_tx_engine (
         hit1 = running && is_fct[1] && fct_rx_vc[1] == 3'(v);
         if (tx_post[v]) begin
           posted[v] <= 1'b1;
-        end else if (commit && stage_d.vc == 3'(v)) begin
+        end else if (commit && !stage_d.request && stage_d.vc == 3'(v)) begin
           posted[v] <= 1'b0;
         end
         if (hit1 && fct_rx_count[1] != (hit0 ? fct_rx_count[0] : last_count[v])) begin
@@ -903,7 +935,7 @@ module sfb_tx_engine (
       for (int v = 0; v < 8; v++) begin
         if (tx_post[v]) begin
           safe[v] <= 6'd0;
-        end else if (rtb_write && stage_d.vc == 3'(v)) begin
+        end else if (rtb_write && !stage_d.request && stage_d.vc == 3'(v)) begin
           safe[v] <= stage_d.last ? 6'd32 : {1'b0, stage_d.entry} + 6'd1;
         end
       end
@@ -926,11 +958,13 @@ module sfb_tx_engine (
     end
   end
 
-  // new frames in flight and frames cut off by a replay
+  // new frames in flight and frames cut off by a replay, with their source
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flight_valid <= '0;
+      flight_request <= '0;
       abort_valid <= '0;
+      abort_request <= '0;
       for (int i = 0; i < 2; i++) begin
         flight_vc[i] <= '0;
         abort_vc[i] <= '0;
@@ -944,32 +978,56 @@ module sfb_tx_engine (
         abort_valid <= 2'b11;
         abort_vc[0] <= flight_vc[0];
         abort_vc[1] <= flight_vc[1];
+        abort_request <= flight_request;
       end else if (flight_valid[0]) begin
         abort_valid <= {abort_valid[0], 1'b1};
         abort_vc[0] <= flight_vc[0];
         abort_vc[1] <= abort_vc[0];
+        abort_request <= {abort_request[0], flight_request[0]};
       end
     end else begin
       if (commit && start_new) begin
         flight_valid <= 2'b01 | (flight_valid[1] ? 2'b10 : 2'b00);
         flight_vc[0] <= flight_valid[1] ? flight_vc[1] : start_vc;
         flight_vc[1] <= start_vc;
+        flight_request[0] <= flight_valid[1] ? flight_request[1] : chosen_request;
+        flight_request[1] <= chosen_request;
       end else if (commit) begin
         flight_valid <= {1'b0, flight_valid[1]};
         flight_vc[0] <= flight_vc[1];
+        flight_request[0] <= flight_request[1];
       end else if (start_new) begin
         if (flight_valid[0]) begin
           flight_valid[1] <= 1'b1;
           flight_vc[1] <= start_vc;
+          flight_request[1] <= chosen_request;
         end else begin
           flight_valid[0] <= 1'b1;
           flight_vc[0] <= start_vc;
+          flight_request[0] <= chosen_request;
         end
       end
-      if (start_new && abort_valid[0] && abort_vc[0] == start_vc) begin
+      if (start_new && abort_valid[0] && abort_vc[0] == start_vc && abort_request[0] == chosen_request) begin
         abort_valid <= {1'b0, abort_valid[1]};
         abort_vc[0] <= abort_vc[1];
+        abort_request[0] <= abort_request[1];
       end
+    end
+  end
+
+  // turns between the request register and the slot of one vc, and the register's release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_turn <= '1;
+      request_taken <= 1'b0;
+    end else if (link_flush) begin
+      request_turn <= '1;
+      request_taken <= 1'b0;
+    end else begin
+      if (start_new) begin
+        request_turn[start_vc] <= !chosen_request;
+      end
+      request_taken <= commit && stage_d.request;
     end
   end
 

@@ -106,8 +106,8 @@ reason = "scan chains are stitched after global placement"
 # constant outputs of the master
 [[allow]]
 what = "constant_output"
-names = ["m_axi_awid[3]", "m_axi_arid[3]", "m_axi_awlen[7]", "m_axi_awlen[6]", "m_axi_awlen[5]", "m_axi_arlen[7]", "m_axi_arlen[6]", "m_axi_arlen[5]", "m_axi_arlen[4]"]
-reason = "the master issues every request with its VC number (0 to 7) as ID, a write frame holds at most 27 beats and a read piece at most 16"
+names = ["m_axi_awlen[7]", "m_axi_awlen[6]", "m_axi_awlen[5]", "m_axi_arlen[7]", "m_axi_arlen[6]", "m_axi_arlen[5]", "m_axi_arlen[4]"]
+reason = "a write frame holds at most 27 beats and a read piece at most 16"
 
 # scan lockup latches
 [[allow]]

@@ -55,6 +55,8 @@ module sfb_axi_memory (
   bit  interleave = 1;
   logic [7:0] target_mask = 8'hF0;
   int  read_error_percent = 8;
+  int  w_hold_after = -1;
+  int  w_hold_cycles = 300;
 
   int  errors = 0;
   int  writes_done = 0;
@@ -67,6 +69,7 @@ module sfb_axi_memory (
 
   byte_memory    memory;
   bench_channels channel;
+  exclusive_monitor monitor;
 
   class memory_burst;
     axi_burst     shape;
@@ -79,7 +82,23 @@ module sfb_axi_memory (
     int           strobed_after_flush;
     logic [1:0]   response;
     served_read   record;
+    int           vc;
+    bit           blocking;
+    bit           exclusive;
+    bit           exclusive_pass;
+    logic [7:0]   strobes[$];
   endclass
+
+  // the write burst that wready was held low in, and the cycle the hold ends
+  memory_burst hold_burst;
+  longint      w_hold_until;
+
+  // outstanding bursts per vc and per id, for the id rules of the master
+  int          vc_outstanding[8];
+  logic [3:0]  vc_id[8];
+  int          vc_blocking[8];
+  int          id_outstanding[2][16];
+  logic [2:0]  id_vc[2][16];
 
   // beats that may still carry strobes after a restart: those already read from the receive buffer
   localparam int FLUSH_DELAY = 8;
@@ -109,8 +128,6 @@ module sfb_axi_memory (
                                          logic [2:0] size, logic [1:0] kind, logic lock, logic [3:0] cache,
                                          logic [2:0] prot, logic [3:0] qos);
     memory_burst burst;
-    request_frame candidate;
-    string problem;
     burst = new();
     burst.shape = new();
     burst.shape.write = write;
@@ -130,39 +147,112 @@ module sfb_axi_memory (
     burst.epoch = -1;
     burst.response = RESP_OKAY;
     burst.expected = null;
-    if (id >= 8 || (!target_mask[id[2:0]] && !channel.restart_window)) fail($sformatf("%s with id %0d, not a vc where this end is target", write ? "AW" : "AR", id));
     if (kind == 2'b11) fail($sformatf("%s with reserved burst type", write ? "AW" : "AR"));
     if (size > 3) fail($sformatf("%s of size %0d on a 64-bit bus", write ? "AW" : "AR", size));
-    if (id < 8) begin
-      while (1) begin
-        if (write && channel.memory_writes[id].size() != 0) candidate = channel.memory_writes[id].pop_front();
-        else if (!write && channel.memory_reads[id].size() != 0) candidate = channel.memory_reads[id].pop_front();
-        else break;
-        problem = "";
-        if (candidate.address != address) problem = $sformatf("address %08h, frame says %08h", address, candidate.address);
-        else if (candidate.beats != int'(length) + 1) problem = $sformatf("%0d beats, frame says %0d", int'(length) + 1, candidate.beats);
-        else if ({candidate.size, candidate.burst, candidate.lock, candidate.cache, candidate.prot, candidate.qos}
-                 != {size, kind, lock, cache, prot, qos})
-          problem = $sformatf("size %0d burst %0d lock %0d cache %0d prot %0d qos %0d, frame says %0d %0d %0d %0d %0d %0d",
-                              size, kind, lock, cache, prot, qos, candidate.size, candidate.burst, candidate.lock,
-                              candidate.cache, candidate.prot, candidate.qos);
-        if (problem == "") begin
-          burst.expected = candidate;
-          burst.epoch = candidate.epoch;
-          break;
-        end
-        if (!candidate.optional) begin
-          fail($sformatf("%s id %0d: %s", write ? "AW" : "AR", id, problem));
-          burst.expected = candidate;
-          burst.epoch = candidate.epoch;
-          break;
-        end
-      end
-      if (burst.expected == null && !channel.restart_window)
-        fail($sformatf("%s id %0d address %08h with no request frame behind it", write ? "AW" : "AR", id, address));
+    burst.vc = find_frame(write, id, address, length, size, kind, lock, cache, prot, qos, burst.expected);
+    if (burst.expected != null) burst.epoch = burst.expected.epoch;
+    if (burst.vc >= 0 && !target_mask[burst.vc] && !channel.restart_window)
+      fail($sformatf("%s id %0d for a frame on vc %0d, where this end is initiator", write ? "AW" : "AR", id, burst.vc));
+    burst.blocking = !write || (burst.expected != null && burst.expected.last);
+    burst.exclusive = lock && exclusive_region(address);
+    if (burst.exclusive && !write) monitor.reserve(id, address);
+    if (burst.vc >= 0) begin
+      if (vc_blocking[burst.vc] != 0)
+        fail($sformatf("%s id %0d on vc %0d while a read or the last write frame of that vc is outstanding", write ? "AW" : "AR", id, burst.vc));
+      if (vc_outstanding[burst.vc] != 0 && vc_id[burst.vc] != id)
+        fail($sformatf("%s id %0d on vc %0d while id %0d is outstanding there", write ? "AW" : "AR", id, burst.vc, vc_id[burst.vc]));
+      if (id_outstanding[write][id] != 0 && int'(id_vc[write][id]) != burst.vc)
+        fail($sformatf("%s id %0d on vc %0d while that id is outstanding on vc %0d", write ? "AW" : "AR", id, burst.vc, id_vc[write][id]));
+      vc_outstanding[burst.vc]++;
+      vc_id[burst.vc] = id;
+      if (burst.blocking) vc_blocking[burst.vc]++;
+      id_outstanding[write][id]++;
+      id_vc[write][id] = 3'(burst.vc);
     end
     burst.ready_cycle = cycle + random_between(latency_min, latency_max);
     return burst;
+  endfunction
+
+  // the request frame behind an address, on whichever vc holds it
+  function automatic int find_frame(bit write, logic [3:0] id, logic [31:0] address, logic [7:0] length, logic [2:0] size,
+                                    logic [1:0] kind, logic lock, logic [3:0] cache, logic [2:0] prot, logic [3:0] qos,
+                                    output request_frame expected);
+    request_frame candidate;
+    int found;
+    int position;
+    expected = null;
+    found = -1;
+    position = 0;
+    for (int vc = 0; vc < 8 && found < 0; vc++) begin
+      for (int index = 0; index < (write ? channel.memory_writes[vc].size() : channel.memory_reads[vc].size()); index++) begin
+        candidate = write ? channel.memory_writes[vc][index] : channel.memory_reads[vc][index];
+        if (frame_problem(candidate, id, address, length, size, kind, lock, cache, prot, qos) == "") begin
+          found = vc;
+          position = index;
+          break;
+        end
+        if (!candidate.optional) break;
+      end
+    end
+    if (found >= 0) begin
+      for (int index = 0; index <= position; index++) begin
+        if (write) candidate = channel.memory_writes[found].pop_front();
+        else candidate = channel.memory_reads[found].pop_front();
+      end
+      expected = candidate;
+      return found;
+    end
+
+    // no frame fits: judge against the oldest frame of this id
+    for (int vc = 0; vc < 8; vc++) begin
+      for (int index = 0; index < (write ? channel.memory_writes[vc].size() : channel.memory_reads[vc].size()); index++) begin
+        candidate = write ? channel.memory_writes[vc][index] : channel.memory_reads[vc][index];
+        if (candidate.optional) continue;
+        if (candidate.id != id) break;
+        fail($sformatf("%s id %0d: %s", write ? "AW" : "AR", id, frame_problem(candidate, id, address, length, size, kind, lock, cache, prot, qos)));
+        if (write) channel.memory_writes[vc].delete(index);
+        else channel.memory_reads[vc].delete(index);
+        expected = candidate;
+        return vc;
+      end
+    end
+    // or against a frame that differs in its id alone
+    for (int vc = 0; vc < 8; vc++) begin
+      for (int index = 0; index < (write ? channel.memory_writes[vc].size() : channel.memory_reads[vc].size()); index++) begin
+        candidate = write ? channel.memory_writes[vc][index] : channel.memory_reads[vc][index];
+        if (candidate.optional) continue;
+        if (frame_problem(candidate, candidate.id, address, length, size, kind, lock, cache, prot, qos) != "") break;
+        fail($sformatf("%s id %0d: %s", write ? "AW" : "AR", id, frame_problem(candidate, id, address, length, size, kind, lock, cache, prot, qos)));
+        if (write) channel.memory_writes[vc].delete(index);
+        else channel.memory_reads[vc].delete(index);
+        expected = candidate;
+        return vc;
+      end
+    end
+    if (!channel.restart_window)
+      fail($sformatf("%s id %0d address %08h with no request frame of that id behind it", write ? "AW" : "AR", id, address));
+    return -1;
+  endfunction
+
+  function automatic string frame_problem(request_frame candidate, logic [3:0] id, logic [31:0] address, logic [7:0] length,
+                                          logic [2:0] size, logic [1:0] kind, logic lock, logic [3:0] cache, logic [2:0] prot,
+                                          logic [3:0] qos);
+    if (candidate.id != id) return $sformatf("id %0d, frame says %0d", id, candidate.id);
+    if (candidate.address != address) return $sformatf("address %08h, frame says %08h", address, candidate.address);
+    if (candidate.beats != int'(length) + 1) return $sformatf("%0d beats, frame says %0d", int'(length) + 1, candidate.beats);
+    if ({candidate.size, candidate.burst, candidate.lock, candidate.cache, candidate.prot, candidate.qos}
+        != {size, kind, lock, cache, prot, qos})
+      return $sformatf("size %0d burst %0d lock %0d cache %0d prot %0d qos %0d, frame says %0d %0d %0d %0d %0d %0d",
+                       size, kind, lock, cache, prot, qos, candidate.size, candidate.burst, candidate.lock,
+                       candidate.cache, candidate.prot, candidate.qos);
+    return "";
+  endfunction
+
+  function automatic void retire(memory_burst burst, bit write);
+    if (burst.vc < 0) return;
+    vc_outstanding[burst.vc]--;
+    if (burst.blocking) vc_blocking[burst.vc]--;
+    id_outstanding[write][burst.shape.id]--;
   endfunction
 
   // w beats are matched to bursts in aw order
@@ -184,14 +274,25 @@ module sfb_axi_memory (
       end
       check_flushed_beat(burst, w_clock[0], w_strobe[0]);
       address = burst.shape.beat_address(burst.beat);
+      if (burst.beat == 0) burst.exclusive_pass = !burst.exclusive || monitor.holds(burst.shape.id, address);
+      burst.strobes.push_back(w_strobe[0]);
       burst.response = first_error(burst.response, region_response(address));
-      memory.write_beat(address, w_data[0], w_strobe[0] & burst.shape.lane_mask(burst.beat));
+      if (burst.exclusive_pass) begin
+        memory.write_beat(address, w_data[0], w_strobe[0] & burst.shape.lane_mask(burst.beat));
+        if (w_strobe[0] != 0) monitor.written(burst.shape.id, address, burst.exclusive);
+      end
       void'(w_data.pop_front());
       void'(w_strobe.pop_front());
       void'(w_last.pop_front());
       void'(w_clock.pop_front());
       burst.beat++;
+      if (w_hold_after >= 0 && burst.beat == w_hold_after && hold_burst == null) begin
+        hold_burst = burst;
+        w_hold_until = cycle + w_hold_cycles;
+        w_hold_after = -1;
+      end
       if (burst.beat == burst.shape.beats) begin
+        if (burst.exclusive && burst.response == RESP_OKAY) burst.response = burst.exclusive_pass ? RESP_EXOKAY : RESP_OKAY;
         void'(write_bursts.pop_front());
         burst.ready_cycle = cycle + random_between(latency_min, latency_max);
         response_queue[burst.shape.id].push_back(burst);
@@ -217,6 +318,7 @@ module sfb_axi_memory (
     int roll;
     response = region_response(address);
     if (response != RESP_OKAY) return response;
+    if (exclusive_region(address)) return burst.shape.lock ? RESP_EXOKAY : RESP_OKAY;
     roll = $urandom_range(99);
     if (roll < read_error_percent) begin
       read_errors_given++;
@@ -259,11 +361,22 @@ module sfb_axi_memory (
     w_clock = {};
     r_current = -1;
     r_previous = -1;
+    for (int vc = 0; vc < 8; vc++) begin
+      vc_outstanding[vc] = 0;
+      vc_blocking[vc] = 0;
+    end
+    for (int id = 0; id < 16; id++) begin
+      id_outstanding[0][id] = 0;
+      id_outstanding[1][id] = 0;
+    end
   endfunction
 
   initial begin
     channel = channels();
     memory = new(8'hA5);
+    monitor = new();
+    hold_burst = null;
+    w_hold_until = -1;
     reset_state();
     awready = 0;
     wready = 0;
@@ -317,7 +430,8 @@ module sfb_axi_memory (
         written = new();
         written.epoch = burst.epoch;
         written.response = burst.response;
-        channel.served_writes[bid[2:0]].push_back(written);
+        if (burst.vc >= 0) channel.served_writes[burst.vc].push_back(written);
+        retire(burst, 1);
         writes_done++;
       end
 
@@ -330,7 +444,8 @@ module sfb_axi_memory (
         r_previous = int'(rid);
         if (rlast) begin
           void'(read_queue[rid].pop_front());
-          if (rid < 8) channel.served_reads[rid[2:0]].push_back(burst.record);
+          if (burst.vc >= 0) channel.served_reads[burst.vc].push_back(burst.record);
+          retire(burst, 0);
           reads_done++;
           r_current = -1;
         end
@@ -364,7 +479,7 @@ module sfb_axi_memory (
       end
 
       awready <= !stall && $urandom_range(99) < ready_percent;
-      wready <= !stall && $urandom_range(99) < ready_percent;
+      wready <= !stall && cycle >= w_hold_until && $urandom_range(99) < ready_percent;
       arready <= !stall && $urandom_range(99) < ready_percent;
     end
   end

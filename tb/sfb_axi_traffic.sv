@@ -54,6 +54,7 @@ module sfb_axi_traffic (
   logic [63:0] id_map = 64'h3210_3210_3210_3210;
   logic [7:0]  role = 8'h0F;
   logic [7:0]  role_either = 8'h0F;
+  int  w_allowed = -1;
 
   int  errors = 0;
   int  writes_done = 0;
@@ -62,6 +63,8 @@ module sfb_axi_traffic (
   int  read_beats_checked = 0;
   int  bytes_checked = 0;
   int  serial = 0;
+  int  reads_accepted = 0;
+  int  writes_accepted = 0;
   longint cycle = 0;
   longint first_accept_cycle = -1;
 
@@ -75,6 +78,7 @@ module sfb_axi_traffic (
   axi_burst outstanding_reads[$];
   axi_burst aw_current;
   axi_burst ar_current;
+  axi_burst r_burst;
   int       w_beat;
   int       r_beat;
 
@@ -141,10 +145,14 @@ module sfb_axi_traffic (
     burst = outstanding_writes.pop_front();
     if (id != burst.id) fail($sformatf("B id %0d, oldest write is %s (B returns in AW order)", id, burst.text()));
     if (burst.beats_done != burst.beats) fail($sformatf("B for %s after %0d of its W beats", burst.text(), burst.beats_done));
+    if (burst.forced_response >= 0) burst.expected_bresp = 2'(burst.forced_response);
     ok = response == burst.expected_bresp || (burst.restart_seen && !burst.refused && response == RESP_SLVERR);
     if (!ok) fail($sformatf("BRESP %0d for %s, expected %0d", response, burst.text(), burst.expected_bresp));
+    burst.done = 1;
+    burst.outcome = response;
     if (!burst.refused) begin
-      if (burst.restart_seen && response == RESP_SLVERR && burst.expected_bresp != RESP_SLVERR) channel.far_image.finish_burst(burst, 0, 1);
+      if (burst.lock && exclusive_region(burst.address) && response == RESP_OKAY) channel.far_image.finish_burst(burst, 0, 0);
+      else if (burst.restart_seen && response == RESP_SLVERR && burst.expected_bresp != RESP_SLVERR) channel.far_image.finish_burst(burst, 0, 1);
       else if (burst.restart_seen && response != burst.expected_bresp) channel.far_image.finish_burst(burst, 0, 1);
       else channel.far_image.finish_burst(burst, 1, 0);
     end
@@ -157,17 +165,39 @@ module sfb_axi_traffic (
     axi_burst burst;
     logic [1:0] expected;
     logic [31:0] address;
-    if (outstanding_reads.size() == 0) begin
-      fail($sformatf("R id %0d with no read outstanding", id));
-      return;
+    int index;
+
+    // bursts that were sent return whole and in AR order over all ids. A refused burst need only keep the
+    // order of its own id, since it takes no tracker.
+    if (r_burst == null) begin
+      index = -1;
+      foreach (outstanding_reads[position]) if (index < 0 && outstanding_reads[position].id == id) index = position;
+      if (index < 0) begin
+        fail($sformatf("R id %0d with no read of that id outstanding", id));
+        return;
+      end
+      burst = outstanding_reads[index];
+      if (!burst.refused) begin
+        for (int older = 0; older < index; older++) begin
+          if (!outstanding_reads[older].refused) begin
+            fail($sformatf("R id %0d beat 0 of %s, oldest read is %s (bursts return whole and in AR order)", id, burst.text(),
+                           outstanding_reads[older].text()));
+            break;
+          end
+        end
+      end
+      r_burst = burst;
+    end else begin
+      burst = r_burst;
+      if (id != burst.id) fail($sformatf("R id %0d beat %0d inside %s (bursts return whole)", id, r_beat, burst.text()));
     end
-    burst = outstanding_reads[0];
-    if (id != burst.id) fail($sformatf("R id %0d beat %0d, oldest read is %s (bursts return whole and in AR order)", id, r_beat, burst.text()));
     address = burst.beat_address(r_beat);
     expected = burst.refused ? RESP_SLVERR : read_response(address, burst.lock);
     if (response != expected && !(burst.restart_seen && response == RESP_SLVERR))
       fail($sformatf("RRESP %0d on beat %0d of %s, expected %0d", response, r_beat, burst.text(), expected));
     if (last != (r_beat == burst.beats - 1)) fail($sformatf("RLAST %0d on beat %0d of %s", last, r_beat, burst.text()));
+    burst.outcome = first_error(burst.outcome, response);
+    burst.outcome_data.push_back(data);
     if (response == expected && (expected == RESP_OKAY || expected == RESP_EXOKAY)) begin
       read_beats_checked++;
       for (int lane = 0; lane < 8; lane++) begin
@@ -181,7 +211,14 @@ module sfb_axi_traffic (
     end
     r_beat++;
     if (r_beat == burst.beats || last) begin
-      void'(outstanding_reads.pop_front());
+      foreach (outstanding_reads[position]) begin
+        if (outstanding_reads[position] == burst) begin
+          outstanding_reads.delete(position);
+          break;
+        end
+      end
+      burst.done = 1;
+      r_burst = null;
       r_beat = 0;
       reads_done++;
     end
@@ -195,6 +232,7 @@ module sfb_axi_traffic (
     w_queue = {};
     aw_current = null;
     ar_current = null;
+    r_burst = null;
     w_beat = 0;
     r_beat = 0;
   endfunction
@@ -204,6 +242,7 @@ module sfb_axi_traffic (
     trace = $test$plusargs("trace");
     aw_current = null;
     ar_current = null;
+    r_burst = null;
     w_beat = 0;
     r_beat = 0;
     awvalid = 0;
@@ -254,6 +293,7 @@ module sfb_axi_traffic (
       // handshakes of the cycle that ended
       if (awvalid && awready) begin
         accepted(aw_current);
+        writes_accepted++;
         outstanding_writes.push_back(aw_current);
         w_queue.push_back(aw_current);
         aw_current = null;
@@ -268,6 +308,7 @@ module sfb_axi_traffic (
       end
       if (arvalid && arready) begin
         accepted(ar_current);
+        reads_accepted++;
         outstanding_reads.push_back(ar_current);
         ar_current = null;
       end
@@ -305,7 +346,8 @@ module sfb_axi_traffic (
       // w: beats of accepted bursts in order
       if (!wvalid || wready) begin
         wvalid <= 0;
-        if (w_queue.size() != 0 && $urandom_range(99) < valid_percent) begin
+        if (w_queue.size() != 0 && w_allowed != 0 && $urandom_range(99) < valid_percent) begin
+          if (w_allowed > 0) w_allowed--;
           wvalid <= 1;
           wdata <= w_queue[0].data[w_beat];
           wstrb <= w_queue[0].strobe[w_beat];

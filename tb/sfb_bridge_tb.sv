@@ -594,8 +594,10 @@ module sfb_bridge_tb;
     return 4 + index % 4;
   endfunction
 
+  // the far end's own id map takes id v to vc v
   function automatic void far_send(axi_burst burst, int index);
     burst.vc = 3'(far_vc(index));
+    burst.id = 4'(burst.vc);
     channel.far_bursts.push_back(burst);
   endfunction
 
@@ -1870,6 +1872,368 @@ module sfb_bridge_tb;
     wait_quiet(30000);
   endtask
 
+  // directed cases
+
+  task automatic wait_done(axi_burst burst, int limit);
+    longint start;
+    start = cycle;
+    while (!burst.done && cycle - start < limit) wait_cycles(1);
+  endtask
+
+  task automatic read_register(logic [7:0] address, output int value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = int'(data[15:0]);
+  endtask
+
+  // a dma on id 0 gives 16 of 32 W beats, then waits for a read on the same id before giving the rest
+  task automatic run_case_dma_read();
+    axi_burst source;
+    axi_burst write;
+    axi_burst read;
+    longint start;
+    traffic.valid_percent = 100;
+    traffic.bready_percent = 100;
+    traffic.rready_percent = 100;
+    source = stimuli.make_burst(1, 4'd0, 16, 3'd3, BURST_INCR, stimuli.take_page(0), 0);
+    send(source);
+    wait_quiet(20000);
+
+    traffic.w_allowed = 16;
+    write = stimuli.make_burst(1, 4'd0, 32, 3'd3, BURST_INCR, stimuli.take_page(0), 0);
+    send(write);
+    start = cycle;
+    while (write.beats_done < 16 && cycle - start < 2000) wait_cycles(1);
+    if (write.beats_done != 16) fail($sformatf("dma_read: %0d of 16 W beats taken", write.beats_done));
+    wait_cycles(100);
+    read = stimuli.make_burst(0, 4'd0, 16, 3'd3, BURST_INCR, source.address, 0);
+    traffic.push(read);
+    wait_done(read, 4000);
+    if (!read.done)
+      fail($sformatf("dma_read: read on id 0 not complete %0d cycles after it was queued, with its write burst at 16 of 32 W beats",
+                     cycle - start));
+    else $display("dma_read: read complete %0d cycles after AR, write burst at 16 of 32 W beats", cycle - read.accept_cycle);
+    traffic.w_allowed = -1;
+    wait_quiet(20000);
+    if (!write.done || write.outcome != RESP_OKAY) fail($sformatf("dma_read: write ended with done %0d BRESP %0d", write.done, write.outcome));
+    read_back(2);
+    wait_quiet(20000);
+  endtask
+
+  // both ends reach READY within one link delay of each other, so their READY words cross
+  task automatic run_case_ready_echo();
+    longint apart;
+    apart = far.far_ready_entry - far.dut_ready_entry;
+    if (apart < 0) apart = -apart;
+    $display("ready_echo: far end READY at %0d, DUT READY at %0d, both RUN at %0d, one-way delay %0d", far.far_ready_entry,
+             far.dut_ready_entry, far.both_run_cycle, far.link_delay);
+    if (far.far_ready_entry < 0 || far.dut_ready_entry < 0 || apart >= far.link_delay)
+      fail($sformatf("ready_echo: the ends entered READY %0d cycles apart, the case needs less than %0d", apart, far.link_delay));
+    mixed_traffic(1500, 32, 1);
+    wait_quiet(20000);
+    wait_cycles(2000);
+    $display("ready_echo: DUT sent %0d READY after both ran (%0d with answer 0), %0d answers in all, for %0d READY with answer 0 received in RUN",
+             far.dut_ready_after_run, far.dut_ready_zero_after_run, far.dut_ready_answers, far.ready_zero_into_run);
+    if (far.ready_zero_into_run == 0) fail("ready_echo: no READY with answer 0 reached the DUT in RUN, so the case did not arise");
+    else if (far.dut_ready_answers == 0) fail("ready_echo: the DUT never answered a READY with answer 0 received in RUN");
+    if (far.dut_ready_zero_after_run != 0) fail($sformatf("ready_echo: DUT sent %0d READY with answer 0 after both ends ran", far.dut_ready_zero_after_run));
+    if (far.dut_ready_answers > far.ready_zero_into_run)
+      fail($sformatf("ready_echo: DUT sent %0d READY answers for %0d READY with answer 0 received in RUN", far.dut_ready_answers, far.ready_zero_into_run));
+    if (far.dut_ready_after_run_last > far.both_run_cycle + 2 * far.link_delay + 64)
+      fail($sformatf("ready_echo: DUT sent READY at cycle %0d, %0d cycles after both ends ran", far.dut_ready_after_run_last,
+                     far.dut_ready_after_run_last - far.both_run_cycle));
+  endtask
+
+  // the far end restarts while the master holds beat 11 of a 27-beat write and wready is low
+  task automatic run_case_restart_wready();
+    axi_burst near_write;
+    axi_burst cut;
+    axi_burst later[$];
+    logic [31:0] address;
+    longint start;
+    int credit_base;
+    int tag_base;
+    int credit_after;
+    int tag_after;
+    int far_credit_base;
+    int strobed;
+    traffic.valid_percent = 100;
+    memory.ready_percent = 100;
+    memory.latency_max = 4;
+    read_register(REG_COUNT + 8'(4 * EV_RX_CREDIT), credit_base);
+    read_register(REG_COUNT + 8'(4 * EV_UNKNOWN_TAG), tag_base);
+    far_credit_base = int'(far.far_rx.events[EV_RX_CREDIT]);
+
+    // the dut's own write waits for its response over the restart
+    far.hold_replies = 1;
+    near_write = stimuli.make_burst(1, 4'd1, 8, 3'd3, BURST_INCR, stimuli.take_page(0), 0);
+    send(near_write);
+    memory.w_hold_after = 10;
+    memory.w_hold_cycles = 300;
+    cut = stimuli.make_burst(1, 4'd0, 27, 3'd3, BURST_INCR, stimuli.take_page(1), 0);
+    far_send(cut, 0);
+    start = cycle;
+    while (memory.hold_burst == null && cycle - start < 3000) wait_cycles(1);
+    if (memory.hold_burst == null) begin
+      fail("restart_wready: the master never reached beat 11 of the write");
+      return;
+    end
+    wait_cycles(20);
+    far.restart_request = 1;
+    wait_cycles(2);
+    for (int index = 0; index < 4; index++) begin
+      later.push_back(stimuli.make_burst(1, 4'd0, (index == 1) ? 60 : 27, 3'd3, BURST_INCR, stimuli.take_page(1), 0));
+      far_send(later[index], 0);
+    end
+    far.hold_replies = 0;
+    memory.ready_percent = 20;
+    wait_link(6000);
+    start = cycle;
+    while (memory.hold_burst.beat < 27 && cycle - start < 4000) wait_cycles(1);
+    memory.ready_percent = 70;
+    if (memory.hold_burst.beat < 27) fail($sformatf("restart_wready: the cut burst stopped at beat %0d, WLAST never reached", memory.hold_burst.beat));
+    wait_quiet(30000);
+
+    // no beat after the one held at the restart carries a strobe, so the old bytes keep their first values
+    strobed = 0;
+    for (int beat = 11; beat < memory.hold_burst.strobes.size(); beat++) if (memory.hold_burst.strobes[beat] != 0) strobed++;
+    if (strobed != 0) fail($sformatf("restart_wready: %0d of beats 12 to 27 of the cut burst carry strobes", strobed));
+    for (int beat = 11; beat < 27; beat++) begin
+      address = cut.beat_address(beat);
+      for (int lane = 0; lane < 8; lane++)
+        if (memory.memory.read_byte({address[31:3], 3'b000} + 32'(lane)) != initial_byte({address[31:3], 3'b000} + 32'(lane), 8'hA5))
+          fail($sformatf("restart_wready: byte %08h of beat %0d of the cut burst was written", {address[31:3], 3'b000} + 32'(lane), beat));
+    end
+    if (!near_write.done || near_write.outcome != RESP_SLVERR)
+      fail($sformatf("restart_wready: the DUT's outstanding write ended with done %0d BRESP %0d, expected SLVERR", near_write.done, near_write.outcome));
+    if (!cut.done || cut.outcome != RESP_SLVERR)
+      fail($sformatf("restart_wready: the far end's cut write ended with done %0d response %0d, expected SLVERR", cut.done, cut.outcome));
+    foreach (later[index])
+      if (!later[index].done || later[index].outcome != RESP_OKAY)
+        fail($sformatf("restart_wready: write %0d after the restart ended with done %0d response %0d", index, later[index].done, later[index].outcome));
+    read_register(REG_COUNT + 8'(4 * EV_RX_CREDIT), credit_after);
+    read_register(REG_COUNT + 8'(4 * EV_UNKNOWN_TAG), tag_after);
+    if (credit_after != credit_base || tag_after != tag_base)
+      fail($sformatf("restart_wready: DUT counted %0d credit errors and %0d unknown tags", credit_after - credit_base, tag_after - tag_base));
+    if (int'(far.far_rx.events[EV_RX_CREDIT]) != far_credit_base)
+      fail($sformatf("restart_wready: far end counted %0d credit errors", int'(far.far_rx.events[EV_RX_CREDIT]) - far_credit_base));
+    $display("restart_wready: cut burst strobes %p", memory.hold_burst.strobes);
+  endtask
+
+  // one step of an exclusive increment from the far end, on a vc of its choice
+  function automatic axi_burst far_exclusive(bit write, logic [3:0] id, logic [2:0] vc, logic [31:0] address, logic [63:0] value);
+    axi_burst burst;
+    burst = stimuli.make_burst(write, id, 1, 3'd3, BURST_INCR, address, 0);
+    burst.lock = 1;
+    burst.data[0] = value;
+    burst.vc = vc;
+    channel.far_bursts.push_back(burst);
+    return burst;
+  endfunction
+
+  function automatic void check_exclusive(string name, axi_burst burst, logic [1:0] response, bit check_data, logic [63:0] value);
+    if (!burst.done) fail($sformatf("exclusive: %s did not complete", name));
+    else if (burst.outcome != response) fail($sformatf("exclusive: %s got response %0d, expected %0d", name, burst.outcome, response));
+    else if (check_data && (burst.outcome_data.size() == 0 || burst.outcome_data[0] != value))
+      fail($sformatf("exclusive: %s read %016h, expected %016h", name, burst.outcome_data.size() ? burst.outcome_data[0] : 64'h0, value));
+  endfunction
+
+  // exclusive increments by ids 1 and 2 on one vc, where id 1's write is stale once id 2 has written
+  task automatic run_case_exclusive();
+    axi_burst step[6];
+    axi_burst shared[$];
+    logic [31:0] address;
+    logic [63:0] value;
+    traffic.valid_percent = 100;
+    traffic.bready_percent = 100;
+    traffic.rready_percent = 100;
+
+    // far end to the dut's master, both ids on vc 4
+    address = stimuli.take_page(1);
+    address = {8'h0C, 4'h0, address[19:0]};
+    value = memory.memory.read_beat(address);
+    step[0] = far_exclusive(0, 4'd1, 3'd4, address, 0);
+    step[1] = far_exclusive(0, 4'd2, 3'd4, address, 0);
+    step[2] = far_exclusive(1, 4'd2, 3'd4, address, value + 1);
+    step[3] = far_exclusive(0, 4'd2, 3'd4, address, 0);
+    step[4] = far_exclusive(1, 4'd1, 3'd4, address, value + 1);
+    step[5] = far_exclusive(1, 4'd2, 3'd4, address, value + 2);
+    wait_quiet(20000);
+    check_exclusive("far read id 1", step[0], RESP_EXOKAY, 1, value);
+    check_exclusive("far read id 2", step[1], RESP_EXOKAY, 1, value);
+    check_exclusive("far write id 2", step[2], RESP_EXOKAY, 0, 0);
+    check_exclusive("far read id 2 again", step[3], RESP_EXOKAY, 1, value + 1);
+    check_exclusive("far stale write id 1", step[4], RESP_OKAY, 0, 0);
+    check_exclusive("far write id 2 again", step[5], RESP_EXOKAY, 0, 0);
+    if (memory.memory.read_beat(address) != value + 2)
+      fail($sformatf("exclusive: m_axi counter %016h after two increments of %016h", memory.memory.read_beat(address), value));
+
+    // one id on two vcs at once: the master lets only one vc have it outstanding
+    memory.latency_min = 150;
+    memory.latency_max = 200;
+    memory.read_error_percent = 0;
+    for (int index = 0; index < 4; index++) begin
+      shared.push_back(stimuli.random_burst(index >= 2, 4'd3, BURST_INCR, 8, 3'd3, 1));
+      shared[index].lock = 0;
+      shared[index].vc = 3'(5 + index % 2);
+      channel.far_bursts.push_back(shared[index]);
+    end
+    wait_quiet(20000);
+    memory.latency_min = 1;
+    memory.latency_max = 30;
+    memory.read_error_percent = 8;
+    foreach (shared[index]) if (!shared[index].done || shared[index].outcome != RESP_OKAY)
+      fail($sformatf("exclusive: id 3 %s on vc %0d ended with done %0d response %0d", shared[index].write ? "write" : "read",
+                     shared[index].vc, shared[index].done, shared[index].outcome));
+
+    // dut's slave to the far end, ids 1 and 2 both on vc 1, one step at a time
+    reg_write(REG_IDMAP0, 32'h3210_3110);
+    address = stimuli.take_page(0);
+    address = {8'h0C, 4'h8, address[19:0]};
+    value = far.far_memory.read_beat(address);
+    step[0] = stimuli.make_burst(0, 4'd1, 1, 3'd3, BURST_INCR, address, 0);
+    step[1] = stimuli.make_burst(0, 4'd2, 1, 3'd3, BURST_INCR, address, 0);
+    step[2] = stimuli.make_burst(1, 4'd2, 1, 3'd3, BURST_INCR, address, 0);
+    step[3] = stimuli.make_burst(0, 4'd2, 1, 3'd3, BURST_INCR, address, 0);
+    step[4] = stimuli.make_burst(1, 4'd1, 1, 3'd3, BURST_INCR, address, 0);
+    step[5] = stimuli.make_burst(1, 4'd2, 1, 3'd3, BURST_INCR, address, 0);
+    step[2].data[0] = value + 1;
+    step[4].data[0] = value + 1;
+    step[5].data[0] = value + 2;
+    step[2].forced_response = RESP_EXOKAY;
+    step[4].forced_response = RESP_OKAY;
+    step[5].forced_response = RESP_EXOKAY;
+    foreach (step[index]) begin
+      step[index].lock = 1;
+      if (step[index].write) send(step[index]);
+      else traffic.push(step[index]);
+      wait_done(step[index], 3000);
+    end
+    wait_quiet(20000);
+    check_exclusive("near read id 1", step[0], RESP_EXOKAY, 1, value);
+    check_exclusive("near read id 2", step[1], RESP_EXOKAY, 1, value);
+    check_exclusive("near write id 2", step[2], RESP_EXOKAY, 0, 0);
+    check_exclusive("near read id 2 again", step[3], RESP_EXOKAY, 1, value + 1);
+    check_exclusive("near stale write id 1", step[4], RESP_OKAY, 0, 0);
+    check_exclusive("near write id 2 again", step[5], RESP_EXOKAY, 0, 0);
+    if (far.far_memory.read_beat(address) != value + 2)
+      fail($sformatf("exclusive: far counter %016h after two increments of %016h", far.far_memory.read_beat(address), value));
+    reg_write(REG_IDMAP0, 32'h3210_3210);
+    mixed_traffic(1500, 32, 1);
+    wait_quiet(20000);
+  endtask
+
+  // id 5 onto vc 5, where this end is target, so its requests end at once with SLVERR
+  task automatic run_case_target_vc();
+    axi_burst refused[$];
+    axi_burst held;
+    axi_burst others[$];
+    int frames_before;
+    int kind_before;
+    int accepted_before;
+    longint start;
+    traffic.valid_percent = 100;
+    traffic.bready_percent = 100;
+    traffic.rready_percent = 100;
+    for (int index = 0; index < 4; index++) send(stimuli.random_burst(1, 4'(1 + index % 2), BURST_INCR, 16, 3'd3, 0));
+    wait_quiet(20000);
+    frames_before = far.dut_new_frames[5];
+    kind_before = int'(far.far_rx.events[EV_RX_KIND]);
+    reg_write(REG_IDMAP0, 32'h3250_3210);
+
+    // twenty reads and twenty writes on id 5 back to back, then reads on ids 1 and 2
+    for (int index = 0; index < 20; index++) begin
+      refused.push_back(stimuli.random_burst(0, 4'd5, BURST_INCR, 1 + $urandom_range(31), 3'd3, 0));
+      traffic.push(refused[$]);
+      refused.push_back(stimuli.random_burst(1, 4'd5, BURST_INCR, 1 + $urandom_range(31), 3'd3, 0));
+      traffic.push(refused[$]);
+    end
+    for (int index = 0; index < 4; index++) begin
+      others.push_back(stimuli.make_burst(0, 4'(1 + index % 2), 16, 3'd3, BURST_INCR, written[index].address, 0));
+      traffic.push(others[index]);
+    end
+    start = cycle;
+    while (!others[3].done && cycle - start < 5000) wait_cycles(10);
+    foreach (others[index]) if (!others[index].done)
+      fail($sformatf("target_vc: read %0d on id %0d not complete %0d cycles after 40 refused requests", index, others[index].id, cycle - start));
+    wait_quiet(20000);
+    foreach (refused[index]) if (!refused[index].done || refused[index].outcome != RESP_SLVERR)
+      fail($sformatf("target_vc: %s on id 5 ended with done %0d response %0d", refused[index].text(), refused[index].done, refused[index].outcome));
+
+    // a read waits for its reply on vc 1 while sixteen refused reads and a read on id 2 arrive
+    far.hold_replies = 1;
+    held = stimuli.make_burst(0, 4'd1, 16, 3'd3, BURST_INCR, written[0].address, 0);
+    traffic.push(held);
+    wait_cycles(300);
+    accepted_before = traffic.reads_accepted;
+    for (int index = 0; index < 16; index++) traffic.push(stimuli.random_burst(0, 4'd5, BURST_INCR, 1, 3'd3, 0));
+    others.push_back(stimuli.make_burst(0, 4'd2, 4, 3'd3, BURST_INCR, written[1].address, 0));
+    traffic.push(others[$]);
+    wait_cycles(600);
+    if (traffic.reads_accepted - accepted_before != 17)
+      fail($sformatf("target_vc: %0d of 17 ARs taken while a read waited for its reply, so refused reads hold trackers",
+                     traffic.reads_accepted - accepted_before));
+    far.hold_replies = 0;
+    wait_quiet(20000);
+    if (far.dut_new_frames[5] != frames_before) fail($sformatf("target_vc: %0d frames sent on vc 5", far.dut_new_frames[5] - frames_before));
+    if (int'(far.far_rx.events[EV_RX_KIND]) != kind_before) fail("target_vc: the far end received frames of the wrong kind");
+    reg_write(REG_IDMAP0, 32'h3210_3210);
+    written = {};
+  endtask
+
+  // id 2 writes 1 to an address on vc 1, the map moves id 2 to vc 5, and id 2 writes 2 there
+  task automatic run_case_id_remap();
+    axi_burst first;
+    axi_burst second;
+    axi_burst check;
+    logic [31:0] address;
+    longint start;
+    int accepted_before;
+    traffic.valid_percent = 100;
+    reg_write(REG_ROLE, 32'h33);
+    set_role(8'h33);
+    expect_restart(channel);
+    reg_write(REG_CTRL, 32'h1);
+    wait_link(6000);
+    reg_write(REG_IDMAP0, 32'h3210_3110);
+
+    // vc 1's requests wait at the far end, so the first write stays unperformed
+    address = stimuli.take_page(0) + 32'h100;
+    far.perform_hold = 8'h02;
+    first = stimuli.make_burst(1, 4'd2, 1, 3'd3, BURST_INCR, address, 0);
+    first.data[0] = 64'h1;
+    send(first);
+    start = cycle;
+    while (far.held_requests.size() == 0 && cycle - start < 2000) wait_cycles(1);
+    if (far.held_requests.size() == 0) fail("id_remap: the first write never reached the far end");
+    reg_write(REG_IDMAP0, 32'h3210_3510);
+    accepted_before = traffic.writes_accepted;
+    second = stimuli.make_burst(1, 4'd2, 1, 3'd3, BURST_INCR, address, 0);
+    second.data[0] = 64'h2;
+    send(second);
+    wait_cycles(1500);
+    $display("id_remap: second AW %s while the first write awaited its B", traffic.writes_accepted != accepted_before ? "taken" : "held");
+    far.perform_hold = 8'h00;
+    wait_quiet(20000);
+    if (!first.done || !second.done) fail("id_remap: a write did not complete");
+    if (far.far_memory.read_beat(address) != 64'h2)
+      fail($sformatf("id_remap: address %08h holds %016h after writes of 1 on vc 1 and 2 on vc 5, expected 2", address, far.far_memory.read_beat(address)));
+    check = stimuli.make_burst(0, 4'd0, 1, 3'd3, BURST_INCR, address, 0);
+    traffic.push(check);
+    wait_quiet(20000);
+    if (!check.done || check.outcome_data.size() != 1 || check.outcome_data[0] != 64'h2)
+      fail($sformatf("id_remap: read back %016h, expected 2", check.outcome_data.size() ? check.outcome_data[0] : 64'h0));
+
+    set_role(8'h0F);
+    reg_write(REG_ROLE, 32'h0F);
+    expect_restart(channel);
+    reg_write(REG_CTRL, 32'h1);
+    wait_link(6000);
+    reg_write(REG_IDMAP0, 32'h3210_3210);
+    mixed_traffic(1000, 32, 1);
+    wait_quiet(20000);
+  endtask
+
   // end of run: memories against the model, every model's errors
   task automatic finish_run();
     int memory_errors;
@@ -1916,11 +2280,16 @@ module sfb_bridge_tb;
       "registers":  cycle_limit = 150000;
       "core_reset": cycle_limit = 150000;
       "reg_reset":  cycle_limit = 150000;
+      "case_dma_read", "case_ready_echo", "case_restart_wready", "case_exclusive", "case_target_vc", "case_id_remap":
+        cycle_limit = 100000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
       end
     endcase
+
+    // a one-way delay of 40 cycles each way from power up
+    if (test_name == "case_ready_echo") far.link_delay = 40;
 
     // both resets, then the link
     rst_n = 0;
@@ -1946,6 +2315,12 @@ module sfb_bridge_tb;
       "registers":  run_registers();
       "core_reset": run_core_reset();
       "reg_reset":  run_reg_reset();
+      "case_dma_read":       run_case_dma_read();
+      "case_ready_echo":     run_case_ready_echo();
+      "case_restart_wready": run_case_restart_wready();
+      "case_exclusive":      run_case_exclusive();
+      "case_target_vc":      run_case_target_vc();
+      "case_id_remap":       run_case_id_remap();
       default: ;
     endcase
     finish_run();

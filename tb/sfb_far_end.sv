@@ -45,6 +45,8 @@ module sfb_far_end (
   logic [31:0] side_words[$];
   bit  link_script = 0;
   bit  deaf = 0;
+  int  link_delay = 0;
+  logic [7:0] perform_hold = 8'h00;
 
   // cycles played on lrx in place of this end's own while link_script is set
   logic [63:0] script_data[$];
@@ -59,6 +61,16 @@ module sfb_far_end (
   longint dut_last_init_cycle = -1;
   longint dut_last_ready_cycle = -1;
   longint dut_first_ready_cycle = -1;
+  int  dut_ready_after_run = 0;
+  int  dut_ready_answers = 0;
+  longint both_run_cycle = -1;
+  longint dut_ready_after_run_last = -1;
+  int  dut_new_frames[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+  int  dut_ready_zero_after_run = 0;
+  longint dut_last_ready_sent = -1;
+  int  ready_zero_into_run = 0;
+  longint far_ready_entry = -1;
+  longint dut_ready_entry = -1;
   int  new_aborts = 0;
   int  replay_aborts = 0;
   int  replay_aborts_unexplained = 0;
@@ -127,6 +139,7 @@ module sfb_far_end (
   link_receiver  far_rx;
   link_receiver  dut_rx;
   byte_memory    far_memory;
+  exclusive_monitor far_monitor;
   bench_channels channel;
 
   // this end's transmitter
@@ -243,6 +256,18 @@ module sfb_far_end (
   // write bursts performed here, for their response
   logic [1:0]    burst_response[8];
 
+  // request frames committed on a held vc, performed once the hold is lifted
+  link_frame     held_requests[$];
+
+  // words on their way when the link has a delay
+  logic [63:0]   ltx_line_data[$];
+  logic [7:0]    ltx_line_flag[$];
+  longint        ltx_line_due[$];
+  logic [63:0]   lrx_line_data[$];
+  logic [7:0]    lrx_line_flag[$];
+  logic          lrx_line_valid[$];
+  longint        lrx_line_due[$];
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 20) $display("BENCH FAIL far end cycle %0d: %s", cycle, text);
@@ -281,8 +306,14 @@ module sfb_far_end (
     end
     foreach (write_tag_busy[tag]) write_tag_busy[tag] = 0;
     foreach (read_tag_busy[tag]) read_tag_busy[tag] = 0;
-    foreach (burst_table[index]) if (burst_table[index].write) channel.near_image.finish_burst(burst_table[index], 0, 1);
+    foreach (burst_table[index]) begin
+      if (burst_table[index].write) channel.near_image.finish_burst(burst_table[index], 0, 1);
+      burst_table[index].done = 1;
+      burst_table[index].outcome = RESP_SLVERR;
+    end
     burst_table.delete();
+    held_requests = {};
+    far_monitor.clear();
     unacked = {};
     replaying = 0;
     emitting = 0;
@@ -422,6 +453,14 @@ module sfb_far_end (
         if (beat_data != served.data[beat])
           fail($sformatf("read reply vc %0d beat %0d data %016h, the memory gave %016h", vc, beat, beat_data, served.data[beat]));
       end
+      if (burst_table.exists(entry.burst_index)) begin
+        for (int beat = 0; beat < entry.beats; beat++) begin
+          burst_table[entry.burst_index].outcome_data.push_back({frame.payload[3 + 2 * beat], frame.payload[2 + 2 * beat]});
+          burst_table[entry.burst_index].outcome = first_error(burst_table[entry.burst_index].outcome, frame.payload[1][2 * beat +: 2]);
+        end
+        burst_table[entry.burst_index].beats_done += entry.beats;
+        if (burst_table[entry.burst_index].beats_done >= burst_table[entry.burst_index].beats) burst_table[entry.burst_index].done = 1;
+      end
       if (entry.beats < 16 && (frame.payload[1] >> (2 * entry.beats)) != 0)
         fail($sformatf("read reply response word %08h has bits past beat %0d", frame.payload[1], entry.beats));
     end else begin
@@ -439,12 +478,18 @@ module sfb_far_end (
       end
       if (head != write_response_header(entry.tag, response))
         fail($sformatf("write response header %08h, expected %08h", head, write_response_header(entry.tag, response)));
-      channel.near_image.finish_burst(burst_table[entry.burst_index], 1, 0);
+      burst_table[entry.burst_index].done = 1;
+      burst_table[entry.burst_index].outcome = head[13:12];
+      channel.near_image.finish_burst(burst_table[entry.burst_index], !exclusive_failed(burst_table[entry.burst_index], head[13:12]), 0);
       burst_table.delete(entry.burst_index);
       if (frame.payload.size() != 2 || frame.payload[1] != 0)
         fail($sformatf("write response of %0d words, word 1 %08h", frame.payload.size(), frame.payload[1]));
     end
     requests_done++;
+  endfunction
+
+  function automatic bit exclusive_failed(axi_burst burst, logic [1:0] response);
+    return burst.lock && exclusive_region(burst.address) && response == RESP_OKAY;
   endfunction
 
   // request frames from the dut's slave, done here against the far memory
@@ -457,6 +502,8 @@ module sfb_far_end (
     logic [1:0]  response;
     logic [1:0]  beat_response;
     logic [63:0] beat_data;
+    bit exclusive;
+    bit exclusive_pass;
     int vc;
     vc = frame.vc;
     request = new();
@@ -515,14 +562,20 @@ module sfb_far_end (
     reply.kind_error = 0;
     reply.burst_serial = -1;
     reply.largest = 0;
+    // the far master issues each request with the id from its header, and the monitor keeps ids apart
+    exclusive = request.lock && exclusive_region(request.address);
     if (request.kind == KIND_WRITE) begin
       response = RESP_OKAY;
+      exclusive_pass = !exclusive || far_monitor.holds(request.id, request.address);
       for (int beat = 0; beat < request.beats; beat++) begin
         address = request.beat_address(beat);
         beat_response = region_response(address);
         response = first_error(response, beat_response);
+        if (!exclusive_pass) continue;
         far_memory.write_beat(address, request.data[beat], request.strobe[beat]);
+        if (request.strobe[beat] != 0) far_monitor.written(request.id, address, exclusive);
       end
+      if (exclusive && response == RESP_OKAY) response = exclusive_pass ? RESP_EXOKAY : RESP_OKAY;
       burst_response[vc] = first_error(burst_response[vc], response);
       if (request.last) begin
         reply.payload.push_back(write_response_header(request.tag, burst_response[vc]));
@@ -530,6 +583,7 @@ module sfb_far_end (
         burst_response[vc] = RESP_OKAY;
       end
     end else begin
+      if (exclusive) far_monitor.reserve(request.id, request.address);
       reply.payload.push_back(read_reply_header(request.tag, request.beats));
       reply.payload.push_back(32'h0);
       for (int beat = 0; beat < request.beats; beat++) begin
@@ -554,7 +608,27 @@ module sfb_far_end (
     draining[frame.vc] = 1;
     drain_due[frame.vc] = cycle + random_between(drain_min, drain_max);
     if (active_mask[frame.vc]) check_reply(frame);
+    else if (perform_hold[frame.vc] || holds_vc(frame.vc)) held_requests.push_back(frame);
     else perform_request(frame);
+  endfunction
+
+  function automatic bit holds_vc(logic [2:0] vc);
+    foreach (held_requests[index]) if (held_requests[index].vc == vc) return 1;
+    return 0;
+  endfunction
+
+  // held requests of a released vc go in the order they arrived
+  function automatic void release_requests();
+    link_frame kept[$];
+    link_frame frame;
+    if (held_requests.size() == 0) return;
+    kept = {};
+    while (held_requests.size() != 0) begin
+      frame = held_requests.pop_front();
+      if (perform_hold[frame.vc]) kept.push_back(frame);
+      else perform_request(frame);
+    end
+    held_requests = kept;
   endfunction
 
   // the dut's unacknowledged frames are those it has sent in full
@@ -565,6 +639,7 @@ module sfb_far_end (
   // the words as the dut receives them
   function automatic void delivered(logic [63:0] data, logic [7:0] flags, logic valid);
     logic [31:0] word;
+    logic [1:0] state_before;
     int nacks_before;
     if (!valid) return;
     for (int slot = 0; slot < 2; slot++) begin
@@ -606,8 +681,15 @@ module sfb_far_end (
         default: ;
       endcase
     end
+    for (int slot = 0; slot < 2; slot++) begin
+      word = data[32 * slot +: 32];
+      if (flags[4 * slot +: 4] == FLAGS_CONTROL && word[7:0] == CHAR_READY && !word[16] && dut_rx.state == STATE_RUN)
+        ready_zero_into_run++;
+    end
     nacks_before = dut_rx.nack_numbers.size();
+    state_before = dut_rx.state;
     dut_rx.take_cycle(data, flags);
+    if (dut_rx.state == STATE_READY && state_before != STATE_READY) dut_ready_entry = cycle;
     if (dut_rx.restarted) dut_rx.begin_quiet(LINK_QUIET_CYCLES - QUIET_MARGIN, 2 * QUIET_MARGIN);
     dut_rx.restarted = 0;
     for (int index = nacks_before; index < dut_rx.nack_numbers.size(); index++) begin
@@ -748,6 +830,7 @@ module sfb_far_end (
       record.seq = seq;
       record.payload = payload;
       dut_frames[seq] = record;
+      dut_new_frames[vc]++;
       dut_next_seq = dut_next_seq + 8'd1;
       if (next_nack_valid && !next_nack_taken) begin
         if (cycle - next_nack_cycle - (ltx_stalls - next_nack_stalls) <= COMMIT_RACE_CYCLES) begin
@@ -1109,7 +1192,7 @@ module sfb_far_end (
     logic [31:0] sdf;
     logic [31:0] payload[$];
     sdf = sdf_word(3'd4, 8'(stray_frame_seq));
-    payload = {request_header(KIND_READ, 5'd3, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1), 32'h0000_2000};
+    payload = {request_header(KIND_READ, 5'd3, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1, 4'd4), 32'h0000_2000};
     if (!second) begin
       data = {payload[0], sdf};
       flags = {FLAGS_DATA, FLAGS_CONTROL};
@@ -1321,7 +1404,7 @@ module sfb_far_end (
     logic [31:0] sdf;
     logic [31:0] payload[$];
     sdf = sdf_word(3'd4, seq);
-    payload = {request_header(KIND_READ, 5'd1, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1), address};
+    payload = {request_header(KIND_READ, 5'd1, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1, 4'd4), address};
     script_data.push_back({payload[0], sdf});
     script_flags.push_back({FLAGS_DATA, FLAGS_CONTROL});
     script_valid.push_back(1);
@@ -1354,6 +1437,7 @@ module sfb_far_end (
       return;
     end
     if (far_rx.state != last_state) begin
+      if (far_rx.state == STATE_READY) far_ready_entry = cycle;
       last_state = far_rx.state;
       state_changes++;
       link_timer = 15;
@@ -1449,7 +1533,7 @@ module sfb_far_end (
     frame.burst_serial = -1;
     frame.largest = 0;
     if (!wrong_kind || active_mask[vc] == 1'b1) frame.payload = {read_reply_header(tag, 1), 32'h0, 32'h1234_5678, 32'h9ABC_DEF0};
-    else frame.payload = {request_header(KIND_READ, 5'd0, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1), 32'h0000_1000};
+    else frame.payload = {request_header(KIND_READ, 5'd0, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1, 4'(vc)), 32'h0000_1000};
     queued[vc].push_back(frame);
   endfunction
 
@@ -1459,6 +1543,7 @@ module sfb_far_end (
     far_rx = new("far end", 8'hF0);
     dut_rx = new("dut model", 8'h0F);
     far_memory = new(8'h5A);
+    far_monitor = new();
     burst_serial = 0;
     fct_rotation = 0;
     pick_rotation = 0;
@@ -1490,17 +1575,45 @@ module sfb_far_end (
   logic [63:0] next_data;
   logic [7:0]  next_flag;
   logic        next_valid;
+  logic [63:0] line_data;
+  logic [7:0]  line_flag;
+
+  // ready words as the dut sends them, counted once both ends run
+  function automatic void count_ready_words(logic [63:0] data, logic [7:0] flags);
+    logic [31:0] word;
+    for (int slot = 0; slot < 2; slot++) begin
+      word = data[32 * slot +: 32];
+      if (flags[4 * slot +: 4] != FLAGS_CONTROL || word[7:0] != CHAR_READY) continue;
+      dut_last_ready_sent = cycle;
+      if (word[16]) dut_ready_answers++;
+      if (far_rx.state != STATE_RUN || dut_rx.state != STATE_RUN) continue;
+      dut_ready_after_run++;
+      dut_ready_after_run_last = cycle;
+      if (!word[16]) dut_ready_zero_after_run++;
+    end
+  endfunction
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (ltx_valid && !ltx_ready) ltx_stalls++;
 
+    if (both_run_cycle < 0 && far_rx.state == STATE_RUN && dut_rx.state == STATE_RUN) both_run_cycle = cycle;
     if (ltx_valid && ltx_ready) begin
-      check_sent_cycle(ltx_data, ltx_flag);
-      receive(ltx_data, ltx_flag);
+      count_ready_words(ltx_data, ltx_flag);
+      ltx_line_data.push_back(ltx_data);
+      ltx_line_flag.push_back(ltx_flag);
+      ltx_line_due.push_back(cycle + link_delay);
+    end
+    while (ltx_line_due.size() != 0 && ltx_line_due[0] <= cycle) begin
+      void'(ltx_line_due.pop_front());
+      line_data = ltx_line_data.pop_front();
+      line_flag = ltx_line_flag.pop_front();
+      check_sent_cycle(line_data, line_flag);
+      receive(line_data, line_flag);
       after_receive();
       init_stalls_base = ltx_stalls;
     end
+    release_requests();
 
     if (restart_request) begin
       restart_request = 0;
@@ -1523,6 +1636,19 @@ module sfb_far_end (
     timers();
     force_nack();
     next_cycle(next_data, next_flag, next_valid);
+    lrx_line_data.push_back(next_data);
+    lrx_line_flag.push_back(next_flag);
+    lrx_line_valid.push_back(next_valid);
+    lrx_line_due.push_back(cycle + link_delay);
+    next_data = 0;
+    next_flag = 0;
+    next_valid = 0;
+    if (lrx_line_due[0] <= cycle) begin
+      void'(lrx_line_due.pop_front());
+      next_data = lrx_line_data.pop_front();
+      next_flag = lrx_line_flag.pop_front();
+      next_valid = lrx_line_valid.pop_front();
+    end
     delivered(next_data, next_flag, next_valid);
     far_rx.tick();
     dut_rx.tick();

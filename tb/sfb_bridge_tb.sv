@@ -372,6 +372,7 @@ module sfb_bridge_tb;
   logic [31:0] register_expected[logic [7:0]];
   int     counter_base_read[EVENTS];
   int     counter_base_model[EVENTS];
+  int     counter_base_unseen;
   int     unknown_tags_sent = 0;
   logic [7:0] dut_role = 8'h0F;
 
@@ -536,29 +537,34 @@ module sfb_bridge_tb;
       counter_base_read[index] = values[index];
       counter_base_model[index] = model_counter(index);
     end
+    counter_base_unseen = far.timeout_unseen;
   endtask
 
-  // the framing counter is held to a range: how many words of a broken frame count is left open
-  task automatic do_check_counters(string when, int framing_floor, int timeout_slack);
+  // The framing counter is held to a range, since how many words of a broken frame count is left
+  // open. COUNT9 may exceed the far end's count by the timeout replays that a nack hid from it.
+  task automatic do_check_counters(string when, int framing_floor);
     int values[EVENTS];
     int seen;
     int expected;
+    int unseen;
     read_counters(values);
+    unseen = far.timeout_unseen - counter_base_unseen;
     for (int index = 0; index < EVENTS; index++) begin
       seen = values[index] - counter_base_read[index];
       expected = model_counter(index) - counter_base_model[index];
       if (index == EV_RX_FRAMING) begin
         if (seen < framing_floor || seen > expected)
           fail($sformatf("%s: COUNT4 (framing) advanced by %0d, expected %0d to %0d", when, seen, framing_floor, expected));
-      end else if (index == EV_TIMEOUT && timeout_slack != 0) begin
-        if (seen < expected || seen > expected + timeout_slack)
-          fail($sformatf("%s: COUNT9 (timeout) advanced by %0d, expected %0d to %0d", when, seen, expected, expected + timeout_slack));
+      end else if (index == EV_TIMEOUT && unseen != 0) begin
+        if (seen < expected || seen > expected + unseen)
+          fail($sformatf("%s: COUNT9 (timeout) advanced by %0d, expected %0d to %0d", when, seen, expected, expected + unseen));
       end else if (seen != expected) begin
         fail($sformatf("%s: COUNT%0d advanced by %0d, expected %0d", when, index, seen, expected));
       end
       counter_base_read[index] = values[index];
       counter_base_model[index] = model_counter(index);
     end
+    counter_base_unseen = far.timeout_unseen;
     $display("counters %s: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", when, values[0], values[1], values[2], values[3],
              values[4], values[5], values[6], values[7], values[8], values[9], values[10], values[11]);
   endtask
@@ -708,7 +714,7 @@ module sfb_bridge_tb;
         JOB_LINK:      do_wait_link(service_argument[0]);
         JOB_REGISTERS: do_check_registers(service_text);
         JOB_BASELINE:  do_counter_baseline();
-        JOB_COUNTERS:  do_check_counters(service_text, service_argument[0], service_argument[1]);
+        JOB_COUNTERS:  do_check_counters(service_text, service_argument[0]);
         JOB_TRAFFIC:   do_mixed_traffic(service_argument[0], service_argument[1], service_argument[2] != 0);
         JOB_INJECT:    do_inject(service_text, service_argument[0] != 0, service_word, service_argument[1] != 0, service_argument[2],
                                  service_argument[3] != 0);
@@ -734,8 +740,8 @@ module sfb_bridge_tb;
     run_job(JOB_BASELINE, "");
   endtask
 
-  task automatic check_counters(string when, int framing_floor, int timeout_slack = 0);
-    run_job(JOB_COUNTERS, when, framing_floor, timeout_slack);
+  task automatic check_counters(string when, int framing_floor);
+    run_job(JOB_COUNTERS, when, framing_floor);
   endtask
 
   task automatic mixed_traffic(int cycles, int max_beats, bit far_traffic);
@@ -961,10 +967,10 @@ module sfb_bridge_tb;
       if (far.retry_count == retries) fail($sformatf("timeout_hold: no replay measured after the NACK with TIMEOUT %0d", timeout));
       else if (far.retry_worst > 8) fail($sformatf("timeout_hold: retry latency %0d with TIMEOUT %0d, bound 8", far.retry_worst, timeout));
     end
-    $display("timeout: %0d replays aborted, %0d of them with no NACK", far.replay_aborts, far.replay_aborts_unexplained);
+    $display("timeout: %0d replays aborted, %0d of them with no NACK, %0d timeout replays left unseen by NACKs", far.replay_aborts,
+             far.replay_aborts_unexplained, far.timeout_unseen);
 
-    // a timeout replay that starts next to one of the three nacks is taken for the nack's own
-    check_counters("timeout hold", 0, 3);
+    check_counters("timeout hold", 0);
 
     // a short timeout with acks held drives COUNT9 past 8192
     reg_write(REG_TIMEOUT, 32'd4);
@@ -1005,7 +1011,7 @@ module sfb_bridge_tb;
     end
     do_wait_quiet(20000);
     if (floor_per_cycle) framing_floor = far.lrx_injected_cycles;
-    do_check_counters(name, framing_floor, 0);
+    do_check_counters(name, framing_floor);
   endtask
 
   // an sdf with reserved bits set is a bad control word, so its frame must be sent again before any ack

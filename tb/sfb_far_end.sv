@@ -115,6 +115,7 @@ module sfb_far_end (
   int  dut_nacks_seen = 0;
   int  nacks_delivered = 0;
   int  timeout_replays = 0;
+  int  timeout_unseen = 0;
   int  frames_received = 0;
   int  frames_sent = 0;
   int  requests_done = 0;
@@ -196,6 +197,14 @@ module sfb_far_end (
   logic [7:0]    replay_expect;
   bit            nack_since_replay;
   longint        last_nack_cycle;
+
+  // nacks whose replay is still to come, and the last nack whose replay came, while its bound runs
+  localparam int RETRY_LIMIT = 8;
+  longint        claim_cycle[$];
+  longint        claim_stalls[$];
+  bit            claimed_open;
+  longint        claimed_cycle;
+  longint        claimed_stalls;
   longint        dut_progress_cycle;
 
   // nacks the dut owes, with the cycle each was queued and the ltx stalls up to then
@@ -328,6 +337,9 @@ module sfb_far_end (
     replay_expect_valid = 0;
     nack_since_replay = 0;
     last_nack_cycle = -1000;
+    claim_cycle = {};
+    claim_stalls = {};
+    claimed_open = 0;
     next_nack_valid = 0;
     next_nack_taken = 0;
     resume_pending = 0;
@@ -661,6 +673,8 @@ module sfb_far_end (
           if (dut_window_holds(word[15:8])) begin
             nack_since_replay = 1;
             last_nack_cycle = cycle;
+            claim_cycle.push_back(cycle);
+            claim_stalls.push_back(ltx_stalls);
             dut_ack_point = word[15:8];
           end else if (word[15:8] == dut_next_seq) begin
             // a nack naming the next new frame acknowledges every frame; if that frame is going out,
@@ -744,6 +758,11 @@ module sfb_far_end (
     lrx_rate_step(0);
   endfunction
 
+  // retry latency as the bench measures it, ltx stalls aside
+  function automatic int retry_latency(longint nack_cycle, longint nack_stalls);
+    return int'(cycle - nack_cycle - 2 - link_delay - (ltx_stalls - nack_stalls));
+  endfunction
+
   // sequence, replay content, credit and window of the dut's frames
   function automatic void dut_frame_start(logic [31:0] word);
     logic [7:0] seq;
@@ -793,8 +812,26 @@ module sfb_far_end (
         // nacks in quick succession may restart a replay twice with no sdf between
         if (trace) $display("far end cycle %0d: replay from seq %0d, nack since %0d, last nack %0d, progress %0d", cycle, seq,
                             nack_since_replay, last_nack_cycle, dut_progress_cycle);
-        if (nack_since_replay || cycle - last_nack_cycle <= 24) nack_since_replay = 0;
-        else begin
+        // The first replay start within the retry bound of a nack is the nack's own. A timeout
+        // replay that the nack cut before its sdf went out, or that fell in the nack's cycle, is
+        // counted by the dut but never seen here, so each such nack leaves one timeout unseen. A
+        // second replay start within the bound shows that timeout after all.
+        nack_since_replay = 0;
+        while (claim_cycle.size() != 0 && retry_latency(claim_cycle[0], claim_stalls[0]) > RETRY_LIMIT) begin
+          void'(claim_cycle.pop_front());
+          void'(claim_stalls.pop_front());
+        end
+        if (claim_cycle.size() != 0) begin
+          claimed_open = 1;
+          claimed_cycle = claim_cycle.pop_front();
+          claimed_stalls = claim_stalls.pop_front();
+          timeout_unseen++;
+        end else if (claimed_open && retry_latency(claimed_cycle, claimed_stalls) <= RETRY_LIMIT) begin
+          claimed_open = 0;
+          timeout_unseen--;
+          timeout_replays++;
+        end else begin
+          claimed_open = 0;
           timeout_replays++;
           if (int'(cycle - dut_progress_cycle) > timeout_delay_worst) timeout_delay_worst = int'(cycle - dut_progress_cycle);
           if (int'(cycle - dut_progress_cycle) < timeout_delay_best) timeout_delay_best = int'(cycle - dut_progress_cycle);
@@ -835,6 +872,8 @@ module sfb_far_end (
       if (next_nack_valid && !next_nack_taken) begin
         if (cycle - next_nack_cycle - (ltx_stalls - next_nack_stalls) <= COMMIT_RACE_CYCLES) begin
           last_nack_cycle = next_nack_cycle;
+          claim_cycle.push_back(next_nack_cycle);
+          claim_stalls.push_back(next_nack_stalls);
           dut_ack_point = seq;
           next_nack_valid = 0;
         end else begin

@@ -201,9 +201,10 @@ Ordering and shared resources
        read refused with SLVERR (its ID maps to a target VC) can return ahead
        of older bursts of other IDs, never of its own ID
    * - a register write during traffic
-     - IDMAP applies to AW and AR accepted after ``reg_ack`` rises, QOS to
-       frames selected after it, TIMEOUT at once; ROLE waits for the next
-       restart
+     - IDMAP applies to AW and AR accepted after ``reg_ack`` rises, and can
+       also apply to one AW and one AR accepted just before it and still
+       held at the slave's input; QOS applies to frames selected after it,
+       TIMEOUT at once; ROLE waits for the next restart
    * - two writes with the same ID, the ID map changed between them
      - performed in AW order: the second write's frame is held until the
        first write's B has been returned

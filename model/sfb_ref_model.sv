@@ -206,6 +206,7 @@ package sfb_ref_model;
     int          serial;
     logic [2:0]  vc;
     bit          refused;
+    bit          may_refuse;
     bit          restart_seen;
     bit          sent;
     int          beats_done;
@@ -235,6 +236,7 @@ package sfb_ref_model;
       serial = 0;
       vc = 0;
       refused = 0;
+      may_refuse = 0;
       restart_seen = 0;
       sent = 0;
       beats_done = 0;
@@ -324,6 +326,7 @@ package sfb_ref_model;
     bit          optional;
     bit          stale;
     int          generation;
+    axi_burst    owner;
 
     function logic [31:0] beat_address(int beat);
       axi_burst shape;
@@ -451,6 +454,7 @@ package sfb_ref_model;
       frame.last = burst.write ? (first + count == burst.beats) : 1'b1;
       frame.address = burst.piece_address(first);
       frame.burst_serial = burst.serial;
+      frame.owner = burst;
       frame.optional = 0;
       if (burst.write) begin
         for (int beat = first; beat < first + count; beat++) begin

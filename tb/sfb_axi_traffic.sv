@@ -54,6 +54,7 @@ module sfb_axi_traffic (
   logic [63:0] id_map = 64'h3210_3210_3210_3210;
   logic [7:0]  role = 8'h0F;
   logic [7:0]  role_either = 8'h0F;
+  logic [7:0]  role_both = 8'h0F;
   int  w_allowed = -1;
 
   int  errors = 0;
@@ -108,6 +109,7 @@ module sfb_axi_traffic (
     request_frame frames[$];
     burst.vc = vc_of(burst.id);
     burst.refused = channel.restart_window ? !role_either[burst.vc] : !role[burst.vc];
+    burst.may_refuse = channel.restart_window ? !role_both[burst.vc] : burst.refused;
     burst.restart_seen = channel.restart_window;
     burst.accept_cycle = cycle;
     burst.beats_done = 0;
@@ -167,8 +169,8 @@ module sfb_axi_traffic (
     logic [31:0] address;
     int index;
 
-    // bursts that were sent return whole and in AR order over all ids. A refused burst need only keep the
-    // order of its own id, since it takes no tracker.
+    // bursts return whole and in AR order over all ids, except that a refused burst can pass older bursts of
+    // other ids. The search stops at the oldest burst of this id, so every older one left belongs to another id.
     if (r_burst == null) begin
       index = -1;
       foreach (outstanding_reads[position]) if (index < 0 && outstanding_reads[position].id == id) index = position;
@@ -177,15 +179,9 @@ module sfb_axi_traffic (
         return;
       end
       burst = outstanding_reads[index];
-      if (!burst.refused) begin
-        for (int older = 0; older < index; older++) begin
-          if (!outstanding_reads[older].refused) begin
-            fail($sformatf("R id %0d beat 0 of %s, oldest read is %s (bursts return whole and in AR order)", id, burst.text(),
-                           outstanding_reads[older].text()));
-            break;
-          end
-        end
-      end
+      if (index > 0 && !burst.may_refuse)
+        fail($sformatf("R id %0d beat 0 of %s, oldest read is %s (bursts return whole and in AR order)", id, burst.text(),
+                       outstanding_reads[0].text()));
       r_burst = burst;
     end else begin
       burst = r_burst;
@@ -287,7 +283,11 @@ module sfb_axi_traffic (
       cycle <= cycle + 1;
       if (channel.restart_window) begin
         foreach (outstanding_writes[index]) outstanding_writes[index].restart_seen = 1;
-        foreach (outstanding_reads[index]) outstanding_reads[index].restart_seen = 1;
+        foreach (outstanding_reads[index]) begin
+          outstanding_reads[index].restart_seen = 1;
+          // a read not yet sent is judged under the mask that the restart makes active
+          if (!outstanding_reads[index].sent && !role[outstanding_reads[index].vc]) outstanding_reads[index].may_refuse = 1;
+        end
       end
 
       // handshakes of the cycle that ended

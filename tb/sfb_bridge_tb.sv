@@ -660,6 +660,7 @@ module sfb_bridge_tb;
 
   task automatic set_role(logic [7:0] mask);
     traffic.role_either = traffic.role | mask;
+    traffic.role_both = traffic.role & mask;
     dut_role = mask;
     traffic.role = mask;
     memory.target_mask = ~mask;
@@ -2133,7 +2134,9 @@ module sfb_bridge_tb;
   task automatic run_case_target_vc();
     axi_burst refused[$];
     axi_burst held;
+    axi_burst later_read;
     axi_burst others[$];
+    int reads_before;
     int frames_before;
     int kind_before;
     int accepted_before;
@@ -2181,6 +2184,23 @@ module sfb_bridge_tb;
                      traffic.reads_accepted - accepted_before));
     far.hold_replies = 0;
     wait_quiet(20000);
+
+    // a read waits for its reply on vc 1, the map moves id 1 to vc 5, and a refused read of id 1 follows
+    far.hold_replies = 1;
+    held = stimuli.make_burst(0, 4'd1, 16, 3'd3, BURST_INCR, written[0].address, 0);
+    traffic.push(held);
+    wait_cycles(300);
+    reg_write(REG_IDMAP0, 32'h3250_3250);
+    reads_before = traffic.reads_done;
+    later_read = stimuli.make_burst(0, 4'd1, 4, 3'd3, BURST_INCR, written[1].address, 0);
+    traffic.push(later_read);
+    wait_cycles(600);
+    if (traffic.reads_done != reads_before) fail("target_vc: a read of id 1 returned while an older read of id 1 awaited its reply");
+    far.hold_replies = 0;
+    wait_quiet(20000);
+    if (!held.done || !later_read.done || later_read.outcome != RESP_SLVERR)
+      fail($sformatf("target_vc: read on vc 1 done %0d, refused read of id 1 done %0d response %0d", held.done, later_read.done,
+                     later_read.outcome));
     if (far.dut_new_frames[5] != frames_before) fail($sformatf("target_vc: %0d frames sent on vc 5", far.dut_new_frames[5] - frames_before));
     if (int'(far.far_rx.events[EV_RX_KIND]) != kind_before) fail("target_vc: the far end received frames of the wrong kind");
     reg_write(REG_IDMAP0, 32'h3210_3210);

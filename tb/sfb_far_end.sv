@@ -566,6 +566,7 @@ module sfb_far_end (
       problem = expected.differs(request);
       if (problem != "")
         fail($sformatf("%s frame on vc %0d of burst #%0d: %s", request.kind == KIND_WRITE ? "write" : "read", vc, expected.burst_serial, problem));
+      else if (expected.owner != null) expected.owner.sent = 1;
     end
 
     // perform it

@@ -43,7 +43,7 @@ SKY130_BENCH = $(SKY130_BUILD)/bench
 SKY130_BENCH_BINARY = $(SKY130_BENCH)/obj/Vsfb_bridge_tb
 SKY130_BENCH_PERIOD_NS ?= 7.142
 SKY130_BENCH_TIMEOUT ?= 1800
-SKY130_BENCH_RUNS = workload bursts retry timeout errors credit roles reads qos registers core_reset reg_reset
+SKY130_BENCH_RUNS = $(BENCH_RUNS)
 
 SKY130_BENCH_FILES = $(SKY130_ROOT)/model/sfb_ref_model.sv \
                      $(SKY130_ROOT)/tb/sfb_bench_pkg.sv \

@@ -112,7 +112,7 @@ protocol model property or flow run that covers it.
        per macro left a 265 um south band.
      - medium
      - Lowest macro R0 facing the south band, the rest in MX/R0 pairs
-       sharing a 60 um channel.
+       sharing a 60 um channel (replaced by R18).
      - CI floorplan check (orientation, channels, keep-outs) and the
        placement congestion map in runs/
 
@@ -195,3 +195,36 @@ and R17 passed unchanged, and the other four failed and were fixed.
        by a restart.
      - bench run ``case_restart_wready``: strobes of beats 12 to 27, old
        bytes unchanged, WLAST, later frames on the VC performed once
+
+Floorplan after routing
+-----------------------
+
+The flow found one more fault in the plan, when global routing failed on
+the floorplan of R11. Its fix changes the plan's floorplan, and no second
+independent read of the new floorplan has been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Global routing overflowed by 3,010. The router blocks Metal2 to
+       Metal5 over every SRAM, so the channel of a facing pair empties only
+       through its open end, about 200 tracks. The RX data pair's channel
+       held 943 cells, of which 158 were read-port registers and ties, and
+       379 nets left it, against the two SRAMs' 172 signal pins.
+     - high
+     - Every SRAM R0 with a 60 um channel of its own. The read-port cells
+       and the SRAM's ties are placed at its pins before global placement,
+       and each channel between SRAMs is a soft blockage. The flag SRAMs
+       top the stacks. The south band is 337 um under the west stack.
+     - CI floorplan check (orientation, 60 um channels, soft blockages,
+       read-port registers in their channel, at most eight other flip-flops
+       in a channel);
+       the global route stage, which stops on overflow (run *One channel
+       for each SRAM*)

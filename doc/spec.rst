@@ -501,7 +501,9 @@ this end is target is not sent and is answered with SLVERR. Such a write
 takes one of the eight places awaiting B, so that B keeps AW order. Such a
 read takes no tracker. Its SLVERR beats return on R between two whole
 bursts, after every older read of the same ID, and can pass older reads of
-other IDs. The slave
+other IDs. A request is judged against the ID map and the active role mask
+when the slave takes it from its input register, so a request accepted
+before a restart and taken after it is judged against the new mask. The slave
 accepts up to eight write bursts awaiting their response (the write tag is
 the queue index) and returns B in the order of AW. A write response frame
 gives BRESP. The slave splits reads into pieces and allocates a tracker and
@@ -708,36 +710,48 @@ not by area.
 Every SRAM has its signal pins on Metal2 along its lower long edge and its
 supply pins upright on Metal4, and blocks Metal1 to Metal4. The SRAMs
 therefore stand only against the west, north and east edges, unrotated (R0
-faces the pins south, MX north), and no SRAM row crosses the core. In each
-stack the lowest SRAM is R0 and faces the south band, and the others stand
-in facing pairs (MX below, R0 above) that share one channel, with a halo
-between pairs.
+faces the pins south, MX north), and no SRAM row crosses the core. Global
+routing sees an SRAM as blocked on every signal layer, Metal5 included,
+because Metal5 is the top signal layer and nothing can reach it over the
+SRAM, so no net crosses an SRAM and every net at its pins leaves through the
+open end of the channel in front of them. Every SRAM is therefore R0 with a
+channel of its own under it, over the back of the SRAM below, and two SRAMs
+never face one channel. The lowest SRAM of each stack faces the south band.
 
 .. list-table::
    :header-rows: 1
 
    * - Stack, bottom to top
      - Height
-   * - west (receive side): RX flags, RX data low, RX data high, reorder
-       low, reorder high
-     - 5 x 137.0 + 2 x 63.4 + 2 x 21.8 = 855 um
-   * - east (transmit side): retry low, retry high, TX flags, TX data low,
-       TX data high
-     - 2 x 118.8 + 3 x 137.0 + 62.7 + 63.4 + 21.1 + 21.8 = 818 um
+   * - west (receive side): RX data low, RX data high, reorder low,
+       reorder high, RX flags
+     - 5 x 137.0 + 4 x 63.4 = 938 um
+   * - east (transmit side): retry low, retry high, TX data low, TX data
+       high, TX flags
+     - 2 x 118.8 + 3 x 137.0 + 2 x 62.7 + 2 x 63.4 = 901 um
 
-Channels of 60 um and halos of 20 um, snapped up to the 3.78 um row grid,
-come to 62.7 to 63.4 um and 21.1 to 21.8 um. The stacks leave a south band
-of 416 um under the west stack and 728 um between the stacks. The engines,
-the AXI4 interface logic and the port registers fill the south band, and
-the remaining logic the centre. The receive engine sits under the receive
-stack, near the link receive pins, and the transmit engine under the
-transmit stack, on either side of the AXI4 slave pins, which keeps the
-retry path short. Halos are hard placement blockages and the mouths of the
-shared channels soft ones.
+The data SRAMs stand lowest, nearest the engines, and each 16-bit flag SRAM,
+which has the fewest nets, tops its stack. Channels of
+60 um, snapped up to the 3.78 um row grid, come to 62.7 to 63.4 um. A
+channel carries the 86 signal nets of a 256x32 SRAM (84 of a retry SRAM)
+to its open end, which holds about 190 tracks on Metal3 and Metal5. Its
+rows take only the cells at the SRAM's pins: the register at each read data
+output and any gate between them, and the tie cells of the SRAM's unused
+inputs (about 254 pins of a 256x32 SRAM, eight to a tie cell). These are
+placed at their pins before global placement, and each channel between two
+SRAMs is a soft placement blockage, so global placement puts no other cell
+there and legalization can still drop a repair buffer in it. The lowest
+SRAM keeps the same 60 um above the south band, which is then 337 um tall
+under the west stack and 375 um under the east stack, with 730 um between
+the stacks. The engines, the AXI4 interface logic and the port registers
+fill the south band, and the remaining logic the centre. The receive engine
+sits under the receive stack, near the link receive pins, and the transmit
+engine under the transmit stack, on either side of the AXI4 slave pins,
+which keeps the retry path short.
 
 The south edge holds 711 pins at 3.0 um on 2,134.6 um, so the order of the
 interface hub, which interleaves link and AXI4 groups, uses the edge almost
-in full. The west edge holds the other 97 pins at 4.9 um, below the west
+in full. The west edge holds the other 97 pins at 4.1 um, below the west
 stack.
 
 SRAM read margin

@@ -50,15 +50,17 @@ if {[info exists ::env(CHECK_START_UTILIZATION)]} {
   exit
 }
 
-# memories: two stacks, lowest R0, then facing pairs MX below R0, 60 um channels, 20 um halos
+# memories: two stacks, every memory R0 with a 60 um channel under it, the lowest above the south band
 set stacks {
-  west {u_rxb_flag u_rxb_data_lo u_rxb_data_hi u_rob_lo u_rob_hi}
-  east {u_rtb_lo u_rtb_hi u_txb_flag u_txb_data_lo u_txb_data_hi}
+  west {u_rxb_data_lo u_rxb_data_hi u_rob_lo u_rob_hi u_rxb_flag}
+  east {u_rtb_lo u_rtb_hi u_txb_data_lo u_txb_data_hi u_txb_flag}
 }
+set channel 60.0
 set memory_boxes {}
+set channels {}
+set lowest {}
 dict for {side names} $stacks {
   set below ""
-  set index 0
   foreach name $names {
     set inst [$block findInst $name.u_macro]
     if {$inst eq "NULL"} {
@@ -67,9 +69,8 @@ dict for {side names} $stacks {
     }
     set box [$inst getBBox]
     lappend memory_boxes $box
-    set expected [expr {$index % 2 ? "MX" : "R0"}]
-    if {[$inst getOrient] ne $expected} {
-      lappend failures "$name: [$inst getOrient], expected $expected"
+    if {[$inst getOrient] ne "R0"} {
+      lappend failures "$name: [$inst getOrient], expected R0"
     }
     if {$side eq "west" && [$box xMin] != [$core xMin]} {
       lappend failures "$name: not against the west edge"
@@ -79,28 +80,39 @@ dict for {side names} $stacks {
     }
     if {$below ne ""} {
       set gap [um [expr {[$box yMin] - [$below yMax]}]]
-      set wanted [expr {$index % 2 ? 20.0 : 60.0}]
-      if {$gap < $wanted || $gap > $wanted + 5.0} {
-        lappend failures "$name: [format %.1f $gap] um above the memory below, expected $wanted"
+      if {$gap < $channel || $gap > $channel + 5.0} {
+        lappend failures "$name: [format %.1f $gap] um above the memory below, expected $channel"
       }
-    } elseif {[um [expr {[$box yMin] - [$core yMin]}]] < 300.0} {
-      lappend failures "$name: lowest memory leaves a south band under 300 um"
+      set floor [$below yMax]
+    } else {
+      if {[um [expr {[$box yMin] - [$core yMin]}]] < 300.0 + $channel} {
+        lappend failures "$name: lowest memory leaves a south band under 300 um"
+      }
+      set floor [expr {[$box yMin] - [ord::microns_to_dbu $channel]}]
+      dict set lowest $inst 1
     }
+    dict set channels $inst [list [$box xMin] $floor [$box xMax] [$box yMin]]
     set below $box
-    incr index
   }
 }
 
-# keep-outs: no cell centre inside a memory's box or a halo blockage; global placement is not
-# legal yet, so a cell may still straddle an edge there
-set keepouts $memory_boxes
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft]} {
-    lappend keepouts [$blockage getBBox]
+# keep-outs: no cell centre inside a memory, and a soft blockage over every channel between two
+# memories; global placement is not legal yet, so a cell may still straddle an edge there
+set blocked 0
+dict for {inst area} $channels {
+  lassign $area x0 y0 x1 y1
+  if {[dict exists $lowest $inst]} continue
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && [$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+      incr blocked
+      break
+    }
   }
 }
-if {[llength $keepouts] < [llength $memory_boxes] + 4} {
-  lappend failures "keep-outs: [expr {[llength $keepouts] - [llength $memory_boxes]}] halo blockages, expected one between each pair"
+set shared [expr {[dict size $channels] - [dict size $lowest]}]
+if {$blocked != $shared} {
+  lappend failures "keep-outs: $blocked of $shared channels between memories under a soft blockage"
 }
 set intruders 0
 foreach inst [$block getInsts] {
@@ -108,7 +120,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach keepout $keepouts {
+  foreach keepout $memory_boxes {
     if {$x > [$keepout xMin] && $x < [$keepout xMax] && $y > [$keepout yMin] && $y < [$keepout yMax]} {
       incr intruders
       break
@@ -116,8 +128,86 @@ foreach inst [$block getInsts] {
   }
 }
 if {$intruders} {
-  lappend failures "keep-outs: $intruders cells inside a memory or a halo"
+  lappend failures "keep-outs: $intruders cells inside a memory"
 }
+
+# channels: each read-port register in the channel of its memory, where the rows at the pins
+# reach 20 um past either end
+proc read_register {net} {
+  for {set depth 0} {$depth < 6} {incr depth} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return ""
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set next "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc inside {inst area {margin 0}} {
+  lassign $area x0 y0 x1 y1
+  set x0 [expr {$x0 - $margin}]
+  set x1 [expr {$x1 + $margin}]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1}]
+}
+
+set read_registers {}
+set outside 0
+dict for {memory area} $channels {
+  foreach iterm [$memory getITerms] {
+    if {![string match *DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    set register [read_register [$iterm getNet]]
+    if {$register eq ""} continue
+    dict set read_registers $register 1
+    if {![inside $register $area [ord::microns_to_dbu 20]]} {
+      incr outside
+      puts "check: [$register getName] of [$memory getName] outside its channel"
+    }
+  }
+}
+if {$outside} {
+  lappend failures "channels: $outside read-port registers away from their memory's pins"
+}
+
+# Legalization can drop a few cells into a channel beside the soft blockage, so up to eight other
+# flip-flops are let pass in each one. A channel that the placer has filled holds hundreds.
+set strays {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [dict exists $read_registers $inst]} continue
+  dict for {memory area} $channels {
+    if {![dict exists $lowest $memory] && [inside $inst $area]} {
+      dict incr strays [$memory getName]
+      break
+    }
+  }
+}
+dict for {memory count} $strays {
+  if {$count > 8} {
+    lappend failures "channels: $count other flip-flops in the channel under $memory"
+  }
+}
+puts "check: [dict size $read_registers] read-port registers, $outside away from their memory, other flip-flops in channels: [expr {[dict size $strays] ? $strays : 0}]"
 
 # pins: the rtl's port order, buses lsb first; wide interfaces west to east on the south edge
 set ports {}
@@ -136,7 +226,7 @@ foreach line [split [read $rtl] \n] {
 close $rtl
 
 set die [$block getDieArea]
-set west_stack_bottom [[[$block findInst u_rxb_flag.u_macro] getBBox] yMin]
+set west_stack_bottom [[[$block findInst u_rxb_data_lo.u_macro] getBBox] yMin]
 set south {}
 foreach group {lrx_* s_axi_* ltx_* m_axi_*} {
   foreach port $ports {

@@ -21,6 +21,29 @@ if {[catch {
 
 # timing on global-route parasitics, which read pessimistic here against extraction
 estimate_parasitics -global_routing
+puts "global_route: functional mode, before repair"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+
+# Setup and hold are repaired again on these parasitics, and the nets that repair touched are
+# routed again. Shift-mode hold follows, as after the clock tree.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+unset_case_analysis [get_ports test_mode]
+read_sdc $::env(FLOW_SDC)
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $build/reports/global_route_congestion.rpt} error]} {
+  write_db $build/11_global_route_congested.odb
+  error $error
+}
+
+estimate_parasitics -global_routing
 puts "global_route: functional mode"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3

@@ -10,9 +10,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# stacks, lowest first: receive side on the west edge, transmit side on the east edge
-set west_stack {u_rxb_flag u_rxb_data_lo u_rxb_data_hi u_rob_lo u_rob_hi}
-set east_stack {u_rtb_lo u_rtb_hi u_txb_flag u_txb_data_lo u_txb_data_hi}
+# stacks, lowest first: receive side on the west edge, transmit side on the east edge. The
+# data memories stand lowest, nearest the engines, and each flag memory tops its stack.
+set west_stack {u_rxb_data_lo u_rxb_data_hi u_rob_lo u_rob_hi u_rxb_flag}
+set east_stack {u_rtb_lo u_rtb_hi u_txb_data_lo u_txb_data_hi u_txb_flag}
 foreach name [concat $west_stack $east_stack] {
   if {![dict exists $macros $name.u_macro]} {
     utl::error FLW 1 "macros: no memory $name.u_macro"
@@ -22,33 +23,25 @@ if {[dict size $macros] != [llength [concat $west_stack $east_stack]]} {
   utl::error FLW 2 "macros: [dict size $macros] memories, the stacks place [llength [concat $west_stack $east_stack]]"
 }
 
-# Signal pins lie along each memory's lower long edge, so R0 faces south and MX north. The lowest
-# memory faces the south band across its own channel, the rest stand in facing pairs (MX below,
-# R0 above) around a shared channel, and pairs stand a halo apart.
+# Signal pins lie along each memory's lower long edge, and every memory is R0, so its pins face
+# south into a channel of its own over the back of the memory below. The global router sees a
+# memory as blocked on Metal2 to Metal5, so a channel shared by two memories can only empty
+# through its one open end.
 set channel [ord::microns_to_dbu 60]
-set halo [ord::microns_to_dbu 20]
 set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
 
 proc place_stack {names side} {
-  global block macros channel halo core row_height site_width
+  global block macros channel core row_height site_width
   set top [$core yMax]
-  set index [llength $names]
   set boxes {}
   foreach name [lreverse $names] {
-    incr index -1
     set inst [dict get $macros $name.u_macro]
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    if {$index == [llength $names] - 1} {
-      set gap 0
-    } elseif {$index % 2} {
-      set gap $channel
-    } else {
-      set gap $halo
-    }
+    set gap [expr {[llength $boxes] ? $channel : 0}]
     set y [expr {$top - $gap - $height}]
     set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
     if {$side eq "west"} {
@@ -56,7 +49,7 @@ proc place_stack {names side} {
     } else {
       set x [expr {[$core xMin] + (([$core xMax] - $width - [$core xMin]) / $site_width) * $site_width}]
     }
-    $inst setOrient [expr {$index % 2 ? "MX" : "R0"}]
+    $inst setOrient R0
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     set top $y
@@ -68,7 +61,7 @@ proc place_stack {names side} {
 set west_boxes [place_stack $west_stack west]
 set east_boxes [place_stack $east_stack east]
 
-# the south band lies below both stacks and their lowest channels
+# the south band lies below both stacks and the lowest memories' channels
 set band_top [expr {min([lindex $west_boxes 0 1], [lindex $east_boxes 0 1]) - $channel}]
 set band [ord::dbu_to_microns [expr {$band_top - [$core yMin]}]]
 set east_edge [tcl::mathfunc::min {*}[lmap box $east_boxes {lindex $box 0}]]
@@ -86,26 +79,17 @@ if {$band < 300 || $centre < 300} {
   utl::error FLW 3 "macros: the stacks leave too little room for the logic"
 }
 
-# keep-outs between the memories of one stack
-# Halos between pairs hold no pins and stay empty. Shared channels take the registers at the pins,
-# and their mouths are soft, so that global routing can get in and out of them.
-set mouth [ord::microns_to_dbu 30]
+# Each channel under a memory is a soft blockage over the memory's width. Global placement leaves
+# it to the read-port cells and ties that global_place.tcl puts at the pins, and legalization can
+# still drop a repair buffer there.
 proc keepout {box args} {
   create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] {*}$args
 }
-foreach boxes [list $west_boxes $east_boxes] side {west east} {
-  for {set index 0} {$index < [llength $boxes] - 1} {incr index} {
-    lassign [lindex $boxes $index] lower_x0 lower_y0 lower_x1 lower_y1
-    lassign [lindex $boxes [expr {$index + 1}]] upper_x0 upper_y0 upper_x1 upper_y1
-    set x0 [expr {min($lower_x0, $upper_x0)}]
-    set x1 [expr {max($lower_x1, $upper_x1)}]
-    if {$index % 2 == 0} {
-      keepout [list $x0 $lower_y1 $x1 $upper_y0]
-    } elseif {$side eq "west"} {
-      keepout [list [expr {$x1 - $mouth}] $lower_y1 $x1 $upper_y0] -soft
-    } else {
-      keepout [list $x0 $lower_y1 [expr {$x0 + $mouth}] $upper_y0] -soft
-    }
+foreach boxes [list $west_boxes $east_boxes] {
+  for {set index 1} {$index < [llength $boxes]} {incr index} {
+    lassign [lindex $boxes [expr {$index - 1}]] lower_x0 lower_y0 lower_x1 lower_y1
+    lassign [lindex $boxes $index] upper_x0 upper_y0 upper_x1 upper_y1
+    keepout [list $upper_x0 $lower_y1 $upper_x1 $upper_y0] -soft
   }
 }
 

@@ -3,9 +3,8 @@ Runs
 
 Each run below decided something, and has a record of its own. Timing is
 at the slow corner (1.08 V, 125 C) with 5% OCV and 0.2 ns setup
-uncertainty, with placement parasitics. Runs before the clock tree have
-ideal clocks, so their hold is not judged. No run has reached detailed
-routing.
+uncertainty, with placement parasitics unless a row says otherwise. Runs
+before the clock tree have ideal clocks, so their hold is not judged.
 
 .. list-table::
    :header-rows: 1
@@ -70,12 +69,23 @@ routing.
      - not run
      - not measured
      - not measured
+   * - `one channel for each SRAM`_
+     - 3d8ee8e
+     - GDS
+     - +0.021 at global route, -0.334 extracted
+     - 0 at global route, -0.383 extracted
+     - +0.051 at global route, -0.262 extracted
+     - 0
+     - 0 (router)
+     - 802,467
+     - 43,885
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
 variable slices`_, and the sky130 synthesis and its bench run are in `sky130
 reference`_.
 
+.. _one channel for each SRAM: 007_floorplan.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst

@@ -28,4 +28,14 @@ foreach port {lrx_data[0] lrx_data[1]} {
 move_pin {lrx_data[0]} [lindex $boxes 1]
 move_pin {lrx_data[1]} [lindex $boxes 0]
 
+# ten flip-flops of the register port moved into the channel under u_rob_lo, which it must report
+set channel_memory [[$block findInst u_rob_lo.u_macro] getBBox]
+set moved 0
+foreach inst [$block getInsts] {
+  if {$moved < 10 && [string match u_reg_port.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    $inst setLocation [expr {[$channel_memory xMin] + 100000 + $moved * 20160}] [expr {[$channel_memory yMin] - 30240}]
+    incr moved
+  }
+}
+
 write_db $build/check_damaged.odb

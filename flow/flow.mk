@@ -16,7 +16,9 @@ endif
 SFB_RTL = $(SFB_ROOT)/rtl/sfb_pkg.sv \
           $(filter-out %/sfb_pkg.sv,$(sort $(wildcard $(SFB_ROOT)/rtl/*.sv))) \
           $(sort $(wildcard $(SFB_ROOT)/rtl/kit/ihp/*.sv))
-SFB_SDC = $(sort $(wildcard $(SFB_ROOT)/constraints/*.sdc))
+# the constraints that the flow reads; sign-off adds the functional mode's test_mode case
+SFB_SDC = $(SFB_ROOT)/constraints/sfb_bridge.func.sdc $(SFB_ROOT)/constraints/sfb_bridge.shared.sdc \
+          $(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
 
 ORFS = env -u MAKEFLAGS -u MAKELEVEL TMPDIR=/tmp \
        $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -42,7 +44,7 @@ endef
 
 .PHONY: flow-clean flow-platform flow-synth flow-floorplan flow-macros flow-pins flow-scan flow-grid \
         flow-global-place flow-detail-place flow-place place flow-scan-stitch flow-cts \
-        flow-global-route flow-detail-route flow-final flow-gds route flow-images flow-route-images flow-report flow-check \
+        flow-global-route flow-detail-route flow-eco flow-final flow-gds route flow-images flow-route-images flow-report flow-check \
         ci-place ci-place-planted
 FORCE:
 
@@ -100,7 +102,8 @@ FLOW_CORNERS = $(FLOW_SCRIPTS)/corners.tcl
 $(eval $(call flow_stage,cts,$(FLOW_BUILD)/10_cts.odb,$(FLOW_BUILD)/9_scan_stitch.odb,$(FLOW_CORNERS) $(SFB_SDC)))
 $(eval $(call flow_stage,global_route,$(FLOW_BUILD)/11_global_route.odb,$(FLOW_BUILD)/10_cts.odb,$(FLOW_CORNERS) $(SFB_SDC)))
 $(eval $(call flow_stage,detail_route,$(FLOW_BUILD)/12_detail_route.odb,$(FLOW_BUILD)/11_global_route.odb,$(FLOW_CORNERS)))
-$(eval $(call flow_stage,final,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/12_detail_route.odb,$(FLOW_CORNERS) $(SFB_SDC)))
+$(eval $(call flow_stage,eco,$(FLOW_BUILD)/13_eco.odb,$(FLOW_BUILD)/12_detail_route.odb,$(FLOW_CORNERS) $(SFB_SDC)))
+$(eval $(call flow_stage,final,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/13_eco.odb,$(FLOW_CORNERS) $(SFB_SDC)))
 
 # gds: the final def streamed by klayout with the cells' and memories' own layouts
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -128,6 +131,7 @@ flow-scan-stitch: $(FLOW_BUILD)/9_scan_stitch.odb
 flow-cts: $(FLOW_BUILD)/10_cts.odb
 flow-global-route: $(FLOW_BUILD)/11_global_route.odb
 flow-detail-route: $(FLOW_BUILD)/12_detail_route.odb
+flow-eco: $(FLOW_BUILD)/13_eco.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds route: $(FLOW_BUILD)/6_final.gds
 

@@ -17,7 +17,7 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/sfb_bridge.func.sdc"]
+sdc = ["constraints/sfb_bridge.func.sdc", "constraints/sfb_bridge.func_test_mode.sdc"]
 
 [[mode]]
 name = "shift"
@@ -106,8 +106,28 @@ reason = "scan chains are stitched after global placement"
 # constant outputs of the master
 [[allow]]
 what = "constant_output"
-names = ["m_axi_awlen[7]", "m_axi_awlen[6]", "m_axi_awlen[5]", "m_axi_arlen[7]", "m_axi_arlen[6]", "m_axi_arlen[5]", "m_axi_arlen[4]"]
+names = ["m_axi_awlen[7]", "m_axi_awlen[6]", "m_axi_awlen[5]", "m_axi_arlen[7]", "m_axi_arlen[6]", "m_axi_arlen[5]"]
 reason = "a write frame holds at most 27 beats and a read piece at most 16"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awsize[2]", "m_axi_arsize[2]"]
+reason = "the request header carries AxSIZE bits 1:0, because AxSIZE never exceeds 3 on the 64-bit bus"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[19]", "reg_rdata[23]", "reg_rdata[27]", "reg_rdata[31]"]
+reason = "unused register bits read zero; no register has a field in these bits"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[19]", "reg_wdata[23]", "reg_wdata[27]", "reg_wdata[31]"]
+reason = "unused register bits ignore writes; no register has a field in these bits"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wlast"]
+reason = "the slave counts W beats from AWLEN, as AXI4 allows, so WLAST carries no information it needs"
 
 # scan lockup latches
 [[allow]]

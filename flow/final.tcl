@@ -1,5 +1,5 @@
 source $::env(SFB_ROOT)/flow/corners.tcl
-read_db $build/12_detail_route.odb
+read_db $build/13_eco.odb
 set block [ord::get_db_block]
 
 # Fill without decap cells: sg13g2_decap_* beside routed Metal1 breaks M1.b.
@@ -16,9 +16,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
+# The extractor does not annotate the timer itself, so its result goes through a SPEF, which
+# read_spef gives to both corners.
 if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} error]} {
   puts "final: extraction failed ($error), timing on placement parasitics instead"
   estimate_parasitics -placement
+} else {
+  write_spef $build/6_final.spef
+  read_spef $build/6_final.spef
 }
 puts "final: functional mode, extracted"
 report_worst_slack -max -digits 3

@@ -27,9 +27,11 @@ read_db $build/6_final.odb
 read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.func.sdc
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 file mkdir $handoff
 write_spef $handoff/sfb_bridge.$corner.spef
+read_spef $handoff/sfb_bridge.$corner.spef
 
 # The model leaves out the driving cell on the clock ports and the source latency, which the
 # processor's own constraints supply; otherwise both would count twice at the top.

@@ -2,7 +2,7 @@
 CLOCK_TREE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 CLOCK_TREE_BUILD ?= $(CLOCK_TREE_ROOT)/build/clock_tree
 CLOCK_TREE_DB ?= $(CLOCK_TREE_ROOT)/build/flow/6_final.odb
-CLOCK_TREE_RUN = FLOW_PLATFORM=$(CLOCK_TREE_ROOT)/build/flow/platform CLOCK_TREE_DB=$(CLOCK_TREE_DB) \
+CLOCK_TREE_RUN = FLOW_PLATFORM=$(CLOCK_TREE_ROOT)/build/flow/platform CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_BUILD=$(CLOCK_TREE_BUILD) \
                  CLOCK_TREE_SDC=$(CLOCK_TREE_ROOT)/constraints/sfb_bridge.func.sdc \
                  timeout 1200 openroad -no_init -no_splash -threads 4 -exit $(CLOCK_TREE_ROOT)/scripts/clock_tree.tcl
 

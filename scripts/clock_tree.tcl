@@ -36,7 +36,12 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  # the extractor does not annotate the timer, so its result goes through a spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join $::env(CLOCK_TREE_BUILD) clock_tree_$corner.spef]
+  write_spef $spef
+  read_spef $spef
   set parasitics extracted
 } elseif {[info exists ::env(CLOCK_TREE_UNROUTED)]} {
   estimate_parasitics -placement

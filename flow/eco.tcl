@@ -1,0 +1,138 @@
+source $::env(SFB_ROOT)/flow/corners.tcl
+read_db $build/12_detail_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+source $platform/fastroute.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+file mkdir $build/reports
+
+# extracted parasitics; the extractor does not annotate the timer, so they go through a spef
+proc extract {name} {
+  global build platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  read_spef $build/$name.spef
+}
+
+proc report {when} {
+  puts "eco: $when"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+extract 13_eco_before
+report "functional mode, extracted, before repair"
+
+# The decap cells that fill the free sites go, so that repair has room. They come back before the
+# new routing, because decaps beside routed Metal1 break its spacing.
+remove_fillers
+global_route -start_incremental
+
+# slew, capacitance and fanout of the data nets
+repair_design -verbose
+
+# Clock nets over the fanout limit of eight get a twin of their driver, which takes the farther
+# half of the loads, so the two halves see the same delay.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set inst [$driver getInst]
+  lassign [$inst getLocation] x y
+  set ordered {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    lappend ordered [list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}]]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set twin [odb::dbInst_create $block [$inst getMaster] [$inst getName]_twin]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      [$twin findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+  foreach item [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+    set iterm [lindex $item 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  incr split
+  puts "eco: [$net getName] fanout [llength $loads] split with [$twin getName]"
+}
+puts "eco: $split clock nets split"
+global_connect
+
+# Setup is repaired with a margin at the slow corner, because sign-off reads its maximum RC at 1.12
+# times the extracted capacitance, which this session does not; hold the same way at both corners.
+# Buffer removal is left out: it crashed in its slew estimate on this design (signal 11).
+repair_timing -setup -setup_margin 0.6 -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.12 -match_cell_footprint -verbose
+read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
+repair_timing -hold -hold_margin 0.12 -match_cell_footprint -verbose
+unset_case_analysis [get_ports test_mode]
+read_sdc $::env(FLOW_SDC)
+detailed_placement
+global_route -end_incremental
+
+# decaps again into the free sites, as before the first routing
+filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_fill_2 sg13g2_fill_1}
+set decaps 0
+foreach inst [$block getInsts] {
+  if {![string match DECAP_* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] eq "sg13g2_decap_8"} {
+    incr decaps
+  } else {
+    odb::dbInst_destroy $inst
+  }
+}
+global_connect
+check_placement -verbose
+puts "eco: $decaps decap cells"
+
+# Every signal net is routed again from fresh guides. A routed net read back from the database
+# carries the router's off-grid jogs at the memory pins, which detailed_route then refuses
+# (DRT-1010), so the wires of untouched nets cannot stay either.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/eco_congestion.rpt
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# antenna diodes on the new wires, then the touched nets routed again
+for {set pass 1} {$pass <= 2} {incr pass} {
+  if {![check_antennas]} break
+  puts "eco: antenna repair, pass $pass"
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/eco_antenna.rpt
+global_connect
+
+extract 13_eco_after
+report "functional mode, extracted, after repair"
+write_db $build/13_eco.odb

@@ -323,7 +323,8 @@ module sfb_read_reply #(
     end
   end
 
-  // r data stages, reorder buffer read to data register
+  // r data stages, reorder buffer read to data register. The data register takes the memory
+  // output in every cycle, because an enable would put a mux into the memory's read path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
@@ -359,9 +360,7 @@ module sfb_read_reply #(
     stage3_resp <= stage2_resp;
     stage3_last <= stage2_last;
     stage3_zero <= stage2_zero;
-    if (stage2_valid) begin
-      read_data <= rob_rd_data;
-    end
+    read_data <= rob_rd_data;
   end
 
   // r channel

@@ -17,6 +17,7 @@ clock_tree_synthesis \
   -balance_levels \
   -repair_clock_nets \
   -apply_ndr none
+source $::env(SFB_ROOT)/flow/split_clock_nets.tcl
 detailed_placement
 
 # port budgets follow the tree

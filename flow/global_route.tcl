@@ -29,12 +29,17 @@ report_tns -min -digits 3
 
 # Setup and hold are repaired again on these parasitics, and the nets that repair touched are
 # routed again. Shift-mode hold follows, as after the clock tree.
+# Slew and capacitance come first, because the first extracted run found SRAM enables and
+# long nets over their limits that placement parasitics had hidden. Setup keeps a margin for the
+# extracted wires and sign-off's maximum RC, and hold a margin for the SRAM write inputs, whose
+# hold time at the slow corner is the largest in the design.
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+repair_design -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.12 -match_cell_footprint -verbose
 read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.12 -match_cell_footprint -verbose
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(FLOW_SDC)
 detailed_placement

@@ -52,12 +52,15 @@ read_sdc $::env(FLOW_SDC)
 detailed_placement
 global_route -end_incremental
 
-# decaps again into the free sites, as before the first routing
+# Decaps go back into every other free slot of eight sites, as before the first routing. The
+# slots left empty take the antenna diodes: the first ECO run with every slot filled found 160
+# antenna violations after its new routing and could not place their diodes (DPL-0036).
 filler_placement -prefix DECAP_ {sg13g2_decap_8 sg13g2_fill_2 sg13g2_fill_1}
 set decaps 0
+set slot 0
 foreach inst [$block getInsts] {
   if {![string match DECAP_* [$inst getName]]} continue
-  if {[[$inst getMaster] getName] eq "sg13g2_decap_8"} {
+  if {[[$inst getMaster] getName] eq "sg13g2_decap_8" && [incr slot] % 2} {
     incr decaps
   } else {
     odb::dbInst_destroy $inst

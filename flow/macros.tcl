@@ -93,8 +93,9 @@ foreach boxes [list $west_boxes $east_boxes] {
   }
 }
 
-# rows end a short way from each memory
-cut_rows -halo_width_x 2 -halo_width_y 2
+# Rows end a short way from each memory. Above a retry memory, a row 2 um away left 1.79 um of
+# PWell between its NWell and the memory's, against 1.8 um (NW.b1), so rows keep 4 um.
+cut_rows -halo_width_x 2 -halo_width_y 4
 
 foreach name [concat $west_stack $east_stack] {
   set inst [dict get $macros $name.u_macro]

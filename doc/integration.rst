@@ -8,8 +8,9 @@ corner (1.08 V, 125 C), with the fast corner for hold.
 Outline and pins
 ----------------
 
-The core is 2,134.6 by 1,334.3 um (1.6:1), and the ten SRAMs stand in two
-stacks against the west and east edges. Every wide interface leaves on the
+The core is 2,148.0 by 1,345.7 um (1.6:1) and the die 2,168.6 by
+1,368.4 um. The ten SRAMs stand in two stacks against the west and east
+edges, each facing south into a channel of its own. Every wide interface leaves on the
 south edge, on Metal2 at about 3 um pitch, west to east in the interface
 hub's order: ``lrx_*``, ``s_axi_*``, ``ltx_*``, ``m_axi_*``, each in the
 port order of the RTL and each bus least significant bit first. Clocks,
@@ -76,6 +77,8 @@ Views
 -----
 
 The block is handed over with its GDS, netlist, LEF abstract, Liberty timing
-model for each corner, SPEF and SDC. Those views come from the routed
-database, which the flow does not yet reach: this release carries the
-placed design only, as the README states.
+model for each corner, SPEF and SDC, which ``make handoff`` writes from the
+final database into ``build/handoff/``. Each timing model is written in a
+session of its own corner, without the clock ports' driving cell or source
+latency, which the processor's constraints supply. No database has been
+signed off yet, so no release of these views has been made.

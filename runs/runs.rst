@@ -79,6 +79,16 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - 0 (router)
      - 802,467
      - 43,885
+   * - `first routed layout`_
+     - 6d5b942
+     - GDS, whole sign-off
+     - -0.869 extracted; -1.417 at sign-off (maximum RC)
+     - -9.797 extracted; -44.85 at sign-off
+     - -0.397 extracted; -0.461 at sign-off (slow corner)
+     - 0
+     - 0 (router); 392 (DRC deck, NW.b1)
+     - 911,484
+     - 49,297
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -86,6 +96,7 @@ variable slices`_, and the sky130 synthesis and its bench run are in `sky130
 reference`_.
 
 .. _one channel for each SRAM: 007_floorplan.rst
+.. _first routed layout: 008_first_routed_layout.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
@@ -95,7 +106,12 @@ reference`_.
 .. _transmit frame rate: 003_frame_rate.rst
 .. _Yosys reading of variable slices: 004_variable_slices.rst
 
-The placed layout and its estimated congestion, from the last run:
+The routed layout of run `first routed layout`_:
+
+.. image:: routed_small.png
+
+The placed layout and its estimated congestion, from run `one channel for
+each SRAM`_:
 
 .. image:: placed.png
 .. image:: congestion.png

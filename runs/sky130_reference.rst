@@ -6,6 +6,12 @@ sky130 wrappers of the memories, clock gates and clock buffers, as a
 reference for the IHP SG13G2 product. The netlist is then run through the
 project's testbench in Verilator. Closing timing on sky130 is not a goal.
 
+The RTL of commit 6d5b942 (request header with the AXI ID, read request
+register) was run again through the same targets: 31,065 cells (29,617
+without buffers, 1,448 buffers, 7,833 flip-flops, 18 clock gates, two tie
+cells) and 12 SRAM macros, and all 18 bench runs, the six review-case runs
+included, pass on the netlist. The rest of this record is the first run.
+
 The figures below are from the RTL, testbench and reference model of commit
 41298a5, as recorded in ``build/sky130/sources.sha256`` and
 ``build/sky130/bench/sources.sha256``. The fault in the simulation

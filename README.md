@@ -8,70 +8,87 @@ replies. The block is built in IHP SG13G2 at 140 MHz (slow corner, 1.08 V,
 125 C) as one flat hard block with ten SRAMs, and the same RTL synthesizes on
 sky130 as a reference.
 
-![Placed layout](runs/placed_small.png)
+![Routed layout](runs/routed_small.png)
 
-The layout above is the placed design of commit `9061bec` (run `link rules`
-in [runs](runs/runs.rst)): the receive-side SRAMs stand against the west edge,
-the transmit side against the east edge, and every wide interface leaves on
-the south edge.
+The layout above is the routed design of RTL commit `6d5b942` (run `first
+routed layout` in [runs](runs/runs.rst)). Every SRAM faces south into a
+channel of its own: the receive side stands against the west edge, the
+transmit side against the east edge, and every wide interface leaves on the
+south edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench, the protocol models and
-the flow through detailed placement are in place, and `make ci` passes. Scan
-stitching and the clock tree run, but global routing overflows at the mouth
-of the receive buffer's SRAM channel (run `global route`), so the floorplan
-must change before detailed routing, GDS and the full sign-off run. No check
-that needs a routed layout has run. Every figure below comes from the RTL of
-commit `9061bec`, which later commits leave unchanged: the bench and sign-off
-figures from `signoff run --only lock,design,bench,coverage,mutants`, the
-layout figures from the CI flow.
+The design is **not signed off**. The flow runs from RTL to GDS, and the
+first whole `signoff run` (both modes, slow, typical and fast corners) has
+been made on the routed layout of RTL `6d5b942`. It passed DRC, LVS,
+routing, antennas, the power grid, static IR drop, power, equivalence of the
+final netlist with the synthesized one, and the bench on both netlists. It
+failed on setup and hold, slew and capacitance, clock slew, the
+clock-domain crossing of the register-port reset, the netlist structure
+list and the RTL-to-netlist comparison. The causes and the fixes that
+followed are in run `first routed layout`. The fixes are committed but have
+not yet been through a whole run: a scripted ECO stage on the routed
+database, a read-reply register without an enable (RTL commit `12c054f`),
+repair of slew and capacitance at global routing, clock nets split to the
+fanout limit, and the functional mode's case analysis of `test_mode`.
+
+The RTL is not frozen yet. It will be frozen once a whole run of `12c054f`
+or its successor has shown no further RTL change to be needed.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock | 140 MHz at the slow corner | setup WNS +0.033 ns, TNS 0, placed, ideal clocks | flow, detailed placement | met at placement |
-| Placed cells | about 32,000 | 43,614 | flow, detailed placement | over (see below) |
-| Starting utilization | 52% at 1.6:1 | 51.8%, 2,135.5 x 1,338.1 um | floorplan check | met |
+| Core clock, setup | 140 MHz, slow corner | -1.417 ns WNS, 202 endpoints (signoff, maximum RC) | `signoff`, run `first routed layout` | missed |
+| Hold, every corner | no violation | -0.461 ns at the slow corner on SRAM write inputs, 21 endpoints | same | missed |
+| Placed cells | about 32,000 | 49,251 after global-route repair | flow | over (see below) |
+| Starting utilization | 52% at 1.6:1 | 51.9%, core 2,148.5 x 1,345.7 um | floorplan check | met |
+| Global routing | no overflow | 0 | flow | met |
+| Detailed routing, antennas | clean | 0 violations, 0 antennas | `signoff` routing, antenna | met |
+| DRC and LVS | clean, no waiver | 392 DRC markers (NW.b1, at the two retry SRAMs); LVS clean | `signoff` drc, lvs | DRC missed, LVS met |
+| Static IR drop | 3% per rail | 0.20% VDD, 0.13% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.916 to 2.450 ns, 0.534 ns (slow); 0.901 to 1.106 ns, 0.206 ns (fast); 7,744 register and SRAM clock pins, extracted | `make clock-tree` | met |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
-| Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.9 (one-frame bursts on four VCs) | bench `workload` | missed |
-| Bench | every run passes | 12 of 12 | `signoff`, bench | met |
-| Coverage | 90% of lines and branches | 98.6% and 98.1% | `signoff`, coverage | met |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (bench of `8555ea7`) | `signoff`, mutants | met |
-| Constraints, both modes | clean | sdc, constrained, exceptions pass | `signoff --early` | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.695 ns, 0.562 ns at the slow corner, placement parasitics, RTL before `9061bec` | flow, run `global route` | met before routing |
-| Scan | eight chains within 10%, shifted through | 954 and 955 flip-flops, every chain returns its pattern at its length | `make scan-shift` on the stitched database of run `global route` | met |
-| Global routing | no overflow | 3,010 overflow, in one SRAM channel mouth | flow, run `global route` | missed |
-| Setup and hold, both modes and corners | no violation | not run (no routed layout) | | open |
-| Static IR drop | 3% per rail | not run | | open |
-| DRC and LVS | clean | not run | | open |
-| sky130 reference | synthesizes, passes the bench | 30,642 cells, 12 macros; 12 of 12 runs pass on the netlist (commit `41298a5`) | `make sky130-synth sky130-bench` | met |
+| Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.90 (one-frame bursts on four VCs) | bench `workload` | missed |
+| Bench | every run passes | 18 of 18, and on both netlists | `signoff` bench, gatesim | met |
+| Coverage | 90% of lines and branches | 98.6% and 98.0% | `signoff` coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff` mutants | met |
+| Scan | eight chains within 10%, shifted through | 979 and 980 flip-flops, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
+| sky130 reference | synthesizes, passes the bench | 31,065 cells, 12 macros; 18 of 18 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
-Open items stand in [signoff/pending](signoff/pending) with their causes:
+Figures come from RTL commit `6d5b942` with the flow scripts of commit
+`596eceb` (layout, sign-off) and from the bench of commit `2a0fef2`, unless
+a row names another source.
 
+Open items stand in [signoff/pending](signoff/pending) with their figures
+and causes:
+
+- Setup, hold, slew, capacitance and clock slew, as above.
 - The transmit frame rate of long write bursts is 41.5 cycles a frame. A
   burst's frames share one VC and the receiver holds one frame per VC, so
-  each waits about nine cycles for its credit (specification, Throughput).
-  Bursts of one frame on four VCs reach 33.9, limited by the ACK and FCT
-  that each burst's write response costs.
-- The placed cell count is 43,614 at the lowest accepted `READ_TRACKERS`
-  (8). The locked planned size (`cells = 64000`) differs from the
-  specification's 32,000.
-- Global routing overflows (3,010) where about 393 nets leave the channel
-  between the two facing receive-buffer data SRAMs through a 63 um mouth.
-  The stack of facing pairs in the floorplan cannot carry the buffer's
-  paths, and the floorplan is to be reworked and reviewed.
+  each waits about nine cycles for its credit (specification,
+  Throughput). Bursts of one frame on four VCs reach 33.9, limited by the
+  ACK and FCT that each burst's write response costs.
+- The RTL-to-netlist comparison (`rtl`) leaves 393 RTL registers without a
+  partner, because synthesis recoded state machines and merged equal
+  registers (`m_axi_rready` and `m_axi_bready` are one flip-flop), and its
+  random runs then flag 3,614 registers. The bench passes on the same final
+  netlist. Synthesis that keeps register names is the next step.
+- The placed cell count is over the specification's 32,000 at the lowest
+  accepted `READ_TRACKERS` (8). The locked planned size (`cells = 64000`)
+  differs from the specification's figure.
 
 Weaknesses found and not yet answered:
 
-- Two control mutants survive: the receive engine's expected sequence
-  number written outside a frame, and the slave's read grant left unreset
-  after a core reset. Both were argued unobservable at the ports, which no
-  proof has shown.
+- One control mutant survives in each set: the receive engine's expected
+  word parity set to 1 at a frame's end, and the master's `write_flushed`
+  term in its write-response logic. Both were argued unobservable at the
+  ports, which no proof has shown.
+- The receive buffer's flag SRAM is written but never read, because the
+  headers give each frame's layout. It is kept to the plan's memory map.
 - The 256 quiet cycles after every entry to INIT must exceed the link's
   round trip, which the specification assumes and nothing measures.
-- The AXI4 master holds one 16-beat reply buffer, so reads on several VCs
-  take turns at the far end.
+- A check of the timeout counter that the bench uses around NACKs caught a
+  planted double count on only one of twelve seeds.
 
 ## Layout of the repository
 
@@ -81,11 +98,11 @@ Weaknesses found and not yet answered:
 | `tb/`, `model/` | the self-checking top-level testbench and its reference model |
 | `protocol/` | Murphi models of the link protocol and of the transmit retry path |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | platform set-up, synthesis settings and the project's own OpenROAD stages |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `flow/` | platform set-up, synthesis settings, the project's own OpenROAD stages from floorplan to ECO and GDS, and the hand-off views |
+| `signoff/` | the sign-off configuration, the locked limits, the IR-drop feed points and the pending list |
 | `doc/` | specification, interface, internal interfaces, design review, integration notes |
-| `runs/` | run table, run records and layout pictures |
-| `scripts/`, `tests/cases/` | the kit-name scan and the planted inputs that each own check must fail on |
+| `runs/` | run table, run records, `signoff.csv` and layout pictures |
+| `scripts/`, `tests/cases/` | the project's own checks and the planted inputs that each must fail on |
 
 ## Building and testing
 
@@ -95,20 +112,30 @@ The test command, which CI runs, is
 
 It scans the RTL and bench for kit cell names, runs a four-state Icarus
 simulation in which no control output may be unknown after reset, runs
-`signoff` on the lock,
-the design description, the bench, coverage and mutants, runs the flow
-through detailed placement with its constraint, floorplan and scan checks in
-both modes, and runs `signoff --early` on the placed design. Each own check
-is also run on a planted bad input, which it must reject. It took 8 minutes
-in a clean clone on this 15-core machine, with other work running beside it.
+`signoff` on the lock, the design description, the bench, coverage and
+mutants, runs the flow through detailed placement with its constraint,
+floorplan and scan checks in both modes, and runs `signoff --early` on the
+placed design. Each own check is also run on a planted bad input, which it
+must reject.
 
-Other targets: `make bench` (the bench alone), `make place` (the flow through
-detailed placement, in `build/flow/`), `make flow-images`, and `make model`
-(the protocol models, outside CI, about 10 minutes). Stages rerun only when
-the content of their inputs changes.
+`make signoff` rebuilds the block from a clean checkout to GDS and its
+hand-off views with eight pinned threads, then runs `signoff run` in full and
+the project's own scripts: the scan shift simulation of the final netlist,
+the clock-tree measurement (`make clock-tree`, insertion delay and skew of
+`clk` at every register and SRAM clock pin, both corners, extracted), the
+four-state reset check, the floorplan and utilization check, the kit-name
+scan and the sky130 reference. It takes several hours.
+
+Other targets: `make bench` (the bench alone), `make place` and `make route`
+(the flow to detailed placement or to GDS, in `build/flow/`), `make handoff`
+(GDS, netlist, LEF abstract, Liberty for each corner, SPEF and SDC in
+`build/handoff/`), `make flow-images`, `make flow-route-images` and
+`make model` (the protocol models, outside CI). Stages rerun only when the
+content of their inputs changes.
 
 Tools: the installed `signoff` command, which is the project's sign-off,
 OpenROAD-flow-scripts and OpenROAD, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Rumur (Debian package `rumur`, for `make model`),
-Tcl, GNU make, and the IHP SG13G2 and sky130 kits under `$PDK_ROOT`. `build/`
-may be a link to a cache folder, so that results survive between sessions.
+Icarus Verilog, KLayout, Magic, Netgen, Rumur (Debian package `rumur`, for
+`make model`), Tcl, GNU make, and the IHP SG13G2 and sky130 kits under
+`$PDK_ROOT`. `build/` may be a link to a cache folder, so that results
+survive between sessions.

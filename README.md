@@ -20,20 +20,23 @@ south edge.
 
 The design is **not signed off**. The flow runs from RTL to GDS, and the
 first whole `signoff run` (both modes, slow, typical and fast corners) has
-been made on the routed layout of RTL `6d5b942`. It passed DRC, LVS,
-routing, antennas, the power grid, static IR drop, power, equivalence of the
-final netlist with the synthesized one, and the bench on both netlists. It
-failed on setup and hold, slew and capacitance, clock slew, the
-clock-domain crossing of the register-port reset, the netlist structure
-list and the RTL-to-netlist comparison. The causes and the fixes that
-followed are in run `first routed layout`. The fixes are committed but have
-not yet been through a whole run: a scripted ECO stage on the routed
-database, a read-reply register without an enable (RTL commit `12c054f`),
-repair of slew and capacitance at global routing, clock nets split to the
-fanout limit, and the functional mode's case analysis of `test_mode`.
+been made on the routed layout of RTL `6d5b942`. It passed LVS, routing,
+antennas, the power grid, static IR drop, power, equivalence of the final
+netlist with the synthesized one, and the bench on both netlists. It failed
+on setup and hold, slew and capacitance, clock slew, DRC (392 markers of one
+well rule at the two retry SRAMs), the clock-domain crossing of the
+register-port reset, the netlist structure list and the RTL-to-netlist
+comparison. The causes and the fixes that followed are in run `first routed
+layout`. The fixes are committed but have not yet been through a whole run:
+a scripted ECO stage on the routed database, a read-reply register without
+an enable (RTL commit `12c054f`), repair of slew and capacitance at global
+routing, clock nets split to the fanout limit, rows kept 4 um from the
+SRAMs, and the functional mode's case analysis of `test_mode`. `make
+signoff` has not yet been run from end to end.
 
-The RTL is not frozen yet. It will be frozen once a whole run of `12c054f`
-or its successor has shown no further RTL change to be needed.
+The RTL is frozen at commit `12c054f`, the last change that the first whole
+run called for. A later RTL change names its reason: a report, a review or
+a failing test.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|

@@ -125,6 +125,9 @@ above.
 Not run
 -------
 
-The whole sign-off has not been repeated on the ECO database or on RTL
-12c054f, and the hand-off views have not been written from a signed-off
-database.
+The hand-off script (``flow/handoff.tcl``) was run on this database for both
+corners and wrote the netlist, the LEF abstract (2,168.64 by 1,368.36 um),
+a Liberty model and a SPEF for each corner; the two SPEFs are equal,
+because the kit's extraction rules are nominal only. The whole sign-off has
+not been repeated on an ECO database or on RTL 12c054f, and no view has
+been released.

@@ -122,6 +122,17 @@ and detailed placement could not place two of them among the decap cells
 again, because the flow was started over on RTL 12c054f with the fixes
 above.
 
+Restart on RTL 12c054f
+----------------------
+
+The flow was started again on RTL 12c054f with every fix above. Global
+routing had no overflow. Before repair, global-route parasitics gave setup
+-1.553 ns (TNS -35.1 ns) and hold -0.350 ns; after ``repair_design``, setup
+repair with its 0.3 ns margin (72 buffers, 82 cells resized, 36 pin swaps)
+and hold repair with 0.12 ns in both modes, setup was +0.246 ns and hold
++0.121 ns, with 49,070 cells. Detailed routing, the ECO and the sign-off of
+this run had not finished when this record was written.
+
 Not run
 -------
 

@@ -89,6 +89,16 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - 0 (router); 392 (DRC deck, NW.b1)
      - 911,484
      - 49,297
+   * - `restart on 12c054f`_
+     - 12c054f
+     - global route (detailed routing not finished)
+     - +0.246 at global route
+     - 0
+     - +0.121 at global route
+     - 0
+     - not run
+     - not measured
+     - 49,070
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -97,6 +107,7 @@ reference`_.
 
 .. _one channel for each SRAM: 007_floorplan.rst
 .. _first routed layout: 008_first_routed_layout.rst
+.. _restart on 12c054f: 008_first_routed_layout.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst

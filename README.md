@@ -31,8 +31,11 @@ layout`. The fixes are committed but have not yet been through a whole run:
 a scripted ECO stage on the routed database, a read-reply register without
 an enable (RTL commit `12c054f`), repair of slew and capacitance at global
 routing, clock nets split to the fanout limit, rows kept 4 um from the
-SRAMs, and the functional mode's case analysis of `test_mode`. `make
-signoff` has not yet been run from end to end.
+SRAMs, and the functional mode's case analysis of `test_mode`. The flow
+started again on `12c054f` reached global routing with no overflow, setup
++0.246 ns and hold +0.121 ns on global-route parasitics (run `restart on
+12c054f`); its detailed routing had not finished. `make signoff` has not
+yet been run from end to end.
 
 The RTL is frozen at commit `12c054f`, the last change that the first whole
 run called for. A later RTL change names its reason: a report, a review or

@@ -24,4 +24,6 @@ export ADDITIONAL_FAST_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 export SYNTH_HIERARCHICAL = 0
 export ABC_AREA = 1
+# state machines keep the RTL's encoding
+export SYNTH_ARGS = -nofsm
 export SYNTH_CANONICALIZE_TCL = $(SFB_ROOT)/flow/synth_keep.tcl

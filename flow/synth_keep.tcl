@@ -1,7 +1,11 @@
 # kit cells that the wrappers instantiate stay as written, whatever their loads
 yosys setattr -set keep 1 t:RM_IHPSG13_* t:sg13g2_*
 
-# every RTL register keeps a flip-flop of its own, so that the final netlist compares
-# with the RTL register by register; merging equal registers saved 38 flip-flops
+# Register arrays are mapped to flip-flops here, word by word, and every flip-flop is kept
+# from merging with an equal one. The final netlist then has one flip-flop for each RTL
+# register bit under the RTL's name, which the register-by-register comparison with the
+# RTL needs; later memory passes would otherwise widen the words and rename their bits.
 yosys proc
-yosys setattr -set keep 1 t:\$dff t:\$adff t:\$dffsr t:\$aldff
+yosys memory_collect
+yosys memory_map
+yosys setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$dffsr t:\$aldff

@@ -321,6 +321,7 @@ module sfb_axi_slave (
   logic [31:0] piece_step_base;
   logic [4:0]  piece_beats;
   logic [31:0] read_header;
+  logic [61:0] request_fields;
 
   logic [2:0]  ar_vc;
   logic [8:0]  ar_beats;
@@ -791,11 +792,14 @@ module sfb_axi_slave (
     end
   end
 
+  // the frame kind is constant, so only the fields above it are stored
   always_ff @(posedge clk) begin
     if (read_load) begin
-      request_vc   <= read_vc;
-      request_data <= {piece_addr, read_header};
+      request_vc     <= read_vc;
+      request_fields <= {piece_addr, read_header[31:2]};
     end
   end
+
+  assign request_data = {request_fields, KIND_READ};
 
 endmodule

@@ -121,8 +121,8 @@ reason = "unused register bits read zero; no register has a field in these bits"
 
 [[allow]]
 what = "unread_input"
-names = ["reg_wdata[19]", "reg_wdata[23]", "reg_wdata[27]", "reg_wdata[31]"]
-reason = "unused register bits ignore writes; no register has a field in these bits"
+names = ["reg_wdata[31]"]
+reason = "no register has a field in bit 31, so the bit is never stored"
 
 [[allow]]
 what = "unread_input"

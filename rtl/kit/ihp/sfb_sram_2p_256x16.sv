@@ -27,7 +27,9 @@ module sfb_sram_2p_256x16 (
     .gated_clk   (rd_clk)
   );
 
-  // port A writes, port B reads; the delay pins are tied high as the datasheet asks
+  // port A writes, port B reads; the delay pins are tied high as the datasheet asks.
+  // keep holds the receive buffer's flag macro, whose read data no unit uses, in every netlist
+  (* keep *)
   RM_IHPSG13_2P_256x16_c2_bm_bist u_macro (
     .A_CLK       (wr_clk),
     .A_MEN       (wr_en),

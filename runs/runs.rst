@@ -102,7 +102,9 @@ before the clock tree have ideal clocks, so their hold is not judged.
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
-variable slices`_, and the sky130 synthesis and its bench run are in `sky130
+variable slices`_, the bench steps that catch the last two mutants and the
+exact check of the timeout counter are in `bench mutants and timeout
+counter`_, and the sky130 synthesis and its bench run are in `sky130
 reference`_.
 
 .. _one channel for each SRAM: 007_floorplan.rst
@@ -116,6 +118,7 @@ reference`_.
 .. _sky130 reference: sky130_reference.rst
 .. _transmit frame rate: 003_frame_rate.rst
 .. _Yosys reading of variable slices: 004_variable_slices.rst
+.. _bench mutants and timeout counter: 009_bench_mutants.rst
 
 The routed layout of run `first routed layout`_:
 

@@ -463,6 +463,9 @@ module sfb_bridge_tb;
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     bit acked;
+    // the dut may run on the lower of the two timeouts while the access is under way
+    if (address == REG_TIMEOUT && data[15:0] != 0 && (far.dut_timeout == 0 || int'(data[15:0]) < far.dut_timeout))
+      far.dut_timeout = int'(data[15:0]);
     reg_access(1, address, data, ignored, acked);
     note_write(address, data);
   endtask
@@ -541,7 +544,8 @@ module sfb_bridge_tb;
   endtask
 
   // The framing counter is held to a range, since how many words of a broken frame count is left
-  // open. COUNT9 may exceed the far end's count by the timeout replays that a nack hid from it.
+  // open. COUNT9 may exceed the far end's count by one for each nack that came when the timer
+  // could have run out, because such a nack can cut a timeout replay before its sdf leaves.
   task automatic do_check_counters(string when, int framing_floor);
     int values[EVENTS];
     int seen;
@@ -565,8 +569,8 @@ module sfb_bridge_tb;
       counter_base_model[index] = model_counter(index);
     end
     counter_base_unseen = far.timeout_unseen;
-    $display("counters %s: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", when, values[0], values[1], values[2], values[3],
-             values[4], values[5], values[6], values[7], values[8], values[9], values[10], values[11]);
+    $display("counters %s: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, COUNT9 allowance %0d", when, values[0], values[1],
+             values[2], values[3], values[4], values[5], values[6], values[7], values[8], values[9], values[10], values[11], unseen);
   endtask
 
   // stimulus
@@ -898,6 +902,9 @@ module sfb_bridge_tb;
 
   task automatic run_timeout();
     int replays_before;
+    int nacks_before;
+    int unseen_before;
+    int seen;
     longint start;
     counter_baseline();
     reg_write(REG_TIMEOUT, 32'd300);
@@ -967,11 +974,39 @@ module sfb_bridge_tb;
       wait_quiet(20000);
       if (far.retry_count == retries) fail($sformatf("timeout_hold: no replay measured after the NACK with TIMEOUT %0d", timeout));
       else if (far.retry_worst > 8) fail($sformatf("timeout_hold: retry latency %0d with TIMEOUT %0d, bound 8", far.retry_worst, timeout));
+
+      // one nack can cut at most one timeout replay, so each round is checked on its own
+      check_counters($sformatf("timeout hold %0d", timeout), 0);
     end
     $display("timeout: %0d replays aborted, %0d of them with no NACK, %0d timeout replays left unseen by NACKs", far.replay_aborts,
              far.replay_aborts_unexplained, far.timeout_unseen);
 
-    check_counters("timeout hold", 0);
+    // nacks well after each timeout replay, where none can cut one, so COUNT9 follows the far end exactly
+    reg_write(REG_TIMEOUT, 32'd200);
+    unseen_before = far.timeout_unseen;
+    replays_before = far.timeout_replays;
+    nacks_before = far.nacks_delivered;
+    far.ack_hold = 1;
+    send(stimuli.make_burst(1, 4'd0, 8, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+    send(stimuli.make_burst(1, 4'd1, 8, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+    start = cycle;
+    for (int round = 0; round < 6; round++) begin
+      seen = far.timeout_replays;
+      while (far.timeout_replays == seen && cycle - start < 6000) wait_cycles(1);
+      wait_cycles(60);
+      far.nack_pending_number = far.dut_ack_point;
+      far.nack_pending = 1;
+    end
+    wait_cycles(100);
+    far.ack_hold = 0;
+    reg_write(REG_TIMEOUT, 32'h400);
+    wait_quiet(20000);
+    if (far.timeout_replays - replays_before < 6 || far.nacks_delivered - nacks_before < 6)
+      fail($sformatf("timeout_between: %0d timeout replays and %0d NACKs, expected at least 6 of each",
+                     far.timeout_replays - replays_before, far.nacks_delivered - nacks_before));
+    if (far.timeout_unseen != unseen_before)
+      fail($sformatf("timeout_between: %0d NACKs taken as able to cut a timeout replay", far.timeout_unseen - unseen_before));
+    check_counters("NACKs between timeout replays", 0);
 
     // a short timeout with acks held drives COUNT9 past 8192
     reg_write(REG_TIMEOUT, 32'd4);
@@ -1035,6 +1070,32 @@ module sfb_bridge_tb;
     far.watch_valid = 0;
   endtask
 
+  // A frame that this end already holds comes again, broken by a cycle without words and a control
+  // cycle. It must stay a duplicate, so the ack of the frame before it is sent again and nothing commits.
+  task automatic broken_duplicate();
+    axi_burst burst;
+    int duplicates;
+    int timeout_before;
+    wait_quiet(10000);
+    counter_baseline();
+    duplicates = int'(far.dut_rx.events[EV_RX_DUPLICATE]);
+    timeout_before = far.own_timeout;
+    far.own_timeout = 400;
+    far.ack_drop_until_replay = 1;
+    far.replay_breaks = 1;
+    burst = stimuli.random_burst(1, 4'd0, BURST_INCR, 4, 3'd3, 1);
+    far_send(burst, 0);
+    wait_quiet(10000);
+    far.replay_breaks = 0;
+    far.ack_drop_until_replay = 0;
+    far.own_timeout = timeout_before;
+    if (far.broken_replays == 0) fail("broken duplicate: no replayed frame was broken");
+    if (int'(far.dut_rx.events[EV_RX_DUPLICATE]) == duplicates) fail("broken duplicate: the replayed frame was not a duplicate");
+    if (!burst.done || burst.outcome != RESP_OKAY)
+      fail($sformatf("broken duplicate: far write ended with done %0d response %0d", burst.done, burst.outcome));
+    check_counters("broken duplicate", 0);
+  endtask
+
   task automatic run_errors();
     logic [3:0] fct_before;
     longint start;
@@ -1094,6 +1155,7 @@ module sfb_bridge_tb;
     inject("ltx edf drop", 0, WORD_EDF, 1, 0);
     inject("ltx ack drop", 0, WORD_ACK, 1, 0);
     inject("ltx fct drop", 0, WORD_FCT, 1, 0);
+    broken_duplicate();
 
     // nacks: a corrupted frame first gives the nack to lose
     far.ltx_inject_kind = WORD_DATA;
@@ -1613,6 +1675,7 @@ module sfb_bridge_tb;
   endtask
 
   task automatic run_qos();
+    axi_burst swapped_writes[$];
     reg_write(REG_TIMEOUT, 32'd0);
     far.ready_percent = 100;
     traffic.valid_percent = 100;
@@ -1630,6 +1693,17 @@ module sfb_bridge_tb;
     for (int index = 0; index < 24; index++)
       far_send(stimuli.random_burst(0, 4'd0, BURST_INCR, 16, 3'(index % 4), 1), index < 16 ? 0 : index);
     wait_quiet(20000);
+
+    // a two-frame write on each of vcs 0 to 3, whose write responses leave from this end's master
+    for (int index = 0; index < 4; index++) begin
+      swapped_writes.push_back(stimuli.random_burst(1, 4'd0, BURST_INCR, 40, 3'd3, 1));
+      far_send(swapped_writes[index], index);
+    end
+    wait_quiet(20000);
+    foreach (swapped_writes[index])
+      if (!swapped_writes[index].done || swapped_writes[index].outcome != RESP_OKAY)
+        fail($sformatf("qos: far write on vc %0d, where this end is target, ended with done %0d response %0d",
+                       swapped_writes[index].vc, swapped_writes[index].done, swapped_writes[index].outcome));
     memory.read_error_percent = 8;
     swap_roles(8'h0F, 32'h3210_3210);
     reg_write(REG_TIMEOUT, 32'h400);

@@ -47,6 +47,8 @@ module sfb_far_end (
   bit  deaf = 0;
   int  link_delay = 0;
   logic [7:0] perform_hold = 8'h00;
+  bit  ack_drop_until_replay = 0;
+  bit  replay_breaks = 0;
 
   // cycles played on lrx in place of this end's own while link_script is set
   logic [63:0] script_data[$];
@@ -125,6 +127,7 @@ module sfb_far_end (
   int  stray_frames_sent = 0;
   int  flood_words = 0;
   int  lone_sdfs_sent = 0;
+  int  broken_replays = 0;
   int  link_words_checked = 0;
   int  link_spacing_worst = 0;
   int  nack_latency_worst = 0;
@@ -160,6 +163,7 @@ module sfb_far_end (
   int            emit_index;
   bit            emitting;
   bit            emit_new;
+  int            break_step;
   outgoing_frame emit_frame;
 
   // control words waiting
@@ -202,10 +206,16 @@ module sfb_far_end (
   localparam int RETRY_LIMIT = 8;
   longint        claim_cycle[$];
   longint        claim_stalls[$];
+  bit            claim_hides[$];
   bit            claimed_open;
   longint        claimed_cycle;
   longint        claimed_stalls;
   longint        dut_progress_cycle;
+  longint        dut_progress_stalls;
+  bit            next_nack_hides;
+
+  // the dut's timer restarts at most this many cycles, ltx stalls aside, before the far end sees why
+  localparam int HIDE_MARGIN = 16;
 
   // nacks the dut owes, with the cycle each was queued and the ltx stalls up to then
   longint        nack_queued_cycle[$];
@@ -339,13 +349,14 @@ module sfb_far_end (
     last_nack_cycle = -1000;
     claim_cycle = {};
     claim_stalls = {};
+    claim_hides = {};
     claimed_open = 0;
     next_nack_valid = 0;
     next_nack_taken = 0;
     resume_pending = 0;
     retry_waiting = 0;
     last_ack_progress = cycle;
-    dut_progress_cycle = cycle;
+    note_progress();
     last_init_cycle = -1;
     last_ready_cycle = -1;
     nack_queued_cycle = {};
@@ -644,6 +655,18 @@ module sfb_far_end (
     held_requests = kept;
   endfunction
 
+  function automatic void note_progress();
+    dut_progress_cycle = cycle;
+    dut_progress_stalls = ltx_stalls;
+  endfunction
+
+  // a nack reaching lrx now could cut a timeout replay only if the dut's timer may have run out
+  // by the time the nack is taken, two cycles on
+  function automatic bit nack_may_hide();
+    if (dut_timeout == 0) return 0;
+    return int'(cycle - dut_progress_cycle) + 2 + HIDE_MARGIN + 2 * link_delay + int'(ltx_stalls - dut_progress_stalls) >= dut_timeout;
+  endfunction
+
   // the dut's unacknowledged frames are those it has sent in full
   function automatic bit dut_window_holds(logic [7:0] number);
     return 8'(number - dut_ack_point) < 8'(dut_next_seq - dut_ack_point);
@@ -662,7 +685,7 @@ module sfb_far_end (
         CHAR_ACK: begin
           if (8'(word[15:8] - dut_ack_point) < 8'(dut_next_seq - dut_ack_point)) begin
             dut_ack_point = word[15:8] + 8'd1;
-            dut_progress_cycle = cycle;
+            note_progress();
           end
         end
         CHAR_NACK: begin
@@ -676,12 +699,14 @@ module sfb_far_end (
             last_nack_cycle = cycle;
             claim_cycle.push_back(cycle);
             claim_stalls.push_back(ltx_stalls);
+            claim_hides.push_back(nack_may_hide());
             dut_ack_point = word[15:8];
           end else if (word[15:8] == dut_next_seq) begin
             // a nack naming the next new frame acknowledges every frame; if that frame is going out,
             // its edf may already be committed inside the dut, and then the nack is one in the window
             dut_ack_point = word[15:8];
-            dut_progress_cycle = cycle;
+            next_nack_hides = nack_may_hide();
+            note_progress();
             next_nack_valid = 1;
             next_nack_taken = !(tx_in_frame && tx_sdf[23:16] == dut_next_seq);
             next_nack_cycle = cycle;
@@ -804,7 +829,7 @@ module sfb_far_end (
       if (replay_expect_valid && !channel.restart_window && dut_window_holds(replay_expect))
         fail($sformatf("new frame seq %0d before the replay reached unacknowledged seq %0d", seq, replay_expect));
       replay_expect_valid = 0;
-      if (dut_next_seq == dut_ack_point) dut_progress_cycle = cycle;
+      if (dut_next_seq == dut_ack_point) note_progress();
     end else if (behind >= 1 && behind <= 8) begin
       if (!replay_expect_valid || replay_expect != seq) begin
         if (next_nack_valid && next_nack_taken && cycle - next_nack_cycle <= 24 && !nack_since_replay
@@ -815,18 +840,20 @@ module sfb_far_end (
                             nack_since_replay, last_nack_cycle, dut_progress_cycle);
         // The first replay start within the retry bound of a nack is the nack's own. A timeout
         // replay that the nack cut before its sdf went out, or that fell in the nack's cycle, is
-        // counted by the dut but never seen here, so each such nack leaves one timeout unseen. A
-        // second replay start within the bound shows that timeout after all.
+        // counted by the dut but never seen here, so a nack that came when the dut's timer could
+        // have run out leaves one timeout unseen. A second replay start within the bound shows
+        // that timeout after all.
         nack_since_replay = 0;
         while (claim_cycle.size() != 0 && retry_latency(claim_cycle[0], claim_stalls[0]) > RETRY_LIMIT) begin
           void'(claim_cycle.pop_front());
           void'(claim_stalls.pop_front());
+          void'(claim_hides.pop_front());
         end
         if (claim_cycle.size() != 0) begin
-          claimed_open = 1;
           claimed_cycle = claim_cycle.pop_front();
           claimed_stalls = claim_stalls.pop_front();
-          timeout_unseen++;
+          claimed_open = claim_hides.pop_front();
+          if (claimed_open) timeout_unseen++;
         end else if (claimed_open && retry_latency(claimed_cycle, claimed_stalls) <= RETRY_LIMIT) begin
           claimed_open = 0;
           timeout_unseen--;
@@ -837,7 +864,7 @@ module sfb_far_end (
           if (int'(cycle - dut_progress_cycle) > timeout_delay_worst) timeout_delay_worst = int'(cycle - dut_progress_cycle);
           if (int'(cycle - dut_progress_cycle) < timeout_delay_best) timeout_delay_best = int'(cycle - dut_progress_cycle);
         end
-        dut_progress_cycle = cycle;
+        note_progress();
       end
       replay_expect_valid = 1;
       replay_expect = seq + 8'd1;
@@ -875,6 +902,7 @@ module sfb_far_end (
           last_nack_cycle = next_nack_cycle;
           claim_cycle.push_back(next_nack_cycle);
           claim_stalls.push_back(next_nack_stalls);
+          claim_hides.push_back(next_nack_hides);
           dut_ack_point = seq;
           next_nack_valid = 0;
         end else begin
@@ -885,7 +913,7 @@ module sfb_far_end (
     end else if (8'(dut_next_seq - seq) <= 8 && dut_frames[seq] != null) begin
       if (dut_frames[seq].vc != vc || !same_payload(dut_frames[seq].payload, payload))
         fail($sformatf("replay of seq %0d differs from the frame first sent", seq));
-      if (seq + 8'd1 == dut_next_seq) dut_progress_cycle = cycle;
+      if (seq + 8'd1 == dut_next_seq) note_progress();
     end
   endfunction
 
@@ -1045,6 +1073,7 @@ module sfb_far_end (
   endfunction
 
   function automatic void start_replay();
+    ack_drop_until_replay = 0;
     if (emitting && emit_new) credit[emit_frame.vc] = 1;
     emitting = 0;
     replaying = unacked.size() != 0;
@@ -1154,6 +1183,7 @@ module sfb_far_end (
     emit_flags.push_back(FLAGS_CONTROL);
     emit_index = 0;
     emitting = 1;
+    break_step = 0;
     emit_frame = frame;
     if (lrx_inject_kind == WORD_DATA || lrx_inject_kind == WORD_SDF || lrx_inject_kind == WORD_EDF) begin
       position = (lrx_inject_kind == WORD_SDF) ? 0 : (lrx_inject_kind == WORD_EDF) ? emit_words.size() - 1
@@ -1287,6 +1317,19 @@ module sfb_far_end (
       return;
     end
 
+    // a replayed frame broken after its first cycle by a cycle without words and a control cycle
+    if (emitting && !emit_new && replay_breaks && emit_index == 2 && break_step < 2) begin
+      break_step++;
+      if (break_step == 1) return;
+      have = next_control(word0, kind0);
+      have = next_control(word1, kind1);
+      data = {inject_control(word1, kind1), inject_control(word0, kind0)};
+      flags = {FLAGS_CONTROL, FLAGS_CONTROL};
+      valid = 1;
+      broken_replays++;
+      return;
+    end
+
     // a nack or a random control cycle between two cycles of a frame
     if (emitting && emit_index > 0 && emit_index < emit_words.size() - 1
         && (nack_pending || $urandom_range(99) < insert_percent)) begin
@@ -1392,6 +1435,7 @@ module sfb_far_end (
         CHAR_READY: kind = WORD_READY;
         default:    kind = WORD_IDLE;
       endcase
+      if (ack_drop_until_replay && kind == WORD_ACK) continue;
       if (ltx_inject_kind != WORD_NONE && ltx_inject_kind == kind
           && (kind != WORD_DATA || far_rx.frame_live)
           && (kind != WORD_SDF || word[23:16] == far_rx.expected)) begin

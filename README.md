@@ -57,7 +57,7 @@ a failing test.
 | Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.90 (one-frame bursts on four VCs) | bench `workload` | missed |
 | Bench | every run passes | 18 of 18, and on both netlists | `signoff` bench, gatesim | met |
 | Coverage | 90% of lines and branches | 98.6% and 98.0% | `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | `signoff` mutants | met |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 on the RTL of `b9f8e5b` | `signoff` mutants, run `bench mutants and timeout counter` | met |
 | Scan | eight chains within 10%, shifted through | 979 and 980 flip-flops, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
 | sky130 reference | synthesizes, passes the bench | 31,065 cells, 12 macros; 18 of 18 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
@@ -85,16 +85,16 @@ and causes:
 
 Weaknesses found and not yet answered:
 
-- One control mutant survives in each set: the receive engine's expected
-  word parity set to 1 at a frame's end, and the master's `write_flushed`
-  term in its write-response logic. Both were argued unobservable at the
-  ports, which no proof has shown.
 - The receive buffer's flag SRAM is written but never read, because the
   headers give each frame's layout. It is kept to the plan's memory map.
 - The 256 quiet cycles after every entry to INIT must exceed the link's
   round trip, which the specification assumes and nothing measures.
-- A check of the timeout counter that the bench uses around NACKs caught a
-  planted double count on only one of twelve seeds.
+- A timeout replay that a NACK cuts before its SDF leaves is counted in
+  COUNT9 but never reaches the link, so the bench allows one extra count
+  for a NACK that arrives when the timer could have run out. Only the three
+  rounds of the `timeout` run with TIMEOUT 1 to 3 get that allowance, and a
+  planted extra count next to such a NACK passed on 3 of 12 seeds (run
+  `bench mutants and timeout counter` in [runs](runs/runs.rst)).
 
 ## Layout of the repository
 

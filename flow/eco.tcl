@@ -37,7 +37,7 @@ global_route -start_incremental
 # slew, capacitance and fanout of the data nets
 repair_design -verbose
 
-source $::env(SFB_ROOT)/flow/split_clock_nets.tcl
+source $::env(SFB_ROOT)/flow/clock_fanout.tcl
 global_connect
 
 # Setup is repaired with a margin at the slow corner, because sign-off reads its maximum RC at 1.12

@@ -34,8 +34,10 @@ report "functional mode, extracted, before repair"
 remove_fillers
 global_route -start_incremental
 
-# slew, capacitance and fanout of the data nets
-repair_design -verbose
+# Slew, capacitance and fanout of the data nets, with a margin of a fifth. Sign-off also judges
+# the typical corner, which this session does not load and where the SRAM pins' slew limit is
+# 0.476 ns, and the new routing below lengthens some nets again.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 source $::env(SFB_ROOT)/flow/clock_fanout.tcl
 global_connect

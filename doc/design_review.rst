@@ -35,7 +35,9 @@ protocol model property or flow run that covers it.
      - protocol model ``sfb_link``, configurations ``link_restart`` and
        ``link_progress`` (a lost word, either end's core reset, the
        software restart); bench run ``core_reset`` (core reset with a read
-       outstanding at the far end)
+       outstanding at the far end); bench run ``case_restart_delay`` (restarts
+       of each kind over 100 cycles of link delay each way, no word of the
+       old link after the block leaves INIT)
    * - R3
      - Equal role masks after a one-end reset or between two register writes
        left a VC with no target, and a tracker waited for ever.

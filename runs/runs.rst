@@ -104,7 +104,8 @@ The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
 variable slices`_, the bench steps that catch the last two mutants and the
 exact check of the timeout counter are in `bench mutants and timeout
-counter`_, and the sky130 synthesis and its bench run are in `sky130
+counter`_, the restarts over a delayed link are in `restart and link
+delay`_, and the sky130 synthesis and its bench run are in `sky130
 reference`_.
 
 .. _one channel for each SRAM: 007_floorplan.rst
@@ -119,6 +120,7 @@ reference`_.
 .. _transmit frame rate: 003_frame_rate.rst
 .. _Yosys reading of variable slices: 004_variable_slices.rst
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
+.. _restart and link delay: 010_restart_delay.rst
 
 The routed layout of run `first routed layout`_:
 

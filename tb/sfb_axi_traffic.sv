@@ -154,7 +154,8 @@ module sfb_axi_traffic (
     burst.outcome = response;
     if (!burst.refused) begin
       if (burst.lock && exclusive_region(burst.address) && response == RESP_OKAY) channel.far_image.finish_burst(burst, 0, 0);
-      else if (burst.restart_seen && response == RESP_SLVERR && burst.expected_bresp != RESP_SLVERR) channel.far_image.finish_burst(burst, 0, 1);
+      // a page that answers SLVERR anyway cannot show whether a restart cut the write
+      else if (burst.restart_seen && response == RESP_SLVERR) channel.far_image.finish_burst(burst, 0, 1);
       else if (burst.restart_seen && response != burst.expected_bresp) channel.far_image.finish_burst(burst, 0, 1);
       else channel.far_image.finish_burst(burst, 1, 0);
     end

@@ -2334,6 +2334,159 @@ module sfb_bridge_tb;
     wait_quiet(20000);
   endtask
 
+  // link restarts over a link delay well inside the quiet time, each judged by the far end's restart watch
+  typedef enum int {RESTART_CORE, RESTART_CTRL, RESTART_INIT} restart_kind_t;
+
+  function automatic axi_burst plain_burst(bit write, logic [3:0] id, int beats, bit near);
+    axi_burst burst;
+    burst = stimuli.make_burst(write, id, beats, 3'd3, BURST_INCR, stimuli.take_page(near), 0);
+    burst.lock = 0;
+    return burst;
+  endfunction
+
+  task automatic wait_model_state(logic [1:0] state, int limit);
+    longint start;
+    start = cycle;
+    while (far.dut_rx.state != state && cycle - start < limit) wait_cycles(1);
+    if (far.dut_rx.state != state) fail($sformatf("restart_delay: the DUT model never reached link state %0d", state));
+  endtask
+
+  task automatic restart_link_as(restart_kind_t kind);
+    case (kind)
+      RESTART_CORE: reset_core(4);
+      RESTART_CTRL: begin
+        expect_restart(channel);
+        reg_write(REG_CTRL, 32'h1);
+      end
+      default: far.restart_request = 1;
+    endcase
+  endtask
+
+  // Phase 0 restarts in traffic with a write and a read of the DUT awaiting their replies. Phases 1 and 2
+  // follow an INIT from the far end and restart as the DUT's first READY leaves and as the DUT enters RUN,
+  // while the far end's READY words of that start are still on their way.
+  task automatic restart_round(string name, restart_kind_t kind, int phase);
+    axi_burst held_write;
+    axi_burst held_read;
+    axi_burst near_write;
+    axi_burst near_read;
+    axi_burst far_write;
+    axi_burst far_read;
+    logic [31:0] status;
+    longint start;
+    int failures;
+    int restarts;
+
+    // traffic on both ends when the restart comes
+    for (int index = 0; index < 3; index++) begin
+      send(stimuli.any_burst(1, 4'($urandom_range(15)), 32, 0));
+      traffic.push(stimuli.any_burst(0, 4'($urandom_range(15)), 32, 0));
+      far_send(stimuli.any_burst($urandom_range(1), 4'd0, 32, 1), index);
+    end
+    if (phase == 0) begin
+      far.hold_replies = 1;
+      held_write = plain_burst(1, 4'd1, 8, 0);
+      held_read = plain_burst(0, 4'd2, 16, 0);
+      send(held_write);
+      traffic.push(held_read);
+      start = cycle;
+      while (!(held_write.sent && held_read.sent) && cycle - start < 4000) wait_cycles(1);
+      if (!(held_write.sent && held_read.sent)) fail($sformatf("restart_delay: %s: the held write and read never reached the far end", name));
+      wait_cycles(20);
+    end else begin
+      far.restart_request = 1;
+      wait_cycles(2);
+      wait_model_state(STATE_INIT, 2000);
+
+      // the DUT's first READY must leave, or the far end stays in READY and keeps its link
+      if (phase == 1) begin
+        start = cycle;
+        while (far.watch_phase != STATE_READY && cycle - start < 6000) wait_cycles(1);
+        if (far.watch_phase != STATE_READY) fail($sformatf("restart_delay: %s: no READY from the DUT", name));
+      end else begin
+        wait_model_state(STATE_RUN, 6000);
+      end
+    end
+
+    failures = far.watch_failures;
+    restarts = far.watch_restarts;
+    restart_link_as(kind);
+    far.hold_replies = 0;
+    start = cycle;
+    while ((far.watch_restarts == restarts || far.watch_pending) && cycle - start < 4000) wait_cycles(1);
+    if (far.watch_restarts != restarts + 1 || far.watch_pending)
+      fail($sformatf("restart_delay: %s: %0d DUT restarts seen, the last %s heard at the far end", name, far.watch_restarts - restarts,
+                     far.watch_pending ? "not" : ""));
+
+    // a far end still in INIT or READY keeps its link and does not restart, which the window would wait for
+    channel.restart_pending = 0;
+    wait_link(8000);
+    wait_quiet(30000);
+    reg_read(REG_STATUS, status);
+    if (status[1:0] != 2'd2) fail($sformatf("restart_delay: %s: STATUS %08h, link not in RUN", name, status));
+    $display("restart_delay: %s: DUT READY at +%0d, RUN at +%0d; %0d old words after the restart (%0d frames), the last at +%0d; %0d old INIT or READY with answer 0, the last at +%0d %s",
+             name, far.watch_ready_cycle - far.watch_restart_cycle, far.watch_run_cycle - far.watch_restart_cycle, far.old_words,
+             far.old_frames, far.old_word_last, far.old_start_words, far.old_start_last, far.old_start_text);
+    if (far.watch_failures != failures) fail($sformatf("restart_delay: %s: the far end's restart watch failed", name));
+    if (phase != 0 && far.old_start_words == 0 && kind != RESTART_INIT)
+      fail($sformatf("restart_delay: %s: no INIT or READY of the link before reached the DUT after its restart, so the case did not arise", name));
+
+    // a restart ends the DUT's outstanding transactions with SLVERR; a core reset loses them with the AXI4 ports
+    if (phase == 0 && kind != RESTART_CORE) begin
+      if (!held_write.done || held_write.outcome != RESP_SLVERR)
+        fail($sformatf("restart_delay: %s: held write ended with done %0d BRESP %0d, expected SLVERR", name, held_write.done, held_write.outcome));
+      if (!held_read.done || held_read.outcome != RESP_SLVERR)
+        fail($sformatf("restart_delay: %s: held read ended with done %0d RRESP %0d, expected SLVERR", name, held_read.done, held_read.outcome));
+    end
+
+    // work after the restart completes with OKAY both ways
+    near_write = plain_burst(1, 4'd3, 20, 0);
+    send(near_write);
+    far_write = plain_burst(1, 4'd0, 20, 1);
+    far_send(far_write, 1);
+    wait_quiet(30000);
+    near_read = stimuli.make_burst(0, 4'd4, 20, 3'd3, BURST_INCR, near_write.address, 0);
+    near_read.lock = 0;
+    traffic.push(near_read);
+    far_read = stimuli.make_burst(0, 4'd0, 20, 3'd3, BURST_INCR, far_write.address, 0);
+    far_read.lock = 0;
+    far_send(far_read, 1);
+    wait_quiet(30000);
+    if (!near_write.done || near_write.outcome != RESP_OKAY)
+      fail($sformatf("restart_delay: %s: write after the restart ended with done %0d BRESP %0d", name, near_write.done, near_write.outcome));
+    if (!far_write.done || far_write.outcome != RESP_OKAY)
+      fail($sformatf("restart_delay: %s: far write after the restart ended with done %0d response %0d", name, far_write.done, far_write.outcome));
+    if (!near_read.done || near_read.outcome != RESP_OKAY || near_read.outcome_data.size() != 20)
+      fail($sformatf("restart_delay: %s: read after the restart ended with done %0d RRESP %0d", name, near_read.done, near_read.outcome));
+    else foreach (near_read.outcome_data[beat]) if (near_read.outcome_data[beat] != near_write.data[beat])
+      fail($sformatf("restart_delay: %s: read beat %0d gave %016h, written %016h", name, beat, near_read.outcome_data[beat], near_write.data[beat]));
+    if (!far_read.done || far_read.outcome != RESP_OKAY || far_read.outcome_data.size() != 20)
+      fail($sformatf("restart_delay: %s: far read after the restart ended with done %0d response %0d", name, far_read.done, far_read.outcome));
+    else foreach (far_read.outcome_data[beat]) if (far_read.outcome_data[beat] != far_write.data[beat])
+      fail($sformatf("restart_delay: %s: far read beat %0d gave %016h, written %016h", name, beat, far_read.outcome_data[beat], far_write.data[beat]));
+  endtask
+
+  task automatic run_case_restart_delay();
+    traffic.valid_percent = 100;
+    memory.read_error_percent = 0;
+    far.blind_to_dut = 1;
+    far.begin_restart_watch();
+    restart_round("core reset in traffic", RESTART_CORE, 0);
+    restart_round("CTRL restart in traffic", RESTART_CTRL, 0);
+    restart_round("INIT from the far end in traffic", RESTART_INIT, 0);
+    restart_round("core reset as the DUT enters READY", RESTART_CORE, 1);
+    restart_round("CTRL restart as the DUT enters READY", RESTART_CTRL, 1);
+    restart_round("core reset as the DUT enters RUN", RESTART_CORE, 2);
+    restart_round("CTRL restart as the DUT enters RUN", RESTART_CTRL, 2);
+    restart_round("INIT from the far end as the DUT enters RUN", RESTART_INIT, 2);
+    $display("restart_delay: %0d restarts watched over a link delay of %0d cycles each way, %0d watch failures", far.watch_restarts,
+             far.link_delay, far.watch_failures);
+    $display("FIGURE restart_old_start_cycles %0d", far.old_start_last_all);
+    mixed_traffic(1500, 32, 1);
+    read_back(20);
+    wait_quiet(30000);
+  endtask
+
   // end of run: memories against the model, every model's errors
   task automatic finish_run();
     int memory_errors;
@@ -2382,6 +2535,7 @@ module sfb_bridge_tb;
       "reg_reset":  cycle_limit = 150000;
       "case_dma_read", "case_ready_echo", "case_restart_wready", "case_exclusive", "case_target_vc", "case_id_remap":
         cycle_limit = 100000;
+      "case_restart_delay": cycle_limit = 150000;
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
@@ -2390,6 +2544,9 @@ module sfb_bridge_tb;
 
     // a one-way delay of 40 cycles each way from power up
     if (test_name == "case_ready_echo") far.link_delay = 40;
+
+    // 100 cycles each way unless +link_delay gives another
+    if (test_name == "case_restart_delay" && !$value$plusargs("link_delay=%d", far.link_delay)) far.link_delay = 100;
 
     // both resets, then the link
     rst_n = 0;
@@ -2421,6 +2578,7 @@ module sfb_bridge_tb;
       "case_exclusive":      run_case_exclusive();
       "case_target_vc":      run_case_target_vc();
       "case_id_remap":       run_case_id_remap();
+      "case_restart_delay":  run_case_restart_delay();
       default: ;
     endcase
     finish_run();

@@ -49,6 +49,7 @@ module sfb_far_end (
   logic [7:0] perform_hold = 8'h00;
   bit  ack_drop_until_replay = 0;
   bit  replay_breaks = 0;
+  bit  blind_to_dut = 0;
 
   // cycles played on lrx in place of this end's own while link_script is set
   logic [63:0] script_data[$];
@@ -282,10 +283,55 @@ module sfb_far_end (
   logic [63:0]   ltx_line_data[$];
   logic [7:0]    ltx_line_flag[$];
   longint        ltx_line_due[$];
+  int            ltx_line_restarts[$];
   logic [63:0]   lrx_line_data[$];
   logic [7:0]    lrx_line_flag[$];
   logic          lrx_line_valid[$];
   longint        lrx_line_due[$];
+  int            lrx_line_link[$];
+
+  // restart watch: each lrx cycle carries the number of the far link it was sent on. When the dut
+  // restarts, links below the far end's current one are old at once. The current link is old only if
+  // the far end restarts on the dut's next INIT, so its words are held apart until the far end hears it.
+  bit            restart_watch = 0;
+  logic [1:0]    watch_phase;
+  logic [7:0]    watch_mask;
+  int            watch_floor;
+  int            watch_candidate;
+  bit            watch_pending;
+  longint        watch_restart_cycle = -1;
+  longint        watch_port_stalls;
+  int            watch_restarts = 0;
+  int            watch_failures = 0;
+  longint        watch_ready_cycle;
+  longint        watch_run_cycle;
+
+  // start words (INIT or READY with answer 0) and READY words of either answer delivered since the dut's restart
+  int            fresh_start;
+  int            fresh_ready;
+  int            pending_start;
+  int            pending_ready;
+  bit            ready_entry_pending;
+  bit            run_entry_pending;
+
+  // words of the candidate link delivered after the restart
+  int            pending_words;
+  int            pending_start_words;
+  int            pending_frames;
+  int            pending_word_last;
+  int            pending_start_last;
+  int            pending_late;
+  string         pending_late_text;
+
+  // old words delivered after the dut's last restart, and over the run
+  int            old_words;
+  int            old_start_words;
+  int            old_frames;
+  int            old_word_last;
+  int            old_start_last;
+  int            old_start_last_all = -1;
+  string         old_start_text;
+  string         pending_start_text;
 
   function automatic void fail(string text);
     errors++;
@@ -378,7 +424,7 @@ module sfb_far_end (
     outgoing_frame frame;
     int free_tags[$];
     int write_tag;
-    if (channel.far_bursts.size() == 0 || far_rx.state != STATE_RUN || channel.restart_window) return;
+    if (channel.far_bursts.size() == 0 || far_rx.state != STATE_RUN || (channel.restart_window && !blind_to_dut)) return;
     burst = channel.far_bursts[0];
     split_burst(burst, frames);
     free_tags = {};
@@ -960,9 +1006,11 @@ module sfb_far_end (
       fail($sformatf("%s words %0d cycles apart, expected 16", name, spacing));
   endfunction
 
+  // words sent before a core reset are still on the link for one link delay
+  longint        forget_due = -1;
+
   function automatic void forget_link_words();
-    last_init_cycle = -1;
-    last_ready_cycle = -1;
+    forget_due = cycle + link_delay;
   endfunction
 
   function automatic void check_sent_cycle(logic [63:0] data, logic [7:0] flags);
@@ -1213,7 +1261,7 @@ module sfb_far_end (
 
   function automatic int pick_new_frame();
     int vc;
-    if (unacked.size() >= 8 || tx_pause || dut_rx.state != STATE_RUN) return -1;
+    if (unacked.size() >= 8 || tx_pause || (dut_rx.state != STATE_RUN && !blind_to_dut)) return -1;
     for (int step = 0; step < 8; step++) begin
       vc = (pick_rotation + step) % 8;
       if (queued[vc].size() == 0 || queued[vc][0].ready_cycle > cycle) continue;
@@ -1451,6 +1499,202 @@ module sfb_far_end (
     end
   endfunction
 
+  // restart watch
+
+  function automatic void begin_restart_watch();
+    restart_watch = 1;
+    watch_phase = STATE_RUN;
+    watch_mask = dut_mask;
+    watch_floor = restarts;
+    watch_candidate = restarts;
+    watch_pending = 0;
+    watch_port_stalls = ltx_stalls;
+  endfunction
+
+  function automatic void watch_restart();
+    watch_restarts++;
+    watch_phase = STATE_INIT;
+    watch_restart_cycle = cycle;
+    watch_ready_cycle = -1;
+    watch_run_cycle = -1;
+    watch_candidate = restarts;
+    watch_floor = restarts;
+    watch_pending = 1;
+    fresh_start = 0;
+    fresh_ready = 0;
+    pending_start = 0;
+    pending_ready = 0;
+    ready_entry_pending = 0;
+    run_entry_pending = 0;
+    pending_words = 0;
+    pending_start_words = 0;
+    pending_frames = 0;
+    pending_word_last = -1;
+    pending_start_last = -1;
+    pending_late = 0;
+    pending_late_text = "";
+    old_words = 0;
+    old_start_words = 0;
+    old_frames = 0;
+    old_word_last = -1;
+    old_start_last = -1;
+    old_start_text = "";
+    pending_start_text = "";
+  endfunction
+
+  function automatic void watch_fail(string text);
+    watch_failures++;
+    fail(text);
+  endfunction
+
+  function automatic void note_old_word(bit start, bit sdf, int after, string text);
+    old_words++;
+    if (after > old_word_last) old_word_last = after;
+    if (start) begin
+      old_start_words++;
+      if (after > old_start_last) begin
+        old_start_last = after;
+        old_start_text = text;
+      end
+      if (after > old_start_last_all) old_start_last_all = after;
+    end
+    if (sdf) old_frames++;
+  endfunction
+
+  // the far end has heard the dut's first INIT since the restart: its current link is old if it restarted
+  function automatic void watch_resolve(bit old);
+    watch_pending = 0;
+    if (!old) begin
+      fresh_start += pending_start;
+      fresh_ready += pending_ready;
+      return;
+    end
+    watch_floor = watch_candidate + 1;
+    old_words += pending_words;
+    old_start_words += pending_start_words;
+    old_frames += pending_frames;
+    if (pending_word_last > old_word_last) old_word_last = pending_word_last;
+    if (pending_start_last > old_start_last) begin
+      old_start_last = pending_start_last;
+      old_start_text = pending_start_text;
+    end
+    if (pending_start_last > old_start_last_all) old_start_last_all = pending_start_last;
+    if (ready_entry_pending) watch_fail($sformatf("DUT entered READY at cycle %0d on a word of the far link before its restart", watch_ready_cycle));
+    if (run_entry_pending) watch_fail($sformatf("DUT entered RUN at cycle %0d on a word of the far link before its restart", watch_run_cycle));
+    if (pending_late != 0)
+      watch_fail($sformatf("%0d words of the far link before the DUT's restart reached it after it left INIT, the first %s", pending_late,
+                           pending_late_text));
+  endfunction
+
+  // words reaching lrx, against the dut's last restart
+  function automatic void watch_delivered(logic [63:0] data, logic [7:0] flags, logic valid, int link);
+    logic [31:0] word;
+    logic [3:0] word_flags;
+    bit agreeing;
+    bit start;
+    bit ready;
+    bit sdf;
+    int after;
+    if (!restart_watch || !valid || watch_restart_cycle < 0) return;
+    after = int'(cycle - watch_restart_cycle);
+    for (int slot = 0; slot < 2; slot++) begin
+      word = data[32 * slot +: 32];
+      word_flags = flags[4 * slot +: 4];
+      if (word_flags == FLAGS_CONTROL && word[7:0] == CHAR_IDLE) continue;
+      agreeing = word_flags == FLAGS_CONTROL && control_word_good(word) && word[15:8] == ~watch_mask;
+      start = agreeing && (word[7:0] == CHAR_INIT || (word[7:0] == CHAR_READY && !word[16]));
+      ready = agreeing && word[7:0] == CHAR_READY;
+      sdf = word_flags == FLAGS_CONTROL && word[7:0] == CHAR_SDF;
+      if (link > watch_candidate || (link >= watch_floor && !watch_pending)) begin
+        if (start) fresh_start++;
+        if (ready) fresh_ready++;
+      end else if (link == watch_candidate && watch_pending) begin
+        if (start) pending_start++;
+        if (ready) pending_ready++;
+        pending_words++;
+        if (after > pending_word_last) pending_word_last = after;
+        if (start) begin
+          pending_start_words++;
+          if (after > pending_start_last) begin
+            pending_start_last = after;
+            pending_start_text = word_text(word, word_flags);
+          end
+        end
+        if (sdf) pending_frames++;
+        if (watch_phase != STATE_INIT) begin
+          if (pending_late == 0) pending_late_text = $sformatf("%s at cycle %0d", word_text(word, word_flags), cycle);
+          pending_late++;
+        end
+      end else begin
+        note_old_word(start, sdf, after, word_text(word, word_flags));
+        if (watch_phase != STATE_INIT)
+          watch_fail($sformatf("%s of the far link before the DUT's restart reached it %0d cycles after the restart, after it left INIT",
+                               word_text(word, word_flags), after));
+      end
+    end
+  endfunction
+
+  // the dut's own words at ltx show its link state a few cycles late
+  function automatic void watch_sent(logic [63:0] data, logic [7:0] flags);
+    logic [31:0] word;
+    if (!restart_watch) return;
+    for (int slot = 0; slot < 2; slot++) begin
+      word = data[32 * slot +: 32];
+      if (flags[4 * slot +: 4] != FLAGS_CONTROL) continue;
+      case (word[7:0])
+        CHAR_INIT: begin
+          watch_mask = word[15:8];
+          if (watch_phase != STATE_INIT) begin
+            watch_restart();
+            // the bench's model of the dut learns of the restart here, not a link delay later at the far end
+            if (dut_rx.state != STATE_INIT) dut_restarted(ltx_stalls - watch_port_stalls);
+          end
+        end
+        CHAR_READY: begin
+          if (!word[16] && watch_phase == STATE_INIT) begin
+            watch_phase = STATE_READY;
+            watch_ready_cycle = cycle;
+            if (fresh_start == 0 && pending_start == 0)
+              watch_fail($sformatf("DUT entered READY %0d cycles after its restart with no INIT or READY of a far link since",
+                                   cycle - watch_restart_cycle));
+            else if (fresh_start == 0 && !watch_pending)
+              watch_fail($sformatf("DUT entered READY %0d cycles after its restart on a word of the far link before it",
+                                   cycle - watch_restart_cycle));
+            else if (fresh_start == 0) ready_entry_pending = 1;
+          end else if (word[16] && watch_phase == STATE_READY) begin
+            watch_phase = STATE_RUN;
+            watch_run_cycle = cycle;
+          end
+        end
+        CHAR_SDF, CHAR_ACK, CHAR_NACK, CHAR_FCT: begin
+          if (watch_phase == STATE_READY) begin
+            watch_phase = STATE_RUN;
+            watch_run_cycle = cycle;
+            if (fresh_ready == 0 && pending_ready == 0)
+              watch_fail($sformatf("DUT entered RUN %0d cycles after its restart with no READY of a far link since",
+                                   cycle - watch_restart_cycle));
+            else if (fresh_ready == 0 && !watch_pending)
+              watch_fail($sformatf("DUT entered RUN %0d cycles after its restart on a word of the far link before it",
+                                   cycle - watch_restart_cycle));
+            else if (fresh_ready == 0) run_entry_pending = 1;
+          end
+        end
+        default: ;
+      endcase
+    end
+    watch_port_stalls = ltx_stalls;
+  endfunction
+
+  // the first dut INIT sent since its restart settles the candidate link when it reaches the far end
+  function automatic void watch_heard(logic [63:0] data, logic [7:0] flags, int sent_after);
+    if (!restart_watch || !watch_pending || sent_after != watch_restarts) return;
+    for (int slot = 0; slot < 2; slot++)
+      if (flags[4 * slot +: 4] == FLAGS_CONTROL && data[32 * slot +: 8] == CHAR_INIT) begin
+        watch_resolve(restarts > watch_candidate);
+        return;
+      end
+  endfunction
+
   // the dut restarted on its own: its entry to INIT lies a few cycles before its INIT reached ltx
   function automatic void dut_restarted(longint stalls);
     int early;
@@ -1462,6 +1706,8 @@ module sfb_far_end (
 
   // a core reset: the entry follows the release of rst_n through its synchronizer
   function automatic void dut_core_reset(bit released);
+    if (restart_watch && !released) watch_restart();
+    if (restart_watch && released) watch_restart_cycle = cycle;
     dut_rx.restart();
     dut_rx.restarted = 0;
     if (released) dut_rx.begin_quiet(LINK_QUIET_CYCLES - QUIET_MARGIN, 4 + 2 * QUIET_MARGIN);
@@ -1659,8 +1905,10 @@ module sfb_far_end (
   logic [63:0] next_data;
   logic [7:0]  next_flag;
   logic        next_valid;
+  int          next_link;
   logic [63:0] line_data;
   logic [7:0]  line_flag;
+  int          line_restarts;
 
   // ready words as the dut sends them, counted once both ends run
   function automatic void count_ready_words(logic [63:0] data, logic [7:0] flags);
@@ -1684,17 +1932,26 @@ module sfb_far_end (
     if (both_run_cycle < 0 && far_rx.state == STATE_RUN && dut_rx.state == STATE_RUN) both_run_cycle = cycle;
     if (ltx_valid && ltx_ready) begin
       count_ready_words(ltx_data, ltx_flag);
+      watch_sent(ltx_data, ltx_flag);
       ltx_line_data.push_back(ltx_data);
       ltx_line_flag.push_back(ltx_flag);
       ltx_line_due.push_back(cycle + link_delay);
+      ltx_line_restarts.push_back(watch_restarts);
+    end
+    if (forget_due >= 0 && cycle >= forget_due) begin
+      last_init_cycle = -1;
+      last_ready_cycle = -1;
+      forget_due = -1;
     end
     while (ltx_line_due.size() != 0 && ltx_line_due[0] <= cycle) begin
       void'(ltx_line_due.pop_front());
       line_data = ltx_line_data.pop_front();
       line_flag = ltx_line_flag.pop_front();
+      line_restarts = ltx_line_restarts.pop_front();
       check_sent_cycle(line_data, line_flag);
       receive(line_data, line_flag);
       after_receive();
+      watch_heard(line_data, line_flag, line_restarts);
       init_stalls_base = ltx_stalls;
     end
     release_requests();
@@ -1724,16 +1981,20 @@ module sfb_far_end (
     lrx_line_flag.push_back(next_flag);
     lrx_line_valid.push_back(next_valid);
     lrx_line_due.push_back(cycle + link_delay);
+    lrx_line_link.push_back(restarts);
     next_data = 0;
     next_flag = 0;
     next_valid = 0;
+    next_link = restarts;
     if (lrx_line_due[0] <= cycle) begin
       void'(lrx_line_due.pop_front());
       next_data = lrx_line_data.pop_front();
       next_flag = lrx_line_flag.pop_front();
       next_valid = lrx_line_valid.pop_front();
+      next_link = lrx_line_link.pop_front();
     end
     delivered(next_data, next_flag, next_valid);
+    watch_delivered(next_data, next_flag, next_valid, next_link);
     far_rx.tick();
     dut_rx.tick();
     lrx_data <= next_data;

@@ -55,7 +55,7 @@ a failing test.
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.90 (one-frame bursts on four VCs) | bench `workload` | missed |
-| Bench | every run passes | 18 of 18, and on both netlists | `signoff` bench, gatesim | met |
+| Bench | every run passes | 19 of 19 on the RTL; the 12 sign-off runs on both netlists | `signoff` bench, gatesim | met |
 | Coverage | 90% of lines and branches | 98.6% and 98.0% | `signoff` coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 on the RTL of `b9f8e5b` | `signoff` mutants, run `bench mutants and timeout counter` | met |
 | Scan | eight chains within 10%, shifted through | 979 and 980 flip-flops, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
@@ -87,8 +87,17 @@ Weaknesses found and not yet answered:
 
 - The receive buffer's flag SRAM is written but never read, because the
   headers give each frame's layout. It is kept to the plan's memory map.
-- The 256 quiet cycles after every entry to INIT must exceed the link's
-  round trip, which the specification assumes and nothing measures.
+- The 256 quiet cycles after every entry to INIT held in the bench at 100,
+  120 and 130 cycles of link delay each way. Bench run `case_restart_delay`
+  restarts the block over 100 cycles each way, and the last old INIT or
+  READY reaches it 178 cycles after the restart. At 132 cycles each way (a
+  round trip of 264) a READY of the far end's previous start moved the
+  restarted block to READY, every delay tried from 136 failed, and at 300
+  an old write frame was performed on `m_axi` (run `restart and link delay`
+  in [runs](runs/runs.rst)). Nothing in the block measures the link, so the
+  round trip must stay below 256 cycles as the specification says. The run
+  fails on a quiet time cut to 4 cycles, but mostly through the bench's
+  model of the block rather than its own restart watch.
 - A timeout replay that a NACK cuts before its SDF leaves is counted in
   COUNT9 but never reaches the link, so the bench allows one extra count
   for a NACK that arrives when the timer could have run out. Only the three

@@ -86,8 +86,9 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# antenna diodes on the new wires, then the touched nets routed again
-for {set pass 1} {$pass <= 2} {incr pass} {
+# Antenna diodes on the new wires, then the touched nets routed again. Two rounds left three nets
+# over the ratio in the first whole run, so up to four are made.
+for {set pass 1} {$pass <= 4} {incr pass} {
   if {![check_antennas]} break
   puts "eco: antenna repair, pass $pass"
   repair_antennas sg13g2_antennanp -ratio_margin 10
@@ -96,6 +97,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 check_antennas -report_file $build/reports/eco_antenna.rpt
 global_connect
 
+# The database goes out before extraction, which drops the router's minimum-area patches: the first
+# whole run, written after it, had 9,763 minimum-area faults on Metal2 to Metal4.
+write_db $build/13_eco.odb
+
 extract 13_eco_after
 report "functional mode, extracted, after repair"
-write_db $build/13_eco.odb

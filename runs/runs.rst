@@ -99,6 +99,18 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - not run
      - not measured
      - 49,070
+   * - `whole run through the ECO`_
+     - b9f8e5b
+     - GDS after the ECO, whole sign-off
+     - +0.194 at global route; -0.261 after the ECO (extracted); -0.797 at
+       sign-off (maximum RC)
+     - -0.435 after the ECO; -3.523 at sign-off
+     - +0.057 after the ECO; met at sign-off
+     - 0
+     - 0 (router); 9,765 (sign-off routing check, minimum area); deck: see
+       the record
+     - 928,681
+     - 50,351
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -111,6 +123,7 @@ reference`_.
 .. _one channel for each SRAM: 007_floorplan.rst
 .. _first routed layout: 008_first_routed_layout.rst
 .. _restart on 12c054f: 008_first_routed_layout.rst
+.. _whole run through the ECO: 011_whole_run.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
@@ -122,7 +135,7 @@ reference`_.
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
 .. _restart and link delay: 010_restart_delay.rst
 
-The routed layout of run `first routed layout`_:
+The routed layout of run `whole run through the ECO`_:
 
 .. image:: routed_small.png
 

@@ -108,6 +108,7 @@ Sign-off
    FAIL  antenna      2 nets on Metal3, ratio 246.49 and 350.26 (at most 200)
    FAIL  routing      Min_Area 7,822 on Metal2, 1,328 on Metal3, 613 on
                       Metal4; Metal_Spacing 2 on Metal2
+   FAIL  drc          M2.d 42,705, M2.b 1
 
 Hold now passes at every corner and in both modes. Structure, crossings
 and rtl pass, so their pending rows are removed. Static IR drop is within
@@ -147,8 +148,14 @@ Routing and antennas. The ECO wrote its database after extraction, which
 drops the router's minimum-area patches, and stopped its antenna rounds
 after two. Both are fixed in commit 0d7e43d.
 
+DRC. The kit's deck found 42,705 Metal2 minimum-area markers (M2.d) and
+one Metal2 spacing marker (M2.b), the same fault as the routing check's.
+It found no well marker: the NW.b1 markers of the first routed layout,
+those at the row edge and those inside the retry SRAMs alike, are gone
+since rows keep 4 um from every SRAM.
+
 Not run
 -------
 
-DRC of the kit's deck is in the table of runs. The hand-off views were
-written from this database and not checked against the top level.
+The hand-off views were written from this database and not checked
+against the top level.

@@ -10,75 +10,72 @@ sky130 as a reference.
 
 ![Routed layout](runs/routed_small.png)
 
-The layout above is the routed design of RTL commit `6d5b942` (run `first
-routed layout` in [runs](runs/runs.rst)). Every SRAM faces south into a
-channel of its own: the receive side stands against the west edge, the
-transmit side against the east edge, and every wide interface leaves on the
-south edge.
+The layout above is the routed design of RTL commit `b9f8e5b` after its
+ECO (run `whole run through the ECO` in [runs](runs/runs.rst)). Every SRAM
+faces south into a channel of its own: the receive side stands against the
+west edge, the transmit side against the east edge, and every wide
+interface leaves on the south edge.
 
 ## Status
 
-The design is **not signed off**. The flow runs from RTL to GDS, and the
-first whole `signoff run` (both modes, slow, typical and fast corners) has
-been made on the routed layout of RTL `6d5b942`. It passed LVS, routing,
-antennas, the power grid, static IR drop, power, equivalence of the final
-netlist with the synthesized one, and the bench on both netlists. It failed
-on setup and hold, slew and capacitance, clock slew, DRC (392 markers of one
-well rule at the two retry SRAMs), the clock-domain crossing of the
-register-port reset, the netlist structure list and the RTL-to-netlist
-comparison. The causes and the fixes that followed are in run `first routed
-layout`. The fixes are committed but have not yet been through a whole run:
-a scripted ECO stage on the routed database, a read-reply register without
-an enable (RTL commit `12c054f`), repair of slew and capacitance at global
-routing, clock nets split to the fanout limit, rows kept 4 um from the
-SRAMs, and the functional mode's case analysis of `test_mode`. The flow
-started again on `12c054f` reached global routing with no overflow, setup
-+0.246 ns and hold +0.121 ns on global-route parasitics (run `restart on
-12c054f`); its detailed routing had not finished. `make signoff` has not
-yet been run from end to end.
+The design is **not signed off**. The flow ran from a clean build folder
+to GDS on RTL `b9f8e5b` with the ECO stage, and `signoff run` was made in
+full on that layout (both modes, slow, typical and fast corners, IR drop fed
+at the assumed TopMetal2 crossings). It passed 22 checks, among them hold
+at every corner, LVS, static IR drop, equivalence, the RTL-to-netlist
+comparison, crossings, the structure list, the bench on both netlists,
+coverage and mutants. It failed setup (-0.797 ns on ten transmit CRC
+endpoints), slew and capacitance at the TX buffer's read port, clock slew at
+one flip-flop, antennas on two nets, and the routing check and DRC on
+minimum-area faults that the ECO's write order caused (9,763 in the
+routing check, 42,705 Metal2 markers in the deck). The well markers of the
+first routed layout are gone. Each miss stands in [signoff/pending](signoff/pending) with
+its cause. The fixes for the routing and antenna misses are committed
+(`0d7e43d`) and have not been through a run; the setup, slew and clock
+misses need placement and ECO work that run `whole run through the ECO`
+describes.
 
-The RTL is frozen at commit `12c054f`, the last change that the first whole
-run called for. A later RTL change names its reason: a report, a review or
-a failing test.
+The RTL was frozen at `12c054f` and changed once since, in `b9f8e5b`, for
+the RTL comparison report of the first whole run: the read-request
+register no longer stores the constant frame kind, and the IHP wrapper
+keeps the receive buffer's flag SRAM. A later RTL change names its reason:
+a report, a review or a failing test.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | -1.417 ns WNS, 202 endpoints (signoff, maximum RC) | `signoff`, run `first routed layout` | missed |
-| Hold, every corner | no violation | -0.461 ns at the slow corner on SRAM write inputs, 21 endpoints | same | missed |
-| Placed cells | about 32,000 | 49,251 after global-route repair | flow | over (see below) |
-| Starting utilization | 52% at 1.6:1 | 51.9%, core 2,148.5 x 1,345.7 um | floorplan check | met |
+| Core clock, setup | 140 MHz, slow corner | -0.797 ns WNS, 10 endpoints (sign-off, maximum RC) | `signoff` slack | missed |
+| Hold, every corner | no violation | met in both modes at every corner | `signoff` slack | met |
+| Placed cells | about 32,000 | 50,351 after the ECO | flow | over (see below) |
+| Starting utilization | 52% at 1.6:1 | 51.9%, core 2,149.9 x 1,345.7 um | floorplan check | met |
 | Global routing | no overflow | 0 | flow | met |
-| Detailed routing, antennas | clean | 0 violations, 0 antennas | `signoff` routing, antenna | met |
-| DRC and LVS | clean, no waiver | 392 DRC markers (NW.b1, at the two retry SRAMs); LVS clean | `signoff` drc, lvs | DRC missed, LVS met |
-| Static IR drop | 3% per rail | 0.20% VDD, 0.13% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.916 to 2.450 ns, 0.534 ns (slow); 0.901 to 1.106 ns, 0.206 ns (fast); 7,744 register and SRAM clock pins, extracted | `make clock-tree` | met |
+| Detailed routing, antennas | clean | router 0; sign-off routing check 9,763 minimum-area and 2 spacing faults; 2 nets over the antenna ratio | `signoff` routing, antenna | missed |
+| DRC and LVS | clean, no waiver | 42,705 Metal2 minimum-area markers (M2.d) and one Metal2 spacing marker (M2.b), from the same routing fault; no well marker; LVS clean | `signoff` drc, lvs | DRC missed, LVS met |
+| Static IR drop | 3% per rail | 0.14% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.906 to 2.637 ns, 0.731 ns (slow); 0.901 to 1.228 ns, 0.327 ns (fast); 7,807 register and SRAM clock pins, extracted | `make clock-tree` | skew missed at slow |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.90 (one-frame bursts on four VCs) | bench `workload` | missed |
 | Bench | every run passes | 19 of 19 on the RTL; the 12 sign-off runs on both netlists | `signoff` bench, gatesim | met |
 | Coverage | 90% of lines and branches | 98.6% and 98.0% | `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 on the RTL of `b9f8e5b` | `signoff` mutants, run `bench mutants and timeout counter` | met |
-| Scan | eight chains within 10%, shifted through | 979 and 980 flip-flops, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
-| sky130 reference | synthesizes, passes the bench | 31,065 cells, 12 macros; 18 of 18 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff` mutants | met |
+| Scan | eight chains within 10%, shifted through | 987 and 988 flip-flops, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
+| sky130 reference | synthesizes, passes the bench | 30,858 cells, 12 macros; 19 of 19 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
-Figures come from RTL commit `6d5b942` with the flow scripts of commit
-`596eceb` (layout, sign-off) and from the bench of commit `2a0fef2`, unless
-a row names another source.
+Figures come from the whole run on RTL commit `b9f8e5b` with the flow
+scripts of commit `e71a796` and the bench of commit `8c2c7e9` (sign-off
+figures in [runs/signoff.csv](runs/signoff.csv)), unless a row names
+another source.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures
 and causes:
 
-- Setup, hold, slew, capacitance and clock slew, as above.
+- Setup, slew, capacitance, clock slew, clock skew, antennas and routing,
+  as above.
 - The transmit frame rate of long write bursts is 41.5 cycles a frame. A
   burst's frames share one VC and the receiver holds one frame per VC, so
   each waits about nine cycles for its credit (specification,
   Throughput). Bursts of one frame on four VCs reach 33.9, limited by the
   ACK and FCT that each burst's write response costs.
-- The RTL-to-netlist comparison (`rtl`) leaves 393 RTL registers without a
-  partner, because synthesis recoded state machines and merged equal
-  registers (`m_axi_rready` and `m_axi_bready` are one flip-flop), and its
-  random runs then flag 3,614 registers. The bench passes on the same final
-  netlist. Synthesis that keeps register names is the next step.
 - The placed cell count is over the specification's 32,000 at the lowest
   accepted `READ_TRACKERS` (8). The locked planned size (`cells = 64000`)
   differs from the specification's figure.
@@ -86,7 +83,9 @@ and causes:
 Weaknesses found and not yet answered:
 
 - The receive buffer's flag SRAM is written but never read, because the
-  headers give each frame's layout. It is kept to the plan's memory map.
+  headers give each frame's layout. It is kept to the plan's memory map,
+  and its IHP wrapper marks it `keep`, so that the RTL's own netlist holds
+  it too.
 - The 256 quiet cycles after every entry to INIT held in the bench at 100,
   120 and 130 cycles of link delay each way. Bench run `case_restart_delay`
   restarts the block over 100 cycles each way, and the last old INIT or

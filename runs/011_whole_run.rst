@@ -97,7 +97,7 @@ Sign-off
 
    PASS  lock, design, size, placement, bench, equiv, parasitics, corners,
          coverage, grid, macros, constrained, gatesim, exceptions, sdc,
-         power, mutants, ir, lvs, structure, crossings, rtl
+         power, mutants, ir, lvs
    FAIL  slack        setup/func/slow -0.79714 ns, u_tx_engine.txb_data_q[15]
                       to u_tx_engine.crc[6]; 10 of 16,269 endpoints
    FAIL  electrical   slew u_txb_data_hi.u_macro/B_ADDR[3] 2.324 ns (at most
@@ -108,11 +108,14 @@ Sign-off
    FAIL  antenna      2 nets on Metal3, ratio 246.49 and 350.26 (at most 200)
    FAIL  routing      Min_Area 7,822 on Metal2, 1,328 on Metal3, 613 on
                       Metal4; Metal_Spacing 2 on Metal2
-   FAIL  drc          M2.d 42,705, M2.b 1
+   FAIL  drc          M2.d 42,705, M3.d 6,556, M4.d 2,541, M2.b 1
+   FAIL  goals        bench_tx_frame_cycles 41.54 (at most 33)
+   SIGNOFF FAIL: 19 passed; structure, crossings and rtl failed only on
+   their pending rows, which nothing failed under
 
 Hold now passes at every corner and in both modes. Structure, crossings
-and rtl pass, so their pending rows are removed. Static IR drop is within
-the 3% limit, and LVS is clean.
+and rtl pass, so their pending rows are removed. Static IR drop is 0.14% on
+each rail, power 101.1 mW, and LVS is clean.
 
 Own scripts on the same database: the scan shift of the final netlist
 passed (chains of 987 and 988 flip-flops, two lockup latches), as did the
@@ -148,8 +151,9 @@ Routing and antennas. The ECO wrote its database after extraction, which
 drops the router's minimum-area patches, and stopped its antenna rounds
 after two. Both are fixed in commit 0d7e43d.
 
-DRC. The kit's deck found 42,705 Metal2 minimum-area markers (M2.d) and
-one Metal2 spacing marker (M2.b), the same fault as the routing check's.
+DRC. The kit's deck found 51,802 minimum-area markers (M2.d 42,705, M3.d
+6,556, M4.d 2,541) and one Metal2 spacing marker (M2.b), the same fault as
+the routing check's.
 It found no well marker: the NW.b1 markers of the first routed layout,
 those at the row edge and those inside the retry SRAMs alike, are gone
 since rows keep 4 um from every SRAM.

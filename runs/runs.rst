@@ -107,8 +107,8 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - -0.435 after the ECO; -3.523 at sign-off
      - +0.057 after the ECO; met at sign-off
      - 0
-     - 0 (router); 9,765 (sign-off routing check, minimum area); 42,706
-       (DRC deck, M2.d and M2.b)
+     - 0 (router); 9,765 (sign-off routing check, minimum area); 51,803
+       (DRC deck, M2.d, M3.d, M4.d, M2.b)
      - 928,681
      - 50,351
 

@@ -21,15 +21,18 @@ interface leaves on the south edge.
 The design is **not signed off**. The flow ran from a clean build folder
 to GDS on RTL `b9f8e5b` with the ECO stage, and `signoff run` was made in
 full on that layout (both modes, slow, typical and fast corners, IR drop fed
-at the assumed TopMetal2 crossings). It passed 22 checks, among them hold
+at the assumed TopMetal2 crossings). Its verdict was SIGNOFF FAIL. It passed
+19 checks, and structure, crossings and rtl failed only on their pending rows,
+which nothing failed under any more and which are now removed. Met are hold
 at every corner, LVS, static IR drop, equivalence, the RTL-to-netlist
 comparison, crossings, the structure list, the bench on both netlists,
 coverage and mutants. It failed setup (-0.797 ns on ten transmit CRC
 endpoints), slew and capacitance at the TX buffer's read port, clock slew at
 one flip-flop, antennas on two nets, and the routing check and DRC on
 minimum-area faults that the ECO's write order caused (9,763 in the
-routing check, 42,705 Metal2 markers in the deck). The well markers of the
-first routed layout are gone. Each miss stands in [signoff/pending](signoff/pending) with
+routing check, 51,802 minimum-area markers on Metal2 to Metal4 in the
+deck), and the transmit frame-rate goal. The well markers of the first
+routed layout are gone. Each miss stands in [signoff/pending](signoff/pending) with
 its cause. The fixes for the routing and antenna misses are committed
 (`0d7e43d`) and have not been through a run; the setup, slew and clock
 misses need placement and ECO work that run `whole run through the ECO`
@@ -49,7 +52,7 @@ a report, a review or a failing test.
 | Starting utilization | 52% at 1.6:1 | 51.9%, core 2,149.9 x 1,345.7 um | floorplan check | met |
 | Global routing | no overflow | 0 | flow | met |
 | Detailed routing, antennas | clean | router 0; sign-off routing check 9,763 minimum-area and 2 spacing faults; 2 nets over the antenna ratio | `signoff` routing, antenna | missed |
-| DRC and LVS | clean, no waiver | 42,705 Metal2 minimum-area markers (M2.d) and one Metal2 spacing marker (M2.b), from the same routing fault; no well marker; LVS clean | `signoff` drc, lvs | DRC missed, LVS met |
+| DRC and LVS | clean, no waiver | 51,802 minimum-area markers (M2.d 42,705, M3.d 6,556, M4.d 2,541) and one Metal2 spacing marker (M2.b), from the same routing fault; no well marker; LVS clean | `signoff` drc, lvs | DRC missed, LVS met |
 | Static IR drop | 3% per rail | 0.14% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
 | Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.906 to 2.637 ns, 0.731 ns (slow); 0.901 to 1.228 ns, 0.327 ns (fast); 7,807 register and SRAM clock pins, extracted | `make clock-tree` | skew missed at slow |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |

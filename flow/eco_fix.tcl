@@ -1,0 +1,188 @@
+source $::env(SFB_ROOT)/flow/corners.tcl
+read_db $build/13_eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+source $platform/fastroute.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build/reports
+
+# Extracted parasitics with the capacitance scaled as sign-off reads each corner (maximum RC at
+# slow, minimum at fast), as in the ECO stage.
+proc extract {name} {
+  global build platform
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$name.spef
+  set file [open $build/$name.spef]
+  set text [read $file]
+  close $file
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set scaled $text
+    if {[regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+      error "eco_fix: no capacitance unit in $name.spef"
+    }
+    set file [open $build/$name.$corner.spef w]
+    puts -nonewline $file $scaled
+    close $file
+    read_spef -corner $corner $build/$name.$corner.spef
+  }
+}
+
+proc report {when} {
+  puts "eco_fix: $when"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# pins over a slew limit at the slow corner, from the checker's own list
+proc slow_pins {limit} {
+  set_max_transition $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+extract 14_eco_fix_before
+report "functional mode, extracted, before repair"
+
+# cells before repair, so that only new and resized cells move
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/14_eco_fix_before.$corner.spef
+}
+
+# SRAM input pins over 0.45 ns at slow, under the pins' limit of 0.595 (0.476 at typical), get a
+# drive-4 buffer beside the pin. Repair in the ECO stage estimated these nets from placement,
+# which misses the detour around the macros, and 32 pins came out over their limit, the worst
+# 0.96 ns at u_rob_lo's write clock.
+set sram_buffers 0
+foreach name [slow_pins 0.45] {
+  if {![string match *.u_macro/* $name]} continue
+  if {[catch {get_pins $name} pin] || $pin eq ""} {
+    error "eco_fix: no pin $name"
+  }
+  if {[get_property $pin direction] ne "input"} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set macro_bottom [[[$iterm getInst] getBBox] yMin]
+  incr sram_buffers
+  # with one load, insert_buffer names the buffer itself, so it is found as the pin's new driver
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -buffer_name sram_pin_buffer_$sram_buffers -net_name sram_pin_net_$sram_buffers
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects \
+    [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+  if {[dict exists $cells_before [$buffer getName]]} {
+    error "eco_fix: no new buffer at $name"
+  }
+  $buffer setLocation $x [expr {$macro_bottom - 8 * $dbu}]
+  $buffer setPlacementStatus PLACED
+}
+puts "eco_fix: $sram_buffers buffers at SRAM pins"
+
+# A drive-1 or drive-0 cell whose output slew is over 0.9 ns at slow gets a drive-8 buffer beside it
+# for all its loads. The worst path of the ECO stage ran through a nand3 (no larger size in the
+# kit) driving 125 fF at a slew of 1.7 ns, 1.46 ns of its 9.07 ns.
+set driver_buffers 0
+foreach name [slow_pins 0.9] {
+  if {[string first / $name] < 0} continue
+  if {[catch {get_pins $name} pin] || $pin eq ""} {
+    error "eco_fix: no pin $name"
+  }
+  if {[get_property $pin direction] ne "output"} continue
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {_[01]$} [get_property $cell ref_name]]} continue
+  set net [get_nets -of_objects $pin]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 0} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  incr driver_buffers
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $loads \
+    -buffer_name driver_buffer_$driver_buffers -net_name driver_buffer_net_$driver_buffers
+  set buffer [sta::sta_to_db_inst [get_cells -of_objects \
+    [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]]
+  if {[dict exists $cells_before [$buffer getName]]} {
+    error "eco_fix: no new buffer after $name"
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+puts "eco_fix: $driver_buffers buffers after weak drivers"
+set_max_transition 1.0 [current_design]
+report "functional mode, after the new buffers, estimated for changed nets"
+
+# remaining setup and hold on the extracted parasitics, with small margins
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
+read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
+repair_timing -hold -hold_margin 0.08 -verbose
+unset_case_analysis [get_ports test_mode]
+read_sdc $::env(FLOW_SDC)
+report "functional mode, estimated for changed nets, after repair"
+
+# Only new and resized cells move: the others are locked around legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+
+# Every signal net is routed again from fresh guides, as in the ECO stage. Routing only the
+# changed nets, and every net on an SRAM pin or a port (whose off-grid jogs detailed_route refuses
+# when read back, DRT-1010), rerouted all 2,073 nets' guides over the old wires and stood at
+# 246,728 violations at 60% of the first pass, against 8,400 at the end of a full first pass.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_connect
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/eco_fix_congestion.rpt
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set route_args [list -output_drc $build/reports/eco_fix_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set pass 1} {$pass <= 4} {incr pass} {
+  if {![check_antennas]} break
+  puts "eco_fix: antenna repair, pass $pass"
+  repair_antennas sg13g2_antennanp -ratio_margin 20
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build/reports/eco_fix_antenna.rpt
+global_connect
+
+# the database goes out before extraction, which drops the router's minimum-area patches
+write_db $build/14_eco_fix.odb
+
+extract 14_eco_fix_after
+report "functional mode, extracted, after repair"

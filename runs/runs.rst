@@ -111,6 +111,27 @@ before the clock tree have ideal clocks, so their hold is not judged.
        (DRC deck, M2.d, M3.d, M4.d, M2.b)
      - 928,681
      - 50,351
+   * - `reworked ECO`_
+     - b9f8e5b
+     - GDS after the ECO on sign-off's parasitics, whole sign-off
+     - -1.418 before the ECO, -0.338 after (extracted, maximum RC, as at
+       sign-off)
+     - -0.846
+     - +0.088; met at sign-off
+     - 0
+     - 0 (router, sign-off routing check and DRC deck)
+     - 936,352
+     - 50,751
+   * - `ECO fix stage`_
+     - b9f8e5b
+     - GDS after the ECO fix stage, whole sign-off
+     - +0.078 (extracted, maximum RC); met at sign-off
+     - 0
+     - -0.168 at the slow corner (sign-off)
+     - 0
+     - 0 (router, sign-off routing check and DRC deck)
+     - 939,300
+     - 50,900
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -124,6 +145,8 @@ reference`_.
 .. _first routed layout: 008_first_routed_layout.rst
 .. _restart on 12c054f: 008_first_routed_layout.rst
 .. _whole run through the ECO: 011_whole_run.rst
+.. _reworked ECO: 012_eco_repair.rst
+.. _ECO fix stage: 012_eco_repair.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
@@ -135,7 +158,7 @@ reference`_.
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
 .. _restart and link delay: 010_restart_delay.rst
 
-The routed layout of run `whole run through the ECO`_:
+The routed layout of run `ECO fix stage`_:
 
 .. image:: routed_small.png
 

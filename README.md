@@ -11,32 +11,35 @@ sky130 as a reference.
 ![Routed layout](runs/routed_small.png)
 
 The layout above is the routed design of RTL commit `b9f8e5b` after its
-ECO (run `whole run through the ECO` in [runs](runs/runs.rst)). Every SRAM
+ECO and ECO fix stages (flow commit `8cf77b9`, run `ECO repair on
+sign-off's parasitics` in [runs](runs/runs.rst)). Every SRAM
 faces south into a channel of its own: the receive side stands against the
 west edge, the transmit side against the east edge, and every wide
 interface leaves on the south edge.
 
 ## Status
 
-The design is **not signed off**. The flow ran from a clean build folder
-to GDS on RTL `b9f8e5b` with the ECO stage, and `signoff run` was made in
-full on that layout (both modes, slow, typical and fast corners, IR drop fed
-at the assumed TopMetal2 crossings). Its verdict was SIGNOFF FAIL. It passed
-19 checks, and structure, crossings and rtl failed only on their pending rows,
-which nothing failed under any more and which are now removed. Met are hold
-at every corner, LVS, static IR drop, equivalence, the RTL-to-netlist
-comparison, crossings, the structure list, the bench on both netlists,
-coverage and mutants. It failed setup (-0.797 ns on ten transmit CRC
-endpoints), slew and capacitance at the TX buffer's read port, clock slew at
-one flip-flop, antennas on two nets, and the routing check and DRC on
-minimum-area faults that the ECO's write order caused (9,763 in the
-routing check, 51,802 minimum-area markers on Metal2 to Metal4 in the
-deck), and the transmit frame-rate goal. The well markers of the first
-routed layout are gone. Each miss stands in [signoff/pending](signoff/pending) with
-its cause. The fixes for the routing and antenna misses are committed
-(`0d7e43d`) and have not been through a run; the setup, slew and clock
-misses need placement and ECO work that run `whole run through the ECO`
-describes.
+The design is **not signed off**. The flow ran to GDS on RTL `b9f8e5b`,
+and `signoff run --record` was made in full (both modes, slow, typical and
+fast corners, IR drop fed at the assumed TopMetal2 crossings) on two
+layouts, both from the detailed-routed database of the earlier whole run:
+
+- After the reworked ECO stage (flow commit `749c367`), which times on
+  sign-off's corner-scaled parasitics, the verdict was SIGNOFF FAIL only
+  because four pending rows had nothing left to fail under: antenna,
+  clocks, routing and DRC passed, and the clock-tree script met its skew
+  limit (0.560 ns at slow). Open were setup (-0.338 ns on five endpoints)
+  and slew at 32 SRAM input pins.
+- After the ECO fix stage added on top of it (flow commit `8cf77b9`),
+  setup passed at every corner and slew failed at 3 SRAM pins. Hold failed
+  at the slow corner by 0.168 ns on 13 endpoints, the write data of
+  `u_rob_lo`, because the stage put a buffer under that SRAM's write
+  clock, which also raised the clock-tree skew to 0.805 ns.
+  The verdict was SIGNOFF OPEN: everything that failed stands on the
+  pending list, and the 26 other checks passed, DRC, LVS, antenna, routing,
+  clocks and IR among them.
+
+Every miss stands in [signoff/pending](signoff/pending) with its cause.
 
 The RTL was frozen at `12c054f` and changed once since, in `b9f8e5b`, for
 the RTL comparison report of the first whole run: the read-request
@@ -46,15 +49,15 @@ a report, a review or a failing test.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | -0.797 ns WNS, 10 endpoints (sign-off, maximum RC) | `signoff` slack | missed |
-| Hold, every corner | no violation | met in both modes at every corner | `signoff` slack | met |
-| Placed cells | about 32,000 | 50,351 after the ECO | flow | over (see below) |
+| Core clock, setup | 140 MHz, slow corner | met at every corner, +0.078 ns WNS after the ECO fix stage (extracted, maximum RC); -0.338 ns on five endpoints after the ECO alone | `signoff` slack | met |
+| Hold, every corner | no violation | -0.168 ns at the slow corner on 13 endpoints (write data of `u_rob_lo`) after the ECO fix stage; met at typical and fast, and at every corner after the ECO alone | `signoff` slack | missed |
+| Placed cells | about 32,000 | 50,900 after the ECO fix stage, with the ten SRAMs, without fill, decap, diodes and taps | flow | over (see below) |
 | Starting utilization | 52% at 1.6:1 | 51.9%, core 2,149.9 x 1,345.7 um | floorplan check | met |
 | Global routing | no overflow | 0 | flow | met |
-| Detailed routing, antennas | clean | router 0; sign-off routing check 9,763 minimum-area and 2 spacing faults; 2 nets over the antenna ratio | `signoff` routing, antenna | missed |
-| DRC and LVS | clean, no waiver | 51,802 minimum-area markers (M2.d 42,705, M3.d 6,556, M4.d 2,541) and one Metal2 spacing marker (M2.b), from the same routing fault; no well marker; LVS clean | `signoff` drc, lvs | DRC missed, LVS met |
-| Static IR drop | 3% per rail | 0.14% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.906 to 2.637 ns, 0.731 ns (slow); 0.901 to 1.228 ns, 0.327 ns (fast); 7,807 register and SRAM clock pins, extracted | `make clock-tree` | skew missed at slow |
+| Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | `signoff` routing, antenna | met |
+| DRC and LVS | clean, no waiver | no marker in the DRC deck; LVS clean | `signoff` drc, lvs | met |
+| Static IR drop | 3% per rail | 0.17% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.076 to 2.882 ns, 0.805 ns (slow); 0.963 to 1.275 ns, 0.312 ns (fast), after the ECO fix stage; 0.560 ns and 0.374 ns after the ECO alone; 7,807 register and SRAM clock pins, extracted | `make clock-tree` | skew missed at slow |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.90 (one-frame bursts on four VCs) | bench `workload` | missed |
@@ -64,16 +67,18 @@ a report, a review or a failing test.
 | Scan | eight chains within 10%, shifted through | 987 and 988 flip-flops, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
 | sky130 reference | synthesizes, passes the bench | 30,858 cells, 12 macros; 19 of 19 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
-Figures come from the whole run on RTL commit `b9f8e5b` with the flow
-scripts of commit `e71a796` and the bench of commit `8c2c7e9` (sign-off
-figures in [runs/signoff.csv](runs/signoff.csv)), unless a row names
-another source.
+Figures come from the run on RTL commit `b9f8e5b` with the flow scripts of
+commit `8cf77b9` (run `ECO fix stage` in [runs](runs/runs.rst)) and the
+bench of commit `8c2c7e9` (sign-off figures in
+[runs/signoff.csv](runs/signoff.csv)), unless a row names another source.
+Stages up to detailed routing come from flow commit `e71a796`, whose
+scripts for those stages are unchanged since.
 
 Open items stand in [signoff/pending](signoff/pending) with their figures
 and causes:
 
-- Setup, slew, capacitance, clock slew, clock skew, antennas and routing,
-  as above.
+- Hold at the slow corner on `u_rob_lo`'s write data, slew at three SRAM
+  input pins and the clock-tree skew at slow, as above.
 - The transmit frame rate of long write bursts is 41.5 cycles a frame. A
   burst's frames share one VC and the receiver holds one frame per VC, so
   each waits about nine cycles for its credit (specification,
@@ -84,6 +89,12 @@ and causes:
   differs from the specification's figure.
 
 Weaknesses found and not yet answered:
+
+- Every ECO pass routes all nets again (about 45 minutes at eight
+  threads). Nets read back from a database keep the router's off-grid jogs
+  at ports and SRAM pins, which `detailed_route` refuses (DRT-1010), and
+  with those nets cleared as well, routing only the changed ones started
+  over the old wires (run `ECO fix stage` in [runs](runs/runs.rst)).
 
 - The receive buffer's flag SRAM is written but never read, because the
   headers give each frame's layout. It is kept to the plan's memory map,

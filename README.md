@@ -49,7 +49,7 @@ a report, a review or a failing test.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | met at every corner, +0.078 ns WNS after the ECO fix stage (extracted, maximum RC); -0.338 ns on five endpoints after the ECO alone | `signoff` slack | met |
+| Core clock, setup | 140 MHz, slow corner | met at every corner, +0.078 ns WNS at sign-off after the ECO fix stage; -0.338 ns on five endpoints after the ECO alone | `signoff` slack | met |
 | Hold, every corner | no violation | -0.168 ns at the slow corner on 13 endpoints (write data of `u_rob_lo`) after the ECO fix stage; met at typical and fast, and at every corner after the ECO alone | `signoff` slack | missed |
 | Placed cells | about 32,000 | 50,900 after the ECO fix stage, with the ten SRAMs, without fill, decap, diodes and taps | flow | over (see below) |
 | Starting utilization | 52% at 1.6:1 | 51.9%, core 2,149.9 x 1,345.7 um | floorplan check | met |

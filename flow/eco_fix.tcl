@@ -31,6 +31,54 @@ proc extract {name} {
   }
 }
 
+# The SPEF of the routed design without the nets that the stage changed, which keep their names
+# after a buffer splits them or a cell moves and would otherwise keep their old wires. Those nets
+# are costed from placement instead.
+proc read_spef_except {name nets} {
+  global build
+  set changed {}
+  foreach net $nets {
+    dict set changed $net 1
+  }
+  foreach corner {slow fast} {
+    set file [open $build/$name.$corner.spef]
+    set text [read $file]
+    close $file
+    set first [string first "\n*D_NET " $text]
+    if {$first < 0} {
+      error "eco_fix: no nets in $name.$corner.spef"
+    }
+    set header [string range $text 0 $first]
+    set skip {}
+    foreach line [split $header "\n"] {
+      if {[regexp {^(\*[0-9]+) (\S+)$} $line -> id net]} {
+        if {[dict exists $changed [string map {\\ {}} $net]]} {
+          dict set skip $id 1
+        }
+      }
+    }
+    set file [open $build/${name}_kept.$corner.spef w]
+    puts -nonewline $file $header
+    set start $first
+    while {$start >= 0} {
+      set next [string first "\n*D_NET " $text [expr {$start + 1}]]
+      set end [expr {$next < 0 ? [string length $text] - 1 : $next}]
+      set net_block [string range $text [expr {$start + 1}] $end]
+      regexp {^\*D_NET (\S+)} $net_block -> id
+      if {![dict exists $skip $id]} {
+        puts -nonewline $file $net_block
+      }
+      set start $next
+    }
+    close $file
+    if {[llength $nets] > 0 && [dict size $skip] == 0} {
+      error "eco_fix: no changed net found in $name.$corner.spef"
+    }
+    read_spef -corner $corner $build/${name}_kept.$corner.spef
+  }
+  return [dict size $skip]
+}
+
 proc report {when} {
   puts "eco_fix: $when"
   report_worst_slack -max -digits 3
@@ -69,12 +117,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build/14_eco_fix_before.$corner.spef
 }
 
-# SRAM input pins over 0.45 ns at slow, under the pins' limit of 0.595 (0.476 at typical), get a
-# drive-4 buffer beside the pin. Repair in the ECO stage estimated these nets from placement,
-# which misses the detour around the macros, and 32 pins came out over their limit, the worst
-# 0.96 ns at u_rob_lo's write clock.
+# SRAM input pins over 0.25 ns at slow, under the pins' limit of 0.595 (0.476 at typical), get a
+# drive-4 buffer beside the pin. Repair in the ECO stage estimated these nets from placement, which
+# misses the detour around the macros, and 32 pins came out over their limit. The routing of this
+# stage doubles some of them again: three pins at 0.34 to 0.43 ns came out at 0.69 to 0.73 ns.
+# An SRAM clock pin gets its clock gate moved under it instead: a buffer there made u_rob_lo's
+# write clock the latest pin of the tree (2.882 ns at slow) and broke hold on its write data by
+# 0.168 ns.
 set sram_buffers 0
-foreach name [slow_pins 0.45] {
+set moved_gates {}
+foreach name [slow_pins 0.25] {
   if {![string match *.u_macro/* $name]} continue
   if {[catch {get_pins $name} pin] || $pin eq ""} {
     error "eco_fix: no pin $name"
@@ -83,6 +135,19 @@ foreach name [slow_pins 0.45] {
   set iterm [sta::sta_to_db_pin $pin]
   lassign [$iterm getAvgXY] found x y
   set macro_bottom [[[$iterm getInst] getBBox] yMin]
+  if {[string match *_CLK $name]} {
+    set gate [sta::sta_to_db_inst [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+    if {![string match *lgcp* [[$gate getMaster] getName]]} {
+      puts "eco_fix: $name is not driven by a clock gate, left as it is"
+      continue
+    }
+    $gate setLocation $x [expr {$macro_bottom - 8 * $dbu}]
+    $gate setPlacementStatus PLACED
+    lappend moved_gates [$gate getName]
+    puts "eco_fix: clock gate [$gate getName] moved under $name"
+    continue
+  }
   incr sram_buffers
   # with one load, insert_buffer names the buffer itself, so it is found as the pin's new driver
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
@@ -126,15 +191,28 @@ foreach name [slow_pins 0.9] {
   $buffer setPlacementStatus PLACED
 }
 puts "eco_fix: $driver_buffers buffers after weak drivers"
+
+# nets of new and moved cells
+set changed_nets {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]] && [$inst getName] ni $moved_gates} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend changed_nets [string map {\\ {}} [$net getName]]
+  }
+}
+estimate_parasitics -placement
+puts "eco_fix: [read_spef_except 14_eco_fix_before [lsort -unique $changed_nets]] changed nets estimated from placement"
 set_max_transition 1.0 [current_design]
-report "functional mode, after the new buffers, estimated for changed nets"
+report "functional mode, after the new buffers and moves, estimated for changed nets"
 
 # remaining setup and hold on the extracted parasitics, with small margins
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
-repair_timing -hold -hold_margin 0.08 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(FLOW_SDC)
 report "functional mode, estimated for changed nets, after repair"
@@ -145,6 +223,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
   if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {$name in $moved_gates} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

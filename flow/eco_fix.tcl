@@ -126,6 +126,7 @@ foreach corner {slow fast} {
 # 0.168 ns.
 set sram_buffers 0
 set moved_gates {}
+set gate_pins {}
 foreach name [slow_pins 0.25] {
   if {![string match *.u_macro/* $name]} continue
   if {[catch {get_pins $name} pin] || $pin eq ""} {
@@ -145,6 +146,7 @@ foreach name [slow_pins 0.25] {
     $gate setLocation $x [expr {$macro_bottom - 8 * $dbu}]
     $gate setPlacementStatus PLACED
     lappend moved_gates [$gate getName]
+    dict set gate_pins [$gate getName] $name
     puts "eco_fix: clock gate [$gate getName] moved under $name"
     continue
   }
@@ -192,18 +194,85 @@ foreach name [slow_pins 0.9] {
 }
 puts "eco_fix: $driver_buffers buffers after weak drivers"
 
-# nets of new and moved cells
-set changed_nets {}
-foreach inst [$block getInsts] {
-  if {[dict exists $cells_before [$inst getName]] && [$inst getName] ni $moved_gates} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    lappend changed_nets [string map {\\ {}} [$net getName]]
+# nets of new and moved cells, costed from placement
+proc estimate_changed {} {
+  global block cells_before moved_gates
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]] && [$inst getName] ni $moved_gates} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend nets [string map {\\ {}} [$net getName]]
+    }
+  }
+  estimate_parasitics -placement
+  return [read_spef_except 14_eco_fix_before [lsort -unique $nets]]
+}
+puts "eco_fix: [estimate_changed] changed nets estimated from placement"
+
+# A moved gate drops the long wire behind it from its SRAM clock pin, about 0.4 ns at slow, which
+# puts the pin ahead of every register. Drive-2 buffers on the clock input of the pin's gate,
+# beside it, bring every SRAM clock pin to the registers' earliest arrival, one a round until
+# none is short.
+set register_early ""
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match *.u_macro/* $name]} {
+    set net [get_nets -of_objects $pin]
+    set gate ""
+    for {set depth 0} {$depth < 4 && $gate eq ""} {incr depth} {
+      set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+      if {[string match *lgcp* [get_property $driver ref_name]]} {
+        set gate [get_full_name $driver]
+      } else {
+        set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+      }
+    }
+    if {$gate eq ""} {
+      error "eco_fix: no clock gate above $name"
+    }
+    dict set gate_pins $gate $name
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$register_early eq "" || $arrival < $register_early} {
+    set register_early $arrival
   }
 }
-estimate_parasitics -placement
-puts "eco_fix: [read_spef_except 14_eco_fix_before [lsort -unique $changed_nets]] changed nets estimated from placement"
+puts [format "eco_fix: earliest register clock pin of clk at %.3f ns" $register_early]
+set gate_delays 0
+for {set round 1} {1} {incr round} {
+  set short {}
+  dict for {gate_name name} $gate_pins {
+    set arrival [get_property [get_pins $name] arrival_max_rise]
+    puts [format "eco_fix: round %d, %s at %.3f ns" $round $name $arrival]
+    if {$arrival < $register_early} {
+      lappend short $gate_name
+    }
+  }
+  if {[llength $short] == 0} break
+  if {$round > 8} {
+    error "eco_fix: SRAM clock pins still ahead of the registers after $gate_delays buffers"
+  }
+  foreach gate_name $short {
+    incr gate_delays
+    set gate [$block findInst $gate_name]
+    set clock_pin [get_pins -of_objects [get_cells $gate_name] -filter "lib_pin_name == CLK"]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $clock_pin] \
+      -load_pins [list $clock_pin] -buffer_name gate_delay_$gate_delays -net_name gate_delay_net_$gate_delays
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects \
+      [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]]
+    if {[dict exists $cells_before [$buffer getName]] || [$buffer getName] eq $gate_name} {
+      error "eco_fix: no new buffer before $gate_name"
+    }
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_changed
+}
+puts "eco_fix: $gate_delays buffers before moved clock gates"
+
 set_max_transition 1.0 [current_design]
 report "functional mode, after the new buffers and moves, estimated for changed nets"
 

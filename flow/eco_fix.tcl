@@ -213,8 +213,10 @@ puts "eco_fix: [estimate_changed] changed nets estimated from placement"
 
 # A moved gate drops the long wire behind it from its SRAM clock pin, about 0.4 ns at slow, which
 # puts the pin ahead of every register. Drive-2 buffers on the clock input of the pin's gate,
-# beside it, bring every SRAM clock pin to the registers' earliest arrival, one a round until
-# none is short.
+# beside it, bring every SRAM clock pin to within 0.08 ns of the registers' earliest arrival, one a
+# round. Pins already there keep their clock: a buffer before u_rxb_data_hi's write clock gate,
+# 7 ps short of the registers, put the pin at 2.430 ns after routing (2.182 ns before) and broke
+# hold on its write data by 0.106 ns.
 set register_early ""
 foreach pin [all_registers -clock clk -clock_pins] {
   set name [get_full_name $pin]
@@ -247,7 +249,7 @@ for {set round 1} {1} {incr round} {
   dict for {gate_name name} $gate_pins {
     set arrival [get_property [get_pins $name] arrival_max_rise]
     puts [format "eco_fix: round %d, %s at %.3f ns" $round $name $arrival]
-    if {$arrival < $register_early} {
+    if {$arrival < $register_early - 0.08} {
       lappend short $gate_name
     }
   }
@@ -271,7 +273,7 @@ for {set round 1} {1} {incr round} {
   }
   estimate_changed
 }
-puts "eco_fix: $gate_delays buffers before moved clock gates"
+puts "eco_fix: $gate_delays buffers before SRAM clock gates"
 
 set_max_transition 1.0 [current_design]
 report "functional mode, after the new buffers and moves, estimated for changed nets"
@@ -279,9 +281,9 @@ report "functional mode, after the new buffers and moves, estimated for changed 
 # remaining setup and hold on the extracted parasitics, with small margins
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.15 -verbose
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(FLOW_SDC)
 report "functional mode, estimated for changed nets, after repair"

@@ -164,11 +164,14 @@ foreach name [slow_pins 0.25] {
 }
 puts "eco_fix: $sram_buffers buffers at SRAM pins"
 
-# A drive-1 or drive-0 cell whose output slew is over 0.9 ns at slow gets a drive-8 buffer beside it
-# for all its loads. The worst path of the ECO stage ran through a nand3 (no larger size in the
-# kit) driving 125 fF at a slew of 1.7 ns, 1.46 ns of its 9.07 ns.
+# A drive-1 or drive-0 cell whose output slew is over 0.75 ns at slow gets a drive-8 buffer beside
+# it for all its loads. The worst path of the ECO stage ran through a nand3 (no larger size in the
+# kit) driving 125 fF at a slew of 1.7 ns, 1.46 ns of its 9.07 ns. Routing again lengthens some of
+# these nets: u_tx_engine.link_run's output went from 0.855 to 1.22 ns and missed setup by
+# 0.051 ns, and a read data register of the receive buffer from 0.799 ns to 318 fF, over its
+# capacitance limit.
 set driver_buffers 0
-foreach name [slow_pins 0.9] {
+foreach name [slow_pins 0.75] {
   if {[string first / $name] < 0} continue
   if {[catch {get_pins $name} pin] || $pin eq ""} {
     error "eco_fix: no pin $name"

@@ -132,6 +132,38 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - 0 (router, sign-off routing check and DRC deck)
      - 939,300
      - 50,900
+   * - `SRAM clock gates under their pins`_, first run
+     - b9f8e5b
+     - ECO fix stage (flow aded9c4), sign-off of slack, electrical and
+       clocks
+     - +0.076 (sign-off)
+     - 0
+     - -0.106 at slow, -0.0004 at fast (sign-off)
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+   * - `SRAM clock gates under their pins`_, second run
+     - b9f8e5b
+     - GDS after the ECO fix stage (flow b4ca2eb), whole sign-off
+     - -0.051 (sign-off)
+     - -0.110
+     - +0.073; met at every corner (sign-off)
+     - 0
+     - 0 (router, sign-off routing check and DRC deck)
+     - 950,756
+     - 52,005
+   * - `SRAM clock gates under their pins`_, third run
+     - b9f8e5b
+     - ECO fix stage (flow 8914f8b), sign-off of slack, electrical and
+       clocks
+     - +0.127 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 0
+     - 0 (router)
+     - not measured
+     - not measured
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -147,6 +179,7 @@ reference`_.
 .. _whole run through the ECO: 011_whole_run.rst
 .. _reworked ECO: 012_eco_repair.rst
 .. _ECO fix stage: 012_eco_repair.rst
+.. _SRAM clock gates under their pins: 013_clock_gates.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
@@ -158,7 +191,8 @@ reference`_.
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
 .. _restart and link delay: 010_restart_delay.rst
 
-The routed layout of run `ECO fix stage`_:
+The routed layout of the second run of `SRAM clock gates under their
+pins`_:
 
 .. image:: routed_small.png
 

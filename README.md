@@ -11,8 +11,8 @@ sky130 as a reference.
 ![Routed layout](runs/routed_small.png)
 
 The layout above is the routed design of RTL commit `b9f8e5b` after its
-ECO and ECO fix stages (flow commit `8cf77b9`, run `ECO repair on
-sign-off's parasitics` in [runs](runs/runs.rst)). Every SRAM
+ECO and ECO fix stages (flow commit `b4ca2eb`, second run of `SRAM clock
+gates under their pins` in [runs](runs/runs.rst)). Every SRAM
 faces south into a channel of its own: the receive side stands against the
 west edge, the transmit side against the east edge, and every wide
 interface leaves on the south edge.
@@ -21,23 +21,34 @@ interface leaves on the south edge.
 
 The design is **not signed off**. The flow ran to GDS on RTL `b9f8e5b`,
 and `signoff run --record` was made in full (both modes, slow, typical and
-fast corners, IR drop fed at the assumed TopMetal2 crossings) on two
-layouts, both from the detailed-routed database of the earlier whole run:
+fast corners, IR drop fed at the assumed TopMetal2 crossings) on three
+layouts, all from the detailed-routed database of the earlier whole run:
 
-- After the reworked ECO stage (flow commit `749c367`), which times on
-  sign-off's corner-scaled parasitics, the verdict was SIGNOFF FAIL only
-  because four pending rows had nothing left to fail under: antenna,
-  clocks, routing and DRC passed, and the clock-tree script met its skew
-  limit (0.560 ns at slow). Open were setup (-0.338 ns on five endpoints)
-  and slew at 32 SRAM input pins.
+- After the reworked ECO stage (flow commit `749c367`), setup failed by
+  0.338 ns on five endpoints and slew at 32 SRAM input pins.
 - After the ECO fix stage added on top of it (flow commit `8cf77b9`),
-  setup passed at every corner and slew failed at 3 SRAM pins. Hold failed
-  at the slow corner by 0.168 ns on 13 endpoints, the write data of
-  `u_rob_lo`, because the stage put a buffer under that SRAM's write
-  clock, which also raised the clock-tree skew to 0.805 ns.
-  The verdict was SIGNOFF OPEN: everything that failed stands on the
-  pending list, and the 26 other checks passed, DRC, LVS, antenna, routing,
-  clocks and IR among them.
+  setup passed, but hold failed at slow by 0.168 ns on `u_rob_lo`'s write
+  data, behind a buffer that the stage put under that SRAM's write clock,
+  and slew at 3 SRAM pins.
+- With the ECO fix stage reworked (flow commit `b4ca2eb`): the clock gate
+  of a slow SRAM clock pin moves under the pin, SRAM pins are buffered
+  from 0.25 ns, and buffers before the gates bring every SRAM clock pin to
+  within 0.08 ns of the earliest register. Hold passed at every corner, no SRAM pin is
+  over its slew limit, and the clock-tree script read 0.526 ns of skew at
+  slow. Setup failed at slow by 0.051 ns on three endpoints, and one
+  flip-flop output was over its capacitance limit (317.8 fF against 300),
+  both behind drive-1 flip-flops whose nets the stage's new routing
+  lengthened. The verdict was SIGNOFF OPEN: everything that failed stood
+  on the pending list, and the 26 other checks passed, DRC, LVS, antenna,
+  routing, clocks and IR among them.
+
+The stage at the head of the repository (flow commit `8914f8b`) also
+buffers weak drivers from 0.75 ns instead of 0.9 ns. On its layout only
+the slack, electrical and clocks checks of `signoff run` and the
+clock-tree script were run: setup and hold passed at every corner
+(+0.127 ns and +0.043 ns), the clock-tree skew was 0.552 ns at slow, and
+one more drive-1 flip-flop output was over its capacitance limit
+(309.1 fF against 300). Its whole sign-off has not been run.
 
 Every miss stands in [signoff/pending](signoff/pending) with its cause.
 
@@ -49,15 +60,16 @@ a report, a review or a failing test.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | met at every corner, +0.078 ns WNS at sign-off after the ECO fix stage; -0.338 ns on five endpoints after the ECO alone | `signoff` slack | met |
-| Hold, every corner | no violation | -0.168 ns at the slow corner on 13 endpoints (write data of `u_rob_lo`) after the ECO fix stage; met at typical and fast, and at every corner after the ECO alone | `signoff` slack | missed |
-| Placed cells | about 32,000 | 50,900 after the ECO fix stage, with the ten SRAMs, without fill, decap, diodes and taps | flow | over (see below) |
+| Core clock, setup | 140 MHz, slow corner | -0.051 ns on three endpoints at slow (whole sign-off, flow `b4ca2eb`); met at every corner, +0.127 ns (flow `8914f8b`, slack check only) | `signoff` slack | met on the head's layout, whole run open |
+| Hold, every corner | no violation | met at every corner, +0.073 ns (flow `b4ca2eb`) and +0.043 ns (flow `8914f8b`) | `signoff` slack | met |
+| Slew, capacitance, fanout | the kit's limits | one flip-flop output over its capacitance limit at slow: 317.8 fF (flow `b4ca2eb`), 309.1 fF (flow `8914f8b`), against 300; slew and fanout met | `signoff` electrical | missed |
+| Placed cells | about 32,000 | 52,005 after the ECO fix stage (flow `b4ca2eb`), with the ten SRAMs, without fill, decap, diodes and taps | flow | over (see below) |
 | Starting utilization | 52% at 1.6:1 | 51.9%, core 2,149.9 x 1,345.7 um | floorplan check | met |
 | Global routing | no overflow | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | `signoff` routing, antenna | met |
 | DRC and LVS | clean, no waiver | no marker in the DRC deck; LVS clean | `signoff` drc, lvs | met |
 | Static IR drop | 3% per rail | 0.17% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.076 to 2.882 ns, 0.805 ns (slow); 0.963 to 1.275 ns, 0.312 ns (fast), after the ECO fix stage; 0.560 ns and 0.374 ns after the ECO alone; 7,807 register and SRAM clock pins, extracted | `make clock-tree` | skew missed at slow |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.136 to 2.662 ns, 0.526 ns (slow); 0.986 to 1.289 ns, 0.303 ns (fast), flow `b4ca2eb`; 0.552 ns and 0.304 ns, flow `8914f8b`; 7,807 register and SRAM clock pins, extracted | `make clock-tree` | met |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.90 (one-frame bursts on four VCs) | bench `workload` | missed |
@@ -68,7 +80,8 @@ a report, a review or a failing test.
 | sky130 reference | synthesizes, passes the bench | 30,858 cells, 12 macros; 19 of 19 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
 Figures come from the run on RTL commit `b9f8e5b` with the flow scripts of
-commit `8cf77b9` (run `ECO fix stage` in [runs](runs/runs.rst)) and the
+commit `b4ca2eb` (second run of `SRAM clock gates under their pins` in
+[runs](runs/runs.rst)) and the
 bench of commit `8c2c7e9` (sign-off figures in
 [runs/signoff.csv](runs/signoff.csv)), unless a row names another source.
 Stages up to detailed routing come from flow commit `e71a796`, whose
@@ -77,8 +90,10 @@ scripts for those stages are unchanged since.
 Open items stand in [signoff/pending](signoff/pending) with their figures
 and causes:
 
-- Hold at the slow corner on `u_rob_lo`'s write data, slew at three SRAM
-  input pins and the clock-tree skew at slow, as above.
+- One drive-1 flip-flop output over its capacitance limit, and on the
+  whole run of flow `b4ca2eb` setup at slow, as above. Each ECO fix pass
+  routes every net again, and each has lengthened a few nets of drive-1
+  flip-flops that were under its thresholds before routing.
 - The transmit frame rate of long write bursts is 41.5 cycles a frame. A
   burst's frames share one VC and the receiver holds one frame per VC, so
   each waits about nine cycles for its credit (specification,

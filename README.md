@@ -33,9 +33,9 @@ layouts, all from the detailed-routed database of the earlier whole run:
 - With the ECO fix stage reworked (flow commit `b4ca2eb`): the clock gate
   of a slow SRAM clock pin moves under the pin, SRAM pins are buffered
   from 0.25 ns, and buffers before the gates bring every SRAM clock pin to
-  within 0.08 ns of the earliest register. Hold passed at every corner, no SRAM pin is
-  over its slew limit, and the clock-tree script read 0.526 ns of skew at
-  slow. Setup failed at slow by 0.051 ns on three endpoints, and one
+  within 0.08 ns of the earliest register. Hold passed at every corner,
+  no SRAM pin is over its slew limit, and the clock-tree script read
+  0.526 ns of skew at slow. Setup failed at slow by 0.051 ns on three endpoints, and one
   flip-flop output was over its capacitance limit (317.8 fF against 300),
   both behind drive-1 flip-flops whose nets the stage's new routing
   lengthened. The verdict was SIGNOFF OPEN: everything that failed stood

@@ -103,6 +103,23 @@ proc slow_pins {limit} {
   return $pins
 }
 
+# Pins over a capacitance limit at slow, from the checker's own list. The design's limit is lifted
+# again afterwards, and the library's limits stay in force since the lower limit counts.
+proc heavy_pins {limit} {
+  set_max_capacitance $limit [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set_max_capacitance 10 [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
 extract 14_eco_fix_before
 report "functional mode, extracted, before repair"
 
@@ -168,10 +185,12 @@ puts "eco_fix: $sram_buffers buffers at SRAM pins"
 # it for all its loads. The worst path of the ECO stage ran through a nand3 (no larger size in the
 # kit) driving 125 fF at a slew of 1.7 ns, 1.46 ns of its 9.07 ns. Routing again lengthens some of
 # these nets: u_tx_engine.link_run's output went from 0.855 to 1.22 ns and missed setup by
-# 0.051 ns, and a read data register of the receive buffer from 0.799 ns to 318 fF, over its
-# capacitance limit.
+# 0.051 ns.
+# Such a cell with more than 90 fF at slow gets one too. Nets that go round an SRAM take either
+# end of it, and routing again can change the end: u_rx_engine.rxb_wr_data[45] went from 697 to
+# 1,495 um of wire (95 to 270 fF before scaling) and broke the 300 fF limit at sign-off.
 set driver_buffers 0
-foreach name [slow_pins 0.75] {
+foreach name [lsort -unique [concat [slow_pins 0.75] [heavy_pins 0.09]]] {
   if {[string first / $name] < 0} continue
   if {[catch {get_pins $name} pin] || $pin eq ""} {
     error "eco_fix: no pin $name"

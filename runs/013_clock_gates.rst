@@ -155,8 +155,8 @@ Third run (flow commit 8914f8b)
 A drive-1 or drive-0 cell now gets its drive-8 buffer from 0.75 ns at slow
 (221 cells, against 83 from 0.9 ns). The stage was run from this script
 with eight threads in a build folder of its own, and ``signoff run --only
-slack,electrical,clocks`` was run on its database. The whole sign-off of
-this layout was not run.
+slack,electrical,clocks`` was run on its database, and later the whole
+sign-off on its GDS.
 
 .. code-block:: text
 
@@ -175,5 +175,15 @@ flip-flop, this time a write data register of the receive buffer, came out
 over its capacitance limit after the new routing. Every pass so far has
 lengthened a few nets of drive-1 flip-flops that were under the stage's
 threshold, so a pass that starts from extracted slews cannot promise the
-result of its own routing. Capacitance is not yet one of the stage's
+result of its own routing. Capacitance was not yet one of the stage's
 criteria.
+
+The whole sign-off (``signoff run --record``) gave SIGNOFF OPEN with 27
+checks passed, the same capacitance as the only electrical miss, and the
+transmit frame-rate goal. The DRC deck found no marker and took 7,059 s.
+The layout has 52,137 placed cells and 954,030 um2 of cell area.
+
+.. code-block:: text
+
+   SIGNOFF OPEN sfb_bridge (not signed off): 27 passed; open: electrical,
+     goals

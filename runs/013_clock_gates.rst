@@ -1,8 +1,8 @@
 SRAM clock gates under their pins
 =================================
 
-Both runs start from the ECO database of run `reworked ECO` (RTL commit
-b9f8e5b) and change only the ECO fix stage, ``flow/eco_fix.tcl``. The
+Every run starts from the ECO database of run `reworked ECO` (RTL commit
+b9f8e5b) and changes only the ECO fix stage, ``flow/eco_fix.tcl``. The
 previous version of that stage (flow commit 8cf77b9) left hold at the slow
 corner 0.168 ns short on ``u_rob_lo``'s write data and three SRAM pins over
 their slew limit.
@@ -187,3 +187,86 @@ The layout has 52,137 placed cells and 954,030 um2 of cell area.
 
    SIGNOFF OPEN sfb_bridge (not signed off): 27 passed; open: electrical,
      goals
+
+Fourth run (flow commit 589611a)
+--------------------------------
+
+The net of ``u_rx_engine.rxb_wr_data[45]`` joins a register south of
+``u_rxb_data_lo`` to a hold buffer in the channel above that SRAM, under
+``u_rxb_data_hi``. An SRAM blocks Metal1 to Metal4, and Metal5 runs
+horizontally, so the net must go round one end of the SRAM. Before the
+stage it went round the west end, between the core edge and the die
+edge, with 697 um of wire (95 fF before scaling). The stage's routing
+took it round the east end with 1,495 um (270 fF). Three write data
+registers of the transmit buffer, whose nets cross ``u_rtb_lo``, grew the
+same way, from about 95 fF to 171 to 231 fF.
+
+A drive-1 or drive-0 cell whose output carries more than 90 fF at slow,
+from the extracted design before the stage, now gets a drive-8 buffer as
+well. The worst growth seen, 2.85 times, would take 90 fF at slow (about
+80 fF before scaling) to about 255 fF. With the 0.75 ns slew criterion,
+458 cells got a buffer, against 221. The estimate before routing read
++0.127 ns setup and +0.150 ns hold, and hold repair added 93 buffers.
+Routing ended with 0 violations, and two antenna rounds took 68 nets to 3
+and then 0.
+
+.. code-block:: text
+
+   eco_fix: functional mode, extracted, after repair
+   worst slack max 0.152
+   worst slack min 0.029
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   clock_tree: slow clk 7807 pins (18 memory), insertion 2.080 to 2.659 ns, skew 0.579 ns
+   clock_tree: fast clk 7807 pins (18 memory), insertion 0.953 to 1.259 ns, skew 0.306 ns
+
+The whole sign-off of this layout gave SIGNOFF OPEN with 28 checks passed
+and only the transmit frame-rate goal open. The pending row of the
+capacitance miss was taken out before the run, since the electrical check
+fails a row under which nothing fails. The worst hold path is
+``u_read_reply.rob_rd_en`` to ``u_rob_hi.u_macro/B_REN``, +0.029 ns at
+slow and +0.049 ns at fast. The DRC deck found no marker and took
+7,419 s. The layout has 52,364 placed cells and 959,662 um2 of cell area,
+IR drop is 0.17% on VDD and 0.14% on VSS, and power on the workload is
+102.1 mW.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  drc          3 of 3 items passed, 7419 s
+   fail bench_tx_frame_cycles: 41.54 (at most 33)
+   SIGNOFF OPEN sfb_bridge (not signed off): 28 passed; open: goals
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - Flow 8914f8b
+     - Flow 589611a
+   * - Setup WNS (ns)
+     - +0.127
+     - +0.152
+   * - Hold WNS (ns)
+     - +0.043
+     - +0.029
+   * - Weak drivers buffered
+     - 221
+     - 458
+   * - Capacitance
+     - 309.1 fF against 300 at one pin
+     - met
+   * - Clock-tree skew of clk (own script)
+     - 0.552 ns
+     - 0.579 ns
+   * - Placed cells
+     - 52,137
+     - 52,364
+   * - Sign-off
+     - whole, open: electrical, goals
+     - whole, open: goals
+
+Nothing in the stage keeps the registers that feed an SRAM on that SRAM's
+side, so a later pass can meet another net that goes round a macro. The
+rule of 90 fF rests on the growth seen in this one pass.

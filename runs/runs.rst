@@ -155,15 +155,24 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - 52,005
    * - `SRAM clock gates under their pins`_, third run
      - b9f8e5b
-     - ECO fix stage (flow 8914f8b), sign-off of slack, electrical and
-       clocks
+     - GDS after the ECO fix stage (flow 8914f8b), whole sign-off
      - +0.127 (sign-off)
      - 0
-     - +0.043 (sign-off)
+     - +0.043; met at every corner (sign-off)
      - 0
-     - 0 (router)
-     - not measured
-     - not measured
+     - 0 (router, sign-off routing check and DRC deck)
+     - 954,030
+     - 52,137
+   * - `SRAM clock gates under their pins`_, fourth run
+     - b9f8e5b
+     - GDS after the ECO fix stage (flow 589611a), whole sign-off
+     - +0.152 (sign-off)
+     - 0
+     - +0.029; met at every corner (sign-off)
+     - 0
+     - 0 (router, sign-off routing check and DRC deck)
+     - 959,662
+     - 52,364
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -191,7 +200,7 @@ reference`_.
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
 .. _restart and link delay: 010_restart_delay.rst
 
-The routed layout of the second run of `SRAM clock gates under their
+The routed layout of the fourth run of `SRAM clock gates under their
 pins`_:
 
 .. image:: routed_small.png

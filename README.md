@@ -11,7 +11,7 @@ sky130 as a reference.
 ![Routed layout](runs/routed_small.png)
 
 The layout above is the routed design of RTL commit `b9f8e5b` after its
-ECO and ECO fix stages (flow commit `b4ca2eb`, second run of `SRAM clock
+ECO and ECO fix stages (flow commit `589611a`, fourth run of `SRAM clock
 gates under their pins` in [runs](runs/runs.rst)). Every SRAM
 faces south into a channel of its own: the receive side stands against the
 west edge, the transmit side against the east edge, and every wide
@@ -21,7 +21,7 @@ interface leaves on the south edge.
 
 The design is **not signed off**. The flow ran to GDS on RTL `b9f8e5b`,
 and `signoff run --record` was made in full (both modes, slow, typical and
-fast corners, IR drop fed at the assumed TopMetal2 crossings) on three
+fast corners, IR drop fed at the assumed TopMetal2 crossings) on five
 layouts, all from the detailed-routed database of the earlier whole run:
 
 - After the reworked ECO stage (flow commit `749c367`), setup failed by
@@ -34,21 +34,19 @@ layouts, all from the detailed-routed database of the earlier whole run:
   of a slow SRAM clock pin moves under the pin, SRAM pins are buffered
   from 0.25 ns, and buffers before the gates bring every SRAM clock pin to
   within 0.08 ns of the earliest register. Hold passed at every corner,
-  no SRAM pin is over its slew limit, and the clock-tree script read
-  0.526 ns of skew at slow. Setup failed at slow by 0.051 ns on three endpoints, and one
+  but setup failed at slow by 0.051 ns on three endpoints, and one
   flip-flop output was over its capacitance limit (317.8 fF against 300),
   both behind drive-1 flip-flops whose nets the stage's new routing
-  lengthened. The verdict was SIGNOFF OPEN: everything that failed stood
-  on the pending list, and the 26 other checks passed, DRC, LVS, antenna,
-  routing, clocks and IR among them.
-
-The stage at the head of the repository (flow commit `8914f8b`) also
-buffers weak drivers from 0.75 ns instead of 0.9 ns. On its layout only
-the slack, electrical and clocks checks of `signoff run` and the
-clock-tree script were run: setup and hold passed at every corner
-(+0.127 ns and +0.043 ns), the clock-tree skew was 0.552 ns at slow, and
-one more drive-1 flip-flop output was over its capacitance limit
-(309.1 fF against 300). Its whole sign-off has not been run.
+  lengthened.
+- With weak drivers buffered from 0.75 ns instead of 0.9 ns (flow commit
+  `8914f8b`), setup and hold passed, and another drive-1 flip-flop output
+  was over its capacitance limit (309.1 fF).
+- With weak drivers that carry more than 90 fF at slow buffered as well
+  (flow commit `589611a`, the head's stage), every check passed except the
+  transmit frame-rate goal: setup +0.152 ns and hold +0.029 ns at every
+  corner, no pin over its slew, capacitance or fanout limit, and the
+  clock-tree script read 0.579 ns of skew at slow. The verdict was
+  SIGNOFF OPEN with 28 checks passed, the goal being the only open item.
 
 Every miss stands in [signoff/pending](signoff/pending) with its cause.
 
@@ -60,16 +58,16 @@ a report, a review or a failing test.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | -0.051 ns on three endpoints at slow (whole sign-off, flow `b4ca2eb`); met at every corner, +0.127 ns (flow `8914f8b`, slack check only) | `signoff` slack | met on the head's layout, whole run open |
-| Hold, every corner | no violation | met at every corner, +0.073 ns (flow `b4ca2eb`) and +0.043 ns (flow `8914f8b`) | `signoff` slack | met |
-| Slew, capacitance, fanout | the kit's limits | one flip-flop output over its capacitance limit at slow: 317.8 fF (flow `b4ca2eb`), 309.1 fF (flow `8914f8b`), against 300; slew and fanout met | `signoff` electrical | missed |
-| Placed cells | about 32,000 | 52,005 after the ECO fix stage (flow `b4ca2eb`), with the ten SRAMs, without fill, decap, diodes and taps | flow | over (see below) |
+| Core clock, setup | 140 MHz, slow corner | +0.152 ns, met at every corner in both modes | `signoff` slack | met |
+| Hold, every corner | no violation | +0.029 ns, met at every corner in both modes | `signoff` slack | met |
+| Slew, capacitance, fanout | the kit's limits | met at every corner (one flip-flop output at 309.1 fF against 300 on the layout of flow `8914f8b`) | `signoff` electrical | met |
+| Placed cells | about 32,000 | 52,364 after the ECO fix stage, with the ten SRAMs, without fill, decap, diodes and taps | `signoff` placement | over (see below) |
 | Starting utilization | 52% at 1.6:1 | 51.9%, core 2,149.9 x 1,345.7 um | floorplan check | met |
 | Global routing | no overflow | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | `signoff` routing, antenna | met |
 | DRC and LVS | clean, no waiver | no marker in the DRC deck; LVS clean | `signoff` drc, lvs | met |
 | Static IR drop | 3% per rail | 0.17% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.136 to 2.662 ns, 0.526 ns (slow); 0.986 to 1.289 ns, 0.303 ns (fast), flow `b4ca2eb`; 0.552 ns and 0.304 ns, flow `8914f8b`; 7,807 register and SRAM clock pins, extracted | `make clock-tree` | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.080 to 2.659 ns, 0.579 ns (slow); 0.953 to 1.259 ns, 0.306 ns (fast); 7,807 register and SRAM clock pins, extracted | `make clock-tree` | met |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame | 41.54 (long bursts), 33.90 (one-frame bursts on four VCs) | bench `workload` | missed |
@@ -80,7 +78,7 @@ a report, a review or a failing test.
 | sky130 reference | synthesizes, passes the bench | 30,858 cells, 12 macros; 19 of 19 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
 Figures come from the run on RTL commit `b9f8e5b` with the flow scripts of
-commit `b4ca2eb` (second run of `SRAM clock gates under their pins` in
+commit `589611a` (fourth run of `SRAM clock gates under their pins` in
 [runs](runs/runs.rst)) and the
 bench of commit `8c2c7e9` (sign-off figures in
 [runs/signoff.csv](runs/signoff.csv)), unless a row names another source.
@@ -90,10 +88,6 @@ scripts for those stages are unchanged since.
 Open items stand in [signoff/pending](signoff/pending) with their figures
 and causes:
 
-- One drive-1 flip-flop output over its capacitance limit, and on the
-  whole run of flow `b4ca2eb` setup at slow, as above. Each ECO fix pass
-  routes every net again, and each has lengthened a few nets of drive-1
-  flip-flops that were under its thresholds before routing.
 - The transmit frame rate of long write bursts is 41.5 cycles a frame. A
   burst's frames share one VC and the receiver holds one frame per VC, so
   each waits about nine cycles for its credit (specification,
@@ -105,12 +99,22 @@ and causes:
 
 Weaknesses found and not yet answered:
 
-- Every ECO pass routes all nets again (about 45 minutes at eight
-  threads). Nets read back from a database keep the router's off-grid jogs
-  at ports and SRAM pins, which `detailed_route` refuses (DRT-1010), and
+- Every ECO pass routes all nets again (the ECO fix stage took 82 minutes
+  at eight threads in its fourth run). Nets read back from a database keep
+  the router's off-grid jogs at ports and SRAM pins, which
+  `detailed_route` refuses (DRT-1010), and
   with those nets cleared as well, routing only the changed ones started
   over the old wires (run `ECO fix stage` in [runs](runs/runs.rst)).
-
+- Some registers that feed an SRAM stand beyond the SRAM below it, so
+  their nets go round one end of that SRAM, which blocks Metal1 to Metal4
+  while Metal5 runs east to west. A write data net of the receive buffer
+  grew from 697 to 1,495 um when the ECO fix stage routed it again round
+  the other end. The stage buffers such nets, but the placement does not
+  keep those registers on their SRAM's side.
+- One tie-low cell drives twelve constant output ports (upper `m_axi_*len`
+  and `*size` bits and four `reg_rdata` bits) over 2.9 mm of wire on two
+  edges. Sign-off's electrical check passes it, but a tie cell beside each
+  port would keep the ports apart for integration.
 - The receive buffer's flag SRAM is written but never read, because the
   headers give each frame's layout. It is kept to the plan's memory map,
   and its IHP wrapper marks it `keep`, so that the RTL's own netlist holds

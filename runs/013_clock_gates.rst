@@ -208,7 +208,8 @@ well. The worst growth seen, 2.85 times, would take 90 fF at slow (about
 458 cells got a buffer, against 221. The estimate before routing read
 +0.127 ns setup and +0.150 ns hold, and hold repair added 93 buffers.
 Routing ended with 0 violations, and two antenna rounds took 68 nets to 3
-and then 0.
+and then 0. The stage's report, ``signoff run --only
+slack,electrical,clocks`` on its database and the clock-tree script read:
 
 .. code-block:: text
 
@@ -224,9 +225,10 @@ and then 0.
 The whole sign-off of this layout gave SIGNOFF OPEN with 28 checks passed
 and only the transmit frame-rate goal open. The pending row of the
 capacitance miss was taken out before the run, since the electrical check
-fails a row under which nothing fails. The worst hold path is
-``u_read_reply.rob_rd_en`` to ``u_rob_hi.u_macro/B_REN``, +0.029 ns at
-slow and +0.049 ns at fast. The DRC deck found no marker and took
+fails a row under which nothing fails. A first whole run with the row
+still in reported that and was stopped before its DRC ended. The worst
+hold path is ``u_read_reply.rob_rd_en`` to ``u_rob_hi.u_macro/B_REN``,
++0.029 ns at slow and +0.049 ns at fast. The DRC deck found no marker and took
 7,419 s. The layout has 52,364 placed cells and 959,662 um2 of cell area,
 IR drop is 0.17% on VDD and 0.14% on VSS, and power on the workload is
 102.1 mW.

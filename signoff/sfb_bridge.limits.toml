@@ -80,3 +80,11 @@ max = 33.0
 [[goal]]
 figure = "bench_retry_cycles"
 max = 8
+
+# outline: a rectangle at 1.6:1 at 52% starting utilization of the frozen
+# netlist (core 2,148.0 x 1,345.7 um, die 2,168.6 x 1,368.4 um); the bounds
+# hold the die within about 1% above and 2% below that outline
+[[goal]]
+figure = "die_area_um2"
+min = 2900000
+max = 3000000

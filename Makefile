@@ -2,7 +2,7 @@ SHELL := /bin/bash
 THREADS ?= 8
 export THREADS
 
-.PHONY: all ci test ci-checks ci-flow kit-names kit-names-planted signoff-fast signoff-early
+.PHONY: all ci test ci-checks ci-flow kit-names kit-names-planted release-checks signoff-fast signoff-early
 
 all: bench place
 
@@ -16,13 +16,17 @@ include scripts/clock_tree.mk
 include flow/handoff.mk
 include scripts/signoff.mk
 
-# kit names stay inside the wrappers and the constraints
+# kit names stay inside the wrappers, the constraints and the kit-specific flow
 kit-names:
-	tclsh scripts/check_kit_names.tcl rtl tb model
+	tclsh scripts/check_kit_names.tcl rtl tb model protocol tests/scan tests/xcheck \
+	  doc/spec.rst doc/interface.rst doc/units.rst doc/design_review.rst
 
-# the scan must report a planted kit cell
+# the scan must report a planted kit cell (exit 1), not fail to run (exit 2)
 kit-names-planted:
-	! tclsh scripts/check_kit_names.tcl tests/cases/kit_name_planted.sv
+	tclsh scripts/check_kit_names.tcl tests/cases/kit_name_planted.sv; test $$? -eq 1
+
+# both port checks of the release: the kit-name scan and the sky130 reference
+release-checks: kit-names kit-names-planted sky130-synth sky130-bench
 
 # sign-off groups that need only the sources: the lock, the bench, coverage and mutants
 signoff-fast:

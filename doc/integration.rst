@@ -2,83 +2,478 @@ Integration notes
 =================
 
 ``sfb_bridge`` is one flat hard block of the payload processor, used twice
-(nominal and redundant link). It is built in IHP SG13G2 and timed at the slow
-corner (1.08 V, 125 C), with the fast corner for hold.
+(nominal and redundant link). It is built in IHP SG13G2 with ten SRAMs and
+is timed at 140 MHz at the slow corner (1.08 V, 125 C). Setup and hold are
+checked at the slow, typical and fast corners in the functional and shift
+modes.
+
+Unless a figure names another source, it comes from the layout of RTL commit
+``b9f8e5b`` built with the flow scripts of commit ``589611a`` (the fourth run
+of *SRAM clock gates under their pins* in the run table) and from the whole
+sign-off of that layout (``signoff run --record``, report
+``build/signoff/sfb_bridge/report.json``).
+That sign-off gave SIGNOFF OPEN with 28 checks passed and only the transmit
+frame-rate goal open, so the block is not signed off and no release of its
+views has been made.
 
 Outline and pins
 ----------------
 
-The core is 2,148.0 by 1,345.7 um (1.6:1) and the die 2,168.6 by
-1,368.4 um. The ten SRAMs stand in two stacks against the west and east
-edges, each facing south into a channel of its own. Every wide interface leaves on the
-south edge, on Metal2 at about 3 um pitch, west to east in the interface
-hub's order: ``lrx_*``, ``s_axi_*``, ``ltx_*``, ``m_axi_*``, each in the
-port order of the RTL and each bus least significant bit first. Clocks,
-resets, ``test_mode``, ``scan_*`` and ``reg_*`` leave on the west edge, on
-Metal3, below the west stack. Every port has a register next to its pin,
-and each output is driven by a buffer.
+The die is 2,170.08 by 1,368.36 um with its origin at the lower left corner,
+and the core spans (10.08, 11.34) to (2,160.00, 1,357.02) um, 2,149.92 by
+1,345.68 um (floorplan log of the run). The LEF abstract obstructs Metal1 to
+TopMetal1 from (0, 0) to (2,166.865, 1,357.65) um. The ten SRAMs stand in two
+stacks against the west and east edges, and the logic fills the south band
+and the centre.
 
-Clocks and resets
------------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Use
-   * - ``clk``
-     - core clock, 140 MHz (7.142 ns), 25 MHz in shift
-   * - ``reg_clk``
-     - register port clock, 25 MHz, asynchronous to ``clk``
-   * - ``rst_n``
-     - core reset, and ARESETn of both AXI4 ports
-   * - ``reg_rst_n``
-     - register port reset
-
-``rst_n`` is the ARESETn of ``s_axi`` and ``m_axi``, so the fabric ports on
-both interfaces must be reset with it. A core reset alone would otherwise cut
-a burst in half. The clock tree is to be built with at most 3.0 ns of
-insertion delay and 0.6 ns of skew, to balance with the interface hub.
-
-Port budgets
-------------
+The block has 808 signal pins, all on the south and west edges. Each south
+pin is a Metal2 rectangle 0.2 um wide reaching 1.0 um into the block, and
+each west pin a Metal3 rectangle 0.2 um tall reaching 1.0 um in. Pins stand
+on the routing grid, so the south pins are 2.88 or 3.36 um apart (3.02 um on
+average) and the west pins 4.20 um apart, with some steps of 3.78 um (4.17 um
+on average). Within a group the pins follow the port order of the RTL (for
+the AXI4 ports AW, W, B, AR, then R), each bus least significant bit first.
+The positions below are pin centres, x on the south edge and y on the west
+edge, as read from ``sfb_bridge.lef``.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
-     - Input and output delay, against the mean clock arrival
-   * - ``lrx_*``, ``ltx_*``
-     - 2.5 ns (the neighbour abuts the block)
-   * - ``s_axi_*``, ``m_axi_*``
-     - 3.6 ns, with 20 fF of load
-   * - ``reg_*``
-     - 18 ns on ``reg_clk``
+     - Pins
+     - Edge, layer
+     - First pin (um)
+     - Last pin (um)
+   * - ``lrx_*``
+     - 73
+     - south, Metal2
+     - ``lrx_data[0]`` at 11.52
+     - ``lrx_valid`` at 229.44
+   * - ``s_axi_*``
+     - 282
+     - south, Metal2
+     - ``s_axi_awid[0]`` at 232.32
+     - ``s_axi_rready`` at 1,081.92
+   * - ``ltx_*``
+     - 74
+     - south, Metal2
+     - ``ltx_data[0]`` at 1,085.28
+     - ``ltx_ready`` at 1,305.60
+   * - ``m_axi_*``
+     - 282
+     - south, Metal2
+     - ``m_axi_awid[0]`` at 1,308.96
+     - ``m_axi_rready`` at 2,158.56
+   * - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``test_mode``,
+       ``scan_en``
+     - 6
+     - west, Metal3
+     - ``clk`` at 13.44
+     - ``scan_en`` at 34.44
    * - ``scan_in``, ``scan_out``
-     - 10 ns in shift
+     - 16
+     - west, Metal3
+     - ``scan_in[0]`` at 38.64
+     - ``scan_out[7]`` at 100.80
+   * - ``reg_req``, ``reg_ack``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+       ``reg_rdata``
+     - 75
+     - west, Metal3
+     - ``reg_req`` at 105.00
+     - ``reg_rdata[31]`` at 413.70
 
-Drivers are taken as ``sg13g2_buf_4`` on data inputs and ``sg13g2_buf_8`` on
-the clocks, with 10 fF on every output unless stated.
+Every data and control input goes first into a register, and every output
+except the twelve constant ones below comes from a register. The readies of
+the outgoing channels (``ltx_ready``, ``s_axi_bready``, ``s_axi_rready``,
+``m_axi_awready``, ``m_axi_wready`` and ``m_axi_arready``) also steer the
+load of their output registers in the same cycle, as AXI4 transfers need.
+Twelve outputs are constant zero: ``m_axi_awlen[7:5]``, ``m_axi_arlen[7:5]``,
+``m_axi_awsize[2]``, ``m_axi_arsize[2]`` and ``reg_rdata`` bits 19, 23, 27
+and 31. They share one net, driven by one
+tie-low cell, and the netlist joins them by ``assign`` statements to
+``m_axi_arlen[5]``. The top level must neither drive them nor join them to
+another net. ``s_axi_wlast`` and ``reg_wdata[31]`` are not read, because the
+slave counts W beats from AWLEN and no register has a bit 31.
+
+Layers
+------
+
+Signals are routed on Metal1 to Metal5 only, and the sign-off found no signal
+wire on TopMetal1 or TopMetal2. The supply grid uses Metal1 rails (0.44 um),
+Metal5 straps 1.6 um wide every 40 um over the SRAMs only, which join the
+SRAMs' Metal4 supply pins, and TopMetal1 straps across the whole block. The
+TopMetal1 straps are the block's supply pins in the LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal1 straps
+     - Strap centres, x (um)
+     - Extent, y (um)
+   * - ``VDD``
+     - 28, 2.2 um wide, every 75.6 um
+     - 61.48 to 2,102.68
+     - 11.12 to 1,357.24
+   * - ``VSS``
+     - 29, 2.2 um wide, every 75.6 um
+     - 23.68 to 2,140.48
+     - 10.71 to 1,357.24
+
+VDD and VSS straps alternate 37.8 um apart. TopMetal2 is left free over the
+whole block for the processor, both for its supply grid and for any signal it
+takes over the block.
+
+Power feed and IR drop
+----------------------
+
+The block is fed where the processor's TopMetal2 straps cross its TopMetal1
+straps. Its IR drop was analysed with TopMetal2 straps assumed horizontal,
+VDD and VSS alternating, 150 um apart for each net, the first VDD strap at
+y = 37.5 um and the first VSS strap at y = 112.5 um. That gives nine straps
+of each net and 252 VDD and 261 VSS feed points, which are listed in
+``signoff/sfb_bridge.power.toml`` as written by ``scripts/power_sources.tcl``
+from the final database. Each feed point is taken as an ideal supply.
+
+The block's own share of static IR drop is 3% of the supply per rail,
+measured from those feed points. The whole sign-off read 0.17% on VDD
+(2.0 mV of the 1.2 V typical supply) and 0.14% on VSS (1.72 mV). The
+processor's grid above TopMetal1 has its own budget, and the two drops add
+at every cell. A processor grid with
+wider spacing or other strap positions does not match the analysis, and the
+feed points and the IR check must then be made again from its real straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion delay and skew, slow
+     - Insertion delay and skew, fast
+     - Clock pins
+   * - ``clk``
+     - 7.142 ns (140 MHz), 40 ns in shift
+     - 2.080 to 2.659 ns, 0.579 ns
+     - 0.953 to 1.259 ns, 0.306 ns
+     - 7,807
+   * - ``reg_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 0.469 to 0.507 ns, 0.038 ns
+     - 0.203 to 0.223 ns, 0.020 ns
+     - 115
+
+The insertion delays and skews were measured by ``make clock-tree`` on the
+database of the fourth run of *SRAM clock gates under their pins*, with
+extracted parasitics, over every register and SRAM clock pin. The targets
+on ``clk`` are 3.0 ns of insertion delay and 0.6 ns of skew.
+
+For balancing, the port budgets below count from the mean clock arrival at
+the block's port registers. The whole sign-off read that mean as follows,
+with every one of the 1,686 port registers of ``clk`` within 0.160 ns of it
+at slow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 2.254 ns
+     - 1.459 ns
+     - 1.011 ns
+   * - ``reg_clk``
+     - 0.476 ns
+     - 0.299 ns
+     - 0.199 ns
+
+The neighbour's registers that launch and capture port data must see their
+clock that much later than the block's ``clk`` pin, or the block's pin must
+be fed that much earlier.
+
+Port budgets
+------------
+
+The budgets are the delays outside the block, against the mean clock arrival
+above. The sign-off timed the block with them, with 0.2 ns of setup and
+0.05 ns of hold uncertainty and 5% derate each way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``lrx_*``, ``ltx_ready``, ``ltx_data``, ``ltx_flag``, ``ltx_valid``
+     - ``clk``
+     - 2.5 ns, 0.1 ns
+     - 2.5 ns, 0.0 ns
+   * - ``s_axi_*``, ``m_axi_*``
+     - ``clk``
+     - 3.6 ns, 0.1 ns
+     - 3.6 ns, 0.0 ns
+   * - ``reg_*``
+     - ``reg_clk``
+     - 18.0 ns, 0.1 ns
+     - 18.0 ns, 0.0 ns
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 10.0 ns in shift, 1.785 ns in functional mode; min 0.1 ns
+     - 10.0 ns in shift, 1.785 ns in functional mode; min 0.0 ns
+
+The link neighbour abuts the block, and the AXI4 fabric switch lies across
+the spine. Inputs were driven by ``sg13g2_buf_4`` and the clock pins by
+``sg13g2_buf_8``. Outputs were loaded with 10 fF, and the AXI4 outputs with
+20 fF. ``rst_n``, ``reg_rst_n`` and ``test_mode`` are asynchronous, and each
+path from them to its first register is bounded at 7.0 ns.
+
+Resets
+------
+
+``rst_n`` is the core reset and also ARESETn of both AXI4 ports, so the
+fabric's ports on both interfaces (the master that drives ``s_axi`` and the
+slave that ``m_axi`` drives) must be reset with it. A fabric port that stays
+out of reset would see a burst cut off in the middle and wait for the rest.
+``reg_rst_n`` resets the register port's front end on ``reg_clk``. Both are
+asserted asynchronously and released through two-flop synchronizers, and an
+AXI4 request is accepted two ``clk`` cycles after ``rst_n`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Outcome
+   * - ``rst_n``
+     - Every AXI4 ready and valid and ``ltx_valid`` are low while it lasts,
+       and register accesses wait without ``reg_ack``. Every register returns
+       to its reset value. The link restarts, and the far end ends its
+       outstanding transactions with SLVERR.
+   * - ``reg_rst_n``
+     - ``reg_ack`` is low while it lasts. The access in progress is done once
+       with its own address and data or not at all, no other register
+       changes, and traffic goes on.
+
+After a core reset the link starts with the role mask ``0F``, the reset
+value of ROLE. The two ends of a link need complementary masks, so at one end
+software must write ROLE and then restart the link through CTRL, and until
+then the link stays in INIT. TIMEOUT, IDMAP and QOS must likewise be written
+again after a core reset wherever values other than the reset values are
+used.
+
+``test_mode`` bypasses the reset synchronizers and enables every clock gate,
+and must be held at 0 in functional operation.
+
+Link round trip
+---------------
+
+After every entry to INIT the block drops every received word for 256
+cycles, so that words of the previous link still on their way cannot start
+the new one. The specification (Link start and restart) therefore requires
+the link's round trip, both directions between the two blocks' link ports,
+to stay below 256 ``clk`` cycles (1.83 us at 140 MHz). Nothing in the block
+measures the link, so the top level must hold that bound. In run *restart
+and link delay* the bench passed at 100, 120 and 130 cycles of delay each
+way, the last old start word reaching the block 249 cycles after its restart
+at 130. From 132 cycles each way (a round trip of 264) an old READY moved a
+restarted block to READY, and at 300 cycles each way an old write frame was
+performed on ``m_axi``.
+
+Throughput
+----------
+
+A largest frame carries 27 write beats (216 bytes) in 33 cycles, and the
+specification's bound is 33 cycles a largest frame each way in one-way
+traffic. The figures come from bench runs ``workload`` and ``reads`` in the
+whole sign-off (bench of commit ``8c2c7e9`` on the RTL), with the names that
+bench gives them. Payload rates are derived at 7.142 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Bench figure
+     - Measured
+     - Payload
+     - Limit
+   * - Transmit, frames alternating over VCs, write responses held
+     - none
+     - not yet measured
+     -
+     - not yet known
+   * - Transmit, long write bursts (one VC at a time)
+     - ``tx_frame_cycles``
+     - 41.54 cycles a frame
+     - 728 MB/s
+     - credit round trip, about nine cycles a frame on one VC
+   * - Transmit, one-frame bursts on four VCs, write responses returned
+     - ``tx_single_frame_burst_cycles``
+     - 33.90 cycles a frame
+     - 892 MB/s
+     - an ACK and an FCT for each write response
+   * - Receive, long write bursts on four VCs
+     - ``rx_frame_cycles``
+     - 33.00 cycles a frame
+     - 916 MB/s
+     - the link, 33 cycles
+   * - Both ways at once, transmit side
+     - ``twoway_frame_cycles``
+     - 46.87 cycles a frame
+     - 645 MB/s
+     - an ACK and an FCT for each received frame
+   * - Reads, mixed lengths, random far-end latency
+     - ``read_beats_per_kcycle``
+     - 435 beats per 1,000 cycles
+     - 487 MB/s
+     - ``READ_TRACKERS`` = 8 pieces of up to 16 beats in flight
+
+In that bench ``tx_frame_cycles`` is the long-burst figure. From the bench
+change after the sign-off, ``tx_frame_cycles`` is measured on alternating
+VCs and the long-burst figure is named ``tx_long_burst_frame_cycles``, so
+later runs must be compared by workload. The transmit figure of long bursts
+misses the bound, because a burst's frames share one VC and the receiver
+holds one frame per VC. Writes of at most 27 beats on several IDs that map
+to different VCs avoid that wait, as the one-frame-burst figure shows. Run
+*READ_TRACKERS at 8* measured 436 read beats per 1,000 cycles at 8 trackers
+and 518 at 16.
+
+Scan
+----
+
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The chains and
+their order were taken from the scan stitching report
+(``build/flow/reports/scan_chains.txt``), and ``make scan-shift`` on the
+final database shifted a pattern through every chain at its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flip-flops
+     - Clocks, from ``scan_in``
+     - Lockup latch
+   * - 0
+     - 987
+     - 887 on ``clk``, then 100 on ``reg_clk``
+     - ``scan_lockup_0``, after flip-flop 887
+   * - 1, 2, 3, 5, 6, 7
+     - 988 each
+     - all on ``clk``
+     - none
+   * - 4
+     - 987
+     - 972 on ``clk``, then 15 on ``reg_clk``
+     - ``scan_lockup_4``, after flip-flop 972
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - Shift
+     - 1
+     - 1
+     - ``clk`` and ``reg_clk`` at 40 ns (25 MHz)
+   * - Functional
+     - 0
+     - 0
+     - ``clk`` at 7.142 ns, ``reg_clk`` at 40 ns
+
+In shift the reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n``
+act on the scan flip-flops directly and must be held high, as in the shift
+simulation. ``scan_out`` is 0 in functional operation. The whole sign-off
+read +3.852 ns of setup and +0.029 ns of hold in shift at slow. No test
+patterns have been generated for the block.
 
 Power
 -----
 
-The block's grid uses Metal1 rails, Metal5 straps over the SRAMs that join
-their Metal4 supply pins, and TopMetal1 straps 2.2 um wide every 75.6 um,
-which are the block's supply pins. TopMetal2 is left free over the whole
-block for the processor's grid, which feeds the block where its straps cross
-the TopMetal1 straps. The block's own static IR drop is held to 3% of the
-supply per rail, measured from those crossings, with TopMetal2 straps
-assumed horizontal, VDD and VSS alternating, at a pitch of 150 um for each
-net. The processor's grid above TopMetal1 has its own budget, and the two
-drops add.
+On bench run ``workload`` (144.5 us of traffic, ``clk`` at 7.142 ns) the
+whole sign-off read 102.1 mW at the typical corner (1.20 V, 25 C), about
+85 mA for each instance. Of that, 81.0 mW is internal, 21.1 mW switching and
+0.04 mW leakage power. The activity comes from a simulation without cell
+delays, so glitch power is left out. Power at the slow and fast corners was
+not computed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - Clock network
+     - 46.1
+   * - Sequential cells
+     - 44.0
+   * - Combinational cells
+     - 6.2
+   * - SRAMs
+     - 5.8
 
 Views
 -----
 
-The block is handed over with its GDS, netlist, LEF abstract, Liberty timing
-model for each corner, SPEF and SDC, which ``make handoff`` writes from the
-final database into ``build/handoff/``. Each timing model is written in a
-session of its own corner, without the clock ports' driving cell or source
-latency, which the processor's constraints supply. No database has been
-signed off yet, so no release of these views has been made.
+The views are written by ``make handoff`` from the final database. GDS,
+netlist and SPEF stay in ``build/handoff/``, and the small views (LEF,
+Liberty, integration SDC and scan chain description) are to be committed in
+``views/``, which holds none yet, so every built view stands in
+``build/handoff/`` for now. They come from the final database of RTL commit
+``b9f8e5b`` and flow commit ``589611a``, written by ``flow/handoff.tcl`` as
+of commit ``d40b0c2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - State
+   * - GDS
+     - ``build/handoff/sfb_bridge.gds``
+     - built; holds the kit's cell and SRAM layouts
+   * - Netlist
+     - ``build/handoff/sfb_bridge.v``
+     - built; holds the fill and decap cells as well
+   * - LEF abstract
+     - ``sfb_bridge.lef``
+     - built
+   * - Liberty, slow corner
+     - ``sfb_bridge.slow.lib``
+     - built, on nominal parasitics (see below)
+   * - Liberty, typical corner
+     - ``sfb_bridge.typical.lib``
+     - not yet built
+   * - Liberty, fast corner
+     - ``sfb_bridge.fast.lib``
+     - built, on nominal parasitics
+   * - SPEF, slow and fast corners
+     - ``build/handoff/sfb_bridge.slow.spef``, ``sfb_bridge.fast.spef``
+     - built; one nominal extraction, not scaled
+   * - SPEF, typical corner
+     - ``build/handoff/sfb_bridge.typical.spef``
+     - not yet built
+   * - Integration SDC
+     - ``sfb_bridge.sdc``
+     - not yet built
+   * - Scan chain description
+     - ``sfb_bridge.scan.txt``
+     - not yet built
+
+The sign-off takes the extraction rules as nominal and scales wire
+capacitance by 1.12 at slow and 0.88 at fast. The slow and fast SPEF of
+``build/handoff/`` are both the unscaled extraction, and the two Liberty
+models were written on it, so the slow model's ``clk`` insertion delay (1.981
+to 2.533 ns) is below the figure measured above. The Liberty cell area
+(2,818,970 um2) is not the die area (2,969,450.7 um2), so the LEF is the
+reference for the outline. Until the integration SDC is built, the block's
+own constraints are copied into ``build/handoff/`` (``sfb_bridge.func.sdc``,
+``sfb_bridge.func_test_mode.sdc``, ``sfb_bridge.shift.sdc`` and
+``sfb_bridge.shared.sdc``). They source the sign-off tool's own SDC helpers
+and name inner pins, so a top level cannot read them as they stand.
+
+The block's DRC and LVS took the three SRAM macros as black boxes, and the
+DRC did not check density. Both are left to the processor's own checks.

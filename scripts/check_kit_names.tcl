@@ -3,29 +3,51 @@
 # Exits 1 when a cell or macro name of the IHP or sky130 kit stands in any of
 # the files, and 2 when the kits' views can't be read.
 
+if {![info exists ::env(PDK_ROOT)]} {
+  puts "kit names: PDK_ROOT is not set"
+  exit 2
+}
 set pdk $::env(PDK_ROOT)
 
 # cell and macro names from the kits' own views
-set views [concat \
-  [glob -nocomplain $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib] \
-  [glob -nocomplain $pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib/*.lib] \
-  [glob -nocomplain $pdk/ihp-sg13g2/libs.ref/sg13g2_io/lib/*.lib] \
-  [glob -nocomplain $pdk/sky130A/libs.ref/sky130_fd_sc_hd/lib/*.lib] \
-  [glob -nocomplain $pdk/sky130A/libs.ref/sky130_sram_macros/lib/*.lib]]
+set libraries [list \
+  $pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell \
+  $pdk/ihp-sg13g2/libs.ref/sg13g2_sram \
+  $pdk/ihp-sg13g2/libs.ref/sg13g2_io \
+  $pdk/sky130A/libs.ref/sky130_fd_sc_hd \
+  $pdk/sky130A/libs.ref/sky130_sram_macros \
+  $pdk/sky130A/libs.ref/sky130_fd_io]
 
 set names [dict create]
-foreach view $views {
-  set channel [open $view]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $line -> name]} {
+foreach library $libraries {
+  foreach view [glob -nocomplain -directory $library/lib *.lib] {
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    foreach {line name} [regexp -all -inline -line {^\s*cell\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text] {
       dict set names $name 1
     }
   }
-  close $channel
+
+  # fill, tap and decap cells have a LEF view only
+  foreach view [glob -nocomplain -directory $library/lef *.lef] {
+    set channel [open $view]
+    set properties 0
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^\s*PROPERTYDEFINITIONS\M} $line]} {
+        set properties 1
+      } elseif {[regexp {^\s*END\s+PROPERTYDEFINITIONS\M} $line]} {
+        set properties 0
+      } elseif {!$properties && [regexp {^\s*MACRO\s+([A-Za-z0-9_]+)\s*$} $line -> name]} {
+        dict set names $name 1
+      }
+    }
+    close $channel
+  }
 }
 
 # one kit missing would let its names pass unseen
-foreach prefix {sg13g2_ RM_IHPSG13_ sky130_fd_sc_hd__ sky130_sram_} {
+foreach prefix {sg13g2_ RM_IHPSG13_ sky130_fd_sc_hd__ sky130_sram_ sky130_fd_io__} {
   if {[llength [lsearch -all -glob [dict keys $names] $prefix*]] == 0} {
     puts "kit names: no $prefix cells found under $pdk"
     exit 2

@@ -134,3 +134,28 @@ reason = "the slave counts W beats from AWLEN, as AXI4 allows, so WLAST carries 
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain leaves the register port clock, inserted at scan stitching"
+
+# hand-off views, committed by make views from those that make handoff builds
+[[rebuilt]]
+committed = "views/sfb_bridge.lef"
+built = "build/handoff/sfb_bridge.lef"
+
+[[rebuilt]]
+committed = "views/sfb_bridge.slow.lib"
+built = "build/handoff/sfb_bridge.slow.lib"
+
+[[rebuilt]]
+committed = "views/sfb_bridge.typical.lib"
+built = "build/handoff/sfb_bridge.typical.lib"
+
+[[rebuilt]]
+committed = "views/sfb_bridge.fast.lib"
+built = "build/handoff/sfb_bridge.fast.lib"
+
+[[rebuilt]]
+committed = "views/sfb_bridge.sdc"
+built = "build/handoff/sfb_bridge.sdc"
+
+[[rebuilt]]
+committed = "views/sfb_bridge.scan.txt"
+built = "build/handoff/sfb_bridge.scan.txt"

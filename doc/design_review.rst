@@ -230,3 +230,74 @@ independent read of the new floorplan has been made.
        in a channel);
        the global route stage, which stops on overflow (run *One channel
        for each SRAM*)
+
+Closure of the first routed layout
+----------------------------------
+
+The first whole sign-off of the routed block left findings that change the
+plan's throughput statement, the placement rules, the ECO flow and the
+hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - A stream of 256-beat write bursts on one AXI ID ran at 41.5 cycles
+       a frame against the 33 of the plan. The burst's frames share one VC,
+       the receiver holds one frame per VC, and each frame waits about nine
+       cycles for the previous frame's FCT.
+     - medium
+     - No change inside the memory plan. The bound of 33 cycles applies to
+       consecutive frames on different VCs, which is the interface's
+       capacity. The long-burst figure is recorded under its own name.
+       Measured that way the stream first ran at 37.8 cycles, because the
+       slave took no ninth write until a response came back, so the slave
+       now keeps 32 writes awaiting B (the whole 5-bit tag).
+     - bench run ``workload``: ``tx_frame_cycles`` from windows of
+       single-frame bursts on alternating VCs, ``tx_long_burst_frame_cycles``
+       recorded
+   * - R20
+     - ``u_rx_engine.rxb_wr_data[45]`` was placed south of ``u_rxb_data_lo``
+       and drove a pin of ``u_rxb_data_hi``, so its net went round one end of
+       ``u_rxb_data_lo``: 697 um of wire, then 1,495 um (270 fF) after the
+       ECO routed it again round the other end. 201 of 321 write-side
+       registers stood away from their SRAM's channel.
+     - high
+     - Flip-flops that write or address one SRAM are placed in that SRAM's
+       channel before global placement, those shared by the SRAMs of one
+       stack at the stack's open end, and each SRAM port's clock gate under
+       its clock pin.
+     - CI floorplan check (write-side registers in their channel or at the
+       stack's end); final stage report of SRAM nets routed over 1.5 times
+       their pin distance
+   * - R21
+     - The ECO stages routed every net again (82 minutes at eight threads
+       for 458 new buffers). Routing only the changed nets stopped on
+       DRT-1010, a non-orthogonal wire at an off-grid port or SRAM pin.
+     - medium
+     - Extraction rewrites the wires in memory, so a stage extracts only
+       after its database is written, and the next stage reads the SPEF.
+       The ECO stages route only the nets whose cells or pins changed.
+     - run *Incremental ECO routing* (the same six nets routed again with
+       and without extraction in the session); ECO stage logs
+   * - R22
+     - One tie-low cell drove twelve constant output ports over 2.9 mm on
+       two edges.
+     - low
+     - Every constant output port gets a tie cell of its own at the
+       floorplan, which placement puts beside the pin.
+     - CI floorplan check (one tie per constant port, within 40 um of the
+       pin)
+   * - R23
+     - The hand-off constraints sourced the sign-off tool's own SDC helpers
+       by a machine path, so a top-level tool could not read them.
+     - medium
+     - The integration SDC is written as plain SDC from the timer, with
+       clocks, budgets, drivers, loads and exceptions as numbers.
+     - hand-off check (no procedure, no source, no absolute path)

@@ -148,11 +148,11 @@ them, at the far end.
        beat
    * - the ID maps to a VC on which this end is target
      - SLVERR, the burst is not sent and takes no read tracker; W beats are
-       taken, and the write takes one of the eight places awaiting B
+       taken, and the write takes one of the 32 places awaiting B
    * - a link restart found the burst outstanding
      - SLVERR for B, or for every beat of R not yet returned
 
-Up to eight write bursts can await B at a time, and AW waits beyond that. The
+Up to 32 write bursts can await B at a time, and AW waits beyond that. The
 slave tracks ``READ_TRACKERS`` read pieces of up to 16 beats and 256 beats of
 read data, and AR waits beyond that.
 

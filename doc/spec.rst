@@ -498,13 +498,13 @@ AXI4 slave
 
 The ID map gives each AXI ID a VC. A request whose ID maps to a VC on which
 this end is target is not sent and is answered with SLVERR. Such a write
-takes one of the eight places awaiting B, so that B keeps AW order. Such a
+takes one of the 32 places awaiting B, so that B keeps AW order. Such a
 read takes no tracker. Its SLVERR beats return on R between two whole
 bursts, after every older read of the same ID, and can pass older reads of
 other IDs. A request is judged against the ID map and the active role mask
 when the slave takes it from its input register, so a request accepted
 before a restart and taken after it is judged against the new mask. The slave
-accepts up to eight write bursts awaiting their response (the write tag is
+accepts up to 32 write bursts awaiting their response (the write tag is
 the queue index) and returns B in the order of AW. A write response frame
 gives BRESP. The slave splits reads into pieces and allocates a tracker and
 reorder space for each piece, in AR order, before the piece's request frame
@@ -675,27 +675,82 @@ Throughput
 
 One largest write frame takes 33 cycles on the link, against 37 cycles a
 frame for four lanes at 2.5 Gbaud (64 data bits a cycle at 140 MHz is
-8.96 Gbit/s, against 8 Gbit/s of lane data). The specification's bound is 33
-cycles a largest frame in each direction in one-way traffic, in which the far
-end only acknowledges and returns credit.
+8.96 Gbit/s, against 8 Gbit/s of lane data). The specification's bound of
+33 cycles a largest frame is the interface's capacity in one-way traffic:
+it applies to consecutive frames on different VCs, while the far end only
+acknowledges and returns credit. The bench measures it as
+``tx_frame_cycles`` over windows of 24 single-frame write bursts (27 beats
+each) on two IDs that map to two VCs in turn, with the far end holding its
+write responses until the window closes, and as ``rx_frame_cycles`` over
+frames that the far end sends on VCs in turn.
 
 Each VC holds one frame at the receiver, so a frame on a VC can start only
 once the FCT for the previous frame on that VC has come back. The round trip
 from the EDF to the returned credit is about nine cycles (far-end commit,
-FCT, decode, credit, selection), so a stream of frames on one VC runs at
-about 42 cycles a frame, and only frames that alternate between VCs reach 33.
-Frames arriving from the far end on several VCs do reach 33. An AXI4 write
-burst, however, goes on the one VC that its ID maps to, and AXI4 gives the W
-beats of one burst before those of the next, so a long burst is sent one VC
-at a time. The transmit figure of a long-burst stream is therefore bounded by
-the credit round trip, not by the buffers or the engines.
+FCT, decode, credit, selection). An AXI4 write burst goes on the one VC that
+its ID maps to, and AXI4 gives the W beats of one burst before those of the
+next, so the frames of a long burst follow each other on one VC and each
+waits for that round trip. A single-ID stream of long write bursts
+therefore runs at about 42 cycles a frame (``tx_long_burst_frame_cycles``),
+which is recorded and not bounded. Against the four-lane link's 37 cycles,
+before the link's own latency, such a stream uses about 89% of the link. A
+system that needs the full link rate for writes must spread its IDs over
+two VCs or more.
 
-Bursts of one largest frame each, on IDs spread over four VCs, alternate VCs
-but each owes a write response. Every such response costs the transmitter an
-ACK and an FCT, two control words a frame against one free slot beside each
-EDF, so that stream runs at about 34 cycles a frame. In two-way traffic each
+The slave keeps up to 32 write bursts awaiting their response, so that a
+stream of single-frame bursts does not stop for write responses that are
+still on their way back. With eight, the stream stopped after eight frames
+until the first response returned, and the alternating-VC figure was 37.8.
+Every write response that does come back costs the transmitter an ACK and
+an FCT, two control words a frame against one free slot beside each EDF,
+so single-frame bursts whose responses return at once run at about 34
+cycles a frame (``tx_single_frame_burst_cycles``). In two-way traffic each
 received frame owes an ACK and, once drained, an FCT in the same way. The
 two-way figure is recorded, not bounded.
+
+Size
+----
+
+The plan's figure of about 32,000 placed cells was estimated on sky130,
+where the same RTL synthesizes to 30,858 cells with its own SRAMs and clock
+cells. On IHP SG13G2 the block takes about 52,000 placed cells at
+``READ_TRACKERS`` = 8, the lowest accepted value, and that is the planned
+size of the IHP block. The difference has three causes. Every IHP
+flip-flop is a scan flip-flop with a reset pin and no enable, so an enable
+flip-flop takes its hold logic as two or three gates (6,422 of 7,904
+flip-flops have an enable) and a flip-flop without reset takes a tie cell.
+Placement, timing repair and the clock tree add buffers that the sky130
+synthesis count does not hold. The locked ceiling of 64,000 cells is twice
+the first estimate, because synthesis settings alone move the count by half.
+
+The placed cells of flow 589611a (RTL b9f8e5b), by class, from the final
+stage's report ``reports/cell_classes.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+   * - flip-flops and lockup latches
+     - 7,904
+   * - logic and scan (hold logic of enable flip-flops included)
+     - 30,849
+   * - clock tree and clock gates
+     - 2,420
+   * - hold buffers
+     - 1,348
+   * - repair buffers (placement, timing and ECO repair)
+     - 6,897
+   * - port buffers
+     - 767
+   * - tie cells
+     - 977
+   * - antenna diodes
+     - 555
+   * - ECO buffers of the earlier ECO fix stage
+     - 647
+   * - placed cells
+     - 52,364
 
 Floorplan
 ---------

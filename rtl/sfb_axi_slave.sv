@@ -62,7 +62,7 @@ module sfb_axi_slave (
   input  logic         rd_refuse_ready,
   output logic [8:0]   rd_refuse_beats,
   input  logic         wresp_valid,
-  input  logic [2:0]   wresp_tag,
+  input  logic [4:0]   wresp_tag,
   input  logic [1:0]   wresp_resp
 );
 
@@ -191,9 +191,9 @@ module sfb_axi_slave (
   logic [1:0] queue_resp  [WRITE_TAGS];
   logic [3:0] queue_id    [WRITE_TAGS];
   logic [2:0] queue_vc    [WRITE_TAGS];
-  logic [2:0] queue_head;
-  logic [2:0] queue_tail;
-  logic [3:0] queue_used;
+  logic [4:0] queue_head;
+  logic [4:0] queue_tail;
+  logic [5:0] queue_used;
 
   assign b_push = queue_valid[queue_head] && queue_done[queue_head] && b_room;
 
@@ -240,7 +240,7 @@ module sfb_axi_slave (
   } write_state_t;
 
   write_state_t write_state;
-  logic [2:0]   write_tag;
+  logic [4:0]   write_tag;
   logic [3:0]   write_id;
   logic [2:0]   write_vc;
   logic [2:0]   write_size;
@@ -377,13 +377,13 @@ module sfb_axi_slave (
   assign burst_sent     = write_state == WRITE_STROBE && write_load && frame_end && beats_left == 9'd0;
   assign burst_drained  = write_state == WRITE_DRAIN && w_take && beats_left == 9'd1;
   assign burst_done     = burst_sent || burst_drained;
-  assign start_burst    = aw_valid && queue_used != 4'd8 && !aw_wait && (write_state == WRITE_IDLE || burst_done);
+  assign start_burst    = aw_valid && queue_used != 6'(WRITE_TAGS) && !aw_wait && (write_state == WRITE_IDLE || burst_done);
   assign aw_take        = start_burst;
   assign drain_on_flush = link_flush && write_state != WRITE_IDLE && !burst_done && beats_after != 9'd0;
 
   // a frame that more frames of its burst follow carries 31 as its beat count
   assign write_header = {write_id, write_qos, write_prot, write_cache, write_lock, write_burst, write_size[1:0],
-                         (beats_left <= 9'd27) ? frame_beats : 5'd31, 2'b00, write_tag, KIND_WRITE};
+                         (beats_left <= 9'd27) ? frame_beats : 5'd31, write_tag, KIND_WRITE};
 
   always_comb begin
     write_entry_addr = {write_vc, 5'd0};
@@ -542,7 +542,7 @@ module sfb_axi_slave (
       // the burst still draining after a restart keeps its entry open until its last beat
       if (link_flush) begin
         for (int index = 0; index < WRITE_TAGS; index++) begin
-          if (queue_valid[index] && !queue_done[index] && !(drain_on_flush && write_tag == 3'(index))) begin
+          if (queue_valid[index] && !queue_done[index] && !(drain_on_flush && write_tag == 5'(index))) begin
             queue_done[index] <= 1'b1;
             queue_wait[index] <= 1'b0;
           end
@@ -553,15 +553,15 @@ module sfb_axi_slave (
         queue_valid[queue_tail] <= 1'b1;
         queue_done[queue_tail]  <= 1'b0;
         queue_wait[queue_tail]  <= 1'b0;
-        queue_tail <= queue_tail + 3'd1;
+        queue_tail <= queue_tail + 5'd1;
       end
 
       if (b_push) begin
         queue_valid[queue_head] <= 1'b0;
-        queue_head <= queue_head + 3'd1;
+        queue_head <= queue_head + 5'd1;
       end
 
-      queue_used <= queue_used + 4'(start_burst) - 4'(b_push);
+      queue_used <= queue_used + 6'(start_burst) - 6'(b_push);
     end
   end
 
@@ -574,7 +574,7 @@ module sfb_axi_slave (
     end
     if (link_flush) begin
       for (int index = 0; index < WRITE_TAGS; index++) begin
-        if (queue_valid[index] && !queue_done[index] && !(drain_on_flush && write_tag == 3'(index))) begin
+        if (queue_valid[index] && !queue_done[index] && !(drain_on_flush && write_tag == 5'(index))) begin
           queue_resp[index] <= RESP_SLVERR;
         end
       end

@@ -265,7 +265,7 @@ module sfb_bridge #(
   logic              rd_refuse_ready;
   logic [8:0]        rd_refuse_beats;
   logic              wresp_valid;
-  logic [2:0]        wresp_tag;
+  logic [4:0]        wresp_tag;
   logic [1:0]        wresp_resp;
 
   // units

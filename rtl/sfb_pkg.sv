@@ -18,7 +18,7 @@ package sfb_pkg;
   localparam int FRAME_MAX_WORDS   = 64;
   localparam int WRITE_FRAME_BEATS = 27;
   localparam int READ_PIECE_BEATS  = 16;
-  localparam int WRITE_TAGS        = 8;
+  localparam int WRITE_TAGS        = 32;
 
   // payload kinds, header word 0 bits 1:0
   localparam logic [1:0] KIND_WRITE      = 2'd0;

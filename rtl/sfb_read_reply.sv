@@ -39,7 +39,7 @@ module sfb_read_reply #(
   output logic         rd_refuse_ready,
   input  logic [8:0]   rd_refuse_beats,
   output logic         wresp_valid,
-  output logic [2:0]   wresp_tag,
+  output logic [4:0]   wresp_tag,
   output logic [1:0]   wresp_resp,
   output logic [sfb_pkg::EVENTS-1:0] events
 );
@@ -198,7 +198,7 @@ module sfb_read_reply #(
                        && tracker_beats[header_index] == header_beats[3:0]
                        && consume_words == {header_beats, 1'b0} + 7'd4;
   assign response_match = header_kind == KIND_WRITE_RESP
-                       && header_tag[4:3] == 2'b00
+                       && 32'(header_tag) < WRITE_TAGS
                        && consume_words == 7'd2;
 
   assign header_done    = consume_state == CONSUME_HEADER_WAIT && data_valid;
@@ -487,7 +487,7 @@ module sfb_read_reply #(
       consume_base  <= tracker_base[header_index];
       consume_beats <= header_beats[3:0];
       rxb_addr      <= {consume_vc, 5'd1};
-      wresp_tag     <= header_tag[2:0];
+      wresp_tag     <= header_tag;
       wresp_resp    <= header_bresp;
     end
 

@@ -33,15 +33,22 @@ BENCH_RUNS = workload bursts retry timeout errors credit roles reads qos registe
 
 BENCH_BINARY = $(BENCH_BUILD)/obj/Vsfb_bridge_tb
 
-.PHONY: bench bench-build
+BENCH_VERILATOR = verilator --binary --timing -j $(BENCH_THREADS) -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+                  -DFUNCTIONAL --timescale 1ns/1ps --top-module sfb_bridge_tb
+
+# a copy of the rtl with one timeout count too many next to a nack, run on these seeds
+BENCH_PLANTED = $(BENCH_BUILD)/timeout_planted
+BENCH_PLANTED_RTL = $(subst $(BENCH_ROOT)/rtl/,$(BENCH_PLANTED)/rtl/,$(BENCH_RTL))
+BENCH_PLANTED_BINARY = $(BENCH_PLANTED)/obj/Vsfb_bridge_tb
+BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+
+.PHONY: bench bench-build bench-timeout-planted
 
 bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_FILES) $(BENCH_ROOT)/tb/bench.mk
 	@mkdir -p $(BENCH_BUILD)/obj
-	verilator --binary --timing -j $(BENCH_THREADS) -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  -DFUNCTIONAL --timescale 1ns/1ps --top-module sfb_bridge_tb -Mdir $(BENCH_BUILD)/obj \
-	  $(BENCH_RTL) $(BENCH_KIT) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
+	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/obj $(BENCH_RTL) $(BENCH_KIT) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_BUILD)/build.log; exit 1; }
 
 # one run per test, from the project root, judged on its last line before the simulator's closing report
@@ -61,3 +68,29 @@ bench: $(BENCH_BINARY)
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# run timeout must pass on every seed and fail on every seed once the planted count is in
+bench-timeout-planted: $(BENCH_BINARY)
+	rm -rf $(BENCH_PLANTED)
+	mkdir -p $(BENCH_PLANTED)/obj
+	cp -r $(BENCH_ROOT)/rtl $(BENCH_PLANTED)/rtl
+	cd $(BENCH_PLANTED) && patch -p1 --quiet < $(BENCH_ROOT)/tests/cases/timeout_extra_count.patch
+	$(BENCH_VERILATOR) -Mdir $(BENCH_PLANTED)/obj $(BENCH_PLANTED_RTL) $(BENCH_KIT) $(BENCH_FILES) > $(BENCH_PLANTED)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_PLANTED)/build.log; exit 1; }
+	@cd $(BENCH_ROOT) && missed=0; \
+	for seed in $(BENCH_SEEDS); do \
+	  line="seed $$seed:"; caught=1; \
+	  for side in rtl planted; do \
+	    if [ $$side = rtl ]; then binary=$(BENCH_BINARY); else binary=$(BENCH_PLANTED_BINARY); fi; \
+	    log=$(BENCH_PLANTED)/timeout.$$side.seed$$seed.log; \
+	    timeout 120 $$binary +test=timeout +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.stderr; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; else verdict=fail; fi; \
+	    line="$$line $$side $$verdict"; \
+	    if [ $$side = rtl ] && [ $$verdict = fail ]; then caught=0; fi; \
+	    if [ $$side = planted ] && [ $$verdict = pass ]; then caught=0; fi; \
+	  done; \
+	  [ $$caught -eq 1 ] || missed=$$((missed + 1)); \
+	  echo "$$line  $$(grep -m 1 'BENCH FAIL' $(BENCH_PLANTED)/timeout.planted.seed$$seed.log)"; \
+	done; \
+	echo "$$missed of $(words $(BENCH_SEEDS)) seeds missed"; \
+	[ $$missed -eq 0 ]

@@ -372,7 +372,6 @@ module sfb_bridge_tb;
   logic [31:0] register_expected[logic [7:0]];
   int     counter_base_read[EVENTS];
   int     counter_base_model[EVENTS];
-  int     counter_base_unseen;
   int     unknown_tags_sent = 0;
   logic [7:0] dut_role = 8'h0F;
 
@@ -463,10 +462,14 @@ module sfb_bridge_tb;
   task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] ignored;
     bit acked;
-    // the dut may run on the lower of the two timeouts while the access is under way
-    if (address == REG_TIMEOUT && data[15:0] != 0 && (far.dut_timeout == 0 || int'(data[15:0]) < far.dut_timeout))
+    // the write takes effect in the core at some cycle before its acknowledge
+    if (address == REG_TIMEOUT) begin
+      far.timer_write_begin();
       far.dut_timeout = int'(data[15:0]);
+    end
+    if (address == REG_CTRL && data[0]) far.timer_restart_open = 1;
     reg_access(1, address, data, ignored, acked);
+    if (address == REG_TIMEOUT) far.timer_write_end();
     note_write(address, data);
   endtask
 
@@ -518,7 +521,7 @@ module sfb_bridge_tb;
     case (index)
       EV_NACK_SENT:   return far.dut_nacks_seen;
       EV_NACK_RECV:   return far.nacks_delivered;
-      EV_TIMEOUT:     return far.timeout_replays;
+      EV_TIMEOUT:     return far.timeouts;
       EV_UNKNOWN_TAG: return unknown_tags_sent;
       default:        return int'(far.dut_rx.events[index]);
     endcase
@@ -540,37 +543,42 @@ module sfb_bridge_tb;
       counter_base_read[index] = values[index];
       counter_base_model[index] = model_counter(index);
     end
-    counter_base_unseen = far.timeout_unseen;
   endtask
 
-  // The framing counter is held to a range, since how many words of a broken frame count is left
-  // open. COUNT9 may exceed the far end's count by one for each nack that came when the timer
-  // could have run out, because such a nack can cut a timeout replay before its sdf leaves.
+  // the framing counter is held to a range, since how many words of a broken frame count is left open
   task automatic do_check_counters(string when, int framing_floor);
     int values[EVENTS];
     int seen;
     int expected;
-    int unseen;
     read_counters(values);
-    unseen = far.timeout_unseen - counter_base_unseen;
     for (int index = 0; index < EVENTS; index++) begin
       seen = values[index] - counter_base_read[index];
       expected = model_counter(index) - counter_base_model[index];
       if (index == EV_RX_FRAMING) begin
         if (seen < framing_floor || seen > expected)
           fail($sformatf("%s: COUNT4 (framing) advanced by %0d, expected %0d to %0d", when, seen, framing_floor, expected));
-      end else if (index == EV_TIMEOUT && unseen != 0) begin
-        if (seen < expected || seen > expected + unseen)
-          fail($sformatf("%s: COUNT9 (timeout) advanced by %0d, expected %0d to %0d", when, seen, expected, expected + unseen));
       end else if (seen != expected) begin
         fail($sformatf("%s: COUNT%0d advanced by %0d, expected %0d", when, index, seen, expected));
       end
       counter_base_read[index] = values[index];
       counter_base_model[index] = model_counter(index);
     end
-    counter_base_unseen = far.timeout_unseen;
-    $display("counters %s: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, COUNT9 allowance %0d", when, values[0], values[1],
-             values[2], values[3], values[4], values[5], values[6], values[7], values[8], values[9], values[10], values[11], unseen);
+    $display("counters %s, cycle %0d: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", when, cycle, values[0], values[1],
+             values[2], values[3], values[4], values[5], values[6], values[7], values[8], values[9], values[10], values[11]);
+  endtask
+
+  // COUNT9 alone, against the far end's timer model
+  task automatic check_timeout_counter(string when);
+    logic [31:0] value;
+    int seen;
+    int expected;
+    reg_read(REG_COUNT + 8'(4 * EV_TIMEOUT), value);
+    seen = int'(value[15:0]) - counter_base_read[EV_TIMEOUT];
+    expected = model_counter(EV_TIMEOUT) - counter_base_model[EV_TIMEOUT];
+    if (seen != expected) fail($sformatf("%s: COUNT9 advanced by %0d, expected %0d", when, seen, expected));
+    $display("COUNT9 %s, cycle %0d: %0d", when, cycle, value[15:0]);
+    counter_base_read[EV_TIMEOUT] = int'(value[15:0]);
+    counter_base_model[EV_TIMEOUT] = model_counter(EV_TIMEOUT);
   endtask
 
   // stimulus
@@ -766,20 +774,43 @@ module sfb_bridge_tb;
 
   task automatic run_workload();
     longint start;
-
-    // one way out: long write bursts, the far end only acknowledges and returns credit
+    logic [7:0] first_seq;
     far.ready_percent = 100;
     far.ack_delay = 2;
     far.drain_min = 1;
     far.drain_max = 2;
-    far.hold_replies = 1;
     traffic.valid_percent = 100;
     traffic.bready_percent = 100;
     traffic.rready_percent = 100;
-    far.ltx_phase = 1;
+
+    // one way out on alternating vcs: windows of single-frame bursts on ids 0 and 1, while the far
+    // end only acknowledges, returns credit and holds its write responses until the window closes
+    for (int window = 0; window < 3; window++) begin
+      far.hold_replies = 1;
+      far.ltx_phase = 1;
+      first_seq = far.dut_next_seq;
+      for (int index = 0; index < 24; index++) send(stimuli.random_burst(1, 4'(index % 2), BURST_INCR, 27, 3'd3, 0));
+      start = cycle;
+      while (8'(far.dut_next_seq - first_seq) < 8'd24 && cycle - start < 5000) begin
+        wait_cycles(1);
+        // the slave holds WRITE_TAGS writes awaiting B at most, so the responses go once all of them
+        // wait here, or once no frame has left for 200 cycles, and the window keeps the stall
+        if (far.held_replies() >= WRITE_TAGS || (far.held_replies() != 0 && far.cycle - far.ltx_prev_sdf > 200)) far.hold_replies = 0;
+        else if (far.held_replies() == 0) far.hold_replies = 1;
+      end
+      far.ltx_phase = 0;
+      far.close_windows();
+      far.hold_replies = 0;
+      wait_quiet(20000);
+    end
+
+    // one way out: long write bursts, the far end only acknowledges and returns credit
+    far.hold_replies = 1;
+    far.ltx_phase = 4;
     for (int index = 0; index < 8; index++) send(stimuli.random_burst(1, 4'(index % 4), BURST_INCR, 243, 3'd3, 0));
+    first_seq = far.dut_next_seq;
     start = cycle;
-    while (far.dut_next_seq < 8'd70 && cycle - start < 9000) wait_cycles(50);
+    while (8'(far.dut_next_seq - first_seq) < 8'd70 && cycle - start < 9000) wait_cycles(50);
     far.ltx_phase = 0;
     far.close_windows();
     far.hold_replies = 0;
@@ -821,10 +852,15 @@ module sfb_bridge_tb;
 
     print_figure("tx_frame_cycles", far.ltx_window_cycles[1], far.ltx_window_frames[1]);
     print_figure("rx_frame_cycles", far.rx_window_cycles, far.rx_window_frames);
+    print_figure("tx_long_burst_frame_cycles", far.ltx_window_cycles[4], far.ltx_window_frames[4]);
     print_figure("twoway_frame_cycles", far.ltx_window_cycles[2], far.ltx_window_frames[2]);
     print_figure("tx_single_frame_burst_cycles", far.ltx_window_cycles[3], far.ltx_window_frames[3]);
-    $display("windows: %0d, %0d, %0d and %0d frames", far.ltx_window_frames[1], far.rx_window_frames,
-             far.ltx_window_frames[2], far.ltx_window_frames[3]);
+    $display("windows: %0d, %0d, %0d, %0d and %0d frames, %0d and %0d of them on the vc of the frame before",
+             far.ltx_window_frames[1], far.rx_window_frames, far.ltx_window_frames[4], far.ltx_window_frames[2],
+             far.ltx_window_frames[3], far.ltx_window_repeats[1], far.rx_window_repeats);
+    if (far.ltx_window_repeats[1] != 0 || far.rx_window_repeats != 0)
+      fail($sformatf("%0d transmit and %0d receive frames in the one-way windows on the vc of the frame before",
+                     far.ltx_window_repeats[1], far.rx_window_repeats));
   endtask
 
   task automatic run_bursts();
@@ -942,11 +978,11 @@ module sfb_bridge_tb;
 
     // timeout zero turns replays off
     reg_write(REG_TIMEOUT, 32'd0);
-    replays_before = far.timeout_replays;
+    replays_before = far.timeouts;
     far.ack_hold = 1;
     send(stimuli.random_burst(1, 4'd2, BURST_INCR, 27, 3'd3, 0));
-    wait_cycles(3000);
-    if (far.timeout_replays != replays_before) fail("replay on timeout with TIMEOUT zero");
+    wait_cycles(1500);
+    if (far.timeouts != replays_before) fail("replay on timeout with TIMEOUT zero");
     far.ack_hold = 0;
     wait_quiet(20000);
     reg_write(REG_TIMEOUT, 32'h400);
@@ -954,7 +990,8 @@ module sfb_bridge_tb;
     wait_quiet(20000);
     check_counters("timeout off", 0);
 
-    // a nack for the older of two frames while tiny timeouts fire: every replay goes out whole
+    // a nack while tiny timeouts fire, which also abort the second frame each time it starts:
+    // every replay goes out whole
     for (int timeout = 1; timeout <= 3; timeout++) begin
       int retries;
       reg_write(REG_TIMEOUT, 32'(timeout));
@@ -964,24 +1001,65 @@ module sfb_bridge_tb;
       send(stimuli.make_burst(1, 4'd0, 8, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
       send(stimuli.make_burst(1, 4'd1, 8, 3'd3, BURST_INCR, stimuli.take_page(0), 0));
       start = cycle;
-      while (8'(far.dut_next_seq - far.dut_ack_point) < 2 && cycle - start < 2000) wait_cycles(1);
-      wait_cycles(30);
+      while (far.dut_next_seq == far.dut_ack_point && cycle - start < 2000) wait_cycles(1);
+      wait_cycles(30 + $urandom_range(20));
       far.nack_pending_number = far.dut_ack_point;
       far.nack_pending = 1;
       wait_cycles(300);
       far.ack_hold = 0;
-      reg_write(REG_TIMEOUT, 32'h400);
       wait_quiet(20000);
+      reg_write(REG_TIMEOUT, 32'h400);
       if (far.retry_count == retries) fail($sformatf("timeout_hold: no replay measured after the NACK with TIMEOUT %0d", timeout));
       else if (far.retry_worst > 8) fail($sformatf("timeout_hold: retry latency %0d with TIMEOUT %0d, bound 8", far.retry_worst, timeout));
-
-      // one nack can cut at most one timeout replay, so each round is checked on its own
       check_counters($sformatf("timeout hold %0d", timeout), 0);
     end
-    $display("timeout: %0d replays aborted, %0d of them with no NACK, %0d timeout replays left unseen by NACKs", far.replay_aborts,
+
+    // nacks taken at a set offset from an expiry: the cycle before it, its own cycle, while its
+    // replay starts and after its sdf has gone out
+    for (int round = 0; round < 8; round++) begin
+      int timeout;
+      int offset;
+      int aims;
+      int unseen;
+      case (round)
+        0:       begin timeout = 4; offset = -1; end
+        1:       begin timeout = 3; offset = 0; end
+        2:       begin timeout = 2; offset = 1; end
+        3:       begin timeout = 1; offset = 2; end
+        4:       begin timeout = 3; offset = 3; end
+        5:       begin timeout = 2; offset = 4; end
+        6:       begin timeout = 1; offset = 5; end
+        default: begin timeout = 1 + $urandom_range(4); offset = $urandom_range(3, 9); end
+      endcase
+      reg_write(REG_TIMEOUT, 32'(timeout));
+      far.ack_hold = 1;
+      send(stimuli.make_burst(1, 4'($urandom_range(3)), 1 + $urandom_range(26), 3'd3, BURST_INCR, stimuli.take_page(0), 0));
+      start = cycle;
+      while (far.dut_next_seq == far.dut_ack_point && cycle - start < 2000) wait_cycles(1);
+      wait_cycles($urandom_range(20, 40));
+      aims = far.nack_aims;
+      unseen = far.timeout_unseen;
+      far.arm_nack(offset);
+      start = cycle;
+      while (far.nack_aims == aims && cycle - start < 400) wait_cycles(1);
+      wait_cycles(40);
+      if (far.nack_aims == aims) begin
+        fail($sformatf("timeout_aim: no NACK reached the DUT %0d cycles after an expiry, TIMEOUT %0d", offset, timeout));
+        far.nack_aim_armed = 0;
+      end else if (offset >= 1 && offset <= 3 && far.timeout_unseen == unseen)
+        fail($sformatf("timeout_aim: a NACK taken %0d cycles after an expiry left its replay whole, TIMEOUT %0d", offset, timeout));
+      else if ((offset < 1 || offset > 3) && far.timeout_unseen != unseen)
+        fail($sformatf("timeout_aim: a NACK taken %0d cycles after an expiry cut its replay, TIMEOUT %0d", offset, timeout));
+      far.ack_hold = 0;
+      wait_quiet(20000);
+      reg_write(REG_TIMEOUT, 32'h400);
+      check_timeout_counter($sformatf("NACK %0d cycles after an expiry, TIMEOUT %0d", offset, timeout));
+    end
+    check_counters("NACKs at set offsets from expiries", 0);
+    $display("timeout: %0d replays aborted, %0d of them with no NACK, %0d expiries whose replay never reached ltx", far.replay_aborts,
              far.replay_aborts_unexplained, far.timeout_unseen);
 
-    // nacks well after each timeout replay, where none can cut one, so COUNT9 follows the far end exactly
+    // nacks well after each timeout replay, where none can cut one
     reg_write(REG_TIMEOUT, 32'd200);
     unseen_before = far.timeout_unseen;
     replays_before = far.timeout_replays;
@@ -999,28 +1077,30 @@ module sfb_bridge_tb;
     end
     wait_cycles(100);
     far.ack_hold = 0;
-    reg_write(REG_TIMEOUT, 32'h400);
     wait_quiet(20000);
+    reg_write(REG_TIMEOUT, 32'h400);
     if (far.timeout_replays - replays_before < 6 || far.nacks_delivered - nacks_before < 6)
       fail($sformatf("timeout_between: %0d timeout replays and %0d NACKs, expected at least 6 of each",
                      far.timeout_replays - replays_before, far.nacks_delivered - nacks_before));
     if (far.timeout_unseen != unseen_before)
-      fail($sformatf("timeout_between: %0d NACKs taken as able to cut a timeout replay", far.timeout_unseen - unseen_before));
+      fail($sformatf("timeout_between: %0d timeout replays cut by NACKs", far.timeout_unseen - unseen_before));
     check_counters("NACKs between timeout replays", 0);
 
-    // a short timeout with acks held drives COUNT9 past 8192
-    reg_write(REG_TIMEOUT, 32'd4);
+    // the shortest timeout on a read request frame drives COUNT9 past 8192
+    reg_write(REG_TIMEOUT, 32'd1);
     far.ack_hold = 1;
-    replays_before = far.timeout_replays;
-    send(stimuli.random_burst(1, 4'd3, BURST_INCR, 1, 3'd3, 0));
+    replays_before = far.timeouts;
+    seen = 8200 - counter_base_read[EV_TIMEOUT];
+    traffic.push(stimuli.random_burst(0, 4'd3, BURST_INCR, 1, 3'd3, 0));
     start = cycle;
-    while (far.timeout_replays - replays_before < 8300 && cycle - start < 100000) wait_cycles(100);
+    while (far.timeouts - replays_before < seen && cycle - start < 80000) wait_cycles(100);
     far.ack_hold = 0;
-    reg_write(REG_TIMEOUT, 32'h400);
     wait_quiet(20000);
-    $display("timeout: %0d replays on a timeout of 4 in %0d cycles", far.timeout_replays - replays_before, cycle - start);
-    if (far.timeout_replays - replays_before < 8192) fail("fewer than 8192 replays on the short timeout");
+    reg_write(REG_TIMEOUT, 32'h400);
+    $display("timeout: %0d replays on a timeout of 1 in %0d cycles", far.timeouts - replays_before, cycle - start);
     check_counters("short timeout", 0);
+    if (counter_base_read[EV_TIMEOUT] < 8192) fail($sformatf("COUNT9 reads %0d after the short timeout, expected past 8192",
+                                                           counter_base_read[EV_TIMEOUT]));
   endtask
 
   // one injection, with traffic to carry it, then the counters; with floor_per_cycle every cycle of

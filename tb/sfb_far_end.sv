@@ -100,23 +100,34 @@ module sfb_far_end (
   longint last_forced_cycle = 0;
 
   // measurement
-  // ltx phases: 1 one way, 2 both ways, 3 single-frame bursts
+  // ltx phases: 1 one way on alternating vcs, 2 both ways, 3 single-frame bursts with their
+  // write responses, 4 long bursts
   int  ltx_phase = 0;
   bit  measure_rx = 0;
   longint cycle = 0;
   int  retry_worst = -1;
   int  retry_count = 0;
-  longint ltx_window_cycles[4] = '{0, 0, 0, 0};
-  longint ltx_window_frames[4] = '{0, 0, 0, 0};
+  longint ltx_window_cycles[5] = '{0, 0, 0, 0, 0};
+  longint ltx_window_frames[5] = '{0, 0, 0, 0, 0};
+  longint ltx_window_repeats[5] = '{0, 0, 0, 0, 0};
   longint rx_window_cycles = 0;
   longint rx_window_frames = 0;
+  longint rx_window_repeats = 0;
   int  timeout_delay_worst = 0;
   int  timeout_delay_best = 1 << 30;
+
+  // a nack aimed at the dut's next expiry, taken nack_aim cycles after the expiry's cycle
+  bit  nack_aim_armed = 0;
+  int  nack_aim = 0;
+  int  nack_aims = 0;
 
   // state the test sequence reads
   int  errors = 0;
   int  dut_nacks_seen = 0;
   int  nacks_delivered = 0;
+
+  // expiries of the dut's replay timer, those whose replay reached ltx, and those cut before their sdf left
+  int  timeouts = 0;
   int  timeout_replays = 0;
   int  timeout_unseen = 0;
   int  frames_received = 0;
@@ -203,20 +214,8 @@ module sfb_far_end (
   bit            nack_since_replay;
   longint        last_nack_cycle;
 
-  // nacks whose replay is still to come, and the last nack whose replay came, while its bound runs
-  localparam int RETRY_LIMIT = 8;
-  longint        claim_cycle[$];
-  longint        claim_stalls[$];
-  bit            claim_hides[$];
-  bit            claimed_open;
-  longint        claimed_cycle;
-  longint        claimed_stalls;
+  // last ack progress, replay start or replay end seen here
   longint        dut_progress_cycle;
-  longint        dut_progress_stalls;
-  bit            next_nack_hides;
-
-  // the dut's timer restarts at most this many cycles, ltx stalls aside, before the far end sees why
-  localparam int HIDE_MARGIN = 16;
 
   // nacks the dut owes, with the cycle each was queued and the ltx stalls up to then
   longint        nack_queued_cycle[$];
@@ -251,13 +250,17 @@ module sfb_far_end (
   // frame rate runs
   longint        ltx_prev_sdf;
   bit            ltx_prev_largest;
+  logic [2:0]    ltx_prev_vc;
   int            ltx_run_frames;
   longint        ltx_run_cycles;
+  int            ltx_run_repeats;
   int            ltx_run_phase;
   longint        lrx_prev_sdf;
   bit            lrx_prev_largest;
+  logic [2:0]    lrx_prev_vc;
   int            lrx_run_frames;
   longint        lrx_run_cycles;
+  int            lrx_run_repeats;
 
   // requests of this end for the dut's axi4 master
   typedef struct {
@@ -393,10 +396,6 @@ module sfb_far_end (
     replay_expect_valid = 0;
     nack_since_replay = 0;
     last_nack_cycle = -1000;
-    claim_cycle = {};
-    claim_stalls = {};
-    claim_hides = {};
-    claimed_open = 0;
     next_nack_valid = 0;
     next_nack_taken = 0;
     resume_pending = 0;
@@ -703,14 +702,6 @@ module sfb_far_end (
 
   function automatic void note_progress();
     dut_progress_cycle = cycle;
-    dut_progress_stalls = ltx_stalls;
-  endfunction
-
-  // a nack reaching lrx now could cut a timeout replay only if the dut's timer may have run out
-  // by the time the nack is taken, two cycles on
-  function automatic bit nack_may_hide();
-    if (dut_timeout == 0) return 0;
-    return int'(cycle - dut_progress_cycle) + 2 + HIDE_MARGIN + 2 * link_delay + int'(ltx_stalls - dut_progress_stalls) >= dut_timeout;
   endfunction
 
   // the dut's unacknowledged frames are those it has sent in full
@@ -743,15 +734,11 @@ module sfb_far_end (
           if (dut_window_holds(word[15:8])) begin
             nack_since_replay = 1;
             last_nack_cycle = cycle;
-            claim_cycle.push_back(cycle);
-            claim_stalls.push_back(ltx_stalls);
-            claim_hides.push_back(nack_may_hide());
             dut_ack_point = word[15:8];
           end else if (word[15:8] == dut_next_seq) begin
             // a nack naming the next new frame acknowledges every frame; if that frame is going out,
             // its edf may already be committed inside the dut, and then the nack is one in the window
             dut_ack_point = word[15:8];
-            next_nack_hides = nack_may_hide();
             note_progress();
             next_nack_valid = 1;
             next_nack_taken = !(tx_in_frame && tx_sdf[23:16] == dut_next_seq);
@@ -784,6 +771,295 @@ module sfb_far_end (
     end
   endfunction
 
+  // The dut's replay timer, followed from the link pins one cycle late. Step k covers cycle k, whose
+  // pushes into the output queue stand at ltx in cycle k + 1 as long as ltx has not stalled since
+  // the queue was last seen empty, and whose control words reached lrx in cycle k - 2.
+  localparam int TIMER_TAKE_DELAY = 3;
+  localparam int TIMER_SDF_DELAY = 3;
+
+  // the output queue holds five cycles, so a stall can keep a word in it four cycles longer
+  localparam int TIMER_QUEUE_SLACK = 4;
+
+  typedef struct {
+    longint      taken;
+    logic [63:0] data;
+    logic [7:0]  flags;
+  } timer_delivery_t;
+
+  typedef struct {
+    longint     pushed;
+    logic [7:0] seq;
+    bit         timeout;
+  } timer_start_t;
+
+  timer_delivery_t timer_deliveries[$];
+  timer_start_t    timer_starts[$];
+  logic [7:0]  timer_commit = 0;
+  logic [7:0]  timer_oldest = 0;
+  logic [15:0] timer_count = 0;
+  bit          timer_hit = 0;
+  bit          timer_request = 0;
+  bit          timer_request_timeout = 0;
+  bit          timer_sending = 0;
+  longint      timer_flush = -1;
+  longint      timer_last_hit = -1;
+  int          timer_slack = 0;
+  int          timer_lead = 0;
+  bit          timer_frame_open = 0;
+  logic [7:0]  timer_frame_seq;
+  bit          timer_in_reset = 0;
+  bit          timer_write_open = 0;
+  int          timer_value_before = 1024;
+  bit          timer_restart_open = 0;
+  longint      nack_aim_from;
+
+  function automatic void timer_doubt(string text);
+    fail($sformatf("timeout count undecided: %s", text));
+  endfunction
+
+  function automatic void timer_clear();
+    foreach (timer_starts[index]) if (timer_starts[index].timeout) timeout_unseen++;
+    if (timer_request && timer_request_timeout) timeout_unseen++;
+    if (timer_hit) timeout_unseen++;
+    timer_hit = 0;
+    timer_starts = {};
+    timer_commit = 0;
+    timer_oldest = 0;
+    timer_count = 0;
+    timer_request = 0;
+    timer_request_timeout = 0;
+    timer_sending = 0;
+    timer_frame_open = 0;
+    timer_flush = -1;
+  endfunction
+
+  // a register write under way leaves either value in force until it is acknowledged
+  function automatic void timer_write_begin();
+    timer_value_before = dut_timeout;
+    timer_write_open = 1;
+  endfunction
+
+  function automatic void timer_write_end();
+    timer_write_open = 0;
+  endfunction
+
+  // a core reset clears the timer and the counters at once
+  function automatic void timer_reset(bit asserted);
+    timer_in_reset = asserted;
+    if (!asserted) return;
+    timer_clear();
+    timer_deliveries = {};
+  endfunction
+
+  function automatic void timer_deliver(logic [63:0] data, logic [7:0] flags, logic valid);
+    timer_delivery_t delivery;
+    bit wanted;
+    if (!valid || timer_in_reset) return;
+    wanted = 0;
+    for (int slot = 0; slot < 2; slot++)
+      if (flags[4 * slot +: 4] == FLAGS_CONTROL && data[32 * slot +: 8] inside {CHAR_ACK, CHAR_NACK, CHAR_INIT}) wanted = 1;
+    if (!wanted) return;
+    delivery.taken = cycle + TIMER_TAKE_DELAY;
+    delivery.data = data;
+    delivery.flags = flags;
+    timer_deliveries.push_back(delivery);
+  endfunction
+
+  // the cycle of the next expiry if nothing holds the timer before it
+  function automatic longint timer_next_hit();
+    if (timer_deliveries.size() != 0) return -1;
+    if (timer_commit == timer_oldest || timer_request || timer_sending || timer_hit || dut_timeout == 0) return -1;
+    return cycle + 1 + ((int'(timer_count) < dut_timeout - 1) ? dut_timeout - 1 - int'(timer_count) : 0);
+  endfunction
+
+  function automatic void timer_step(longint step, bit moved, logic [63:0] data, logic [7:0] flags);
+    timer_delivery_t delivery;
+    timer_start_t start;
+    logic [31:0] word;
+    logic [7:0]  number [2];
+    logic [7:0]  unacked;
+    logic [7:0]  new_oldest;
+    bit          good [2];
+    bit          nack_in [2];
+    bit          nack_end [2];
+    bit          ack_in [2];
+    bit          any_nack;
+    bit          nack_accept;
+    bit          ack_accept;
+    bit          init_taken;
+    bit          sdf_pushed;
+    logic [7:0]  sdf_seq;
+    bit          frame_end;
+    logic [7:0]  end_seq;
+    bit          link_word;
+    bit          commit;
+    bit          replay_end;
+    bit          kill;
+    bit          flush;
+    bit          held;
+    bit          fire;
+    bit          fire_before;
+
+    // control words taken in this cycle
+    unacked = timer_commit - timer_oldest;
+    nack_accept = 0;
+    ack_accept = 0;
+    any_nack = 0;
+    init_taken = 0;
+    new_oldest = timer_oldest;
+    while (timer_deliveries.size() != 0 && timer_deliveries[0].taken < step) void'(timer_deliveries.pop_front());
+    if (timer_deliveries.size() != 0 && timer_deliveries[0].taken == step) begin
+      delivery = timer_deliveries.pop_front();
+      for (int slot = 0; slot < 2; slot++) begin
+        word = delivery.data[32 * slot +: 32];
+        good[slot] = delivery.flags[4 * slot +: 4] == FLAGS_CONTROL && control_word_good(word);
+        number[slot] = word[15:8];
+        nack_in[slot] = good[slot] && word[7:0] == CHAR_NACK && 8'(number[slot] - timer_oldest) < unacked;
+        nack_end[slot] = good[slot] && word[7:0] == CHAR_NACK && unacked != 0 && 8'(number[slot] - timer_oldest) == unacked;
+        ack_in[slot] = good[slot] && word[7:0] == CHAR_ACK && 8'(number[slot] - timer_oldest) < unacked;
+        if (good[slot] && word[7:0] == CHAR_NACK) any_nack = 1;
+        if (good[slot] && word[7:0] == CHAR_INIT) init_taken = 1;
+      end
+      // the later word wins, and a nack wins over an ack
+      nack_accept = nack_in[0] || nack_in[1];
+      ack_accept = !nack_accept && (ack_in[0] || ack_in[1] || nack_end[0] || nack_end[1]);
+      if (nack_accept) new_oldest = nack_in[1] ? number[1] : number[0];
+      else if (ack_in[1] || nack_end[1]) new_oldest = ack_in[1] ? number[1] + 8'd1 : number[1];
+      else if (ack_in[0] || nack_end[0]) new_oldest = ack_in[0] ? number[0] + 8'd1 : number[0];
+    end
+
+    // words pushed in this cycle
+    sdf_pushed = 0;
+    frame_end = 0;
+    link_word = 0;
+    sdf_seq = 0;
+    end_seq = 0;
+    if (moved) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        word = data[32 * slot +: 32];
+        if (flags[4 * slot +: 4] != FLAGS_CONTROL) continue;
+        if (word[7:0] == CHAR_SDF && slot == 0) begin
+          sdf_pushed = 1;
+          sdf_seq = word[23:16];
+          timer_frame_open = 1;
+          timer_frame_seq = word[23:16];
+        end else if (word[7:0] == CHAR_EDF && timer_frame_open) begin
+          frame_end = 1;
+          end_seq = timer_frame_seq;
+          timer_frame_open = 0;
+        end else if (word[7:0] == CHAR_INIT || (word[7:0] == CHAR_READY && !word[16])) begin
+          link_word = 1;
+        end
+      end
+    end
+    commit = frame_end && end_seq == timer_commit;
+    replay_end = frame_end && end_seq + 8'd1 == timer_commit;
+
+    // a link word shows that the dut has left RUN
+    if (link_word) begin
+      if ((timer_commit != timer_oldest || timer_request || timer_starts.size() != 0) && !timer_restart_open)
+        timer_doubt($sformatf("the DUT restarted at cycle %0d with frames unacknowledged and no restart foreseen", step));
+      timer_restart_open = 0;
+      timer_clear();
+      unacked = 0;
+      return;
+    end
+
+    kill = timer_request && timer_commit != timer_oldest;
+    flush = timer_flush == step;
+    if (timer_slack != 0 && (kill || any_nack || (timer_starts.size() != 0 && timer_starts[0].pushed == step)))
+      timer_doubt($sformatf("a replay or nack at cycle %0d, with ltx stalled since its queue was last empty", step));
+    if (kill && moved && (commit || sdf_pushed))
+      fail($sformatf("ltx carries a word that the DUT pushed at cycle %0d, in which the timer model has it start a replay", step));
+    if (sdf_pushed && sdf_seq != timer_commit && !timer_sending && !timer_restart_open
+        && !(timer_starts.size() != 0 && timer_starts[0].pushed == step))
+      fail($sformatf("replay from seq %0d at cycle %0d, where no NACK or timeout starts one", sdf_seq, step));
+
+    // the timer's own step
+    held = flush || timer_commit == timer_oldest || nack_accept || ack_accept || kill || timer_hit || timer_request || timer_sending;
+    fire = !held && dut_timeout != 0 && int'(timer_count) >= dut_timeout - 1;
+    if (timer_write_open) begin
+      fire_before = !held && timer_value_before != 0 && int'(timer_count) >= timer_value_before - 1;
+      if (fire != fire_before) timer_doubt($sformatf("TIMEOUT written while the timer stood at %0d", timer_count));
+    end
+    if (!held && !fire && dut_timeout != 0 && timer_lead != 0 && int'(timer_count) + timer_lead >= dut_timeout - 1)
+      timer_doubt($sformatf("the timer at %0d may be up to %0d cycles ahead after stalls on ltx", timer_count, timer_lead));
+    if (timer_restart_open && fire) timer_doubt("an expiry while a restart is under way");
+    if (held || fire) timer_count = 0;
+    else timer_count = timer_count + 16'd1;
+
+    // a hold that only the empty window or the replay kept may have ended while its word waited in the queue
+    if (held) timer_lead = (flush || nack_accept || ack_accept || kill || timer_hit || timer_request) ? 0 : timer_slack;
+
+    // replay starts, cut by the next start before their sdf is pushed
+    if (kill) begin
+      foreach (timer_starts[index]) if (timer_starts[index].timeout) timeout_unseen++;
+      timer_starts = {};
+      start.pushed = step + TIMER_SDF_DELAY;
+      start.seq = timer_oldest;
+      start.timeout = timer_request_timeout;
+      timer_starts.push_back(start);
+      timer_request_timeout = 0;
+    end else if (timer_starts.size() != 0 && timer_starts[0].pushed == step) begin
+      start = timer_starts.pop_front();
+      if (!timer_restart_open && !(moved && sdf_pushed && sdf_seq == start.seq))
+        fail($sformatf("replay from seq %0d due at ltx in cycle %0d, where ltx holds %s",
+                       start.seq, step + 1, moved ? word_text(data[31:0], flags[3:0]) : "no words"));
+      else if (start.timeout) begin
+        timeout_replays++;
+        if (int'(cycle - dut_progress_cycle) > timeout_delay_worst) timeout_delay_worst = int'(cycle - dut_progress_cycle);
+        if (int'(cycle - dut_progress_cycle) < timeout_delay_best) timeout_delay_best = int'(cycle - dut_progress_cycle);
+      end
+    end
+
+    // registers for the next cycle
+    if (nack_accept || timer_hit) begin
+      timer_request = 1;
+      if (timer_hit) timer_request_timeout = 1;
+    end else if (timer_request && (kill || timer_commit == timer_oldest)) begin
+      if (timer_request_timeout) timeout_unseen++;
+      timer_request = 0;
+      timer_request_timeout = 0;
+    end
+    if (kill) timer_sending = 1;
+    else if (commit || replay_end) timer_sending = 0;
+    timer_hit = fire;
+    if (fire) begin
+      timeouts++;
+      timer_last_hit = step + 1;
+    end
+    if (nack_accept || ack_accept) timer_oldest = new_oldest;
+    if (commit) timer_commit = timer_commit + 8'd1;
+    if (flush) timer_clear();
+    if (init_taken) timer_flush = step + 1;
+  endfunction
+
+  // stalls on ltx: a word may then have waited in the queue, until the queue is seen empty
+  function automatic void timer_port(logic valid, logic ready);
+    if (!valid) timer_slack = 0;
+    else if (!ready && timer_slack < TIMER_QUEUE_SLACK) timer_slack++;
+  endfunction
+
+  // an armed nack reaches lrx so that the dut takes it nack_aim cycles after its next expiry
+  function automatic void aim_nack();
+    longint target;
+    if (!nack_aim_armed || nack_pending) return;
+    if (nack_aim >= TIMER_TAKE_DELAY) target = (timer_last_hit >= nack_aim_from) ? timer_last_hit : -1;
+    else target = timer_next_hit();
+    if (target < 0 || target + nack_aim - TIMER_TAKE_DELAY != cycle) return;
+    nack_pending = 1;
+    nack_pending_number = timer_oldest;
+    nack_forced = 0;
+    nack_aim_armed = 0;
+    nack_aims++;
+  endfunction
+
+  function automatic void arm_nack(int offset);
+    nack_aim = offset;
+    nack_aim_from = cycle;
+    nack_aim_armed = 1;
+  endfunction
+
   // every cycle the dut sends must be well formed
   function automatic void check_sent_word(logic [31:0] word, logic [3:0] flags, int slot);
     if (flags != FLAGS_DATA && flags != FLAGS_CONTROL) fail($sformatf("ltx word %0d has flags %04b", slot, flags));
@@ -791,48 +1067,61 @@ module sfb_far_end (
     else if (flags == FLAGS_CONTROL && !control_word_good(word)) fail($sformatf("ltx word %0d %s has a bad crc-8 or reserved bits", slot, word_text(word, flags)));
   endfunction
 
-  function automatic void ltx_rate_step();
+  // a window goes on while each frame follows a largest new write frame, and it counts the frames
+  // that share the vc of the frame before
+  function automatic void ltx_rate_step(logic [2:0] vc);
     if (ltx_phase != 0 && ltx_prev_largest && (ltx_run_frames == 0 || ltx_run_phase == ltx_phase)) begin
       ltx_run_frames++;
       ltx_run_cycles += cycle - ltx_prev_sdf;
+      if (vc == ltx_prev_vc) ltx_run_repeats++;
       ltx_run_phase = ltx_phase;
     end else begin
       if (ltx_run_frames >= 20) begin
         ltx_window_cycles[ltx_run_phase] += ltx_run_cycles;
         ltx_window_frames[ltx_run_phase] += ltx_run_frames;
+        ltx_window_repeats[ltx_run_phase] += ltx_run_repeats;
       end
       ltx_run_frames = 0;
       ltx_run_cycles = 0;
+      ltx_run_repeats = 0;
     end
     ltx_prev_sdf = cycle;
     ltx_prev_largest = 0;
+    ltx_prev_vc = vc;
   endfunction
 
-  function automatic void lrx_rate_step(bit largest);
+  function automatic void lrx_rate_step(bit largest, logic [2:0] vc);
     if (measure_rx && lrx_prev_largest && largest) begin
       lrx_run_frames++;
       lrx_run_cycles += cycle - lrx_prev_sdf;
+      if (vc == lrx_prev_vc) lrx_run_repeats++;
     end else begin
       if (lrx_run_frames >= 20) begin
         rx_window_cycles += lrx_run_cycles;
         rx_window_frames += lrx_run_frames;
+        rx_window_repeats += lrx_run_repeats;
       end
       lrx_run_frames = 0;
       lrx_run_cycles = 0;
+      lrx_run_repeats = 0;
     end
     lrx_prev_sdf = cycle;
     lrx_prev_largest = 0;
+    lrx_prev_vc = vc;
   endfunction
 
   function automatic void close_windows();
     ltx_prev_largest = 0;
-    ltx_rate_step();
-    lrx_rate_step(0);
+    ltx_rate_step(3'd0);
+    lrx_rate_step(0, 3'd0);
   endfunction
 
-  // retry latency as the bench measures it, ltx stalls aside
-  function automatic int retry_latency(longint nack_cycle, longint nack_stalls);
-    return int'(cycle - nack_cycle - 2 - link_delay - (ltx_stalls - nack_stalls));
+  // write responses waiting on the vcs where this end is target
+  function automatic int held_replies();
+    int count;
+    count = 0;
+    for (int vc = 0; vc < 8; vc++) if (!active_mask[vc]) count += queued[vc].size();
+    return count;
   endfunction
 
   // sequence, replay content, credit and window of the dut's frames
@@ -884,32 +1173,7 @@ module sfb_far_end (
         // nacks in quick succession may restart a replay twice with no sdf between
         if (trace) $display("far end cycle %0d: replay from seq %0d, nack since %0d, last nack %0d, progress %0d", cycle, seq,
                             nack_since_replay, last_nack_cycle, dut_progress_cycle);
-        // The first replay start within the retry bound of a nack is the nack's own. A timeout
-        // replay that the nack cut before its sdf went out, or that fell in the nack's cycle, is
-        // counted by the dut but never seen here, so a nack that came when the dut's timer could
-        // have run out leaves one timeout unseen. A second replay start within the bound shows
-        // that timeout after all.
         nack_since_replay = 0;
-        while (claim_cycle.size() != 0 && retry_latency(claim_cycle[0], claim_stalls[0]) > RETRY_LIMIT) begin
-          void'(claim_cycle.pop_front());
-          void'(claim_stalls.pop_front());
-          void'(claim_hides.pop_front());
-        end
-        if (claim_cycle.size() != 0) begin
-          claimed_cycle = claim_cycle.pop_front();
-          claimed_stalls = claim_stalls.pop_front();
-          claimed_open = claim_hides.pop_front();
-          if (claimed_open) timeout_unseen++;
-        end else if (claimed_open && retry_latency(claimed_cycle, claimed_stalls) <= RETRY_LIMIT) begin
-          claimed_open = 0;
-          timeout_unseen--;
-          timeout_replays++;
-        end else begin
-          claimed_open = 0;
-          timeout_replays++;
-          if (int'(cycle - dut_progress_cycle) > timeout_delay_worst) timeout_delay_worst = int'(cycle - dut_progress_cycle);
-          if (int'(cycle - dut_progress_cycle) < timeout_delay_best) timeout_delay_best = int'(cycle - dut_progress_cycle);
-        end
         note_progress();
       end
       replay_expect_valid = 1;
@@ -946,9 +1210,6 @@ module sfb_far_end (
       if (next_nack_valid && !next_nack_taken) begin
         if (cycle - next_nack_cycle - (ltx_stalls - next_nack_stalls) <= COMMIT_RACE_CYCLES) begin
           last_nack_cycle = next_nack_cycle;
-          claim_cycle.push_back(next_nack_cycle);
-          claim_stalls.push_back(next_nack_stalls);
-          claim_hides.push_back(next_nack_hides);
           dut_ack_point = seq;
           next_nack_valid = 0;
         end else begin
@@ -1039,7 +1300,7 @@ module sfb_far_end (
 
     for (int slot = 0; slot < 2; slot++) begin
       if (is_sdf[slot]) begin
-        ltx_rate_step();
+        ltx_rate_step(word[slot][10:8]);
         dut_frame_start(word[slot]);
         tx_in_frame = 1;
         tx_sdf = word[slot];
@@ -1427,7 +1688,7 @@ module sfb_far_end (
         vc = pick_new_frame();
         if (vc >= 0) start_new_frame(vc);
       end
-      if (emitting) lrx_rate_step(emit_new && emit_frame.largest);
+      if (emitting) lrx_rate_step(emit_new && emit_frame.largest, emit_frame.vc);
     end
 
     if (emitting) begin
@@ -1706,6 +1967,7 @@ module sfb_far_end (
 
   // a core reset: the entry follows the release of rst_n through its synchronizer
   function automatic void dut_core_reset(bit released);
+    timer_reset(!released);
     if (restart_watch && !released) watch_restart();
     if (restart_watch && released) watch_restart_cycle = cycle;
     dut_rx.restart();
@@ -1880,13 +2142,17 @@ module sfb_far_end (
     periodic_timer = 0;
     ltx_prev_sdf = 0;
     ltx_prev_largest = 0;
+    ltx_prev_vc = 0;
     ltx_run_frames = 0;
     ltx_run_cycles = 0;
+    ltx_run_repeats = 0;
     ltx_run_phase = 0;
     lrx_prev_sdf = 0;
     lrx_prev_largest = 0;
+    lrx_prev_vc = 0;
     lrx_run_frames = 0;
     lrx_run_cycles = 0;
+    lrx_run_repeats = 0;
     dut_mask = 8'h0F;
     dut_mask_known = 0;
     last_state = STATE_INIT;
@@ -1928,6 +2194,8 @@ module sfb_far_end (
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (ltx_valid && !ltx_ready) ltx_stalls++;
+    timer_step(cycle - 1, ltx_valid && ltx_ready, ltx_data, ltx_flag);
+    timer_port(ltx_valid, ltx_ready);
 
     if (both_run_cycle < 0 && far_rx.state == STATE_RUN && dut_rx.state == STATE_RUN) both_run_cycle = cycle;
     if (ltx_valid && ltx_ready) begin
@@ -1976,6 +2244,7 @@ module sfb_far_end (
     issue_far_bursts();
     timers();
     force_nack();
+    aim_nack();
     next_cycle(next_data, next_flag, next_valid);
     lrx_line_data.push_back(next_data);
     lrx_line_flag.push_back(next_flag);
@@ -1994,6 +2263,7 @@ module sfb_far_end (
       next_link = lrx_line_link.pop_front();
     end
     delivered(next_data, next_flag, next_valid);
+    timer_deliver(next_data, next_flag, next_valid);
     watch_delivered(next_data, next_flag, next_valid, next_link);
     far_rx.tick();
     dut_rx.tick();

@@ -89,9 +89,10 @@ the outgoing channels (``ltx_ready``, ``s_axi_bready``, ``s_axi_rready``,
 load of their output registers in the same cycle, as AXI4 transfers need.
 Twelve outputs are constant zero: ``m_axi_awlen[7:5]``, ``m_axi_arlen[7:5]``,
 ``m_axi_awsize[2]``, ``m_axi_arsize[2]`` and ``reg_rdata`` bits 19, 23, 27
-and 31. They share one net, driven by one
+and 31. On the layout of flow ``589611a`` they share one net, driven by one
 tie-low cell, and the netlist joins them by ``assign`` statements to
-``m_axi_arlen[5]``. The top level must neither drive them nor join them to
+``m_axi_arlen[5]``. From the head's flow each has a tie cell of its own
+beside its pin, on a net named after the port. The top level must neither drive them nor join them to
 another net. ``s_axi_wlast`` and ``reg_wdata[31]`` are not read, because the
 slave counts W beats from AWLEN and no register has a bit 31.
 
@@ -288,9 +289,10 @@ Throughput
 
 A largest frame carries 27 write beats (216 bytes) in 33 cycles, and the
 specification's bound is 33 cycles a largest frame each way in one-way
-traffic. The figures come from bench runs ``workload`` and ``reads`` in the
-whole sign-off (bench of commit ``8c2c7e9`` on the RTL), with the names that
-bench gives them. Payload rates are derived at 7.142 ns.
+traffic, with consecutive frames on different VCs. The figures come from
+bench runs ``workload`` and ``reads`` of commit ``a3b6c9d`` on the RTL
+(``signoff run --only bench``), and payload rates are derived at 7.142 ns
+with 27 beats of 8 bytes in a largest write frame.
 
 .. list-table::
    :header-rows: 1
@@ -300,30 +302,31 @@ bench gives them. Payload rates are derived at 7.142 ns.
      - Measured
      - Payload
      - Limit
-   * - Transmit, frames alternating over VCs, write responses held
-     - none
-     - not yet measured
-     -
-     - not yet known
-   * - Transmit, long write bursts (one VC at a time)
+   * - Transmit, single-frame write bursts on two VCs in turn, write
+       responses held
      - ``tx_frame_cycles``
+     - 33.00 cycles a frame
+     - 916 MB/s
+     - the link, 33 cycles
+   * - Transmit, long write bursts on one ID (one VC at a time)
+     - ``tx_long_burst_frame_cycles``
      - 41.54 cycles a frame
      - 728 MB/s
      - credit round trip, about nine cycles a frame on one VC
    * - Transmit, one-frame bursts on four VCs, write responses returned
      - ``tx_single_frame_burst_cycles``
-     - 33.90 cycles a frame
-     - 892 MB/s
+     - 34.03 cycles a frame
+     - 889 MB/s
      - an ACK and an FCT for each write response
-   * - Receive, long write bursts on four VCs
+   * - Receive, frames from the far end on VCs in turn
      - ``rx_frame_cycles``
      - 33.00 cycles a frame
      - 916 MB/s
      - the link, 33 cycles
    * - Both ways at once, transmit side
      - ``twoway_frame_cycles``
-     - 46.87 cycles a frame
-     - 645 MB/s
+     - 46.28 cycles a frame
+     - 653 MB/s
      - an ACK and an FCT for each received frame
    * - Reads, mixed lengths, random far-end latency
      - ``read_beats_per_kcycle``
@@ -331,15 +334,13 @@ bench gives them. Payload rates are derived at 7.142 ns.
      - 487 MB/s
      - ``READ_TRACKERS`` = 8 pieces of up to 16 beats in flight
 
-In that bench ``tx_frame_cycles`` is the long-burst figure. From the bench
-change after the sign-off, ``tx_frame_cycles`` is measured on alternating
-VCs and the long-burst figure is named ``tx_long_burst_frame_cycles``, so
-later runs must be compared by workload. The transmit figure of long bursts
-misses the bound, because a burst's frames share one VC and the receiver
-holds one frame per VC. Writes of at most 27 beats on several IDs that map
-to different VCs avoid that wait, as the one-frame-burst figure shows. Run
-*READ_TRACKERS at 8* measured 436 read beats per 1,000 cycles at 8 trackers
-and 518 at 16.
+A single-ID stream of long write bursts misses the bound, because a burst's
+frames share one VC and the receiver holds one frame per VC. Against the
+four-lane link's 37 cycles a frame it still uses about 89% of the link.
+Writes spread over IDs that map to two VCs or more reach the link rate, and
+the slave keeps up to 32 writes awaiting B so that such a stream never
+waits for responses on their way back. Run *READ_TRACKERS at 8* measured
+436 read beats per 1,000 cycles at 8 trackers and 518 at 16.
 
 Scan
 ----
@@ -418,62 +419,58 @@ not computed.
 Views
 -----
 
-The views are written by ``make handoff`` from the final database. GDS,
-netlist and SPEF stay in ``build/handoff/``, and the small views (LEF,
-Liberty, integration SDC and scan chain description) are to be committed in
-``views/``, which holds none yet, so every built view stands in
-``build/handoff/`` for now. They come from the final database of RTL commit
-``b9f8e5b`` and flow commit ``589611a``, written by ``flow/handoff.tcl`` as
-of commit ``d40b0c2``.
+The views are written by ``make handoff`` from the final database, each
+timing view in a session of its own with one corner loaded. GDS, netlist and
+SPEF stay in ``build/handoff/``. The small views are copied into ``views/``
+by ``make views`` and committed, and sign-off compares the committed copies
+with those just built. The views in ``views/`` come from the final database
+of RTL commit ``b9f8e5b`` and flow commit ``589611a``, written by
+``flow/handoff.tcl`` of commit ``bd67fc5``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-     - State
    * - GDS
      - ``build/handoff/sfb_bridge.gds``
-     - built; holds the kit's cell and SRAM layouts
-   * - Netlist
+   * - Netlist, with the scan chains, without fill and decap cells
      - ``build/handoff/sfb_bridge.v``
-     - built; holds the fill and decap cells as well
    * - LEF abstract
-     - ``sfb_bridge.lef``
-     - built
-   * - Liberty, slow corner
-     - ``sfb_bridge.slow.lib``
-     - built, on nominal parasitics (see below)
-   * - Liberty, typical corner
-     - ``sfb_bridge.typical.lib``
-     - not yet built
-   * - Liberty, fast corner
-     - ``sfb_bridge.fast.lib``
-     - built, on nominal parasitics
-   * - SPEF, slow and fast corners
-     - ``build/handoff/sfb_bridge.slow.spef``, ``sfb_bridge.fast.spef``
-     - built; one nominal extraction, not scaled
-   * - SPEF, typical corner
-     - ``build/handoff/sfb_bridge.typical.spef``
-     - not yet built
+     - ``views/sfb_bridge.lef``
+   * - Liberty at slow, typical and fast
+     - ``views/sfb_bridge.slow.lib``, ``sfb_bridge.typical.lib``,
+       ``sfb_bridge.fast.lib``
+   * - SPEF at slow, typical and fast
+     - ``build/handoff/sfb_bridge.slow.spef``, ``sfb_bridge.typical.spef``,
+       ``sfb_bridge.fast.spef``
    * - Integration SDC
-     - ``sfb_bridge.sdc``
-     - not yet built
+     - ``views/sfb_bridge.sdc``
    * - Scan chain description
-     - ``sfb_bridge.scan.txt``
-     - not yet built
+     - ``views/sfb_bridge.scan.txt``
 
-The sign-off takes the extraction rules as nominal and scales wire
-capacitance by 1.12 at slow and 0.88 at fast. The slow and fast SPEF of
-``build/handoff/`` are both the unscaled extraction, and the two Liberty
-models were written on it, so the slow model's ``clk`` insertion delay (1.981
-to 2.533 ns) is below the figure measured above. The Liberty cell area
+Each SPEF is the one extraction with the wire capacitance scaled as
+sign-off reads the corner: 1.12 at slow, 1.0 at typical and 0.88 at fast.
+The integration SDC is plain SDC written by the timer from the functional
+constraints: clocks, port budgets, drivers, loads and exceptions as numbers,
+with no procedure and no path. It keeps the block's 5% derates, which a top
+level applies to its own design. The eight crossing exceptions of the
+register port name inner pins and are left out, since the block closes them
+itself.
+
+The Liberty models carry no derates, and their arcs start from a sharp edge
+at each port, because they are written without the constraints' driving
+cells. ``make handoff-check`` instantiates the block from its Liberty in a
+top-level stand-in with the same port budgets and compares each port
+group's worst setup and hold slack and clock-to-output delay with the
+block's extracted timing at the same corner. On the layout of flow
+``589611a`` every figure agreed within 45 ps at slow, 24 ps at typical and
+13 ps at fast, against a tolerance of 50 ps. A top level must give the
+model's clock pins the clock tree's insertion delay (``clk`` 2.049 to
+2.655 ns in the slow model), or it reads setup at the inputs about 0.21 ns
+and at the outputs about 0.39 ns too optimistic. The Liberty cell area
 (2,818,970 um2) is not the die area (2,969,450.7 um2), so the LEF is the
-reference for the outline. Until the integration SDC is built, the block's
-own constraints are copied into ``build/handoff/`` (``sfb_bridge.func.sdc``,
-``sfb_bridge.func_test_mode.sdc``, ``sfb_bridge.shift.sdc`` and
-``sfb_bridge.shared.sdc``). They source the sign-off tool's own SDC helpers
-and name inner pins, so a top level cannot read them as they stand.
+reference for the outline.
 
 The block's DRC and LVS took the three SRAM macros as black boxes, and the
 DRC did not check density. Both are left to the processor's own checks.

@@ -190,11 +190,108 @@ if {$outside} {
   lappend failures "channels: $outside read-port registers away from their memory's pins"
 }
 
+# Write side: a flip-flop that drives only input pins of memories, through buffers, beside its
+# own hold logic and the memories' clock gates, stands in its memory's channel or at the channel's
+# mouth, or at the open end of its stack when it drives several memories.
+proc memory_loads {inst} {
+  set memories {}
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[[$load getMaster] isBlock]} {
+          lappend memories $load
+        } elseif {[regexp {sg13g2_(buf|dlygate)} $master]} {
+          foreach output [$load getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {$load eq $inst || [string match *lgcp* $master] || [hold_logic $load $inst]} {
+          continue
+        } else {
+          return {}
+        }
+      }
+    }
+    set nets $next
+  }
+  return [lsort -unique $memories]
+}
+
+proc hold_logic {cell flop} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set loads {}
+    foreach output [$cell getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+      }
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set cell [[lindex $loads 0] getInst]
+    if {$cell eq $flop} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set write_registers {}
+set write_away 0
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [dict exists $read_registers $inst]} continue
+  set memories [memory_loads $inst]
+  if {[llength $memories] == 0} continue
+  dict set write_registers $inst 1
+  if {[llength $memories] == 1} {
+    # in the channel, or outside the stack at its mouth, level with it
+    set memory [lindex $memories 0]
+    set ok 0
+    if {[dict exists $channels $memory]} {
+      lassign [dict get $channels $memory] x0 y0 x1 y1
+      set west [expr {$x0 < $core_middle}]
+      set mouth [expr {$west ? [list $x1 $y0 [expr {$x1 + [ord::microns_to_dbu 200]}] $y1] \
+                             : [list [expr {$x0 - [ord::microns_to_dbu 200]}] $y0 $x0 $y1]}]
+      set ok [expr {[inside $inst [dict get $channels $memory] [ord::microns_to_dbu 20]] || [inside $inst $mouth]}]
+    }
+  } else {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set edge [expr {$x < $core_middle ? 0 : [$core xMax]}]
+    foreach memory $memories {
+      set memory_box [$memory getBBox]
+      set edge [expr {$x < $core_middle ? max($edge, [$memory_box xMax]) : min($edge, [$memory_box xMin])}]
+    }
+    set ok [expr {abs($x - $edge) < [ord::microns_to_dbu 100]}]
+  }
+  if {!$ok} {
+    incr write_away
+    puts "check: [$inst getName] writes [join [lmap memory $memories {$memory getName}] ,] from away"
+  }
+}
+if {$write_away} {
+  lappend failures "channels: $write_away write-side registers away from their memory's channel or stack end"
+}
+puts "check: [dict size $write_registers] write-side registers, $write_away away from their memory"
+
 # Legalization can drop a few cells into a channel beside the soft blockage, so up to eight other
 # flip-flops are let pass in each one. A channel that the placer has filled holds hundreds.
 set strays {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [dict exists $read_registers $inst]} continue
+  if {[dict exists $write_registers $inst]} continue
   dict for {memory area} $channels {
     if {![dict exists $lowest $memory] && [inside $inst $area]} {
       dict incr strays [$memory getName]
@@ -263,6 +360,33 @@ foreach port $ports {
     }
   }
 }
+
+# constant outputs: a tie of its own beside each port, within 40 um of the pin
+set tied 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set ties {}
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    }
+  }
+  if {[llength $ties] == 0} continue
+  incr tied
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 1} {
+    lappend failures "[$bterm getName]: tie net shared with [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 2}] other pins"
+    continue
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set tie [[lindex $ties 0] getBBox]
+  set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$tie xMin] + [$tie xMax]) / 2) + \
+    abs(([$pin yMin] + [$pin yMax]) / 2 - ([$tie yMin] + [$tie yMax]) / 2)}]
+  if {$distance > [ord::microns_to_dbu 40]} {
+    lappend failures "[$bterm getName]: tie [format %.1f [um $distance]] um from the pin"
+  }
+}
+puts "check: $tied constant output ports with a tie of their own"
 
 # scan: every flip-flop is a scan flip-flop, eight chains in and out
 set flops 0

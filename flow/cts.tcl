@@ -81,8 +81,8 @@ estimate_parasitics -placement
 report_tree "tree after trim"
 
 # setup at the slow corner, hold at the fast one
-repair_timing -setup -repair_tns 100 -match_cell_footprint -verbose
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 
 # The crossings through the lockup latches, and the paths that test_mode opens, are timed only
 # under the shift constraints, so hold is repaired there too. Read over the functional ones, they
@@ -91,7 +91,7 @@ read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
 estimate_parasitics -placement
 puts "cts: shift mode"
 report_worst_slack -min -digits 3
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(FLOW_SDC)
 

@@ -10,7 +10,7 @@ detailed_placement
 
 # setup repair on placement parasitics; hold waits for the clock tree
 estimate_parasitics -placement
-repair_timing -setup -match_cell_footprint -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -verbose
 
 # repair can string rebuffer cells one after another on a side path; those chains only add delay
 set chained {}

@@ -38,3 +38,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 check_antennas -report_file $build/reports/detail_route_antenna.rpt
 
 write_db $build/12_detail_route.odb
+
+# parasitics for the ECO stage, extracted after the database is written
+source $::env(SFB_ROOT)/flow/extract.tcl
+extract 12_detail_route

@@ -20,7 +20,8 @@ if {[llength $abc_buffers]} {
 }
 
 # Tie cells beside their loads, at most eight pins each. A memory's pins are grouped along its
-# edge; other loads are grouped by name, which keeps the bits of one register together.
+# edge; other loads are grouped by name, which keeps the bits of one register together. A single
+# tie for twelve constant output ports ran 2.9 mm along the south and west edges.
 proc regroup_ties {block master port prefix} {
   set created 0
   foreach inst [$block getInsts] {
@@ -54,9 +55,21 @@ proc regroup_ties {block master port prefix} {
       $iterm connect $tie_net
       incr count
     }
-    if {[llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+
+    # a constant output port gets a tie of its own on a net named after the port, which
+    # placement puts beside the pin
+    set bterms [$net getBTerms]
+    foreach bterm $bterms {
+      $bterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach bterm $bterms {
+      incr created
+      set tie [odb::dbInst_create $block $master ${prefix}_$created]
+      set tie_net [odb::dbNet_create $block [$bterm getName]]
+      [$tie findITerm $port] connect $tie_net
+      $bterm connect $tie_net
     }
   }
   return $created

@@ -47,50 +47,12 @@ proc pin_x {iterm} {
   return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
 
-set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
-set anchored {}
-foreach memory [$block getInsts] {
-  if {![[$memory getMaster] isBlock]} continue
-  set box [$memory getBBox]
-
-  # cells wanted at this memory, with the x of their pins
-  set wanted {}
-  set ties {}
-  foreach iterm [$memory getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[string match *DOUT* [[$iterm getMTerm] getName]]} {
-      foreach inst [read_path $net] {
-        lappend wanted [list $inst [pin_x $iterm]]
-      }
-    } elseif {[string match tie_* [$net getName]]} {
-      dict lappend ties $net [pin_x $iterm]
-    }
-  }
-  dict for {net xs} $ties {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend wanted [list [$iterm getInst] [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]]
-      }
-    }
-  }
-
-  # the three rows nearest the pin edge, inside the memory's width
-  set rows {}
-  foreach row [$block getRows] {
-    set row_box [$row getBBox]
-    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
-    if {[$memory getOrient] eq "R0" && [$row_box yMax] <= [$box yMin]} {
-      lappend rows [list $row [expr {[$box yMin] - [$row_box yMax]}]]
-    } elseif {[$memory getOrient] eq "MX" && [$row_box yMin] >= [$box yMax]} {
-      lappend rows [list $row [expr {[$row_box yMin] - [$box yMax]}]]
-    }
-  }
-  set rows [lrange [lmap item [lsort -integer -index 1 $rows] {lindex $item 0}] 0 2]
-  set free [lmap row $rows {expr {max([[$row getBBox] xMin], [$box xMin])}}]
-
-  # left to right, each cell in the row that puts it closest to its pins
-  foreach item [lsort -integer -index 1 $wanted] {
+# each cell in the row that puts it closest to its pin's x, left to right
+proc place_in_rows {cells rows memory} {
+  global anchored gap
+  set free [lmap row $rows {expr {[[$row getBBox] xMin]}}]
+  set placed 0
+  foreach item [lsort -integer -index 1 $cells] {
     lassign $item inst x
     if {[dict exists $anchored $inst]} continue
     set width [[$inst getMaster] getWidth]
@@ -120,9 +82,243 @@ foreach memory [$block getInsts] {
     $inst setPlacementStatus FIRM
     lset free $index [expr {$left + $width + $gap}]
     dict set anchored $inst 1
+    incr placed
+  }
+  return $placed
+}
+
+# A flip-flop's own hold logic: a chain of single-load gates from its output back to itself. An
+# enable flip-flop's hold multiplexer is synthesized as two or three gates.
+proc hold_chain {cell flop} {
+  set chain {}
+  for {set depth 0} {$depth < 3} {incr depth} {
+    lappend chain $cell
+    set loads {}
+    foreach output [$cell getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+      }
+    }
+    if {[llength $loads] != 1} {
+      return {}
+    }
+    set cell [[lindex $loads 0] getInst]
+    if {$cell eq $flop} {
+      return $chain
+    }
+  }
+  return {}
+}
+
+proc holds {cell flop} {
+  return [expr {[llength [hold_chain $cell $flop]] > 0}]
+}
+
+# the cells of a flip-flop's hold logic
+proc hold_cells {flop} {
+  set cells {}
+  foreach output [$flop getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $flop || [[$load getMaster] isBlock]} continue
+      lappend cells {*}[hold_chain $load $flop]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+# The memories whose input pins a flip-flop drives, or nothing if it drives any other load than
+# its own hold multiplexer and the memories' clock gates.
+proc written_memories {inst} {
+  if {![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+    return {}
+  }
+  set memories {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {$iterm eq $output} continue
+      set load [$iterm getInst]
+      if {[[$load getMaster] isBlock]} {
+        lappend memories $load
+      } elseif {[string match *lgcp* [[$load getMaster] getName]]} {
+        # the memory port's clock gate, placed at its clock pin
+      } elseif {![holds $load $inst]} {
+        return {}
+      }
+    }
+  }
+  return [lsort -unique $memories]
+}
+
+set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set anchored {}
+set read_cells 0
+set write_cells 0
+set mouth {}
+foreach memory [$block getInsts] {
+  if {![[$memory getMaster] isBlock]} continue
+  set box [$memory getBBox]
+
+  # read-path cells and ties, and the flip-flops that drive this memory alone, with their pins' x
+  set wanted {}
+  set writers {}
+  set ties {}
+  foreach iterm [$memory getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match *DOUT* [[$iterm getMTerm] getName]]} {
+      foreach inst [read_path $net] {
+        lappend wanted [list $inst [pin_x $iterm]]
+      }
+    } elseif {[string match tie_* [$net getName]]} {
+      dict lappend ties $net [pin_x $iterm]
+    } elseif {[string match *_CLK [[$iterm getMTerm] getName]]} {
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+          lappend wanted [list [$driver getInst] [pin_x $iterm]]
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set memories [written_memories $inst]
+        if {[llength $memories] == 1 && [string match *_1P_* [[$memory getMaster] getName]]} {
+          dict set mouth $inst [list $memories channel]
+          foreach cell [hold_cells $inst] {
+            dict set mouth $cell [list $memories channel]
+          }
+        } elseif {[llength $memories] == 1} {
+          lappend writers [list $inst [pin_x $iterm]]
+          foreach cell [hold_cells $inst] {
+            lappend writers [list $cell [pin_x $iterm]]
+          }
+        } elseif {[llength $memories] > 1} {
+          dict set mouth $inst [list $memories body]
+        }
+      }
+    }
+  }
+  dict for {net xs} $ties {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend wanted [list [$iterm getInst] [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]]
+      }
+    }
+  }
+
+  # rows below the pin edge, inside the memory's width, nearest first
+  set rows {}
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+    if {[$memory getOrient] eq "R0" && [$row_box yMax] <= [$box yMin]} {
+      lappend rows [list $row [expr {[$box yMin] - [$row_box yMax]}]]
+    } elseif {[$memory getOrient] eq "MX" && [$row_box yMin] >= [$box yMax]} {
+      lappend rows [list $row [expr {[$row_box yMin] - [$box yMax]}]]
+    }
+  }
+  set rows [lmap item [lsort -integer -index 1 $rows] {lindex $item 0}]
+
+  # Read-path cells, ties and clock gates take the three rows at the pins. The flip-flops that
+  # write or address this memory alone, with their hold logic, take the four rows behind them, in
+  # the memory's own channel. Placed by connectivity alone, some stood beyond the memory below and
+  # their nets went round one end of it (u_rx_engine.rxb_wr_data[45], 1,495 um of wire for 300 um
+  # between its pins). Hold logic left outside the channel took the flip-flop's output out through
+  # the channel's open end and its input back in, and global routing overflowed at the mouth of
+  # u_rtb_hi's channel.
+  incr read_cells [place_in_rows $wanted [lrange $rows 0 2] $memory]
+  incr write_cells [place_in_rows $writers [lrange $rows 3 6] $memory]
+}
+
+# Flip-flops that address or enable several memories of one stack stand at the stack's open end,
+# beside the memory nearest the middle of their pins, so that each net runs out of one channel and
+# into the others. They take only rows level with the middle of that memory, 10 um out from the
+# stack: at the mouths of the channels, where every net of a channel leaves, they overflowed
+# global routing. The flip-flops that write a single-port retry SRAM, with their hold logic, stand
+# at the mouth of its channel, level with it: inside the channel, beside its read-port cells, the
+# mouth of u_rtb_hi's channel overflowed global routing in three runs (16, 17 and 16 overflows).
+set core [$block getCoreArea]
+set offset [ord::microns_to_dbu 10]
+set reach [ord::microns_to_dbu 200]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set shared_cells 0
+set mouth_cells 0
+set mouth_free {}
+dict for {inst item} $mouth {
+  lassign $item memories place
+  set west [expr {[[[lindex $memories 0] getBBox] xMin] < $middle}]
+  set edge [expr {$west ? 0 : [$core xMax]}]
+  set pin_y 0
+  foreach memory $memories {
+    set box [$memory getBBox]
+    set pin_y [expr {$pin_y + ([$memory getOrient] eq "R0" ? [$box yMin] : [$box yMax])}]
+    set edge [expr {$west ? max($edge, [$box xMax]) : min($edge, [$box xMin])}]
+  }
+  set pin_y [expr {$pin_y / [llength $memories]}]
+
+  if {$place eq "channel"} {
+    # level with the middle of the memory's own channel
+    set target [expr {$pin_y - [ord::microns_to_dbu 30]}]
+  } else {
+    # level with the middle of the stack's memory nearest that height, away from the channel mouths
+    set target ""
+    foreach memory [$block getInsts] {
+      if {![[$memory getMaster] isBlock]} continue
+      set box [$memory getBBox]
+      if {([$box xMin] < $middle) != $west} continue
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$target eq "" || abs($centre - $pin_y) < abs($target - $pin_y)} {
+        set target $centre
+      }
+    }
+  }
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    # a row that reaches the core's edge on the stack's side runs in a channel
+    set in_channel [expr {$west ? [$row_box xMin] <= [$core xMin] : [$row_box xMax] >= [$core xMax]}]
+    if {$in_channel != ($place eq "channel")} continue
+    if {$place eq "channel" && ([$row_box yMax] > $pin_y || [$row_box yMin] < $pin_y - [ord::microns_to_dbu 60])} continue
+    if {$west} {
+      if {[$row_box xMax] <= $edge || [$row_box xMin] > $edge + $reach} continue
+      set key [list $row west]
+      set left [expr {[dict exists $mouth_free $key] ? [dict get $mouth_free $key] : max([$row_box xMin], $edge + $offset)}]
+      set left [expr {[$row_box xMin] + (($left - [$row_box xMin] + $site_width - 1) / $site_width) * $site_width}]
+    } else {
+      if {[$row_box xMin] >= $edge || [$row_box xMax] < $edge - $reach} continue
+      set key [list $row east]
+      set right [expr {[dict exists $mouth_free $key] ? [dict get $mouth_free $key] : min([$row_box xMax], $edge - $offset)}]
+      set left [expr {$right - $width}]
+      set left [expr {[$row_box xMin] + (($left - [$row_box xMin]) / $site_width) * $site_width}]
+    }
+    if {$left < [$row_box xMin] || $left + $width > [$row_box xMax]} continue
+    set cost [expr {abs([$row_box yMin] - $target) + abs($west ? $left - $edge : $edge - $left - $width)}]
+    if {$best eq "" || $cost < [lindex $best 2]} {
+      set best [list $row $left $cost $key]
+    }
+  }
+  if {$best eq ""} {
+    utl::warn FLW 21 "global_place: no room for [$inst getName] at the end of its stack"
+    continue
+  }
+  lassign $best row left cost key
+  $inst setOrient [$row getOrient]
+  $inst setLocation $left [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  dict set mouth_free $key [expr {$west ? $left + $width + $gap : $left - $gap}]
+  dict set anchored $inst 1
+  if {$place eq "channel"} {
+    incr mouth_cells
+  } else {
+    incr shared_cells
   }
 }
-puts "global_place: [dict size $anchored] read-port cells and ties placed at the memories"
+puts "global_place: $read_cells read-path cells and ties, $write_cells write-side cells in channels, $mouth_cells at channel mouths, $shared_cells shared flip-flops placed at the memories"
 
 # Timing-driven placement repairs the design between its passes. Without it, the fanout trees
 # of the flush and reset nets came out of repair_design 8 ns short.
@@ -131,8 +327,14 @@ foreach inst [dict keys $anchored] {
   $inst setPlacementStatus PLACED
 }
 
-# slew, capacitance and fanout, from placement parasitics
+# Slew, capacitance and fanout, from placement parasitics. Against extraction after detailed
+# routing, placement estimates nine in ten long nets and SRAM nets within 1.45 and 1.23 times
+# their capacitance, and sign-off reads the slow corner at 1.12 times the extracted value, so a
+# margin of 40% covers them. Slew is held to 1.0 ns here, under the kit's 2.5 ns, because the
+# worst paths of the earlier runs went through drive-1 cells with slews of 1.2 to 2.1 ns on 125 to
+# 240 fF. The limit is this stage's own and does not enter the constraints that sign-off reads.
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+set_max_transition 1.0 [current_design]
+repair_design -slew_margin 40 -cap_margin 40
 global_connect
 write_db $build/7_global_place.odb

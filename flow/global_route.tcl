@@ -35,11 +35,11 @@ report_tns -min -digits 3
 # hold time at the slow corner is the largest in the design.
 global_route -start_incremental
 repair_design -verbose
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.12 -match_cell_footprint -verbose
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin 0.12 -verbose
 read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 0.12 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.12 -verbose
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(FLOW_SDC)
 detailed_placement

@@ -282,7 +282,7 @@ detailed_placement
 # constant, and repair_design leaves a constant net alone, so the case is lifted for the repair.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design
 detailed_placement
 check_placement -verbose
 

@@ -330,8 +330,8 @@ with 27 beats of 8 bytes in a largest write frame.
      - an ACK and an FCT for each received frame
    * - Reads, mixed lengths, random far-end latency
      - ``read_beats_per_kcycle``
-     - 435 beats per 1,000 cycles
-     - 487 MB/s
+     - 434 beats per 1,000 cycles
+     - 486 MB/s
      - ``READ_TRACKERS`` = 8 pieces of up to 16 beats in flight
 
 A single-ID stream of long write bursts misses the bound, because a burst's

@@ -150,7 +150,8 @@ them, at the far end.
      - SLVERR, the burst is not sent and takes no read tracker; W beats are
        taken, and the write takes one of the 32 places awaiting B
    * - a link restart found the burst outstanding
-     - SLVERR for B, or for every beat of R not yet returned
+     - SLVERR for B, or for every beat of R not yet returned; a write whose
+       far-end responses had all arrived keeps the BRESP that they give
 
 Up to 32 write bursts can await B at a time, and AW waits beyond that. The
 slave tracks ``READ_TRACKERS`` read pieces of up to 16 beats and 256 beats of

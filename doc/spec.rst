@@ -375,7 +375,10 @@ leaves reset, and on a restart, the block enters INIT. It empties its
 transmit and receive buffer slots and its retry buffer, sets sequence numbers
 and credits as after reset, completes every outstanding AXI4 slave
 transaction with SLVERR, and marks the AXI4 master's transactions in flight
-so that they complete on the fabric and their results are dropped. The
+so that they complete on the fabric and their results are dropped. A write
+whose responses from the far end have all arrived is no longer outstanding:
+it keeps the BRESP of those responses, even when its B is still queued
+behind older writes. The
 active role mask is taken from the ROLE register at this moment.
 
 .. list-table::

@@ -21,7 +21,8 @@ signoff-command:
 # Each part runs even when one before it failed, and the last line counts them.
 SIGNOFF_PARTS = signoff-command scan-shift scan-shift-planted clock-tree clock-tree-planted \
                 xcheck xcheck-planted floorplan-check floorplan-check-planted kit-names kit-names-planted \
-                handoff-check handoff-check-planted bench-timeout-planted sky130-synth sky130-bench
+                handoff-check handoff-check-planted bench-timeout-planted bench-blocked-planted bench-flush-planted \
+                bench-answered-planted bench-places-planted sky130-synth sky130-bench
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)

@@ -42,7 +42,7 @@ BENCH_PLANTED_RTL = $(subst $(BENCH_ROOT)/rtl/,$(BENCH_PLANTED)/rtl/,$(BENCH_RTL
 BENCH_PLANTED_BINARY = $(BENCH_PLANTED)/obj/Vsfb_bridge_tb
 BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 
-.PHONY: bench bench-build bench-timeout-planted
+.PHONY: bench bench-build bench-timeout-planted bench-blocked-planted bench-flush-planted bench-answered-planted bench-places-planted
 
 bench-build: $(BENCH_BINARY)
 
@@ -93,4 +93,52 @@ bench-timeout-planted: $(BENCH_BINARY)
 	  echo "$$line  $$(grep -m 1 'BENCH FAIL' $(BENCH_PLANTED)/timeout.planted.seed$$seed.log)"; \
 	done; \
 	echo "$$missed of $(words $(BENCH_SEEDS)) seeds missed"; \
+	[ $$missed -eq 0 ]
+
+# mutants that the sign-off draw once left alive, each in its own copy of the rtl. the run that holds the
+# check must pass on the rtl and, on the copy, fail with every message listed, on every seed.
+bench-blocked-planted: PLANTED_CASE = blocked_flush_only
+bench-blocked-planted: PLANTED_RUN = qos
+bench-blocked-planted: PLANTED_MESSAGES = "behind_replies: far .* did not complete"
+
+bench-flush-planted: PLANTED_CASE = flush_error_on_answered
+bench-flush-planted: PLANTED_RUN = core_reset
+bench-flush-planted: PLANTED_MESSAGES = "restart_waiting: every place waiting: write .* expected SLVERR"
+
+bench-answered-planted: PLANTED_CASE = flush_error_on_every_place
+bench-answered-planted: PLANTED_RUN = core_reset
+bench-answered-planted: PLANTED_MESSAGES = "restart_waiting: held and answered: write .* answered OKAY before the restart"
+
+bench-places-planted: PLANTED_CASE = write_places_overrun
+bench-places-planted: PLANTED_RUN = core_reset
+bench-places-planted: PLANTED_MESSAGES = "write_places: .* writes reached the far end with every response held, expected 32" \
+                                         "write request on vc .* while an earlier write of that tag awaits its response"
+
+bench-blocked-planted bench-flush-planted bench-answered-planted bench-places-planted: $(BENCH_BINARY)
+	rm -rf $(BENCH_BUILD)/$(PLANTED_CASE)
+	mkdir -p $(BENCH_BUILD)/$(PLANTED_CASE)/obj
+	cp -r $(BENCH_ROOT)/rtl $(BENCH_BUILD)/$(PLANTED_CASE)/rtl
+	cd $(BENCH_BUILD)/$(PLANTED_CASE) && patch -p1 --quiet < $(BENCH_ROOT)/tests/cases/$(PLANTED_CASE).patch
+	$(BENCH_VERILATOR) -Mdir $(BENCH_BUILD)/$(PLANTED_CASE)/obj $(subst $(BENCH_ROOT)/rtl/,$(BENCH_BUILD)/$(PLANTED_CASE)/rtl/,$(BENCH_RTL)) \
+	  $(BENCH_KIT) $(BENCH_FILES) > $(BENCH_BUILD)/$(PLANTED_CASE)/build.log 2>&1 \
+	  || { tail -40 $(BENCH_BUILD)/$(PLANTED_CASE)/build.log; exit 1; }
+	@cd $(BENCH_ROOT) && missed=0; \
+	for seed in $(BENCH_SEEDS); do \
+	  line="seed $$seed:"; caught=1; \
+	  for side in rtl planted; do \
+	    if [ $$side = rtl ]; then binary=$(BENCH_BINARY); else binary=$(BENCH_BUILD)/$(PLANTED_CASE)/obj/Vsfb_bridge_tb; fi; \
+	    log=$(BENCH_BUILD)/$(PLANTED_CASE)/$(PLANTED_RUN).$$side.seed$$seed.log; \
+	    timeout 120 $$binary +test=$(PLANTED_RUN) +seed=$$seed +period_ns=$(BENCH_PERIOD_NS) > $$log 2> $$log.stderr; \
+	    if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then verdict=pass; else verdict=fail; fi; \
+	    line="$$line $$side $$verdict"; \
+	    if [ $$side = rtl ] && [ $$verdict = fail ]; then caught=0; fi; \
+	    if [ $$side = planted ] && [ $$verdict = pass ]; then caught=0; fi; \
+	  done; \
+	  for message in $(PLANTED_MESSAGES); do \
+	    if ! grep -q "BENCH FAIL.*$$message" $(BENCH_BUILD)/$(PLANTED_CASE)/$(PLANTED_RUN).planted.seed$$seed.log; then caught=0; line="$$line, no \"$$message\""; fi; \
+	  done; \
+	  [ $$caught -eq 1 ] || missed=$$((missed + 1)); \
+	  echo "$$line"; \
+	done; \
+	echo "$(PLANTED_CASE): $$missed of $(words $(BENCH_SEEDS)) seeds missed"; \
 	[ $$missed -eq 0 ]

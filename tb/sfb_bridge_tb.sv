@@ -1633,6 +1633,7 @@ module sfb_bridge_tb;
     for (int index = 0; index < 12; index++) far_send(stimuli.random_burst(0, 4'd0, BURST_INCR, 16 + $urandom_range(100), 3'd3, 1), index % 4);
     wait_quiet(30000);
     if (memory.interleaved_beats == 0) fail("no interleaved R beats at m_axi");
+    requests_behind_replies();
 
     // read bandwidth with short and long reads
     far.latency_min = 2;
@@ -1648,6 +1649,34 @@ module sfb_bridge_tb;
     wait_quiet(40000);
     $display("FIGURE read_beats_per_kcycle %0d", beats * 1000 / int'(cycle - start));
     $display("reads: %0d beats in %0d cycles with READ_TRACKERS at its default", beats, cycle - start);
+  endtask
+
+  // far-end requests in turn on four target vcs while m_axi answers late, so that each request after
+  // the first of its vc reaches the dut before the reply to the one ahead of it. the memory model
+  // fails an AR or AW of a vc whose read or last write frame is still open at m_axi.
+  task automatic requests_behind_replies();
+    axi_burst bursts[$];
+    int latency_min;
+    int latency_max;
+    int behind;
+    latency_min = memory.latency_min;
+    latency_max = memory.latency_max;
+    memory.latency_min = 200;
+    memory.latency_max = 260;
+    behind = far.requests_behind_reply;
+    for (int index = 0; index < 16; index++) begin
+      bursts.push_back(plain_burst(index / 4 % 2 == 1, 4'd0, 4, 1));
+      far_send(bursts[index], index % 4);
+    end
+    wait_quiet(20000);
+    memory.latency_min = latency_min;
+    memory.latency_max = latency_max;
+    foreach (bursts[index])
+      if (!bursts[index].done)
+        fail($sformatf("behind_replies: far %s on vc %0d did not complete", bursts[index].write ? "write" : "read", bursts[index].vc));
+    behind = far.requests_behind_reply - behind;
+    $display("behind_replies: %0d of %0d requests reached the DUT behind an unanswered one of their vc", behind, bursts.size() - 4);
+    if (behind < 8) fail($sformatf("behind_replies: only %0d requests reached the DUT behind an unanswered one of their vc, so the case did not arise", behind));
   endtask
 
   // the order of new sdfs after every channel became eligible in one cycle
@@ -1767,6 +1796,7 @@ module sfb_bridge_tb;
     qos_trial("round robin in the top class", {2'd3, 2'd0, 2'd3, 2'd3}, 8'h00, 8'd0);
     reservation_trials(8'h0F, 3'd3);
     swap_roles(8'hF0, 32'h7654_7654);
+    requests_behind_replies();
 
     // with the roles swapped the far end reads through vcs 0 to 3, and half the beats fail at m_axi
     memory.read_error_percent = 50;
@@ -1968,6 +1998,11 @@ module sfb_bridge_tb;
     if (memory.flushed_beats == 0) fail("no W beat came after the restart");
     $display("core_reset: %0d W beats after the restart", memory.flushed_beats);
 
+    // every place has just answered OKAY, so one that the restart left alone would answer OKAY again
+    write_places_full();
+    restart_with_writes_waiting("every place waiting", WRITE_TAGS, 0);
+    restart_with_writes_waiting("held and answered", 3, 3);
+
     // a register access that waits out a core reset
     fork
       begin
@@ -1983,6 +2018,136 @@ module sfb_bridge_tb;
     wait_link(6000);
     mixed_traffic(1000, 64, 1);
     wait_quiet(30000);
+  endtask
+
+  // with every response held at the far end the link carries WRITE_TAGS writes, and the next one
+  // leaves only once a B has come back
+  task automatic write_places_full();
+    axi_burst bursts[$];
+    int bready_before;
+    int accepted_before;
+    int done_before;
+    int frames_before;
+    int frames_seen;
+    int on_link;
+    longint start;
+    longint settled;
+    longint b_cycle;
+    longint next_cycle;
+    wait_quiet(20000);
+    bready_before = traffic.bready_percent;
+    traffic.bready_percent = 100;
+    accepted_before = traffic.writes_accepted;
+    done_before = traffic.writes_done;
+    frames_before = far.frames_received;
+    far.hold_replies = 1;
+    for (int index = 0; index < WRITE_TAGS + 8; index++) begin
+      bursts.push_back(plain_burst(1, 4'(index % 4), 1, 0));
+      send(bursts[index]);
+    end
+
+    // until no write has reached the far end for 300 cycles
+    start = cycle;
+    settled = cycle;
+    frames_seen = far.frames_received;
+    while (cycle - settled < 300 && cycle - start < 6000) begin
+      wait_cycles(1);
+      if (far.frames_received != frames_seen) begin
+        frames_seen = far.frames_received;
+        settled = cycle;
+      end
+    end
+    on_link = far.frames_received - frames_before;
+    $display("write_places: %0d writes on the link and %0d AW handshakes at s_axi, every response held",
+             on_link, traffic.writes_accepted - accepted_before);
+    if (on_link != WRITE_TAGS)
+      fail($sformatf("write_places: %0d writes reached the far end with every response held, expected %0d", on_link, WRITE_TAGS));
+    if (traffic.writes_done != done_before) fail("write_places: a B came back before any response was sent");
+    if (!s_awvalid) fail("write_places: no AW waiting at s_axi, so the places were never all taken");
+
+    // one response out: one B, then one more write on the link
+    far.replies_let_through = 1;
+    start = cycle;
+    b_cycle = -1;
+    next_cycle = -1;
+    while ((b_cycle < 0 || next_cycle < 0) && cycle - start < 3000) begin
+      wait_cycles(1);
+      if (b_cycle < 0 && traffic.writes_done != done_before) b_cycle = cycle;
+      if (next_cycle < 0 && far.frames_received - frames_before > WRITE_TAGS) next_cycle = cycle;
+    end
+    if (b_cycle < 0) fail("write_places: no B after one response was sent");
+    else if (next_cycle < 0) fail($sformatf("write_places: no write reached the far end after the B at cycle %0d", b_cycle));
+    else if (next_cycle <= b_cycle)
+      fail($sformatf("write_places: write %0d reached the far end at cycle %0d, before the first B at cycle %0d", WRITE_TAGS + 1,
+                     next_cycle, b_cycle));
+    wait_cycles(300);
+    if (far.frames_received - frames_before != WRITE_TAGS + 1 || traffic.writes_done != done_before + 1)
+      fail($sformatf("write_places: %0d writes on the link and %0d B after one response, expected %0d and 1",
+                     far.frames_received - frames_before, traffic.writes_done - done_before, WRITE_TAGS + 1));
+    far.replies_let_through = 0;
+    far.hold_replies = 0;
+    wait_quiet(20000);
+    foreach (bursts[index])
+      if (!bursts[index].done || bursts[index].outcome != RESP_OKAY)
+        fail($sformatf("write_places: write %0d ended with done %0d BRESP %0d", index, bursts[index].done, bursts[index].outcome));
+    traffic.bready_percent = bready_before;
+  endtask
+
+  // a CTRL restart finds writes awaiting B on vc 0, whose responses the far end still holds, and
+  // writes on vc 1 behind them, whose responses the dut has acknowledged but cannot return yet
+  task automatic restart_with_writes_waiting(string name, int held_count, int answered_count);
+    axi_burst held[$];
+    axi_burst answered[$];
+    int bready_before;
+    int done_before;
+    bit settled;
+    longint start;
+    string outcomes;
+    wait_quiet(20000);
+    bready_before = traffic.bready_percent;
+    traffic.bready_percent = 100;
+    done_before = traffic.writes_done;
+    outcomes = "";
+    far.reply_hold = 8'h01;
+    for (int index = 0; index < held_count || index < answered_count; index++) begin
+      if (index < held_count) begin
+        held.push_back(plain_burst(1, 4'd0, 1 + index % 4, 0));
+        send(held[index]);
+      end
+      if (index < answered_count) begin
+        answered.push_back(plain_burst(1, 4'd1, 1 + index % 4, 0));
+        send(answered[index]);
+      end
+    end
+    start = cycle;
+    settled = 0;
+    while (!settled && cycle - start < 4000) begin
+      wait_cycles(1);
+      settled = far.queued[1].size() == 0 && far.unacked.size() == 0;
+      foreach (held[index]) settled &= held[index].sent;
+      foreach (answered[index]) settled &= answered[index].sent;
+    end
+    wait_cycles(100);
+    if (!settled) fail($sformatf("restart_waiting: %s: the writes and the responses on vc 1 never settled", name));
+    if (traffic.writes_done != done_before) fail($sformatf("restart_waiting: %s: a B came back ahead of the oldest write", name));
+
+    expect_restart(channel);
+    reg_write(REG_CTRL, 32'h1);
+    wait_link(6000);
+    far.reply_hold = 8'h00;
+    wait_quiet(20000);
+    foreach (held[index])
+      if (!held[index].done || held[index].outcome != RESP_SLVERR)
+        fail($sformatf("restart_waiting: %s: write %0d on vc 0, its response never sent, ended with done %0d BRESP %0d, expected SLVERR",
+                       name, index, held[index].done, held[index].outcome));
+    foreach (answered[index])
+      if (!answered[index].done) fail($sformatf("restart_waiting: %s: write %0d on vc 1 never got its B", name, index));
+      else if (answered[index].outcome != RESP_OKAY)
+        fail($sformatf("restart_waiting: %s: write %0d on vc 1, answered OKAY before the restart, ended with BRESP %0d",
+                       name, index, answered[index].outcome));
+    foreach (answered[index]) outcomes = {outcomes, $sformatf(" %0d", answered[index].outcome)};
+    if (answered_count != 0) $display("restart_waiting: %s: BRESP%s for the writes on vc 1 whose responses had arrived", name, outcomes);
+    traffic.bready_percent = bready_before;
   endtask
 
   // reset of the register port alone at a given reg_clk edge of a write

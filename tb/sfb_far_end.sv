@@ -23,6 +23,8 @@ module sfb_far_end (
   int  drain_min = 1;
   int  drain_max = 6;
   bit  hold_replies = 0;
+  logic [7:0] reply_hold = 8'h00;
+  int  replies_let_through = 0;
   int  latency_min = 2;
   int  latency_max = 40;
   int  ready_percent = 100;
@@ -133,6 +135,7 @@ module sfb_far_end (
   int  frames_received = 0;
   int  frames_sent = 0;
   int  requests_done = 0;
+  int  requests_behind_reply = 0;
   int  restarts = 0;
   int  state_changes = 0;
   int  fct_seen[8];
@@ -276,6 +279,9 @@ module sfb_far_end (
   bit            write_tag_busy[8];
   bit            read_tag_busy[32];
 
+  // write tags of the dut whose response has not left this end
+  bit            dut_write_tag_open[32];
+
   // write bursts performed here, for their response
   logic [1:0]    burst_response[8];
 
@@ -366,14 +372,13 @@ module sfb_far_end (
       fct_pending[vc] = 0;
       far_fct_count[vc] = 0;
       draining[vc] = 0;
-      dut_credit[vc] = 1;
-      delivered_fct_count[vc] = 0;
       queued[vc] = {};
       awaiting[vc] = {};
       burst_response[vc] = RESP_OKAY;
     end
     foreach (write_tag_busy[tag]) write_tag_busy[tag] = 0;
     foreach (read_tag_busy[tag]) read_tag_busy[tag] = 0;
+    foreach (dut_write_tag_open[tag]) dut_write_tag_open[tag] = 0;
     foreach (burst_table[index]) begin
       if (burst_table[index].write) channel.near_image.finish_burst(burst_table[index], 0, 1);
       burst_table[index].done = 1;
@@ -467,6 +472,7 @@ module sfb_far_end (
     frame.epoch = channel.epoch;
     frame.burst_serial = sent.burst_serial;
     frame.optional = 0;
+    if (awaiting[sent.vc].size() != 0) requests_behind_reply++;
     if (frame.kind == KIND_WRITE) channel.memory_writes[sent.vc].push_back(frame);
     else channel.memory_reads[sent.vc].push_back(frame);
     if (frame.kind == KIND_READ || frame.last) begin
@@ -647,6 +653,9 @@ module sfb_far_end (
       if (exclusive && response == RESP_OKAY) response = exclusive_pass ? RESP_EXOKAY : RESP_OKAY;
       burst_response[vc] = first_error(burst_response[vc], response);
       if (request.last) begin
+        if (dut_write_tag_open[request.tag])
+          fail($sformatf("write request on vc %0d with tag %0d, while an earlier write of that tag awaits its response", vc, request.tag));
+        dut_write_tag_open[request.tag] = 1;
         reply.payload.push_back(write_response_header(request.tag, burst_response[vc]));
         reply.payload.push_back(32'h0);
         burst_response[vc] = RESP_OKAY;
@@ -704,6 +713,15 @@ module sfb_far_end (
     dut_progress_cycle = cycle;
   endfunction
 
+  // the dut's credit as after reset, at each of its own entries to INIT. with a link delay the far end
+  // restarts apart from the dut, and FCTs of the old link still reach the dut, which drops them until it runs.
+  function automatic void dut_credit_restart();
+    for (int vc = 0; vc < 8; vc++) begin
+      dut_credit[vc] = 1;
+      delivered_fct_count[vc] = 0;
+    end
+  endfunction
+
   // the dut's unacknowledged frames are those it has sent in full
   function automatic bit dut_window_holds(logic [7:0] number);
     return 8'(number - dut_ack_point) < 8'(dut_next_seq - dut_ack_point);
@@ -748,8 +766,10 @@ module sfb_far_end (
           end
         end
         CHAR_FCT: begin
-          if (word[15:12] != delivered_fct_count[word[10:8]]) dut_credit[word[10:8]] = 1;
-          delivered_fct_count[word[10:8]] = word[15:12];
+          if (dut_rx.state == STATE_RUN) begin
+            if (word[15:12] != delivered_fct_count[word[10:8]]) dut_credit[word[10:8]] = 1;
+            delivered_fct_count[word[10:8]] = word[15:12];
+          end
         end
         default: ;
       endcase
@@ -763,7 +783,10 @@ module sfb_far_end (
     state_before = dut_rx.state;
     dut_rx.take_cycle(data, flags);
     if (dut_rx.state == STATE_READY && state_before != STATE_READY) dut_ready_entry = cycle;
-    if (dut_rx.restarted) dut_rx.begin_quiet(LINK_QUIET_CYCLES - QUIET_MARGIN, 2 * QUIET_MARGIN);
+    if (dut_rx.restarted) begin
+      dut_rx.begin_quiet(LINK_QUIET_CYCLES - QUIET_MARGIN, 2 * QUIET_MARGIN);
+      dut_credit_restart();
+    end
     dut_rx.restarted = 0;
     for (int index = nacks_before; index < dut_rx.nack_numbers.size(); index++) begin
       nack_queued_cycle.push_back(cycle);
@@ -1526,7 +1549,7 @@ module sfb_far_end (
     for (int step = 0; step < 8; step++) begin
       vc = (pick_rotation + step) % 8;
       if (queued[vc].size() == 0 || queued[vc][0].ready_cycle > cycle) continue;
-      if (hold_replies && !active_mask[vc]) continue;
+      if ((hold_replies || reply_hold[vc]) && !active_mask[vc] && replies_let_through == 0) continue;
       if (credit[vc] || no_credit_vc == vc) begin
         pick_rotation = vc + 1;
         return vc;
@@ -1564,6 +1587,13 @@ module sfb_far_end (
     tx_seq = tx_seq + 8'd1;
     frames_sent++;
     if (frame.burst_serial > 0) request_sent(frame);
+    if (!active_mask[frame.vc]) reply_sent(frame);
+  endfunction
+
+  // a held reply let through, and the dut's write tag free again
+  function automatic void reply_sent(outgoing_frame frame);
+    if ((hold_replies || reply_hold[frame.vc]) && replies_let_through > 0) replies_let_through--;
+    if (frame.payload[0][1:0] == KIND_WRITE_RESP) dut_write_tag_open[frame.payload[0][6:2]] = 0;
   endfunction
 
   // a two-word read request that the dut must drop outside RUN
@@ -1963,6 +1993,7 @@ module sfb_far_end (
     dut_rx.restart();
     dut_rx.restarted = 0;
     dut_rx.begin_quiet(LINK_QUIET_CYCLES - early - QUIET_MARGIN, early + 2 * QUIET_MARGIN);
+    dut_credit_restart();
   endfunction
 
   // a core reset: the entry follows the release of rst_n through its synchronizer
@@ -1974,6 +2005,7 @@ module sfb_far_end (
     dut_rx.restarted = 0;
     if (released) dut_rx.begin_quiet(LINK_QUIET_CYCLES - QUIET_MARGIN, 4 + 2 * QUIET_MARGIN);
     else dut_rx.begin_quiet(1 << 20, 0);
+    dut_credit_restart();
   endfunction
 
   // scripted lrx cycles
@@ -2162,6 +2194,7 @@ module sfb_far_end (
     last_link_stalls = 0;
     foreach (fct_seen[vc]) fct_seen[vc] = 0;
     restart_link("power up");
+    dut_credit_restart();
     lrx_data = 0;
     lrx_flag = 0;
     lrx_valid = 0;

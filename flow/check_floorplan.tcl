@@ -286,6 +286,41 @@ if {$write_away} {
 }
 puts "check: [dict size $write_registers] write-side registers, $write_away away from their memory"
 
+# no net reaches the input pins of two memories, and each memory's own buffer stands in its channel
+set shared_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set memories {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      lappend memories [$iterm getInst]
+    }
+  }
+  if {[llength [lsort -unique $memories]] > 1} {
+    incr shared_nets
+    puts "check: [$net getName] reaches [join [lmap memory [lsort -unique $memories] {$memory getName}] ,]"
+  }
+}
+if {$shared_nets} {
+  lappend failures "channels: $shared_nets nets reach the pins of several memories"
+}
+set pin_buffers 0
+set buffers_away 0
+foreach inst [$block getInsts] {
+  if {![string match sram_pin_buffer_* [$inst getName]]} continue
+  incr pin_buffers
+  set memories [memory_loads $inst]
+  set memory [lindex $memories 0]
+  if {[llength $memories] != 1 || ![dict exists $channels $memory] || ![inside $inst [dict get $channels $memory] [ord::microns_to_dbu 20]]} {
+    incr buffers_away
+    puts "check: [$inst getName] stands away from the channel of [join [lmap memory $memories {$memory getName}] ,]"
+  }
+}
+if {$buffers_away} {
+  lappend failures "channels: $buffers_away memory pin buffers away from their memory's channel"
+}
+puts "check: $shared_nets nets to the pins of several memories, $pin_buffers memory pin buffers, $buffers_away away from their channel"
+
 # Legalization can drop a few cells into a channel beside the soft blockage, so up to eight other
 # flip-flops are let pass in each one. A channel that the placer has filled holds hundreds.
 set strays {}

@@ -128,6 +128,35 @@ proc hold_cells {flop} {
   return [lsort -unique $cells]
 }
 
+# The gates that drive a flip-flop's D pin and nothing else, up to two deep: the synchronous reset
+# gate of a plain flip-flop and whatever feeds it alone.
+proc input_cells {flop} {
+  set cells {}
+  set sinks [list [$flop findITerm D]]
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach sink $sinks {
+      if {$sink eq "NULL" || [$sink getNet] eq "NULL"} continue
+      set net [$sink getNet]
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[[$cell getMaster] isBlock] || [string match sg13g2_*df* $master] || [string match sg13g2_tie* $master]} continue
+        lappend cells $cell
+        foreach input [$cell getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set sinks $next
+  }
+  return $cells
+}
+
 # The memories whose input pins a flip-flop drives, or nothing if it drives any other load than
 # its own hold multiplexer and the memories' clock gates.
 proc written_memories {inst} {
@@ -187,12 +216,12 @@ foreach memory [$block getInsts] {
         set memories [written_memories $inst]
         if {[llength $memories] == 1 && [string match *_1P_* [[$memory getMaster] getName]]} {
           dict set mouth $inst [list $memories channel]
-          foreach cell [hold_cells $inst] {
+          foreach cell [concat [hold_cells $inst] [input_cells $inst]] {
             dict set mouth $cell [list $memories channel]
           }
         } elseif {[llength $memories] == 1} {
           lappend writers [list $inst [pin_x $iterm]]
-          foreach cell [hold_cells $inst] {
+          foreach cell [concat [hold_cells $inst] [input_cells $inst]] {
             lappend writers [list $cell [pin_x $iterm]]
           }
         } elseif {[llength $memories] > 1} {
@@ -231,6 +260,7 @@ foreach memory [$block getInsts] {
   # u_rtb_hi's channel.
   incr read_cells [place_in_rows $wanted [lrange $rows 0 2] $memory]
   incr write_cells [place_in_rows $writers [lrange $rows 3 6] $memory]
+  dict set memory_rows $memory $rows
 }
 
 # Flip-flops that address or enable several memories of one stack stand at the stack's open end,
@@ -319,6 +349,44 @@ dict for {inst item} $mouth {
   }
 }
 puts "global_place: $read_cells read-path cells and ties, $write_cells write-side cells in channels, $mouth_cells at channel mouths, $shared_cells shared flip-flops placed at the memories"
+
+# A net to the pins of several memories in one stack, mostly from a shared flip-flop, runs out of
+# one channel and round the memory between into the next. Placement estimates such a net at the
+# straight distance, and the extracted slew at the pins of the far memory reached 0.67 ns against
+# their limit of 0.6. Each memory's pins of such a net get a buffer of their own behind the
+# write-side rows of its channel, so that only buffer inputs see the long net.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+set pin_buffers {}
+set buffer_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [string match tie_* [$net getName]]} continue
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend groups [$iterm getInst] $iterm
+    }
+  }
+  if {[dict size $groups] < 2} continue
+  dict for {memory iterms} $groups {
+    incr buffer_count
+    set buffer [odb::dbInst_create $block $buffer_master sram_pin_buffer_$buffer_count]
+    set pin_net [odb::dbNet_create $block sram_pin_net_$buffer_count]
+    set x 0
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $pin_net
+      incr x [pin_x $iterm]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    dict lappend pin_buffers $memory [list $buffer [expr {$x / [llength $iterms]}]]
+  }
+}
+set pin_buffer_cells 0
+dict for {memory buffers} $pin_buffers {
+  incr pin_buffer_cells [place_in_rows $buffers [lrange [dict get $memory_rows $memory] 7 9] $memory]
+}
+puts "global_place: $buffer_count buffers at the pins of shared memory nets, $pin_buffer_cells placed in their channels"
 
 # Timing-driven placement repairs the design between its passes. Without it, the fanout trees
 # of the flush and reset nets came out of repair_design 8 ns short.

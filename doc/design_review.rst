@@ -301,3 +301,23 @@ hand-off views.
      - The integration SDC is written as plain SDC from the timer, with
        clocks, budgets, drivers, loads and exceptions as numbers.
      - hand-off check (no procedure, no source, no absolute path)
+   * - R24
+     - On the first layout with write-side flip-flops in their channels,
+       the synchronous-reset gate of ``u_rx_engine.rxb_wr_data[53]`` stayed
+       in the channel below, and its 230 um to the flip-flop went round the
+       memory between (199 fF, 2.86 ns of slew against the kit's 2.51).
+     - medium
+     - The gates that feed such a flip-flop alone, up to two deep, are
+       placed in the channel with it.
+     - global placement log (write-side cells in channels); run
+       *closure at the causes*
+   * - R25
+     - Address and enable nets from one driver to the pins of several
+       memories in a stack ran round the memory between (up to five times
+       their pin distance), and 20 memory pins were over their 0.6 ns slew
+       limit at sign-off on the layout of flow ``25c36f4``.
+     - high
+     - Every net that reaches the pins of several memories gets a buffer
+       in each memory's channel at global placement.
+     - CI floorplan check (no net reaches two memories, pin buffers in
+       their channels); sign-off electrical check

@@ -79,7 +79,10 @@ set db [ord::get_db]
 puts "floorplan: [regroup_ties $block [$db findMaster sg13g2_tielo] L_LO tie_low] low ties"
 puts "floorplan: [regroup_ties $block [$db findMaster sg13g2_tiehi] L_HI tie_high] high ties"
 
-# outline from 52% utilization over cells and macros, 1.6:1, rows of 3.78 um and sites of 0.48 um
+# Outline of the frozen netlist: 52% utilization over its cells and macros at 1.6:1, on rows of
+# 3.78 um and sites of 0.48 um. It stays fixed since the RTL freeze. The 32 write places of commit
+# a3b6c9d added 1.8% of cell area, and an outline drawn again from that netlist made a die of
+# 3,021,000 um2, over the specification's 3,000,000.
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -91,16 +94,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
+set core_width [expr {4479 * 0.48}]
+set core_height [expr {356 * 3.78}]
 if {[info exists ::env(FLOW_UTILIZATION)]} {
-  set utilization $::env(FLOW_UTILIZATION)
+  set core_area [expr {($cell_area + $macro_area) / $::env(FLOW_UTILIZATION)}]
+  set core_width [expr {ceil(sqrt($core_area * 1.6) / 0.48) * 0.48}]
+  set core_height [expr {ceil($core_width / 1.6 / 3.78) * 3.78}]
 }
-set aspect 1.6
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / 0.48) * 0.48}]
-set core_height [expr {ceil($core_width / $aspect / 3.78) * 3.78}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # pins sit on the die edge, cells start about 10 um inside it on the site and row grid
 set margin_x [expr {21 * 0.48}]

@@ -14,7 +14,11 @@ sign-off of that layout (``signoff run --record``, report
 ``build/signoff/sfb_bridge/report.json``).
 That sign-off gave SIGNOFF OPEN with 28 checks passed and only the transmit
 frame-rate goal open, so the block is not signed off and no release of its
-views has been made.
+views has been made. The committed views and the scan chains below come
+from the later layout of RTL commit ``a3b6c9d`` and flow commit
+``25c36f4``, whose sign-off failed on 20 SRAM pin slews and the die area
+(run *closure at the causes*), so the outline and pin figures of this
+document will change with the next layout.
 
 Outline and pins
 ----------------
@@ -358,17 +362,17 @@ final database shifted a pattern through every chain at its length.
      - Clocks, from ``scan_in``
      - Lockup latch
    * - 0
-     - 987
-     - 887 on ``clk``, then 100 on ``reg_clk``
-     - ``scan_lockup_0``, after flip-flop 887
+     - 1,025
+     - 916 on ``clk``, then 109 on ``reg_clk``
+     - ``scan_lockup_0``, after flip-flop 916
    * - 1, 2, 3, 5, 6, 7
-     - 988 each
+     - 1,025 each
      - all on ``clk``
      - none
    * - 4
-     - 987
-     - 972 on ``clk``, then 15 on ``reg_clk``
-     - ``scan_lockup_4``, after flip-flop 972
+     - 1,025
+     - 1,019 on ``clk``, then 6 on ``reg_clk``
+     - ``scan_lockup_4``, after flip-flop 1,019
 
 .. list-table::
    :header-rows: 1
@@ -424,8 +428,8 @@ timing view in a session of its own with one corner loaded. GDS, netlist and
 SPEF stay in ``build/handoff/``. The small views are copied into ``views/``
 by ``make views`` and committed, and sign-off compares the committed copies
 with those just built. The views in ``views/`` come from the final database
-of RTL commit ``b9f8e5b`` and flow commit ``589611a``, written by
-``flow/handoff.tcl`` of commit ``bd67fc5``.
+of RTL commit ``a3b6c9d`` and flow commit ``25c36f4``, built by ``make
+signoff`` on a clean checkout.
 
 .. list-table::
    :header-rows: 1

@@ -720,14 +720,15 @@ cells. On IHP SG13G2 the block takes about 52,000 placed cells at
 ``READ_TRACKERS`` = 8, the lowest accepted value, and that is the planned
 size of the IHP block. The difference has three causes. Every IHP
 flip-flop is a scan flip-flop with a reset pin and no enable, so an enable
-flip-flop takes its hold logic as two or three gates (6,422 of 7,904
+flip-flop takes its hold logic as two or three gates (6,599 of 8,202
 flip-flops have an enable) and a flip-flop without reset takes a tie cell.
 Placement, timing repair and the clock tree add buffers that the sky130
 synthesis count does not hold. The locked ceiling of 64,000 cells is twice
 the first estimate, because synthesis settings alone move the count by half.
 
-The placed cells of flow 589611a (RTL b9f8e5b), by class, from the final
-stage's report ``reports/cell_classes.txt``:
+The placed cells of the layout that ``make signoff`` built from flow
+25c36f4 (RTL a3b6c9d, 32 write places), by class, from the final stage's
+report ``reports/cell_classes.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -735,32 +736,33 @@ stage's report ``reports/cell_classes.txt``:
    * - Class
      - Cells
    * - flip-flops and lockup latches
-     - 7,904
+     - 8,202
    * - logic and scan (hold logic of enable flip-flops included)
-     - 30,849
+     - 32,037
    * - clock tree and clock gates
-     - 2,420
+     - 1,786
    * - hold buffers
-     - 1,348
+     - 1,359
    * - repair buffers (placement, timing and ECO repair)
-     - 6,897
+     - 7,242
    * - port buffers
-     - 767
+     - 768
    * - tie cells
-     - 977
+     - 1,016
    * - antenna diodes
-     - 555
-   * - ECO buffers of the earlier ECO fix stage
-     - 647
+     - 275
    * - placed cells
-     - 52,364
+     - 52,685
 
 Floorplan
 ---------
 
-The core is sized from the synthesized netlist at 52% starting utilization
-over cells and macros, at 1.6:1. With 645,900 um2 of cells (ABC's buffers
-removed) and 834,300 um2 of SRAMs, it is 2,134.6 by 1,334.3 um. SRAMs hold
+The core was sized from the frozen netlist at 52% starting utilization
+over cells and macros, at 1.6:1, and keeps that outline: 2,149.92 by
+1,345.68 um in a die of 2,170.08 by 1,368.36 um (2,969,451 um2). The 32
+write places awaiting B, added after the freeze, raised the cells to
+695,300 um2 (ABC's buffers removed), which with 834,300 um2 of SRAMs is
+52.9% of the core. SRAMs hold
 more than half of the instance area, so the cells fill about 40% of the free
 area, and the floorplan is limited by routing channels and by the south edge,
 not by area.

@@ -58,6 +58,9 @@ Global routing judged each placement, from the same synthesized netlist:
    * - the same, Metal3 adjustment 0.4 instead of 0.5
      - 3
      - mouth of ``u_rtb_hi``
+   * - retry SRAM writers at the mouth of their channel, outside the stack
+     - 0
+     - (setup -0.695 ns before repair, +0.292 after, hold +0.122)
 
 Hold logic left outside the channel took each bit out through the
 channel's open end and back in. The mouth of ``u_rtb_hi``'s channel, a
@@ -195,3 +198,216 @@ of the block's restarts and takes an FCT only while its model of the block
 is in RUN. Seeds 1 to 40 pass, and a copy of the RTL that keeps its FCT
 count over a restart fails the check on seeds 1, 3 and 4. The RTL is
 unchanged.
+
+Whole run of flow 25c36f4
+-------------------------
+
+``make signoff`` rebuilt the block from an empty build folder on a clean
+checkout of commit ``25c36f4`` (RTL ``a3b6c9d``), at eight threads. Every
+figure below is from the stage logs of that build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup, hold (ns)
+     - Result
+   * - global placement
+     - 5 min
+     -
+     - 576 read-path cells and ties, 456 write-side cells in channels,
+       216 at channel mouths, 53 shared flip-flops at their stack
+   * - clock tree
+     - 2 min
+     - +0.091, +0.055 (placement)
+     -
+   * - global route, before repair
+     - 12 min
+     - -1.061, -0.118
+     - no overflow
+   * - global route, after repair
+     -
+     - +0.247, +0.120
+     - 69 repair and setup buffers, 366 hold buffers
+   * - detailed route
+     - 55 min
+     - -0.209, +0.066 (extracted)
+     - no violation after one antenna pass (17 nets); slew over the
+       kit's 2.51 ns on three receive-buffer write data pins (up to 2.86
+       ns), 20 SRAM pins over their 0.6 ns limit
+   * - ECO
+     - 60 min
+     - +0.195, +0.085 (extracted)
+     - 593 nets changed, 482 routed again, two antenna passes
+   * - ECO fix
+     - 44 min
+     - +0.190, +0.150 (extracted)
+     - 643 nets changed, 328 routed again; the 20 SRAM pins still over
+       their limit (0.60 to 0.67 ns)
+
+Only the changed nets were routed again, and no stage met DRT-1010. The
+ECO stages now take most of their time in antenna passes, each of which
+runs the router's passes over the whole die again.
+
+Sign-off of flow 25c36f4
+------------------------
+
+The whole ``signoff run`` of that layout gave SIGNOFF FAIL, 26 checks
+passed and four failed:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+     fail slew/func/slow_1p08V_125C: 20 pins over; worst
+       u_rxb_data_lo.u_macro/A_ADDR[6] 0.6719 ns (at most 0.5952)
+   PASS  drc          3 of 3 items passed, 4159 s
+   FAIL  goals        4 of 5 items passed
+     fail die_area_um2/max: 3.0212e+06 (at most 3e+06)
+   FAIL  record       15 of 21 items passed
+   SIGNOFF FAIL sfb_bridge (not signed off): 26 passed; failed:
+     electrical, rebuilt, goals, record
+
+Worst paths at every corner in both modes, from the same run (no margin,
+uncertainty or derate taken out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slack (ns)
+     - Path
+   * - setup, func, slow
+     - +0.190
+     - ``u_tx_engine.link_flush`` to ``u_axi_master.header_state[1]``
+   * - setup, func, typical
+     - +1.672
+     - ``s_axi_rready`` to ``u_read_reply.u_r_queue.store[3][34]``
+   * - setup, func, fast
+     - +2.229
+     - ``s_axi_rready`` to ``u_read_reply.u_r_queue.store[3][23]``
+   * - setup, shift, slow
+     - +2.266
+     - (register to register; worst item ``rst_n`` to an antenna diode at +4.895)
+   * - hold, func and shift, slow
+     - +0.250
+     - ``u_rx_engine.rxb_wr_data[35]`` to ``u_rxb_data_hi.u_macro/A_DIN[3]``
+   * - hold, func and shift, typical
+     - +0.217
+     - ``s_axi_wdata[29]`` to ``u_axi_slave.u_w_buffer.spare_data[37]``
+   * - hold, func and shift, fast
+     - +0.150
+     - ``u_axi_master.read_fifo_data[14][44]`` to the scan input of
+       ``read_fifo_data[2][45]``
+
+The project's own scripts on the same layout: ``make scan-shift`` returned
+the pattern of every chain at its length (eight chains of 1,025), and
+``make clock-tree`` read ``clk`` from 1.859 to 2.372 ns with 0.513 ns of
+skew at slow and from 0.858 to 1.147 ns with 0.289 ns at fast, extracted,
+over 8,105 register and SRAM clock pins.
+
+The views failed ``rebuilt``, since ``views/`` still held those of flow
+``589611a``. They are now written again from this layout.
+
+``record`` found six figures moved from those of flow ``589611a``:
+synthesized cells (52,399 against 50,189), timed and excepted endpoints,
+power (105.0 against 102.2 mW), the transmit frame rate now measured on
+alternating VCs, and the new long-burst figure. They were not recorded
+again for a layout that does not pass.
+
+``goals`` found the die at 3,021,212 um2. The floorplan drew the outline
+again from the netlist that the 32 write places had grown by 1.8%, and it
+now keeps the outline of the frozen netlist (2,969,451 um2, starting
+utilization 52.9%).
+
+``electrical`` found 20 SRAM input pins over their slew limit in both
+modes at the slow corner, the worst ``u_rxb_data_lo.u_macro/A_ADDR[6]`` at
+0.672 ns against 0.595.
+
+Each of the 20 pins hangs on an address or enable net that one driver
+takes to two memories of a stack. The driver's buffer stands in the
+channel of one memory, and the net reaches the other only round the
+memory between: ``reports/sram_nets.txt`` lists 61 of 967 SRAM nets over
+1.5 times their pin distance, most of them such nets at four to five
+times. Placement estimates them at the straight distance, so its repair
+with 40% margin did not see them, and neither ECO stage's repair could
+mend a net that its new buffers lengthen in the same way.
+
+At detailed routing, before the ECO stages, two of the three slews over
+the kit's limit came from gates left behind.
+``u_rx_engine.rxb_wr_data[53]`` stood in its memory's channel, but its
+synchronous-reset gate stayed 230 um away in the channel below, and the
+net went round the memory between (199 fF extracted).
+
+Gates and pin buffers at the memories
+-------------------------------------
+
+Global placement now also places, in a memory's channel:
+
+- the gates that feed a write-side flip-flop alone, up to two deep, with
+  the flip-flop;
+- one buffer for each memory on every net that reaches the input pins of
+  several memories, three rows behind the write-side cells, at the pins.
+
+The floorplan check fails a net that still reaches several memories and a
+pin buffer outside its memory's channel; on the placement of flow
+``25c36f4`` it reports 53 such nets, and on the new placement none, with
+166 pin buffers in their channels. Judged at global route in a build
+folder of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Write-side D drivers over 100 um
+     - SRAM pins over 0.5 ns at global route
+     - Setup, hold after repair (ns)
+   * - flow ``25c36f4``
+     - 35 of 213
+     - 6, worst 0.674 ns
+     - +0.247, +0.120
+   * - with the feeding gates
+     - 6 of 212
+     -
+     - +0.291, +0.120
+   * - and pin buffers for the nets of shared flip-flops (133)
+     -
+     - 0, worst 0.500 ns
+     - +0.158, +0.118
+
+The SRAM pin slews come from the global-route estimate, which follows the
+routes round the memories. The remaining six far D drivers are two flag
+SRAM inputs and four receive-buffer write data bits whose inputs come from
+other flip-flops. The last row left six shared nets whose driver is a
+gate, not a flip-flop; the flow buffers every such net.
+
+With every net to several memories buffered (166 buffers) on the outline
+of flow ``25c36f4``, global routing had no overflow but stopped during
+hold repair with GRT-0232 (congestion too high in its incremental
+routing), after setup repair had left violations. On the frozen outline,
+the head's floorplan, the same placement rules routed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Placed utilization
+     - Setup, hold before repair (ns)
+     - Setup, hold after repair (ns)
+     - Overflow
+   * - every shared net buffered, outline of ``25c36f4``
+     - 58.0%
+     - -0.932, -0.158
+     - stopped in hold repair (GRT-0232)
+     - 0 before repair
+   * - the same on the frozen outline (head)
+     - 59.1%
+     - -2.778, -0.069
+     - +0.239, +0.120
+     - 0
+
+The stop in the first build is not understood yet. Hold repair at global
+route puts its buffers at the SRAM write inputs, in the same channels that
+now also hold the feeding gates and pin buffers, so the head may stop the
+same way on another netlist. The head has not been routed in detail,
+extracted or signed off.

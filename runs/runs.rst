@@ -173,6 +173,38 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - 0 (router, sign-off routing check and DRC deck)
      - 959,662
      - 52,364
+   * - `closure at the causes`_, global route of the SRAM-side registers
+     - b9f8e5b
+     - global route (six placements, own build folder)
+     - -0.695 before repair, +0.292 after (last placement)
+     - not kept
+     - +0.122
+     - 46, 17, 1, 16, 16, 3, then 0
+     - not run
+     - not kept
+     - not kept
+   * - `closure at the causes`_, make signoff of flow 25c36f4
+     - a3b6c9d
+     - GDS from a clean checkout, whole sign-off (SIGNOFF FAIL: SRAM pin
+       slew, die area, views, record)
+     - +0.190 (sign-off)
+     - 0
+     - +0.150; met at every corner (sign-off)
+     - 0
+     - 0 (router, sign-off routing check and DRC deck)
+     - 978,762
+     - 52,685
+   * - `closure at the causes`_, head's placement (pin buffers, frozen
+       outline)
+     - a3b6c9d
+     - global route
+     - -2.778 before repair, +0.239 after
+     - 0 after repair
+     - +0.120
+     - 0
+     - not run
+     - not kept
+     - not kept
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -189,6 +221,7 @@ reference`_.
 .. _reworked ECO: 012_eco_repair.rst
 .. _ECO fix stage: 012_eco_repair.rst
 .. _SRAM clock gates under their pins: 013_clock_gates.rst
+.. _closure at the causes: 014_closure.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
@@ -200,8 +233,8 @@ reference`_.
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
 .. _restart and link delay: 010_restart_delay.rst
 
-The routed layout of the fourth run of `SRAM clock gates under their
-pins`_:
+The routed layout that ``make signoff`` built from flow 25c36f4, from run
+`closure at the causes`_:
 
 .. image:: routed_small.png
 

@@ -10,73 +10,73 @@ sky130 as a reference.
 
 ![Routed layout](runs/routed_small.png)
 
-The layout above is the routed design of RTL commit `b9f8e5b` after its
-ECO and ECO fix stages (flow commit `589611a`, fourth run of `SRAM clock
-gates under their pins` in [runs](runs/runs.rst)). Every SRAM
-faces south into a channel of its own: the receive side stands against the
-west edge, the transmit side against the east edge, and every wide
-interface leaves on the south edge.
+The layout above is the routed design of RTL commit `a3b6c9d` built by
+`make signoff` from a clean checkout of flow commit `25c36f4` (run `closure
+at the causes` in [runs](runs/runs.rst)). Every SRAM faces south into a
+channel of its own: the receive side stands against the west edge, the
+transmit side against the east edge, and every wide interface leaves on
+the south edge.
 
 ## Status
 
-The design is **not signed off**. The last whole `signoff run --record`
-(both modes, slow, typical and fast corners, IR drop fed at the assumed
-TopMetal2 crossings) was made on the layout of RTL `b9f8e5b` and flow
-`589611a`: SIGNOFF OPEN, 28 checks passed, and only the transmit
-frame-rate goal open (setup +0.152 ns, hold +0.029 ns at every corner, no
-slew, capacitance or fanout miss, DRC and LVS clean). The earlier layouts
-and their misses are in [runs](runs/runs.rst).
+The design is **not signed off**. `make signoff` rebuilt the block from
+an empty build folder on a clean checkout of commit `25c36f4` (RTL
+`a3b6c9d`, the first layout of the flow that places SRAM-side registers in
+their channels, repairs before routing with margins from extraction, and
+routes in its ECO stages only the nets that they change). The whole
+`signoff run` of that layout gave SIGNOFF FAIL with 26 checks passed
+(slack at every corner in both modes, DRC and LVS among them) and four
+failed:
 
-That layout passed through thresholds applied after routing (weak drivers
-and SRAM pins buffered by slew and load), and every ECO pass routed all
-nets again. The head changes the flow at those causes (run
-`closure at the causes` in [runs](runs/runs.rst)):
+- 20 SRAM address and enable pins over their 0.6 ns slew limit at the slow
+  corner (worst `u_rxb_data_lo.u_macro/A_ADDR[6]` at 0.672 ns against
+  0.595), on nets that one driver takes round a memory to two memories of
+  a stack;
+- the die area, 3,021,000 um2 against the specification's 3,000,000,
+  because the floorplan drew the outline again from the netlist that the
+  32 write places of `a3b6c9d` had grown by 1.8%;
+- the committed views, which were those of the earlier layout (written
+  again by `make views` from this layout in the head);
+- the record, whose figures (synthesized cells, timed endpoints, power,
+  the transmit frame rate now measured on alternating VCs) moved from
+  those of flow `589611a` and were not recorded again.
 
-- Flip-flops that write or address one SRAM stand in its channel, those of
-  the single-port retry SRAMs at the channel's mouth, and those shared by
-  a stack at the stack's open end, so that no SRAM net goes round a macro.
-- Repair before routing uses slew and capacitance margins of 40%, taken
-  from placement estimates against extraction, and may size any cell.
-- Each stage extracts only after writing its database, and the ECO stages
-  route again only the nets that they change.
-- Every constant output port has a tie cell of its own.
-
-The RTL changed once more, in `a3b6c9d`: the AXI4 slave keeps 32 writes
-awaiting B instead of 8, because with 8 the transmit frame rate on
-alternating VCs was 37.8 cycles against 33 (the bench now measures the
-goal as the specification states it and gives 33.00). The pending list is
-empty. The head has not yet been built to GDS and signed off as a whole;
-until it is, the layout figures below are those of flow `589611a`.
+The head answers the first two at their causes, and neither has yet been
+built to GDS: every net to the pins of several memories gets a buffer in
+each memory's channel (SRAM pins over 0.5 ns at global route 6 to 0, worst
+0.674 to 0.500 ns), the gates that feed a write-side flip-flop alone go
+into its channel with it, and the outline stays that of the frozen netlist
+(die 2,170.08 x 1,368.36 um, 2,969,451 um2; starting utilization 52.9% of
+the grown netlist). The pending list is empty.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | +0.152 ns, met at every corner in both modes | `signoff` slack | met |
-| Hold, every corner | no violation | +0.029 ns, met at every corner in both modes | `signoff` slack | met |
-| Slew, capacitance, fanout | the kit's limits | met at every corner (one flip-flop output at 309.1 fF against 300 on the layout of flow `8914f8b`) | `signoff` electrical | met |
-| Placed cells | about 52,000 at `READ_TRACKERS` = 8, the planned IHP size (the first estimate of 32,000 was made on sky130; specification, Size) | 52,364 after the ECO fix stage, with the ten SRAMs, without fill, decap and taps | `signoff` placement | met |
-| Starting utilization | 52% at 1.6:1 | 51.9%, core 2,149.9 x 1,345.7 um | floorplan check | met |
-| Die area | 2,900,000 to 3,000,000 um2 | 2,969,451 um2 (2,170.08 x 1,368.36 um) | floorplan log | met |
+| Core clock, setup | 140 MHz, slow corner | +0.190 ns at slow, met at every corner in both modes | `signoff` slack | met |
+| Hold, every corner | no violation | +0.150 ns at fast, met at every corner in both modes | `signoff` slack | met |
+| Slew, capacitance, fanout | the kit's limits | 20 SRAM address and enable pins over their slew limit at slow (worst 0.672 ns against 0.595); capacitance at most 277.4 fF of 300, fanout at most 8 | `signoff` electrical | missed |
+| Placed cells | about 52,000 at `READ_TRACKERS` = 8, the planned IHP size (the first estimate of 32,000 was made on sky130; specification, Size) | 52,685 after the ECO fix stage, with the ten SRAMs, without fill, decap and taps | final stage report | met |
+| Starting utilization | 52% at 1.6:1 | 52.0%, core 2,169.6 x 1,357.0 um, drawn again from the grown netlist (the head keeps the frozen outline at 52.9%) | floorplan check | met |
+| Die area | 2,900,000 to 3,000,000 um2 | 3,021,212 um2 (2,189.76 x 1,379.70 um); the head's floorplan gives 2,969,451 um2, not yet built to GDS | `signoff` goals | missed |
 | Global routing | no overflow | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | `signoff` routing, antenna | met |
-| DRC and LVS | clean, no waiver | no marker in the DRC deck; LVS clean | `signoff` drc, lvs | met |
-| Static IR drop | 3% per rail | 0.17% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.080 to 2.659 ns, 0.579 ns (slow); 0.953 to 1.259 ns, 0.306 ns (fast); 7,807 register and SRAM clock pins, extracted | `make clock-tree` | met |
+| DRC and LVS | clean, no waiver | no marker in the DRC deck (862 rules); LVS clean | `signoff` drc, lvs | met |
+| Static IR drop | 3% per rail | 0.15% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.859 to 2.372 ns, 0.513 ns (slow); 0.858 to 1.147 ns, 0.289 ns (fast); 8,105 register and SRAM clock pins, extracted | `make clock-tree` | met |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
-| Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload`, commit `a3b6c9d` | met |
-| Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; a single-ID stream of long bursts runs at 41.54, recorded (specification, Throughput) | bench `workload`, commit `a3b6c9d` | met |
-| Bench | every run passes | 19 of 19 on the RTL; the 12 sign-off runs on both netlists | `signoff` bench, gatesim | met |
-| Coverage | 90% of lines and branches | 99.0% and 98.4% on commit `a3b6c9d` | `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 on commit `a3b6c9d` (three survivors, listed below) | `signoff` mutants | met |
-| Scan | eight chains within 10%, shifted through | 987 and 988 flip-flops, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
-| sky130 reference | synthesizes, passes the bench | 30,858 cells, 12 macros; 19 of 19 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
+| Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
+| Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; a single-ID stream of long bursts runs at 41.54 (open items) | bench `workload` | met |
+| Bench | every run passes | 16 of 16 sign-off runs on the RTL, 12 runs from four starting states on both netlists; 19 of 19 in `make bench` | `signoff` bench, gatesim | met |
+| Coverage | 90% of lines and branches | 99.0% and 98.4% | `signoff` coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 on the bench of `25c36f4`; 30 of 30 and 20 of 20 on the bench committed as `5789448` (`signoff run --only mutants` before that commit) | `signoff` mutants | met |
+| Scan | eight chains within 10%, shifted through | 1,025 flip-flops each, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
+| sky130 reference | synthesizes, passes the bench | 30,858 cells, 12 macros; 19 of 19 runs pass on the netlist (RTL `b9f8e5b`) | `make sky130-synth sky130-bench` | met |
 
-Layout figures come from the run on RTL commit `b9f8e5b` with the flow
-scripts of commit `589611a` (fourth run of `SRAM clock gates under their
-pins` in [runs](runs/runs.rst), sign-off figures in
-[runs/signoff.csv](runs/signoff.csv)); bench, coverage and mutant figures
-from commit `a3b6c9d`, unless a row names another source. The hand-off
-views in `views/` were written from the layout of flow `589611a` and are
-written again by `make views` from each new final database.
+Figures come from `make signoff` on a clean checkout of commit `25c36f4`
+(RTL `a3b6c9d`, run `closure at the causes` in [runs](runs/runs.rst)) and
+its whole `signoff run`, unless a row names another source. That run's
+figures are not yet recorded in [runs/signoff.csv](runs/signoff.csv),
+which still holds those of flow `589611a`, so its `record` check failed as
+well. The views in `views/` come from the same layout.
 
 Open items:
 

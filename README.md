@@ -67,7 +67,7 @@ the grown netlist). The pending list is empty.
 | Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; a single-ID stream of long bursts runs at 41.54 (open items) | bench `workload` | met |
 | Bench | every run passes | 16 of 16 sign-off runs on the RTL, 12 runs from four starting states on both netlists; 19 of 19 in `make bench` | `signoff` bench, gatesim | met |
 | Coverage | 90% of lines and branches | 99.0% and 98.4% | `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 18 of 20 on the bench of `25c36f4`; 30 of 30 and 20 of 20 on the bench committed as `5789448` (`signoff run --only mutants` before that commit) | `signoff` mutants | met |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 on commit `e74e11e` (CI's `signoff-fast`); 29 of 30 and 18 of 20 on the bench of `25c36f4` | `signoff` mutants | met |
 | Scan | eight chains within 10%, shifted through | 1,025 flip-flops each, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
 | sky130 reference | synthesizes, passes the bench | 30,858 cells, 12 macros; 19 of 19 runs pass on the netlist (RTL `b9f8e5b`) | `make sky130-synth sky130-bench` | met |
 
@@ -89,10 +89,20 @@ Open items:
   89% of the link, so a system that needs the full link rate for writes
   must spread its write IDs over two VCs or more (specification,
   Throughput).
-- The head's flow and RTL have not been built to GDS and signed off as a
-  whole, so no layout figure above comes from them yet. Their placement
-  and global routing were judged in a build folder of their own (run
-  `closure at the causes`).
+- The layout of flow `25c36f4` is not signed off: 20 SRAM pins over their
+  slew limit, the die 0.7% over its area bound, and its figures not
+  recorded (see Status). The head's flow answers the first two, but it has
+  been judged only up to global routing, in a build folder of its own
+  (0 overflow, setup +0.239 ns and hold +0.120 ns after repair). It has
+  not been routed in detail, extracted or signed off, so no layout figure
+  above comes from it.
+- On the outline of flow `25c36f4`, the head's placement rules stopped
+  global routing during hold repair (GRT-0232, congestion too high in the
+  incremental routing). The cause is not yet known. Hold buffers at the
+  SRAM write inputs share the channels with the new feeding gates and pin
+  buffers, so the head's build could stop the same way.
+- Release 1.0 is not made: it waits for SIGNOFF PASS on a layout that
+  `make signoff` builds from a clean checkout.
 
 Weaknesses found and not yet answered:
 
@@ -121,10 +131,17 @@ Weaknesses found and not yet answered:
   the block's link state, not against the RTL. An FCT that the block took
   wrongly while in INIT or READY would show only as lost credit, a stall
   that the bench's time-outs catch, never as a credit error.
+- The lockup latch of chain 4 stands beside the last `clk` flip-flop of its
+  segment, and its gate drives the first `reg_clk` flip-flop 1.5 mm away:
+  297.9 fF against the 300 fF limit at slow on the layout of flow
+  `25c36f4`. Stitching does not yet place the latch by its next flip-flop.
+- On the same layout 61 of 967 SRAM nets are routed over 1.5 times their
+  pin distance (`reports/sram_nets.txt` of the final stage), most of them
+  nets to two memories, which the head buffers at each memory.
 - The Liberty models carry no on-chip-variation derates, so a top level
   must apply its own, and they match the block's extracted timing within
-  50 ps at slow with 5 ps to spare (`make handoff-check` on the layout of
-  flow `589611a`).
+  the 50 ps tolerance at slow with 2 ps to spare (`reg_*` setup slack,
+  `make handoff-check` on the layout of flow `25c36f4`).
 
 ## Layout of the repository
 
@@ -153,7 +170,8 @@ simulation in which no control output may be unknown after reset, runs
 mutants, runs the flow through detailed placement with its constraint,
 floorplan and scan checks in both modes, and runs `signoff --early` on the
 placed design. Each own check is also run on a planted bad input, which it
-must reject.
+must reject. On a fresh clone of commit `e74e11e` with an empty HOME,
+`.ci/run` passed in 12.5 minutes while a layout run shared the machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its
 hand-off views with eight pinned threads, then runs `signoff run` in full and
@@ -163,8 +181,9 @@ the clock-tree measurement (`make clock-tree`, insertion delay and skew of
 four-state reset check, the floorplan and utilization check, the kit-name
 scan, the checks of the hand-off views by use (LEF against GDS, Liberty
 against the block's extracted timing, plain SDC), the exact timeout-counter
-check against its planted fault, and the sky130 reference. It takes
-several hours.
+check and the bench's planted mutant copies, and the sky130 reference.
+From an empty build folder it took about three hours to the final database
+and 75 minutes of `signoff run` (69 of them DRC) at flow `25c36f4`.
 
 Other targets: `make bench` (the bench alone), `make place` and `make route`
 (the flow to detailed placement or to GDS, in `build/flow/`), `make handoff`

@@ -10,7 +10,12 @@ The RTL of commit 6d5b942 (request header with the AXI ID, read request
 register) was run again through the same targets: 31,065 cells (29,617
 without buffers, 1,448 buffers, 7,833 flip-flops, 18 clock gates, two tie
 cells) and 12 SRAM macros, and all 18 bench runs, the six review-case runs
-included, pass on the netlist. The rest of this record is the first run.
+included, pass on the netlist. In ``make signoff`` on a clean checkout of
+commit 25c36f4 (RTL a3b6c9d, 32 write places awaiting B), the same targets
+gave 32,351 cells (30,855 without buffers, 1,496 buffers, 8,131
+flip-flops, 18 clock gates, two tie cells) and 12 SRAM macros, and all 19
+bench runs passed on the netlist. The rest of this record is the first
+run.
 
 The figures below are from the RTL, testbench and reference model of commit
 41298a5, as recorded in ``build/sky130/sources.sha256`` and

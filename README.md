@@ -69,7 +69,7 @@ the grown netlist). The pending list is empty.
 | Coverage | 90% of lines and branches | 99.0% and 98.4% | `signoff` coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 on commit `e74e11e` (CI's `signoff-fast`); 29 of 30 and 18 of 20 on the bench of `25c36f4` | `signoff` mutants | met |
 | Scan | eight chains within 10%, shifted through | 1,025 flip-flops each, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
-| sky130 reference | synthesizes, passes the bench | 30,858 cells, 12 macros; 19 of 19 runs pass on the netlist (RTL `b9f8e5b`) | `make sky130-synth sky130-bench` | met |
+| sky130 reference | synthesizes, passes the bench | 32,351 cells (30,855 without buffers), 12 macros; 19 of 19 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
 Figures come from `make signoff` on a clean checkout of commit `25c36f4`
 (RTL `a3b6c9d`, run `closure at the causes` in [runs](runs/runs.rst)) and

@@ -375,8 +375,11 @@ folder of its own:
      - 0, worst 0.500 ns
      - +0.158, +0.118
 
-The SRAM pin slews come from the global-route estimate, which follows the
-routes round the memories. The remaining six far D drivers are two flag
+The SRAM pin slews come from ``scripts/sram_pin_slew.tcl``, which routes
+the database globally again and reads the estimate, which follows the
+routes round the memories. On the head's placement (every shared net
+buffered, 166 buffers, frozen outline) it reads no pin over 0.5 ns, the
+worst ``u_rtb_lo.u_macro/A_DIN[35]`` at 0.474 ns. The remaining six far D drivers are two flag
 SRAM inputs and four receive-buffer write data bits whose inputs come from
 other flip-flops. The last row left six shared nets whose driver is a
 gate, not a flip-flop; the flow buffers every such net.

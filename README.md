@@ -32,7 +32,7 @@ failed:
   corner (worst `u_rxb_data_lo.u_macro/A_ADDR[6]` at 0.672 ns against
   0.595), on nets that one driver takes round a memory to two memories of
   a stack;
-- the die area, 3,021,000 um2 against the specification's 3,000,000,
+- the die area, 3,021,212 um2 against the specification's 3,000,000,
   because the floorplan drew the outline again from the netlist that the
   32 write places of `a3b6c9d` had grown by 1.8%;
 - the committed views, which were those of the earlier layout (written
@@ -44,7 +44,7 @@ failed:
 The head answers the first two at their causes, and neither has yet been
 built to GDS: every net to the pins of several memories gets a buffer in
 each memory's channel (SRAM pins over 0.5 ns at global route 6 to 0, worst
-0.674 to 0.500 ns), the gates that feed a write-side flip-flop alone go
+0.674 to 0.474 ns, `scripts/sram_pin_slew.tcl`), the gates that feed a write-side flip-flop alone go
 into its channel with it, and the outline stays that of the frozen netlist
 (die 2,170.08 x 1,368.36 um, 2,969,451 um2; starting utilization 52.9% of
 the grown netlist). The pending list is empty.

@@ -409,8 +409,35 @@ the head's floorplan, the same placement rules routed:
      - +0.239, +0.120
      - 0
 
+The head's build was then routed in detail (0 violations after one
+antenna pass of 11 nets, 56 minutes with the antenna pass) and extracted,
+before any ECO stage. Read with the scaled SPEF at slow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed routing, before the ECO stages
+     - Flow ``25c36f4``
+     - Head
+   * - setup, hold (ns)
+     - -0.209, +0.066
+     - -0.224, +0.083
+   * - SRAM input pins over 0.595 ns
+     - 20 (worst 0.74 ns)
+     - 3 (worst ``u_rtb_hi.u_macro/A_DIN[35]`` at 0.619 ns)
+   * - pins over the kit's 2.51 ns
+     - 3 flip-flop D pins (up to 2.86 ns)
+     - 2 pin buffer inputs and their driver ``_53623_`` (2.80 ns)
+
+The three SRAM pins left are write data of the single-port retry SRAM,
+whose writers stand at its channel's mouth, and the slow net is one that a
+gate takes to the pin buffers of both retry SRAMs: the buffers moved the
+long net ahead of themselves, where only the kit's limit applies, and its
+driver is weak. The ECO stages, extraction of their result and sign-off
+were not run on the head.
+
 The stop in the first build is not understood yet. Hold repair at global
 route puts its buffers at the SRAM write inputs, in the same channels that
 now also hold the feeding gates and pin buffers, so the head may stop the
 same way on another netlist. The head has not been routed in detail,
-extracted or signed off.
+extracted after its ECO stages or signed off.

@@ -92,10 +92,12 @@ Open items:
 - The layout of flow `25c36f4` is not signed off: 20 SRAM pins over their
   slew limit, the die 0.7% over its area bound, and its figures not
   recorded (see Status). The head's flow answers the first two, but it has
-  been judged only up to global routing, in a build folder of its own
-  (0 overflow, setup +0.239 ns and hold +0.120 ns after repair). It has
-  not been routed in detail, extracted or signed off, so no layout figure
-  above comes from it.
+  been judged only to detailed routing, in a build folder of its own (at
+  global route 0 overflow, setup +0.239 ns and hold +0.120 ns after
+  repair; after detailed routing, extracted, 3 SRAM pins over their slew
+  limit against 20, worst 0.619 ns, and one gate's net to two pin buffers
+  at 2.80 ns against the kit's 2.51). Its ECO stages and sign-off have not
+  been run, so no layout figure above comes from it.
 - On the outline of flow `25c36f4`, the head's placement rules stopped
   global routing during hold repair (GRT-0232, congestion too high in the
   incremental routing). The cause is not yet known. Hold buffers at the

@@ -439,5 +439,4 @@ were not run on the head.
 The stop in the first build is not understood yet. Hold repair at global
 route puts its buffers at the SRAM write inputs, in the same channels that
 now also hold the feeding gates and pin buffers, so the head may stop the
-same way on another netlist. The head has not been routed in detail,
-extracted after its ECO stages or signed off.
+same way on another netlist.

@@ -197,12 +197,12 @@ before the clock tree have ideal clocks, so their hold is not judged.
    * - `closure at the causes`_, head's placement (pin buffers, frozen
        outline)
      - a3b6c9d
-     - global route
-     - -2.778 before repair, +0.239 after
+     - detailed route, extracted, before the ECO stages
+     - +0.239 after global-route repair, -0.224 extracted
      - 0 after repair
-     - +0.120
+     - +0.120, +0.083 extracted
      - 0
-     - not run
+     - 0 (router)
      - not kept
      - not kept
 

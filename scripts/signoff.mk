@@ -1,6 +1,8 @@
 # the whole sign-off: the level rebuilt to gds and its views, the signoff command, the project's own scripts
 SIGNOFF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 SIGNOFF_OUT ?= build/signoff/sfb_bridge
+# --record to renew runs/signoff.csv, --release for the release bars
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS = $(SIGNOFF_ROOT)/build/signoff/logs
 
 .PHONY: signoff signoff-build signoff-command power-sources
@@ -16,7 +18,7 @@ power-sources: $(FLOW_BUILD)/6_final.odb
 signoff-build: route handoff power-sources flow-route-images
 
 signoff-command:
-	signoff run signoff/sfb_bridge.toml --out $(SIGNOFF_OUT)
+	signoff run signoff/sfb_bridge.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Each part runs even when one before it failed, and the last line counts them.
 SIGNOFF_PARTS = signoff-command scan-shift scan-shift-planted clock-tree clock-tree-planted \

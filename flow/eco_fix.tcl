@@ -243,13 +243,20 @@ eco_legalize $snapshot
 # Metal1 (whose 234 global-route tracks are 82% used) and one on Metal2, and stopped on them
 # (GRT-0116) with 324 nets to route again; detailed routing clears so few, and its own count and
 # sign-off's routing and DRC checks fail any that it leaves. The stage's global route therefore
-# goes on with congestion, and the ECO stage keeps the stop.
+# goes on with congestion, and the ECO stage keeps the stop. The antenna repair routes the touched
+# nets again globally and, left to itself, marks the guides congested, so that detailed routing
+# refused them (DRT-0352); it goes on with congestion too.
 rename global_route eco_fix_global_route
 proc global_route {args} {
   if {"-end_incremental" in $args} {
     lappend args -allow_congestion
   }
   eco_fix_global_route {*}$args
+}
+rename repair_antennas eco_fix_repair_antennas
+proc repair_antennas {args} {
+  grt::set_allow_congestion 1
+  eco_fix_repair_antennas {*}$args
 }
 eco_route $snapshot eco_fix
 

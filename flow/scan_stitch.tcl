@@ -280,9 +280,12 @@ detailed_placement
 
 # Scan enable fanout and long links to the ports. The functional case analysis holds scan_en
 # constant, and repair_design leaves a constant net alone, so the case is lifted for the repair.
+# Capacitance keeps the 40% margin of the placement stage: without it, the gate after chain 4's
+# lockup latch kept its drive-1 cell on the 1.6 mm link to the first reg_clk flip-flop, and
+# sign-off read 304.8 fF against 300 in shift mode at slow on the release build.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 40
 detailed_placement
 check_placement -verbose
 

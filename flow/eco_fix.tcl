@@ -244,8 +244,10 @@ eco_legalize $snapshot
 # (GRT-0116) with 324 nets to route again; detailed routing clears so few, and its own count and
 # sign-off's routing and DRC checks fail any that it leaves. The stage's global route therefore
 # goes on with congestion, and the ECO stage keeps the stop. The antenna repair routes the touched
-# nets again globally and, left to itself, marks the guides congested, so that detailed routing
-# refused them (DRT-0352); it goes on with congestion too.
+# nets again globally and marks the guides congested, so that detailed routing refused them
+# (DRT-0352). The router is set to go on with congestion for it too, but on that layout detailed
+# routing still refused the guides after the antenna repair; the release build's layout had no
+# overflow in this stage, so its antenna passes ran. The stop after antenna repair is open.
 rename global_route eco_fix_global_route
 proc global_route {args} {
   if {"-end_incremental" in $args} {

@@ -2,9 +2,10 @@
 # the ECO's timing repair (which then sees their effect on setup and hold).
 #
 # 1. A register clock pin more than clock_far_um from its clock driver goes to the nearest leaf
-#    net with room under the fanout limit of eight. The tree left one flip-flop about 500 um from
-#    its driver on a net that also feeds leaf buffers, and its clock slew at the typical corner was
-#    278 ps against 150.
+#    net with room under the fanout limit of eight, if that leaf's driver is within clock_far_um,
+#    and otherwise gets a clock buffer of its own beside it. The tree left one flip-flop about
+#    500 um from its driver on a net that also feeds leaf buffers, and its clock slew at the
+#    typical corner was 278 ps against 150.
 # 2. A memory clock pin that arrives outside the registers' window moves towards it: one that is
 #    late loses its trim buffer (added at the tree stage from placement estimates), and one that
 #    is early gets a drive-2 buffer beside the pin. The skew of clk over every register and memory
@@ -74,6 +75,8 @@ foreach net [$block getNets] {
 }
 
 set moved 0
+set leaf_buffers 0
+set clock_leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver ""
@@ -105,9 +108,23 @@ foreach net [$block getNets] {
         set best_distance $leaf_distance
       }
     }
-    if {$best eq "" || $best_distance >= $distance} {
-      puts [format "clock_balance: %s stays %.0f um from its driver, no nearer leaf" \
-        [[$iterm getInst] getName] $distance]
+    if {$best eq "" || $best_distance > $clock_far_um} {
+      # No leaf near enough: a drive-8 clock buffer of its own beside the register. Moving to the
+      # nearest leaf instead took u_read_reply.read_data[4] from 540 to 491 um of clock wire on the
+      # release build, and sign-off read its clock slew at 261 ps against 150 at typical.
+      incr leaf_buffers
+      set sink [$iterm getInst]
+      set buffer [odb::dbInst_create $block $clock_leaf_master clock_leaf_$leaf_buffers]
+      set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
+      $leaf_net setSigType CLOCK
+      $iterm disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf_net
+      $iterm connect $leaf_net
+      $buffer setLocation {*}[$sink getLocation]
+      $buffer setPlacementStatus PLACED
+      puts [format "clock_balance: %s %.0f um from its driver, nearest leaf at %s um, gets clock_leaf_%d" \
+        [$sink getName] $distance [expr {$best eq "" ? "none" : [format %.0f $best_distance]}] $leaf_buffers]
       continue
     }
     lassign [dict get $leaves $best] leaf_net leaf_x leaf_y loads leaf_root
@@ -119,7 +136,7 @@ foreach net [$block getNets] {
       [[$iterm getInst] getName] [$net getName] $distance $best $best_distance]
   }
 }
-puts "clock_balance: $moved far register clock pins moved to leaf nets"
+puts "clock_balance: $moved far register clock pins moved to leaf nets, $leaf_buffers given a clock buffer of their own"
 
 # arrivals at the slow corner, registers and memories apart
 proc clock_balance_arrival {pin} {

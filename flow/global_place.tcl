@@ -390,13 +390,7 @@ puts "global_place: $buffer_count buffers at the pins of shared memory nets, $pi
 
 # Timing-driven placement repairs the design between its passes. Without it, the fanout trees
 # of the flush and reset nets came out of repair_design 8 ns short.
-# Global placement runs on one thread: at eight threads two runs of the same database differed from
-# the first conjugate-gradient step of the initial placement on (HPWL 3,652,708,180 against
-# 3,652,531,480) and reached global routing at +0.239 and +0.085 ns, while two runs on one thread
-# wrote the same database, in about ten minutes against six.
-set_thread_count 1
 global_placement -density 0.65 -routability_driven -timing_driven
-set_thread_count $::env(FLOW_THREADS)
 foreach inst [dict keys $anchored] {
   $inst setPlacementStatus PLACED
 }

@@ -321,3 +321,49 @@ hand-off views.
        in each memory's channel at global placement.
      - CI floorplan check (no net reaches two memories, pin buffers in
        their channels); sign-off electrical check
+   * - R26
+     - Two builds of the same synthesized netlist with the same scripts in
+       different build folders placed differently from the first step of
+       the initial placement on, and reached global routing at +0.239 and
+       +0.085 ns; runs in folders whose paths have the same length repeat.
+       A rebuild elsewhere need not reproduce the recorded figures.
+     - high
+     - Open: the cause inside the placer is not found; one thread for
+       global placement did not remove it.
+     - global placement runs compared by build path; run *release build*
+   * - R27
+     - Hold repair at global route put its delay cells beside the write
+       registers at a retry SRAM's channel mouth, so a drive-1 delay cell
+       drove 200 to 260 um of wire to the SRAM pin: three pins at 0.60 to
+       0.62 ns against 0.595, which no repair could size up.
+     - medium
+     - The ECO fix stage moves a delay cell that feeds only pins of one
+       SRAM, more than 40 um from them, under those pins.
+     - sign-off electrical check; run *release build*
+   * - R28
+     - The ECO fix stage's hold buffers made five overflows in its
+       incremental global route (four on Metal1), which stopped the stage
+       (GRT-0116); with the route let go on, the antenna repair's guides
+       were marked congested and detailed routing refused them (DRT-0352).
+     - medium
+     - The stage's global route goes on with congestion and detailed
+       routing clears it; the antenna stop is open.
+     - ECO fix stage log; run *release build*
+   * - R29
+     - The gate after chain 4's lockup latch drove its 1.6 mm link to the
+       first ``reg_clk`` flip-flop with a drive-1 cell, 304.8 fF against
+       300 in shift mode at slow, because the repair after scan stitching
+       had no margin for a net that placement estimates at its straight
+       length.
+     - medium
+     - Scan stitching repairs capacitance with the placement stage's 40%
+       margin (the gate then drives a buffer).
+     - sign-off electrical check in shift mode (not yet built to GDS)
+   * - R30
+     - The ECO stage's clock correction moved a register from a leaf 540 um
+       away to the nearest other leaf, 491 um away, and its clock slew at
+       typical was 261 ps against 150.
+     - medium
+     - A register with no leaf driver within 150 um gets a clock buffer
+       of its own beside it.
+     - sign-off clocks check (not yet built to GDS)

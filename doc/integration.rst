@@ -7,18 +7,16 @@ is timed at 140 MHz at the slow corner (1.08 V, 125 C). Setup and hold are
 checked at the slow, typical and fast corners in the functional and shift
 modes.
 
-Unless a figure names another source, it comes from the layout of RTL commit
-``b9f8e5b`` built with the flow scripts of commit ``589611a`` (the fourth run
-of *SRAM clock gates under their pins* in the run table) and from the whole
-sign-off of that layout (``signoff run --record``, report
-``build/signoff/sfb_bridge/report.json``).
-That sign-off gave SIGNOFF OPEN with 28 checks passed and only the transmit
-frame-rate goal open, so the block is not signed off and no release of its
-views has been made. The committed views and the scan chains below come
-from the later layout of RTL commit ``a3b6c9d`` and flow commit
-``25c36f4``, whose sign-off failed on 20 SRAM pin slews and the die area
-(run *closure at the causes*), so the outline and pin figures of this
-document will change with the next layout.
+Unless a figure names another source, it comes from the release build:
+RTL commit ``a3b6c9d`` built by ``make signoff-build`` from an empty build
+folder on a clean checkout of flow commit ``7e93e05`` (run *release build*
+in the run table), and from the whole sign-off of that layout
+(``signoff run --record`` at commit ``d64e735``, report
+``build/signoff/sfb_bridge/report.json``). That sign-off gave SIGNOFF FAIL
+with two checks failed, a lockup-latch gate at 304.8 fF against 300 in
+shift mode and the clock slew of two register clock pins at typical, so
+the block is not signed off and no release of its views has been made.
+The committed views and the scan chains below come from the same layout.
 
 Outline and pins
 ----------------
@@ -26,7 +24,7 @@ Outline and pins
 The die is 2,170.08 by 1,368.36 um with its origin at the lower left corner,
 and the core spans (10.08, 11.34) to (2,160.00, 1,357.02) um, 2,149.92 by
 1,345.68 um (floorplan log of the run). The LEF abstract obstructs Metal1 to
-TopMetal1 from (0, 0) to (2,166.865, 1,357.65) um. The ten SRAMs stand in two
+TopMetal1 from (0, 0) to (2,165.425, 1,357.65) um. The ten SRAMs stand in two
 stacks against the west and east edges, and the logic fills the south band
 and the centre.
 
@@ -93,10 +91,8 @@ the outgoing channels (``ltx_ready``, ``s_axi_bready``, ``s_axi_rready``,
 load of their output registers in the same cycle, as AXI4 transfers need.
 Twelve outputs are constant zero: ``m_axi_awlen[7:5]``, ``m_axi_arlen[7:5]``,
 ``m_axi_awsize[2]``, ``m_axi_arsize[2]`` and ``reg_rdata`` bits 19, 23, 27
-and 31. On the layout of flow ``589611a`` they share one net, driven by one
-tie-low cell, and the netlist joins them by ``assign`` statements to
-``m_axi_arlen[5]``. From the head's flow each has a tie cell of its own
-beside its pin, on a net named after the port. The top level must neither drive them nor join them to
+and 31. Each has a tie cell of its own beside its pin, on a net named
+after the port. The top level must neither drive them nor join them to
 another net. ``s_axi_wlast`` and ``reg_wdata[31]`` are not read, because the
 slave counts W beats from AWLEN and no register has a bit 31.
 
@@ -141,8 +137,8 @@ of each net and 252 VDD and 261 VSS feed points, which are listed in
 from the final database. Each feed point is taken as an ideal supply.
 
 The block's own share of static IR drop is 3% of the supply per rail,
-measured from those feed points. The whole sign-off read 0.17% on VDD
-(2.0 mV of the 1.2 V typical supply) and 0.14% on VSS (1.72 mV). The
+measured from those feed points. The whole sign-off read 0.28% on VDD
+(3.40 mV of the 1.2 V typical supply) and 0.24% on VSS (2.91 mV). The
 processor's grid above TopMetal1 has its own budget, and the two drops add
 at every cell. A processor grid with
 wider spacing or other strap positions does not match the analysis, and the
@@ -161,23 +157,22 @@ Clocks
      - Clock pins
    * - ``clk``
      - 7.142 ns (140 MHz), 40 ns in shift
-     - 2.080 to 2.659 ns, 0.579 ns
-     - 0.953 to 1.259 ns, 0.306 ns
-     - 7,807
+     - 1.957 to 2.437 ns, 0.481 ns
+     - 0.921 to 1.143 ns, 0.222 ns
+     - 8,105
    * - ``reg_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
-     - 0.469 to 0.507 ns, 0.038 ns
-     - 0.203 to 0.223 ns, 0.020 ns
+     - 0.477 to 0.517 ns, 0.040 ns
+     - 0.208 to 0.237 ns, 0.029 ns
      - 115
 
 The insertion delays and skews were measured by ``make clock-tree`` on the
-database of the fourth run of *SRAM clock gates under their pins*, with
-extracted parasitics, over every register and SRAM clock pin. The targets
+final database of the release build, with extracted parasitics, over every register and SRAM clock pin. The targets
 on ``clk`` are 3.0 ns of insertion delay and 0.6 ns of skew.
 
 For balancing, the port budgets below count from the mean clock arrival at
 the block's port registers. The whole sign-off read that mean as follows,
-with every one of the 1,686 port registers of ``clk`` within 0.160 ns of it
+with every one of the 1,688 port registers of ``clk`` within 0.168 ns of it
 at slow.
 
 .. list-table::
@@ -188,13 +183,13 @@ at slow.
      - Typical
      - Fast
    * - ``clk``
-     - 2.254 ns
-     - 1.459 ns
-     - 1.011 ns
+     - 2.090 ns
+     - 1.341 ns
+     - 0.924 ns
    * - ``reg_clk``
-     - 0.476 ns
-     - 0.299 ns
-     - 0.199 ns
+     - 0.481 ns
+     - 0.303 ns
+     - 0.203 ns
 
 The neighbour's registers that launch and capture port data must see their
 clock that much later than the block's ``clk`` pin, or the block's pin must
@@ -363,16 +358,16 @@ final database shifted a pattern through every chain at its length.
      - Lockup latch
    * - 0
      - 1,025
-     - 916 on ``clk``, then 109 on ``reg_clk``
-     - ``scan_lockup_0``, after flip-flop 916
+     - 914 on ``clk``, then 111 on ``reg_clk``
+     - ``scan_lockup_0``, after flip-flop 914
    * - 1, 2, 3, 5, 6, 7
      - 1,025 each
      - all on ``clk``
      - none
    * - 4
      - 1,025
-     - 1,019 on ``clk``, then 6 on ``reg_clk``
-     - ``scan_lockup_4``, after flip-flop 1,019
+     - 1,021 on ``clk``, then 4 on ``reg_clk``
+     - ``scan_lockup_4``, after flip-flop 1,021
 
 .. list-table::
    :header-rows: 1
@@ -393,16 +388,18 @@ final database shifted a pattern through every chain at its length.
 In shift the reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n``
 act on the scan flip-flops directly and must be held high, as in the shift
 simulation. ``scan_out`` is 0 in functional operation. The whole sign-off
-read +3.852 ns of setup and +0.029 ns of hold in shift at slow. No test
+read +3.203 ns of setup and +0.247 ns of hold in shift at slow, and one
+output over its capacitance limit in shift: the gate after chain 4's
+lockup latch (304.8 fF against 300). No test
 patterns have been generated for the block.
 
 Power
 -----
 
-On bench run ``workload`` (144.5 us of traffic, ``clk`` at 7.142 ns) the
-whole sign-off read 102.1 mW at the typical corner (1.20 V, 25 C), about
-85 mA for each instance. Of that, 81.0 mW is internal, 21.1 mW switching and
-0.04 mW leakage power. The activity comes from a simulation without cell
+On bench run ``workload`` (156.4 us of traffic, ``clk`` at 7.142 ns) the
+whole sign-off read 104.8 mW at the typical corner (1.20 V, 25 C), about
+87 mA for each instance. Of that, 83.9 mW is internal, 20.9 mW switching and
+0.07 mW leakage power. The activity comes from a simulation without cell
 delays, so glitch power is left out. Power at the slow and fast corners was
 not computed.
 
@@ -412,13 +409,13 @@ not computed.
    * - Group
      - Power (mW)
    * - Clock network
-     - 46.1
+     - 45.7
    * - Sequential cells
-     - 44.0
+     - 46.8
    * - Combinational cells
-     - 6.2
+     - 5.6
    * - SRAMs
-     - 5.8
+     - 6.7
 
 Views
 -----
@@ -428,8 +425,8 @@ timing view in a session of its own with one corner loaded. GDS, netlist and
 SPEF stay in ``build/handoff/``. The small views are copied into ``views/``
 by ``make views`` and committed, and sign-off compares the committed copies
 with those just built. The views in ``views/`` come from the final database
-of RTL commit ``a3b6c9d`` and flow commit ``25c36f4``, built by ``make
-signoff`` on a clean checkout.
+of the release build (RTL commit ``a3b6c9d``, flow commit ``7e93e05``) and
+were committed in ``d64e735``.
 
 .. list-table::
    :header-rows: 1
@@ -467,14 +464,14 @@ at each port, because they are written without the constraints' driving
 cells. ``make handoff-check`` instantiates the block from its Liberty in a
 top-level stand-in with the same port budgets and compares each port
 group's worst setup and hold slack and clock-to-output delay with the
-block's extracted timing at the same corner. On the layout of flow
-``589611a`` every figure agreed within 45 ps at slow, 24 ps at typical and
-13 ps at fast, against a tolerance of 50 ps. A top level must give the
-model's clock pins the clock tree's insertion delay (``clk`` 2.049 to
-2.655 ns in the slow model), or it reads setup at the inputs about 0.21 ns
-and at the outputs about 0.39 ns too optimistic. The Liberty cell area
-(2,818,970 um2) is not the die area (2,969,450.7 um2), so the LEF is the
-reference for the outline.
+block's extracted timing at the same corner. On the release build every
+figure agreed within 37 ps at slow, 21 ps at typical and 14 ps at fast,
+against a tolerance of 50 ps. A top level must give the model's clock pins
+the clock tree's insertion delay (``clk`` 1.903 to 2.399 ns in the slow
+model), or it times the port paths as if the block's registers had no
+clock tree ahead of them. The Liberty cell area (2,811,494 um2) is not
+the die area (2,969,450.7 um2), so the LEF is the reference for the
+outline.
 
 The block's DRC and LVS took the three SRAM macros as black boxes, and the
 DRC did not check density. Both are left to the processor's own checks.

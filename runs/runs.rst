@@ -205,6 +205,18 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - 0 (router)
      - not kept
      - not kept
+   * - `release build`_, make signoff-build of flow 7e93e05 from an empty
+       build folder
+     - a3b6c9d
+     - GDS and views, whole sign-off (SIGNOFF FAIL: lockup-latch gate
+       capacitance in shift, clock pin slew at typical)
+     - +0.223 (sign-off)
+     - 0
+     - +0.129; met at every corner (sign-off)
+     - 0
+     - no marker in the DRC deck (862 rules)
+     - 975,576 (cells without fill and decap, from the final database)
+     - 52,578
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -222,6 +234,7 @@ reference`_.
 .. _ECO fix stage: 012_eco_repair.rst
 .. _SRAM clock gates under their pins: 013_clock_gates.rst
 .. _closure at the causes: 014_closure.rst
+.. _release build: 015_release_build.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst
@@ -233,8 +246,7 @@ reference`_.
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
 .. _restart and link delay: 010_restart_delay.rst
 
-The routed layout that ``make signoff`` built from flow 25c36f4, from run
-`closure at the causes`_:
+The routed layout of the release build, from run `release build`_:
 
 .. image:: routed_small.png
 

@@ -10,76 +10,92 @@ sky130 as a reference.
 
 ![Routed layout](runs/routed_small.png)
 
-The layout above is the routed design of RTL commit `a3b6c9d` built by
-`make signoff` from a clean checkout of flow commit `25c36f4` (run `closure
-at the causes` in [runs](runs/runs.rst)). Every SRAM faces south into a
-channel of its own: the receive side stands against the west edge, the
-transmit side against the east edge, and every wide interface leaves on
-the south edge.
+The layout above is the release build: RTL commit `a3b6c9d` built by
+`make signoff-build` from an empty build folder on a clean checkout of
+flow commit `7e93e05` (run `release build` in [runs](runs/runs.rst), which
+also records the one restart of its ECO fix stage).
+Every SRAM faces south into a channel of its own: the receive side stands
+against the west edge, the transmit side against the east edge, and every
+wide interface leaves on the south edge.
 
 ## Status
 
-The design is **not signed off**. `make signoff` rebuilt the block from
-an empty build folder on a clean checkout of commit `25c36f4` (RTL
-`a3b6c9d`, the first layout of the flow that places SRAM-side registers in
-their channels, repairs before routing with margins from extraction, and
-routes in its ECO stages only the nets that they change). The whole
-`signoff run` of that layout gave SIGNOFF FAIL with 26 checks passed
-(slack at every corner in both modes, DRC and LVS among them) and four
-failed:
+The design is **not signed off**. The whole `signoff run --record` of
+the release build (commit `d64e735`, which adds that build's views and IR
+feed points) gave SIGNOFF FAIL with 28 checks passed and two failed:
 
-- 20 SRAM address and enable pins over their 0.6 ns slew limit at the slow
-  corner (worst `u_rxb_data_lo.u_macro/A_ADDR[6]` at 0.672 ns against
-  0.595), on nets that one driver takes round a memory to two memories of
-  a stack;
-- the die area, 3,021,212 um2 against the specification's 3,000,000,
-  because the floorplan drew the outline again from the netlist that the
-  32 write places of `a3b6c9d` had grown by 1.8%;
-- the committed views, which were those of the earlier layout (written
-  again by `make views` from this layout in the head);
-- the record, whose figures (synthesized cells, timed endpoints, power,
-  the transmit frame rate now measured on alternating VCs) moved from
-  those of flow `589611a` and were not recorded again.
+- electrical: in shift mode at slow, the gate after chain 4's lockup latch
+  (`scan_lockup_4_gate/X`, a drive-1 AND) drives its 1.6 mm link to the
+  first `reg_clk` flip-flop at 304.8 fF against 300, because the repair
+  after scan stitching worked without margin on a net that placement
+  estimated under its limit;
+- clocks: the clock slew at the typical corner of two of 8,202 register
+  clock pins is over 150 ps, the worst `u_read_reply.read_data[4]` at
+  261 ps, because the ECO stage's clock correction moved that flip-flop
+  from a leaf 540 um away to one 491 um away.
 
-The head answers the first two at their causes, and neither has yet been
-built to GDS: every net to the pins of several memories gets a buffer in
-each memory's channel (SRAM pins over 0.5 ns at global route 6 to 0, worst
-0.674 to 0.474 ns, `scripts/sram_pin_slew.tcl`), the gates that feed a write-side flip-flop alone go
-into its channel with it, and the outline stays that of the frozen netlist
-(die 2,170.08 x 1,368.36 um, 2,969,451 um2; starting utilization 52.9% of
-the grown netlist). The pending list is empty.
+Every other check passed, slack at every corner in both modes, DRC and
+LVS among them, and so did every script of the project on the same layout
+(scan shift, clock tree, four-state reset check, floorplan, kit names,
+hand-off views by use, the planted copies, the sky130 reference). The
+die area now meets its goal (2,969,451 um2). The head answers both
+failures at their causes, and neither answer has been built to GDS: scan
+stitching repairs capacitance with the placement stage's 40% margin (the
+lockup gate then drives a buffer, 0.12 pF estimated), and the ECO stage
+gives a register with no leaf driver within 150 um a clock buffer of its
+own (6 registers on the release build's routed database). Release 1.0 is
+not made. The pending list is empty.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | +0.190 ns at slow, met at every corner in both modes | `signoff` slack | met |
-| Hold, every corner | no violation | +0.150 ns at fast, met at every corner in both modes | `signoff` slack | met |
-| Slew, capacitance, fanout | the kit's limits | 20 SRAM address and enable pins over their slew limit at slow (worst 0.672 ns against 0.595); capacitance at most 277.4 fF of 300, fanout at most 8 | `signoff` electrical | missed |
-| Placed cells | about 52,000 at `READ_TRACKERS` = 8, the planned IHP size (the first estimate of 32,000 was made on sky130; specification, Size) | 52,685 after the ECO fix stage, with the ten SRAMs, without fill, decap and taps | final stage report | met |
-| Starting utilization | 52% at 1.6:1 | 52.0%, core 2,169.6 x 1,357.0 um, drawn again from the grown netlist (the head keeps the frozen outline at 52.9%) | floorplan check | met |
-| Die area | 2,900,000 to 3,000,000 um2 | 3,021,212 um2 (2,189.76 x 1,379.70 um); the head's floorplan gives 2,969,451 um2, not yet built to GDS | `signoff` goals | missed |
+| Core clock, setup | 140 MHz, slow corner | +0.223 ns at slow, met at every corner in both modes | `signoff` slack | met |
+| Hold, every corner | no violation | +0.129 ns at fast, met at every corner in both modes | `signoff` slack | met |
+| Slew, capacitance, fanout | the kit's limits | one output over its capacitance limit in shift at slow (`scan_lockup_4_gate/X`, 304.8 fF against 300); no slew over its limit, no SRAM pin among them; fanout at most 8 | `signoff` electrical | missed |
+| Clock pin slew | 150 ps at typical | 2 of 8,202 pins over, worst 261 ps | `signoff` clocks | missed |
+| Placed cells | about 52,000 at `READ_TRACKERS` = 8, the planned IHP size (the first estimate of 32,000 was made on sky130; specification, Size) | 52,578 after the ECO fix stage, with the ten SRAMs, without fill, decap and taps | final stage report | met |
+| Starting utilization | 52% at 1.6:1 | 52.9% of the frozen outline, core 2,149.92 x 1,345.68 um | floorplan check | met |
+| Die area | 2,900,000 to 3,000,000 um2 | 2,969,451 um2 (2,170.08 x 1,368.36 um) | `signoff` goals | met |
 | Global routing | no overflow | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | `signoff` routing, antenna | met |
 | DRC and LVS | clean, no waiver | no marker in the DRC deck (862 rules); LVS clean | `signoff` drc, lvs | met |
-| Static IR drop | 3% per rail | 0.15% VDD, 0.14% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.859 to 2.372 ns, 0.513 ns (slow); 0.858 to 1.147 ns, 0.289 ns (fast); 8,105 register and SRAM clock pins, extracted | `make clock-tree` | met |
+| Static IR drop | 3% per rail | 0.28% VDD, 0.24% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.957 to 2.437 ns, 0.481 ns (slow); 0.921 to 1.143 ns, 0.222 ns (fast); 8,105 register and SRAM clock pins, extracted | `make clock-tree` | met |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; a single-ID stream of long bursts runs at 41.54 (open items) | bench `workload` | met |
-| Bench | every run passes | 16 of 16 sign-off runs on the RTL, 12 runs from four starting states on both netlists; 19 of 19 in `make bench` | `signoff` bench, gatesim | met |
+| Bench | every run passes | 16 of 16 sign-off runs on the RTL, 24 items on both netlists; 19 of 19 in `make bench` | `signoff` bench, gatesim | met |
 | Coverage | 90% of lines and branches | 99.0% and 98.4% | `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 on commit `e74e11e` (CI's `signoff-fast`); 29 of 30 and 18 of 20 on the bench of `25c36f4` | `signoff` mutants | met |
+| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 others of each proved equivalent) | `signoff` mutants | met |
 | Scan | eight chains within 10%, shifted through | 1,025 flip-flops each, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
+| Hand-off views | Liberty within 50 ps of the block | within 37 ps at slow, 21 at typical, 14 at fast; LEF against GDS and plain SDC pass | `make handoff-check` | met |
 | sky130 reference | synthesizes, passes the bench | 32,351 cells (30,855 without buffers), 12 macros; 19 of 19 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
-Figures come from `make signoff` on a clean checkout of commit `25c36f4`
-(RTL `a3b6c9d`, run `closure at the causes` in [runs](runs/runs.rst)) and
-its whole `signoff run`, unless a row names another source. That run's
-figures are not yet recorded in [runs/signoff.csv](runs/signoff.csv),
-which still holds those of flow `589611a`, so its `record` check failed as
-well. The views in `views/` come from the same layout.
+Figures come from the release build and its whole `signoff run --record`
+(commit `d64e735`; [runs/signoff.csv](runs/signoff.csv) holds that run's
+figures), and from the project's own scripts run on the same layout by
+their make targets, unless a row names another source. The views in
+`views/` come from the same layout. The `signoff run` and the project's
+scripts were started by hand side by side, each by its own command or
+make target, rather than by one `make signoff`, to fit the session; every
+part of `make signoff` was run.
 
 Open items:
 
+- The two sign-off failures above. Their fixes are in the head (commits
+  `c6ceeba` and `d85f582`) and judged at the stage that makes them, not
+  through a whole build.
+- Global placement depends on the build folder's path: the release build
+  and an earlier build of the same netlist and scripts in another folder
+  differed from the first step of the initial placement on, and reached
+  global routing at +0.085 and +0.239 ns, while runs in folders with paths
+  of the same length repeat exactly. A clean checkout rebuilt elsewhere
+  may therefore not reproduce the release build's figures within the
+  record check's tolerance. The cause inside the placer is not found.
+- The ECO fix stage, run on the earlier build's layout, stopped in its
+  antenna pass on DRT-0352 (guides marked congested by the antenna
+  repair's global route) after detailed routing had cleared the five
+  overflows that its hold buffers made; on the release build's layout the
+  stage's global route had no overflow. Cause not yet answered.
 - A single-ID stream of long write bursts runs at 41.54 cycles a frame
   (`tx_long_burst_frame_cycles`, bench of commit `a3b6c9d`), a miss
   against the 33 cycles of the interface. The frames of one burst share a
@@ -89,22 +105,11 @@ Open items:
   89% of the link, so a system that needs the full link rate for writes
   must spread its write IDs over two VCs or more (specification,
   Throughput).
-- The layout of flow `25c36f4` is not signed off: 20 SRAM pins over their
-  slew limit, the die 0.7% over its area bound, and its figures not
-  recorded (see Status). The head's flow answers the first two, but it has
-  been judged only to detailed routing, in a build folder of its own (at
-  global route 0 overflow, setup +0.239 ns and hold +0.120 ns after
-  repair; after detailed routing, extracted, 3 SRAM pins over their slew
-  limit against 20, worst 0.619 ns, and one gate's net to two pin buffers
-  at 2.80 ns against the kit's 2.51). Its ECO stages and sign-off have not
-  been run, so no layout figure above comes from it.
-- On the outline of flow `25c36f4`, the head's placement rules stopped
-  global routing during hold repair (GRT-0232, congestion too high in the
-  incremental routing). The cause is not yet known. Hold buffers at the
-  SRAM write inputs share the channels with the new feeding gates and pin
-  buffers, so the head's build could stop the same way.
-- Release 1.0 is not made: it waits for SIGNOFF PASS on a layout that
-  `make signoff` builds from a clean checkout.
+- The GRT-0232 stop of an earlier variant (every shared net buffered, on
+  the older outline) is not understood; the release build's global route
+  did not meet it.
+- Release 1.0 is not made: it waits for SIGNOFF PASS and a passing
+  `signoff run --release`.
 
 Weaknesses found and not yet answered:
 
@@ -134,16 +139,21 @@ Weaknesses found and not yet answered:
   wrongly while in INIT or READY would show only as lost credit, a stall
   that the bench's time-outs catch, never as a credit error.
 - The lockup latch of chain 4 stands beside the last `clk` flip-flop of its
-  segment, and its gate drives the first `reg_clk` flip-flop 1.5 mm away:
-  297.9 fF against the 300 fF limit at slow on the layout of flow
-  `25c36f4`. Stitching does not yet place the latch by its next flip-flop.
-- On the same layout 61 of 967 SRAM nets are routed over 1.5 times their
-  pin distance (`reports/sram_nets.txt` of the final stage), most of them
-  nets to two memories, which the head buffers at each memory.
+  segment, 1.6 mm from the first `reg_clk` flip-flop that it feeds (see
+  Status for the capacitance that this link cost). Stitching does not yet
+  place the latch by its next flip-flop; the head buffers the link.
+- The clock tree leaves some registers 180 to 540 um from their leaf
+  driver (7 on the release build's routed database); the ECO stage
+  corrects them after routing rather than the tree stage placing leaves
+  by them.
+- Hold repair before routing puts its delay cells beside the register,
+  and the ECO fix stage moves those that delay SRAM pins to the pins (61
+  on the release build): a correction after routing of what the hold
+  repair at global route placed.
 - The Liberty models carry no on-chip-variation derates, so a top level
   must apply its own, and they match the block's extracted timing within
-  the 50 ps tolerance at slow with 2 ps to spare (`reg_*` setup slack,
-  `make handoff-check` on the layout of flow `25c36f4`).
+  the 50 ps tolerance with 13 ps to spare at slow (`reg_*` setup slack,
+  `make handoff-check` on the release build).
 
 ## Layout of the repository
 
@@ -172,8 +182,8 @@ simulation in which no control output may be unknown after reset, runs
 mutants, runs the flow through detailed placement with its constraint,
 floorplan and scan checks in both modes, and runs `signoff --early` on the
 placed design. Each own check is also run on a planted bad input, which it
-must reject. On a fresh clone of commit `e74e11e` with an empty HOME,
-`.ci/run` passed in 12.5 minutes while a layout run shared the machine.
+must reject. On a fresh clone of commit `794297d` with an empty HOME,
+`.ci/run` passed in 10 minutes 17 seconds while layout runs shared the machine.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its
 hand-off views with eight pinned threads, then runs `signoff run` in full and
@@ -184,8 +194,11 @@ four-state reset check, the floorplan and utilization check, the kit-name
 scan, the checks of the hand-off views by use (LEF against GDS, Liberty
 against the block's extracted timing, plain SDC), the exact timeout-counter
 check and the bench's planted mutant copies, and the sky130 reference.
-From an empty build folder it took about three hours to the final database
-and 75 minutes of `signoff run` (69 of them DRC) at flow `25c36f4`.
+`SIGNOFF_FLAGS=--record` or `--release` passes those flags to the
+`signoff run`. From an empty build folder the release build took about
+3.5 hours to its views at eight threads (detailed routing 84 minutes and
+the ECO stages 98, beside other runs), and its `signoff run` took 61
+minutes.
 
 Other targets: `make bench` (the bench alone), `make place` and `make route`
 (the flow to detailed placement or to GDS, in `build/flow/`), `make handoff`

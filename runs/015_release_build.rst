@@ -42,10 +42,10 @@ copy of the stage showed the cause:
    Total          1250832         21514            1.72%             1 /  1 /  5
 
 Five overflows, four of them on Metal1, whose few global-route tracks
-are 82% used by pins. Run from the database of the ECO stage without any
+were 82% used. Run from the database of the ECO stage without any
 change, the incremental route ended without overflow, so the overflows
-come from the 104 hold buffers of the stage's hold repair (margin
-0.15 ns).
+come from the stage's own changes, most of them the 104 hold buffers of
+its hold repair (margin 0.15 ns).
 
 The ECO fix stage now
 

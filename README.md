@@ -182,8 +182,8 @@ simulation in which no control output may be unknown after reset, runs
 mutants, runs the flow through detailed placement with its constraint,
 floorplan and scan checks in both modes, and runs `signoff --early` on the
 placed design. Each own check is also run on a planted bad input, which it
-must reject. On a fresh clone of commit `794297d` with an empty HOME,
-`.ci/run` passed in 10 minutes 17 seconds while layout runs shared the machine.
+must reject. On a fresh clone of commit `5f00992` with an empty HOME,
+`.ci/run` passed in 11 minutes 16 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its
 hand-off views with eight pinned threads, then runs `signoff run` in full and

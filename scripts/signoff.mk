@@ -20,24 +20,17 @@ signoff-build: route handoff power-sources flow-route-images
 signoff-command:
 	signoff run signoff/sfb_bridge.toml --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
-# Each part runs even when one before it failed, and the last line counts them.
-SIGNOFF_PARTS = signoff-command scan-shift scan-shift-planted clock-tree clock-tree-planted \
-                xcheck xcheck-planted floorplan-check floorplan-check-planted kit-names kit-names-planted \
-                handoff-check handoff-check-planted bench-timeout-planted bench-blocked-planted bench-flush-planted \
-                bench-answered-planted bench-places-planted sky130-synth sky130-bench
+# The parts run in three chains side by side, each part even when one before it failed, and the
+# last line counts them: the signoff command alone (about an hour, most of it the DRC deck), the
+# checks on the layout and its views, and the planted bench runs with the sky130 reference.
+SIGNOFF_CHAINS = "signoff-command" \
+  "scan-shift scan-shift-planted clock-tree clock-tree-planted xcheck xcheck-planted floorplan-check \
+   floorplan-check-planted kit-names kit-names-planted handoff-check handoff-check-planted" \
+  "bench-timeout-planted bench-blocked-planted bench-flush-planted bench-answered-planted \
+   bench-places-planted sky130-synth sky130-bench"
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@$(MAKE) --no-print-directory signoff-build > $(SIGNOFF_LOGS)/build.log 2>&1 \
 	  || { tail -30 $(SIGNOFF_LOGS)/build.log; echo "signoff: build FAIL"; echo "0 passed, 1 failed"; exit 1; }
-	@passed=0; failed=0; \
-	for part in $(SIGNOFF_PARTS); do \
-	  if $(MAKE) --no-print-directory $$part SCAN_DATABASE=$(FLOW_BUILD)/6_final.odb > $(SIGNOFF_LOGS)/$$part.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "signoff: $$part pass"; \
-	  else \
-	    failed=$$((failed + 1)); echo "signoff: $$part FAIL, see $(SIGNOFF_LOGS)/$$part.log"; \
-	  fi; \
-	done; \
-	tail -1 $(SIGNOFF_LOGS)/signoff-command.log; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@$(SIGNOFF_ROOT)/scripts/signoff_parts.sh $(SIGNOFF_LOGS) $(FLOW_BUILD)/6_final.odb $(SIGNOFF_CHAINS)

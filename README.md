@@ -194,6 +194,10 @@ four-state reset check, the floorplan and utilization check, the kit-name
 scan, the checks of the hand-off views by use (LEF against GDS, Liberty
 against the block's extracted timing, plain SDC), the exact timeout-counter
 check and the bench's planted mutant copies, and the sky130 reference.
+These parts run in three chains side by side (`scripts/signoff_parts.sh`):
+the `signoff run` alone, the checks on the layout and its views, and the
+planted bench runs with the sky130 reference; every part runs even when
+one before it failed, and the last line counts passes and failures.
 `SIGNOFF_FLAGS=--record` or `--release` passes those flags to the
 `signoff run`. From an empty build folder the release build took about
 3.5 hours to its views at eight threads (detailed routing 84 minutes and

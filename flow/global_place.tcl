@@ -114,6 +114,15 @@ proc holds {cell flop} {
   return [expr {[llength [hold_chain $cell $flop]] > 0}]
 }
 
+# Objects each once, in the order of their names. Sorting the handles themselves orders them by
+# their addresses, which follow the memory layout of the run: cells of equal pin x then went into
+# the rows in another order, and global placement differed with the length of the build folder's
+# path.
+proc by_name {objects} {
+  set named [lsort -unique -index 0 [lmap object $objects {list [$object getName] $object}]]
+  return [lmap item $named {lindex $item 1}]
+}
+
 # the cells of a flip-flop's hold logic
 proc hold_cells {flop} {
   set cells {}
@@ -125,7 +134,7 @@ proc hold_cells {flop} {
       lappend cells {*}[hold_chain $load $flop]
     }
   }
-  return [lsort -unique $cells]
+  return [by_name $cells]
 }
 
 # The gates that drive a flip-flop's D pin and nothing else, up to two deep: the synchronous reset
@@ -178,7 +187,7 @@ proc written_memories {inst} {
       }
     }
   }
-  return [lsort -unique $memories]
+  return [by_name $memories]
 }
 
 set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]

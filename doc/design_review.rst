@@ -328,9 +328,13 @@ hand-off views.
        +0.085 ns; runs in folders whose paths have the same length repeat.
        A rebuild elsewhere need not reproduce the recorded figures.
      - high
-     - Open: the cause inside the placer is not found; one thread for
-       global placement did not remove it.
-     - global placement runs compared by build path; run *release build*
+     - The global placement stage gathered the write registers' hold
+       cells by sorting their database handles, which orders them by
+       address; cells of equal pin x took their channel rows in that
+       order. They are ordered by name now, and the placement repeats
+       byte for byte in folders whose paths differ in length.
+     - global placement runs compared by build path; runs *release build*
+       and *second release build*
    * - R27
      - Hold repair at global route put its delay cells beside the write
        registers at a retry SRAM's channel mouth, so a drive-1 delay cell
@@ -339,7 +343,8 @@ hand-off views.
      - medium
      - The ECO fix stage moves a delay cell that feeds only pins of one
        SRAM, more than 40 um from them, under those pins.
-     - sign-off electrical check; run *release build*
+     - sign-off electrical check; runs *release build* and *second
+       release build*
    * - R28
      - The ECO fix stage's hold buffers made five overflows in its
        incremental global route (four on Metal1), which stopped the stage
@@ -358,7 +363,7 @@ hand-off views.
      - medium
      - Scan stitching repairs capacitance with the placement stage's 40%
        margin (the gate then drives a buffer).
-     - sign-off electrical check in shift mode (not yet built to GDS)
+     - sign-off electrical check in shift mode; run *second release build*
    * - R30
      - The ECO stage's clock correction moved a register from a leaf 540 um
        away to the nearest other leaf, 491 um away, and its clock slew at
@@ -366,4 +371,14 @@ hand-off views.
      - medium
      - A register with no leaf driver within 150 um gets a clock buffer
        of its own beside it.
-     - sign-off clocks check (not yet built to GDS)
+     - sign-off clocks check; run *second release build* (6 registers
+       given a buffer)
+   * - R31
+     - Timing repair at global route left a drive-1 buffer on a net whose
+       routed wire came to 296 fF, and the extracted setup slack after
+       detailed routing was -1.004 ns.
+     - medium
+     - Open at its cause: the ECO stage's repair from the extracted
+       parasitics sized it, and the block met timing at sign-off by
+       +0.051 ns.
+     - ECO stage log; run *second release build*

@@ -7,15 +7,12 @@ is timed at 140 MHz at the slow corner (1.08 V, 125 C). Setup and hold are
 checked at the slow, typical and fast corners in the functional and shift
 modes.
 
-Unless a figure names another source, it comes from the release build:
-RTL commit ``a3b6c9d`` built by ``make signoff-build`` from an empty build
-folder on a clean checkout of flow commit ``7e93e05`` (run *release build*
-in the run table), and from the whole sign-off of that layout
-(``signoff run --record`` at commit ``d64e735``, report
-``build/signoff/sfb_bridge/report.json``). That sign-off gave SIGNOFF FAIL
-with two checks failed, a lockup-latch gate at 304.8 fF against 300 in
-shift mode and the clock slew of two register clock pins at typical, so
-the block is not signed off and no release of its views has been made.
+Unless a figure names another source, it comes from the second release
+build: RTL commit ``a3b6c9d`` built by ``make signoff-build`` from an empty
+build folder on a clean checkout of flow commit ``0dd353b`` (run *second
+release build* in the run table), and from the whole sign-off of that
+layout (``make signoff SIGNOFF_FLAGS=--record`` at commit ``18eb6c2``,
+report ``build/signoff/sfb_bridge/report.json``), which gave SIGNOFF PASS.
 The committed views and the scan chains below come from the same layout.
 
 Outline and pins
@@ -24,7 +21,7 @@ Outline and pins
 The die is 2,170.08 by 1,368.36 um with its origin at the lower left corner,
 and the core spans (10.08, 11.34) to (2,160.00, 1,357.02) um, 2,149.92 by
 1,345.68 um (floorplan log of the run). The LEF abstract obstructs Metal1 to
-TopMetal1 from (0, 0) to (2,165.425, 1,357.65) um. The ten SRAMs stand in two
+TopMetal1 from (0, 0) to (2,164.945, 1,357.65) um. The ten SRAMs stand in two
 stacks against the west and east edges, and the logic fills the south band
 and the centre.
 
@@ -137,8 +134,8 @@ of each net and 252 VDD and 261 VSS feed points, which are listed in
 from the final database. Each feed point is taken as an ideal supply.
 
 The block's own share of static IR drop is 3% of the supply per rail,
-measured from those feed points. The whole sign-off read 0.28% on VDD
-(3.40 mV of the 1.2 V typical supply) and 0.24% on VSS (2.91 mV). The
+measured from those feed points. The whole sign-off read 0.26% on VDD
+(3.08 mV of the 1.2 V typical supply) and 0.16% on VSS (1.92 mV). The
 processor's grid above TopMetal1 has its own budget, and the two drops add
 at every cell. A processor grid with
 wider spacing or other strap positions does not match the analysis, and the
@@ -157,22 +154,22 @@ Clocks
      - Clock pins
    * - ``clk``
      - 7.142 ns (140 MHz), 40 ns in shift
-     - 1.957 to 2.437 ns, 0.481 ns
-     - 0.921 to 1.143 ns, 0.222 ns
+     - 1.988 to 2.377 ns, 0.388 ns
+     - 0.930 to 1.150 ns, 0.221 ns
      - 8,105
    * - ``reg_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
-     - 0.477 to 0.517 ns, 0.040 ns
-     - 0.208 to 0.237 ns, 0.029 ns
+     - 0.483 to 0.511 ns, 0.028 ns
+     - 0.210 to 0.226 ns, 0.016 ns
      - 115
 
 The insertion delays and skews were measured by ``make clock-tree`` on the
-final database of the release build, with extracted parasitics, over every register and SRAM clock pin. The targets
+final database of the second release build, with extracted parasitics, over every register and SRAM clock pin. The targets
 on ``clk`` are 3.0 ns of insertion delay and 0.6 ns of skew.
 
 For balancing, the port budgets below count from the mean clock arrival at
 the block's port registers. The whole sign-off read that mean as follows,
-with every one of the 1,688 port registers of ``clk`` within 0.168 ns of it
+with every one of the 1,687 port registers of ``clk`` within 0.148 ns of it
 at slow.
 
 .. list-table::
@@ -183,12 +180,12 @@ at slow.
      - Typical
      - Fast
    * - ``clk``
-     - 2.090 ns
-     - 1.341 ns
-     - 0.924 ns
+     - 2.100 ns
+     - 1.349 ns
+     - 0.929 ns
    * - ``reg_clk``
-     - 0.481 ns
-     - 0.303 ns
+     - 0.484 ns
+     - 0.304 ns
      - 0.203 ns
 
 The neighbour's registers that launch and capture port data must see their
@@ -388,17 +385,16 @@ final database shifted a pattern through every chain at its length.
 In shift the reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n``
 act on the scan flip-flops directly and must be held high, as in the shift
 simulation. ``scan_out`` is 0 in functional operation. The whole sign-off
-read +3.203 ns of setup and +0.247 ns of hold in shift at slow, and one
-output over its capacitance limit in shift: the gate after chain 4's
-lockup latch (304.8 fF against 300). No test
-patterns have been generated for the block.
+read +3.005 ns of setup and +0.286 ns of hold in shift at slow, +0.143 ns
+of hold at fast, and no pin over its slew or capacitance limit in shift.
+No test patterns have been generated for the block.
 
 Power
 -----
 
 On bench run ``workload`` (156.4 us of traffic, ``clk`` at 7.142 ns) the
-whole sign-off read 104.8 mW at the typical corner (1.20 V, 25 C), about
-87 mA for each instance. Of that, 83.9 mW is internal, 20.9 mW switching and
+whole sign-off read 105.0 mW at the typical corner (1.20 V, 25 C), about
+87 mA for each instance. Of that, 84.0 mW is internal, 21.0 mW switching and
 0.07 mW leakage power. The activity comes from a simulation without cell
 delays, so glitch power is left out. Power at the slow and fast corners was
 not computed.
@@ -409,7 +405,7 @@ not computed.
    * - Group
      - Power (mW)
    * - Clock network
-     - 45.7
+     - 45.9
    * - Sequential cells
      - 46.8
    * - Combinational cells
@@ -425,8 +421,8 @@ timing view in a session of its own with one corner loaded. GDS, netlist and
 SPEF stay in ``build/handoff/``. The small views are copied into ``views/``
 by ``make views`` and committed, and sign-off compares the committed copies
 with those just built. The views in ``views/`` come from the final database
-of the release build (RTL commit ``a3b6c9d``, flow commit ``7e93e05``) and
-were committed in ``d64e735``.
+of the second release build (RTL commit ``a3b6c9d``, flow commit
+``0dd353b``) and were committed in ``18eb6c2``.
 
 .. list-table::
    :header-rows: 1
@@ -464,12 +460,12 @@ at each port, because they are written without the constraints' driving
 cells. ``make handoff-check`` instantiates the block from its Liberty in a
 top-level stand-in with the same port budgets and compares each port
 group's worst setup and hold slack and clock-to-output delay with the
-block's extracted timing at the same corner. On the release build every
-figure agreed within 37 ps at slow, 21 ps at typical and 14 ps at fast,
-against a tolerance of 50 ps. A top level must give the model's clock pins
-the clock tree's insertion delay (``clk`` 1.903 to 2.399 ns in the slow
+block's extracted timing at the same corner. On the second release build
+every figure agreed within 44 ps at slow, 23 ps at typical and 15 ps at
+fast, against a tolerance of 50 ps. A top level must give the model's clock pins
+the clock tree's insertion delay (``clk`` 1.935 to 2.332 ns in the slow
 model), or it times the port paths as if the block's registers had no
-clock tree ahead of them. The Liberty cell area (2,811,494 um2) is not
+clock tree ahead of them. The Liberty cell area (2,811,633 um2) is not
 the die area (2,969,450.7 um2), so the LEF is the reference for the
 outline.
 

@@ -726,9 +726,10 @@ Placement, timing repair and the clock tree add buffers that the sky130
 synthesis count does not hold. The locked ceiling of 64,000 cells is twice
 the first estimate, because synthesis settings alone move the count by half.
 
-The placed cells of the release build (flow 7e93e05, RTL a3b6c9d, 32
-write places, built by ``make signoff-build`` from an empty build folder),
-by class, from the final stage's report ``reports/cell_classes.txt``:
+The placed cells of the second release build (flow 0dd353b, RTL a3b6c9d,
+32 write places, built by ``make signoff-build`` from an empty build
+folder), by class, from the final stage's report
+``reports/cell_classes.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -740,21 +741,21 @@ by class, from the final stage's report ``reports/cell_classes.txt``:
    * - logic and scan (hold logic of enable flip-flops included)
      - 32,037
    * - clock tree and clock gates
-     - 1,788
+     - 1,807
    * - hold buffers
-     - 1,192
+     - 1,051
    * - repair buffers (placement, timing and ECO repair)
-     - 7,075
+     - 7,142
    * - port buffers
-     - 768
+     - 770
    * - tie cells
      - 1,016
    * - antenna diodes
-     - 334
+     - 331
    * - other (buffers at the pins of nets to several memories)
      - 166
    * - placed cells
-     - 52,578
+     - 52,522
 
 Floorplan
 ---------

@@ -217,6 +217,17 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - no marker in the DRC deck (862 rules)
      - 975,576 (cells without fill and decap, from the final database)
      - 52,578
+   * - `second release build`_, make signoff of flow 0dd353b from an
+       empty build folder
+     - a3b6c9d
+     - GDS and views, whole sign-off (SIGNOFF PASS)
+     - +0.051 (sign-off)
+     - 0
+     - +0.143; met at every corner (sign-off)
+     - 0
+     - no marker in the DRC deck (862 rules)
+     - 975,060 (cells without fill and decap)
+     - 52,522
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -235,6 +246,7 @@ reference`_.
 .. _SRAM clock gates under their pins: 013_clock_gates.rst
 .. _closure at the causes: 014_closure.rst
 .. _release build: 015_release_build.rst
+.. _second release build: 016_second_release_build.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst

@@ -10,56 +10,53 @@ sky130 as a reference.
 
 ![Routed layout](runs/routed_small.png)
 
-The layout above is the release build: RTL commit `a3b6c9d` built by
-`make signoff-build` from an empty build folder on a clean checkout of
-flow commit `7e93e05` (run `release build` in [runs](runs/runs.rst), which
-also records the one restart of its ECO fix stage).
+The layout above is the second release build: RTL commit `a3b6c9d` built
+by `make signoff-build` from an empty build folder on a clean checkout of
+flow commit `0dd353b` (run `second release build` in
+[runs](runs/runs.rst)).
 Every SRAM faces south into a channel of its own: the receive side stands
 against the west edge, the transmit side against the east edge, and every
 wide interface leaves on the south edge.
 
 ## Status
 
-The design is **not signed off**. The whole `signoff run --record` of
-the release build (commit `d64e735`, which adds that build's views and IR
-feed points) gave SIGNOFF FAIL with 28 checks passed and two failed:
+The block is **signed off**. `make signoff SIGNOFF_FLAGS=--record` on the
+second release build (commit `18eb6c2`, which adds that build's views)
+gave SIGNOFF PASS: 30 checks passed, frozen, levels, faults and record
+not applicable, and signoff/pending empty. All 20 parts of `make signoff`
+passed on the same layout: the `signoff run`, the scan shift of all eight
+chains, the clock-tree measurement, the four-state reset check, the
+floorplan check, the kit-name scan, the hand-off views by use, each with
+its planted bad input, the five planted bench copies and the sky130
+reference. The layout was built by `make signoff-build` from an empty
+build folder on a clean checkout (run `second release build`), with no
+stage output made outside make. Both failures of the first release build
+(the lockup-latch gate's capacitance in shift, two clock pins' slew at
+typical) are gone: the worst capacitance is an SRAM output at 17.94 fF
+against 64, and the worst clock pin slew 68 ps against 150. Global
+placement no longer depends on the build folder's path: it had sorted
+database handles, which follow memory addresses, and now sorts by name,
+and its result repeats byte for byte in folders whose paths differ in
+length (run `second release build`).
 
-- electrical: in shift mode at slow, the gate after chain 4's lockup latch
-  (`scan_lockup_4_gate/X`, a drive-1 AND) drives its 1.6 mm link to the
-  first `reg_clk` flip-flop at 304.8 fF against 300, because the repair
-  after scan stitching worked without margin on a net that placement
-  estimated under its limit;
-- clocks: the clock slew at the typical corner of two of 8,202 register
-  clock pins is over 150 ps, the worst `u_read_reply.read_data[4]` at
-  261 ps, because the ECO stage's clock correction moved that flip-flop
-  from a leaf 540 um away to one 491 um away.
-
-Every other check passed, slack at every corner in both modes, DRC and
-LVS among them, and so did every script of the project on the same layout
-(scan shift, clock tree, four-state reset check, floorplan, kit names,
-hand-off views by use, the planted copies, the sky130 reference). The
-die area now meets its goal (2,969,451 um2). The head answers both
-failures at their causes, and neither answer has been built to GDS: scan
-stitching repairs capacitance with the placement stage's 40% margin (the
-lockup gate then drives a buffer, 0.12 pF estimated), and the ECO stage
-gives a register with no leaf driver within 150 um a clock buffer of its
-own (6 registers on the release build's routed database). Release 1.0 is
-not made. The pending list is empty.
+`signoff run --release` on commit `de53acb`, which adds that run's
+figures in [runs/signoff.csv](runs/signoff.csv), had not finished when
+this status was written, and release 1.0 waits for it.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | +0.223 ns at slow, met at every corner in both modes | `signoff` slack | met |
-| Hold, every corner | no violation | +0.129 ns at fast, met at every corner in both modes | `signoff` slack | met |
-| Slew, capacitance, fanout | the kit's limits | one output over its capacitance limit in shift at slow (`scan_lockup_4_gate/X`, 304.8 fF against 300); no slew over its limit, no SRAM pin among them; fanout at most 8 | `signoff` electrical | missed |
-| Clock pin slew | 150 ps at typical | 2 of 8,202 pins over, worst 261 ps | `signoff` clocks | missed |
-| Placed cells | about 52,000 at `READ_TRACKERS` = 8, the planned IHP size (the first estimate of 32,000 was made on sky130; specification, Size) | 52,578 after the ECO fix stage, with the ten SRAMs, without fill, decap and taps | final stage report | met |
+| Core clock, setup | 140 MHz, slow corner | +0.051 ns at slow, met at every corner in both modes | `signoff` slack | met |
+| Hold, every corner | no violation | +0.143 ns at fast, met at every corner in both modes | `signoff` slack | met |
+| Slew, capacitance, fanout | the kit's limits | no pin over its slew or capacitance limit at any corner in either mode, SRAM pins included; fanout at most 8 | `signoff` electrical | met |
+| Clock pin slew | 150 ps at typical | every one of 8,202 register clock pins within the limit, worst 68 ps | `signoff` clocks | met |
+| Placed cells | about 52,000 at `READ_TRACKERS` = 8, the planned IHP size (the first estimate of 32,000 was made on sky130; specification, Size) | 52,522 after the ECO fix stage, with the ten SRAMs, without fill, decap and taps | final stage report | met |
 | Starting utilization | 52% at 1.6:1 | 52.9% of the frozen outline, core 2,149.92 x 1,345.68 um | floorplan check | met |
 | Die area | 2,900,000 to 3,000,000 um2 | 2,969,451 um2 (2,170.08 x 1,368.36 um) | `signoff` goals | met |
 | Global routing | no overflow | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | `signoff` routing, antenna | met |
-| DRC and LVS | clean, no waiver | no marker in the DRC deck (862 rules); LVS clean | `signoff` drc, lvs | met |
-| Static IR drop | 3% per rail | 0.28% VDD, 0.24% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.957 to 2.437 ns, 0.481 ns (slow); 0.921 to 1.143 ns, 0.222 ns (fast); 8,105 register and SRAM clock pins, extracted | `make clock-tree` | met |
+| DRC and LVS | clean, no waiver | no marker in the DRC deck (862 rules); LVS clean (164,514 instances, 53,149 nets, 810 ports) | `signoff` drc, lvs | met |
+| Static IR drop | 3% per rail | 0.26% VDD, 0.16% VSS, from the assumed TopMetal2 crossings | `signoff` ir | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 1.988 to 2.377 ns, 0.388 ns (slow); 0.930 to 1.150 ns, 0.221 ns (fast); 8,105 register and SRAM clock pins, extracted | `make clock-tree` | met |
 | Retry latency | 8 cycles | 6 cycles | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; a single-ID stream of long bursts runs at 41.54 (open items) | bench `workload` | met |
@@ -67,35 +64,22 @@ not made. The pending list is empty.
 | Coverage | 90% of lines and branches | 99.0% and 98.4% | `signoff` coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 others of each proved equivalent) | `signoff` mutants | met |
 | Scan | eight chains within 10%, shifted through | 1,025 flip-flops each, two lockup latches; every chain of the final netlist returns its pattern at its length | `make scan-shift` on the final database | met |
-| Hand-off views | Liberty within 50 ps of the block | within 37 ps at slow, 21 at typical, 14 at fast; LEF against GDS and plain SDC pass | `make handoff-check` | met |
+| Hand-off views | Liberty within 50 ps of the block | within 44 ps at slow, 23 at typical, 15 at fast; LEF against GDS and plain SDC pass | `make handoff-check` | met |
 | sky130 reference | synthesizes, passes the bench | 32,351 cells (30,855 without buffers), 12 macros; 19 of 19 runs pass on the netlist | `make sky130-synth sky130-bench` | met |
 
-Figures come from the release build and its whole `signoff run --record`
-(commit `d64e735`; [runs/signoff.csv](runs/signoff.csv) holds that run's
-figures), and from the project's own scripts run on the same layout by
-their make targets, unless a row names another source. The views in
-`views/` come from the same layout. The `signoff run` and the project's
-scripts were started by hand side by side, each by its own command or
-make target, rather than by one `make signoff`, to fit the session; every
-part of `make signoff` was run.
+Figures come from the second release build and its whole `make signoff
+SIGNOFF_FLAGS=--record` (commit `18eb6c2`, which adds that build's views;
+[runs/signoff.csv](runs/signoff.csv) holds the `signoff run`'s figures),
+in which every part of `make signoff` ran on the same layout, unless a row
+names another source. The views in `views/` come from the same layout.
 
 Open items:
 
-- The two sign-off failures above. Their fixes are in the head (commits
-  `c6ceeba` and `d85f582`) and judged at the stage that makes them, not
-  through a whole build.
-- Global placement depends on the build folder's path: the release build
-  and an earlier build of the same netlist and scripts in another folder
-  differed from the first step of the initial placement on, and reached
-  global routing at +0.085 and +0.239 ns, while runs in folders with paths
-  of the same length repeat exactly. A clean checkout rebuilt elsewhere
-  may therefore not reproduce the release build's figures within the
-  record check's tolerance. The cause inside the placer is not found.
 - The ECO fix stage, run on the earlier build's layout, stopped in its
   antenna pass on DRT-0352 (guides marked congested by the antenna
   repair's global route) after detailed routing had cleared the five
-  overflows that its hold buffers made; on the release build's layout the
-  stage's global route had no overflow. Cause not yet answered.
+  overflows that its hold buffers made; on the layouts of both release
+  builds the stage's global route had no overflow. Cause not yet answered.
 - A single-ID stream of long write bursts runs at 41.54 cycles a frame
   (`tx_long_burst_frame_cycles`, bench of commit `a3b6c9d`), a miss
   against the 33 cycles of the interface. The frames of one burst share a
@@ -108,8 +92,7 @@ Open items:
 - The GRT-0232 stop of an earlier variant (every shared net buffered, on
   the older outline) is not understood; the release build's global route
   did not meet it.
-- Release 1.0 is not made: it waits for SIGNOFF PASS and a passing
-  `signoff run --release`.
+- Release 1.0 waits for `signoff run --release` on commit `de53acb`.
 
 Weaknesses found and not yet answered:
 
@@ -139,21 +122,29 @@ Weaknesses found and not yet answered:
   wrongly while in INIT or READY would show only as lost credit, a stall
   that the bench's time-outs catch, never as a credit error.
 - The lockup latch of chain 4 stands beside the last `clk` flip-flop of its
-  segment, 1.6 mm from the first `reg_clk` flip-flop that it feeds (see
-  Status for the capacitance that this link cost). Stitching does not yet
-  place the latch by its next flip-flop; the head buffers the link.
+  segment, far from the first `reg_clk` flip-flop that it feeds, and its
+  gate still drives about 630 um of wire to the drive-8 buffer that the
+  repair after scan stitching put on the link (the release build failed
+  the capacitance limit on that link before the repair had its margin).
+  Stitching does not place the latch by its next flip-flop.
 - The clock tree leaves some registers 180 to 540 um from their leaf
-  driver (7 on the release build's routed database); the ECO stage
-  corrects them after routing rather than the tree stage placing leaves
-  by them.
+  driver; the ECO stage corrects them after routing (6 given a clock
+  buffer of their own and 1 moved to a nearer leaf on the second release
+  build) rather than the tree stage placing leaves by them.
 - Hold repair before routing puts its delay cells beside the register,
-  and the ECO fix stage moves those that delay SRAM pins to the pins (61
-  on the release build): a correction after routing of what the hold
-  repair at global route placed.
+  and the ECO fix stage moves those that delay SRAM pins to the pins (62
+  on the second release build): a correction after routing of what the
+  hold repair at global route placed.
+- Timing repair at global route judges a new buffer on its estimated
+  wire: on the second release build it left a drive-1 buffer on 296 fF of
+  routed wire, and the extracted slack after detailed routing was
+  -1.004 ns until the ECO stage sized it. The ECO stages carry the closure
+  of such paths, and the sign-off setup slack is +0.051 ns, on a path of
+  the receive decoder that runs through 22 cells.
 - The Liberty models carry no on-chip-variation derates, so a top level
   must apply its own, and they match the block's extracted timing within
-  the 50 ps tolerance with 13 ps to spare at slow (`reg_*` setup slack,
-  `make handoff-check` on the release build).
+  the 50 ps tolerance with 6 ps to spare at slow (`m_axi_*` input setup
+  slack, `make handoff-check` on the second release build).
 
 ## Layout of the repository
 
@@ -182,8 +173,8 @@ simulation in which no control output may be unknown after reset, runs
 mutants, runs the flow through detailed placement with its constraint,
 floorplan and scan checks in both modes, and runs `signoff --early` on the
 placed design. Each own check is also run on a planted bad input, which it
-must reject. On a fresh clone of commit `5f00992` with an empty HOME,
-`.ci/run` passed in 11 minutes 16 seconds.
+must reject. On a fresh clone of commit `0dd353b` with an empty HOME,
+`.ci/run` passed in 12 minutes 14 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its
 hand-off views with eight pinned threads, then runs `signoff run` in full and
@@ -199,10 +190,10 @@ the `signoff run` alone, the checks on the layout and its views, and the
 planted bench runs with the sky130 reference; every part runs even when
 one before it failed, and the last line counts passes and failures.
 `SIGNOFF_FLAGS=--record` or `--release` passes those flags to the
-`signoff run`. From an empty build folder the release build took about
-3.5 hours to its views at eight threads (detailed routing 84 minutes and
-the ECO stages 98, beside other runs), and its `signoff run` took 61
-minutes.
+`signoff run`. From an empty build folder the second release build took
+about 3.5 hours to its views at eight threads (detailed routing 55
+minutes, the ECO stages 126), and the rest of `make signoff` took 58
+minutes, its parts in three chains beside the `signoff run`.
 
 Other targets: `make bench` (the bench alone), `make place` and `make route`
 (the flow to detailed placement or to GDS, in `build/flow/`), `make handoff`

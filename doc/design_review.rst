@@ -331,8 +331,9 @@ hand-off views.
      - The global placement stage gathered the write registers' hold
        cells by sorting their database handles, which orders them by
        address; cells of equal pin x took their channel rows in that
-       order. They are ordered by name now, and the placement repeats
-       byte for byte in folders whose paths differ in length.
+       order. They are ordered by name now, and the placement and the
+       stages after it to global route repeat byte for byte in folders
+       whose paths differ in length.
      - global placement runs compared by build path; runs *release build*
        and *second release build*
    * - R27

@@ -39,9 +39,11 @@ run `release build`):
    fixed       /var/cache/gp_path_check_with_a_longer_name/flow (48)         3651641020       equal to B, byte for byte
 
 The fixed runs also read the scripts from checkouts whose paths differ
-in length. The placement no longer depends on where the project or its
-build folder stands; whether any later stage does was not run (each later
-stage of this build reads this placement).
+in length. After this build, the stages from detailed placement to global
+route were run on in the longer folder from its own placement: the
+databases of detailed placement, scan stitching, the clock tree and
+global route each equal those of this build byte for byte. Detailed
+routing and the ECO stages were not run there.
 
 Build
 -----

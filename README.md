@@ -37,7 +37,8 @@ against 64, and the worst clock pin slew 68 ps against 150. Global
 placement no longer depends on the build folder's path: it had sorted
 database handles, which follow memory addresses, and now sorts by name,
 and its result repeats byte for byte in folders whose paths differ in
-length (run `second release build`).
+length, and so do the stages after it to global route (run `second release
+build`; detailed routing and the ECO stages were not run twice).
 
 `signoff run --release` on commit `de53acb`, which adds that run's
 figures in [runs/signoff.csv](runs/signoff.csv), had not finished when

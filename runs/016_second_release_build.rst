@@ -186,5 +186,13 @@ nothing was given away: the 0.2 ns setup uncertainty, the 5% derates and
 the port budgets are those of every earlier run.
 
 ``signoff run --release`` on commit de53acb, which adds the record run's
-figures to ``runs/signoff.csv``, had not finished when this record was
-written.
+figures to ``runs/signoff.csv``, took 20 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS sfb_bridge: 31 passed; not applicable: frozen, levels, faults
+   record  22 of 22 figures within the tolerance of runs/signoff.csv
+   drc     590 KLayout rules, no marker (the kit's extra rules are left out for
+           a release of over 10,000 cells; the record run ran all 862)
+
+Release 1.0 is that commit (release notes in ``doc/release-1.0.rst``).

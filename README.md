@@ -41,8 +41,11 @@ length, and so do the stages after it to global route (run `second release
 build`; detailed routing and the ECO stages were not run twice).
 
 `signoff run --release` on commit `de53acb`, which adds that run's
-figures in [runs/signoff.csv](runs/signoff.csv), had not finished when
-this status was written, and release 1.0 waits for it.
+figures in [runs/signoff.csv](runs/signoff.csv), gave SIGNOFF PASS: 31
+checks passed, the record among them (22 of 22 figures within tolerance).
+Release 1.0 is that commit, tagged `v1.0` with its release notes
+([doc/release-1.0.rst](doc/release-1.0.rst): the views with sizes and
+SHA-256, the verdict, the port checks, known limits and weaknesses).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -93,7 +96,6 @@ Open items:
 - The GRT-0232 stop of an earlier variant (every shared net buffered, on
   the older outline) is not understood; the release build's global route
   did not meet it.
-- Release 1.0 waits for `signoff run --release` on commit `de53acb`.
 
 Weaknesses found and not yet answered:
 
@@ -147,6 +149,22 @@ Weaknesses found and not yet answered:
   the 50 ps tolerance with 6 ps to spare at slow (`m_axi_*` input setup
   slack, `make handoff-check` on the second release build).
 
+## Deliverables
+
+`make handoff` (run by `make signoff`) writes the views for chip
+integration from the final database; the release notes give the size and
+SHA-256 of each view of release 1.0.
+
+| View | Where `make` puts it | Committed copy |
+|---|---|---|
+| GDS (TopMetal1 the highest layer used) | `build/handoff/sfb_bridge.gds` | none |
+| Verilog netlist with the scan chains | `build/handoff/sfb_bridge.v` | none |
+| LEF abstract | `build/handoff/sfb_bridge.lef` | `views/sfb_bridge.lef` |
+| Liberty at slow, typical and fast | `build/handoff/sfb_bridge.{slow,typical,fast}.lib` | `views/` |
+| SPEF at slow, typical and fast | `build/handoff/sfb_bridge.{slow,typical,fast}.spef` | none |
+| Integration SDC | `build/handoff/sfb_bridge.sdc` | `views/sfb_bridge.sdc` |
+| Scan chain description | `build/handoff/sfb_bridge.scan.txt` | `views/sfb_bridge.scan.txt` |
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -174,8 +192,8 @@ simulation in which no control output may be unknown after reset, runs
 mutants, runs the flow through detailed placement with its constraint,
 floorplan and scan checks in both modes, and runs `signoff --early` on the
 placed design. Each own check is also run on a planted bad input, which it
-must reject. On a fresh clone of commit `0dd353b` with an empty HOME,
-`.ci/run` passed in 12 minutes 14 seconds.
+must reject. On a fresh clone of commit `370b275` with an empty HOME,
+`.ci/run` passed in 9 minutes 13 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its
 hand-off views with eight pinned threads, then runs `signoff run` in full and

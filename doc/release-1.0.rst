@@ -42,9 +42,8 @@ Views
 database; each timing view is written in a session of its own with one
 corner loaded. The small views are committed in ``views/`` and equal the
 ones built, as sign-off's ``rebuilt`` check found. GDS, netlist and SPEF are
-built, not committed; a rebuild gives the same figures within the record
-check's tolerance, not the same bytes (the GDS carries the time it was
-written).
+built, not committed, and the checksums below identify this build's files.
+Whether a rebuild gives the same bytes was not checked.
 
 .. list-table::
    :header-rows: 1

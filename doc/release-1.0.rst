@@ -5,9 +5,9 @@ Release 1.0 of ``sfb_bridge`` is commit ``de53acb``: RTL commit ``a3b6c9d``
 built by ``make signoff-build`` from an empty build folder on a clean
 checkout of flow commit ``0dd353b`` (run *second release build* in the run
 table), with the small views, the IR feed points and the sign-off figures
-of that build committed. The tag ``v1.0`` marks the commit that adds these
-notes; the commits between the two change only the README, ``doc/`` and
-``runs/``.
+of that build committed. The tag ``v1.0`` marks the last commit of these
+notes and of the README's release status; the commits between
+``de53acb`` and the tag change only the README, ``doc/`` and ``runs/``.
 
 Sign-off
 --------

@@ -43,7 +43,7 @@ build`; detailed routing and the ECO stages were not run twice).
 `signoff run --release` on commit `de53acb`, which adds that run's
 figures in [runs/signoff.csv](runs/signoff.csv), gave SIGNOFF PASS: 31
 checks passed, the record among them (22 of 22 figures within tolerance).
-Release 1.0 is that commit; the tag `v1.0` marks the commit that adds its
+Release 1.0 is that commit; the tag `v1.0` marks the last commit of its
 release notes ([doc/release-1.0.rst](doc/release-1.0.rst): the views with
 sizes and SHA-256, the verdict, the port checks, known limits and
 weaknesses), after which only documentation changed.

@@ -12,6 +12,7 @@ foreach line [split "$messages\n$error" \n] {
     lappend failures "[file tail $::env(FLOW_SDC)]: [string trim $line]"
   }
 }
+source $::env(SFB_ROOT)/flow/gate_margin.tcl
 
 # constraints: every endpoint timed; scan inputs wait for stitching and are not yet connected
 set floating {}

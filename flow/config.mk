@@ -27,3 +27,4 @@ export ABC_AREA = 1
 # state machines keep the RTL's encoding
 export SYNTH_ARGS = -nofsm
 export SYNTH_CANONICALIZE_TCL = $(SFB_ROOT)/flow/synth_keep.tcl
+export SYNTH_SCRIPT = $(SFB_ROOT)/flow/synth.tcl

@@ -1,6 +1,7 @@
 source $::env(SFB_ROOT)/flow/load.tcl
 read_db $build/7_global_place.odb
 read_sdc $::env(FLOW_SDC)
+source $::env(SFB_ROOT)/flow/gate_margin.tcl
 source $platform/setRC.tcl
 
 # the platform's dont-use cells; clock gates come only from the wrappers

@@ -80,22 +80,10 @@ puts "floorplan: [regroup_ties $block [$db findMaster sg13g2_tielo] L_LO tie_low
 puts "floorplan: [regroup_ties $block [$db findMaster sg13g2_tiehi] L_HI tie_high] high ties"
 
 # Outline of the frozen netlist: 52% utilization over its cells and macros at 1.6:1, on rows of
-# 3.78 um and sites of 0.48 um. It stays fixed since the RTL freeze. The 32 write places of commit
-# a3b6c9d added 1.8% of cell area, and an outline drawn again from that netlist made a die of
-# 3,021,000 um2, over the specification's 3,000,000.
-set cell_area 0
-set macro_area 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_width [expr {4479 * 0.48}]
-set core_height [expr {356 * 3.78}]
+# 3.78 um and sites of 0.48 um. Release 1.1 draws it again from its gated netlist, whose cells
+# cover 606,890 um2 against 695,322 um2 in release 1.0, and keeps it fixed from there.
+set core_width [expr {4388 * 0.48}]
+set core_height [expr {349 * 3.78}]
 if {[info exists ::env(FLOW_UTILIZATION)]} {
   set core_area [expr {($cell_area + $macro_area) / $::env(FLOW_UTILIZATION)}]
   set core_width [expr {ceil(sqrt($core_area * 1.6) / 0.48) * 0.48}]

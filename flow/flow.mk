@@ -63,7 +63,7 @@ flow-platform: $(FLOW_PLATFORM)/.ready
 
 # synthesis
 $(FLOW_STAMPS)/synth.sum: FORCE $(FLOW_PLATFORM)/.ready
-	$(call stamp,$(SFB_RTL) $(SFB_ROOT)/constraints/sfb_bridge.func.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/synth_keep.tcl $(FLOW_STAMPS)/platform.sum,$(FLOW_THREADS))
+	$(call stamp,$(SFB_RTL) $(SFB_ROOT)/constraints/sfb_bridge.func.sdc $(FLOW_SCRIPTS)/config.mk $(FLOW_SCRIPTS)/synth_keep.tcl $(FLOW_SCRIPTS)/synth.tcl $(FLOW_SCRIPTS)/clock_gates.tcl $(FLOW_STAMPS)/platform.sum,$(FLOW_THREADS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_STAMPS)/synth.sum
 	@echo "flow: synthesis"
@@ -93,9 +93,9 @@ $(eval $(call flow_stage,macros,$(FLOW_BUILD)/3_macros.odb,$(FLOW_BUILD)/2_floor
 $(eval $(call flow_stage,pins,$(FLOW_BUILD)/4_pins.odb,$(FLOW_BUILD)/3_macros.odb,$(SFB_ROOT)/rtl/sfb_bridge.sv))
 $(eval $(call flow_stage,scan,$(FLOW_BUILD)/5_scan.odb,$(FLOW_BUILD)/4_pins.odb))
 $(eval $(call flow_stage,grid,$(FLOW_BUILD)/6_grid.odb,$(FLOW_BUILD)/5_scan.odb))
-$(eval $(call flow_stage,global_place,$(FLOW_BUILD)/7_global_place.odb,$(FLOW_BUILD)/6_grid.odb,$(SFB_SDC)))
-$(eval $(call flow_stage,detail_place,$(FLOW_BUILD)/8_detail_place.odb,$(FLOW_BUILD)/7_global_place.odb))
-$(eval $(call flow_stage,scan_stitch,$(FLOW_BUILD)/9_scan_stitch.odb,$(FLOW_BUILD)/8_detail_place.odb))
+$(eval $(call flow_stage,global_place,$(FLOW_BUILD)/7_global_place.odb,$(FLOW_BUILD)/6_grid.odb,$(SFB_SDC) $(FLOW_SCRIPTS)/gate_margin.tcl))
+$(eval $(call flow_stage,detail_place,$(FLOW_BUILD)/8_detail_place.odb,$(FLOW_BUILD)/7_global_place.odb,$(FLOW_SCRIPTS)/gate_margin.tcl))
+$(eval $(call flow_stage,scan_stitch,$(FLOW_BUILD)/9_scan_stitch.odb,$(FLOW_BUILD)/8_detail_place.odb,$(FLOW_SCRIPTS)/gate_margin.tcl))
 
 # clock tree and routing, at the slow and the fast corner
 FLOW_CORNERS = $(FLOW_SCRIPTS)/corners.tcl

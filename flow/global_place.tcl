@@ -1,6 +1,7 @@
 source $::env(SFB_ROOT)/flow/load.tcl
 read_db $build/6_grid.odb
 read_sdc $::env(FLOW_SDC)
+source $::env(SFB_ROOT)/flow/gate_margin.tcl
 source $platform/setRC.tcl
 source $platform/fastroute.tcl
 

@@ -1,6 +1,7 @@
 source $::env(SFB_ROOT)/flow/load.tcl
 read_db $build/8_detail_place.odb
 read_sdc $::env(FLOW_SDC)
+source $::env(SFB_ROOT)/flow/gate_margin.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -88,3 +88,9 @@ max = 8
 figure = "die_area_um2"
 min = 2900000
 max = 3000000
+
+# power on the bench workload at the typical corner, with the enable
+# registers' clocks gated (104.99 mW before gating)
+[[goal]]
+figure = "power_mw"
+max = 75.0

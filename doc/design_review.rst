@@ -383,3 +383,62 @@ hand-off views.
        parasitics sized it, and the block met timing at sign-off by
        +0.051 ns.
      - ECO stage log; run *second release build*
+
+Release 1.1 gates the clocks of registers that share an enable. The
+findings on that plan, and the state of each, follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The hold logic that gating removes shrinks the core at 52% and 1.6:1,
+       so the south band, the space between the stacks and every pin and
+       strap position move.
+     - moderate
+     - The outline is drawn again from the gated netlist (core 2,106.24 x
+       1,319.22 um, south band 318.0 um, 700.2 um between the stacks,
+       south pins at 2.96 um); the new positions go to the integration and
+       release notes.
+     - floorplan check; run *clock gates in synthesis*. Open: the
+       congestion map at global route and LEF against GDS of 1.1.
+   * - G2
+     - Before the tree a gate's clock pin is ideal, so an enable shows the
+       whole period, and after the tree it misses by the subtree latency.
+     - moderate
+     - Before the tree every gate's clock pin has a setup uncertainty of
+       0.2 ns plus its bank's subtree latency (0.5, 0.9 or 1.25 ns by bank
+       size), and banks were chosen from enable slacks taken that way.
+     - placed timing in CI with the margin; ``scripts/gate_enables.tcl``
+       (+0.133 ns worst after detailed placement). Open: enable slack
+       after the tree and after routing.
+   * - G3
+     - A gate whose test input is ``test_mode`` is open in every capture
+       cycle, so a stuck enable passes every scan pattern.
+     - serious
+     - Every new gate's test input is ``scan_en``; the SRAM port gates
+       keep ``test_mode``; equivalence holds only ``scan_en``.
+     - synthesis (469 gates on ``scan_en``, ``scripts/clock_gate_banks.py``).
+       Open: scan shift and capture-cycle simulation of the final 1.1
+       netlist, sign-off equivalence.
+   * - G4
+     - A gate adds simulation steps to its clock branch, so in a zero-delay
+       netlist run a gated register can take data launched on the same
+       edge.
+     - moderate
+     - Netlist runs must be free of such races, by cell output delays or a
+       gate model without the extra steps.
+     - Open: the bench on both 1.1 netlists and the power workload on the
+       final netlist.
+   * - G5
+     - The first tree of the gated netlist puts each gate as a sink of the
+       upper tree with its own subtree below, and ``clk`` reached 2.551 to
+       3.390 ns at slow before trim and repair.
+     - serious
+     - Open: the tree stage is to be designed again for gated branches.
+     - run *clock gates in synthesis*

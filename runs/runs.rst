@@ -228,6 +228,16 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - no marker in the DRC deck (862 rules)
      - 975,060 (cells without fill and decap)
      - 52,522
+   * - `clock gates in synthesis`_, release 1.1, before the tree
+     - a3b6c9d
+     - detailed placement, first tree
+     - +0.012
+     - not kept
+     - not judged
+     - not measured
+     - not run
+     - 606,890 (synthesis, without ABC buffers)
+     - 34,252
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -247,6 +257,7 @@ reference`_.
 .. _closure at the causes: 014_closure.rst
 .. _release build: 015_release_build.rst
 .. _second release build: 016_second_release_build.rst
+.. _clock gates in synthesis: 017_clock_gating.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst

@@ -20,6 +20,20 @@ wide interface leaves on the south edge.
 
 ## Status
 
+Release 1.0 (tag `v1.0`) is signed off, and the rest of this section
+describes it. The main branch now carries the start of release 1.1, which
+gates the clocks of registers that share an enable: synthesis with 469 new
+clock gates over 6,534 registers (30,556 cells at the first synthesis,
+52,409 in 1.0), the enable margin before the tree, and the outline drawn
+again at 52% (core 2,106.24 x 1,319.22 um). No 1.1 layout has been routed
+or signed off. The figures in the table below, the views in `views/` and
+[runs/signoff.csv](runs/signoff.csv) are still those of 1.0, so a build of
+main does not match them, and the die-area goal of the limits, which holds
+1.0's outline, stands in signoff/pending. What 1.1 has reached and what is
+open is in run `clock gates in synthesis` in [runs](runs/runs.rst): the
+first tree of the gated netlist misses the 3.0 ns insertion and the 0.6 ns
+skew, and routing, power and sign-off of 1.1 have not been run.
+
 The block is **signed off**. `make signoff SIGNOFF_FLAGS=--record` on the
 second release build (commit `18eb6c2`, which adds that build's views)
 gave SIGNOFF PASS: 30 checks passed, frozen, levels, faults and record

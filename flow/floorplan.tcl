@@ -82,6 +82,17 @@ puts "floorplan: [regroup_ties $block [$db findMaster sg13g2_tiehi] L_HI tie_hig
 # Outline of the frozen netlist: 52% utilization over its cells and macros at 1.6:1, on rows of
 # 3.78 um and sites of 0.48 um. Release 1.1 draws it again from its gated netlist, whose cells
 # cover 606,890 um2 against 695,322 um2 in release 1.0, and keeps it fixed from there.
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
 set core_width [expr {4388 * 0.48}]
 set core_height [expr {349 * 3.78}]
 if {[info exists ::env(FLOW_UTILIZATION)]} {

@@ -405,8 +405,10 @@ findings on that plan, and the state of each, follow.
        1,319.22 um, south band 318.0 um, 700.2 um between the stacks,
        south pins at 2.96 um); the new positions go to the integration and
        release notes.
-     - floorplan check; run *clock gates in synthesis*. Open: the
-       congestion map at global route and LEF against GDS of 1.1.
+     - floorplan check; run *clock gates in synthesis*. Open: global
+       route on 1.0's stacks and channels over the smaller core ended
+       with 4 overflows, so the floorplan is to be designed again; LEF
+       against GDS of 1.1.
    * - G2
      - Before the tree a gate's clock pin is ideal, so an enable shows the
        whole period, and after the tree it misses by the subtree latency.

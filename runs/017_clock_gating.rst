@@ -173,11 +173,20 @@ release build. The gates stand as sinks
 of the upper tree, and each adds its own stage and subtree below it. The
 tree stage must be designed again for the gated branches before routing.
 
+The stage's trim for early registers then put a buffer on 1,577 leaf
+nets (against a handful in 1.0), for registers earlier than 2.969 ns
+against a latest sink of 3.229 ns, and its repair left setup at +0.012 ns
+and hold at +0.049 ns with placement parasitics. Global route on 1.0's
+floorplan of stacks and channels, drawn on the smaller core, ended with
+4 overflows (GRT-0116, at most 1 on a horizontal edge), where 1.0 had
+none. The congestion map has not been read yet. Both findings come from
+one run of the stages on the committed netlist and outline.
+
 Not yet run
 -----------
 
-- Global and detailed routing of 1.1, the ECO stages and sign-off; the
-  power figure of 1.1 is not yet measured.
+- A global route without overflow, detailed routing of 1.1, the ECO
+  stages and sign-off; the power figure of 1.1 is not yet measured.
 - The tree stage's placement of leaf drivers within 150 um of every
   register, hold repair at the SRAM pins, repair with the extraction's
   wire parasitics, and the lockup latch by the flip-flop that it feeds.

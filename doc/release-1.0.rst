@@ -43,7 +43,16 @@ database; each timing view is written in a session of its own with one
 corner loaded. The small views are committed in ``views/`` and equal the
 ones built, as sign-off's ``rebuilt`` check found. GDS, netlist and SPEF are
 built, not committed, and the checksums below identify this build's files.
-Whether a rebuild gives the same bytes was not checked.
+A later ``make signoff`` of this release from an empty build folder on a
+clean checkout gave the same SHA-256 for the netlist, LEF, the three
+Liberty models, the SDC and the scan chain description, but not for the GDS
+and the three SPEF files, whose sizes matched. The GDS carries the time it
+was written in its library record and in each of its 421 structure records,
+and each SPEF carries it in its ``*DATE`` line; nothing else in them
+differed. Release 1.1 writes the GDS with those times set to zero and every
+hand-off SPEF with an empty date line, so that a rebuild of one commit gives
+the same bytes; two such writes of this release's final database, three
+minutes apart, gave identical GDS and SPEF files.
 
 .. list-table::
    :header-rows: 1

@@ -111,15 +111,20 @@ FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_std
             $(sort $(wildcard $(FLOW_PLATFORM)/lef/RM_IHPSG13_*.lef))
 FLOW_GDS = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds $(sort $(wildcard $(FLOW_PLATFORM)/gds/RM_IHPSG13_*.gds))
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+# def2stream writes the time of writing into the library and every structure, and has no option to
+# leave it out, so the times are cleared in a copy to keep a rebuild's GDS byte for byte the same.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb $(SFB_ROOT)/scripts/gds_clear_timestamps.py
 	@echo "flow: gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
 	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_BUILD) \
 	  --map-files $(FLOW_PLATFORM)/sg13g2.map > $(FLOW_LOGS)/6_final_gds.log 2>&1
 	@GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  klayout -zz -rd design_name=sfb_bridge -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(FLOW_GDS)" \
-	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -rd seal_file="" -rd out_file=$(FLOW_BUILD)/6_final.written.gds -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_LOGS)/6_final_gds.log 2>&1 || { tail -30 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
+	@python3 $(SFB_ROOT)/scripts/gds_clear_timestamps.py $(FLOW_BUILD)/6_final.written.gds $@ >> $(FLOW_LOGS)/6_final_gds.log 2>&1 \
+	  || { tail -5 $(FLOW_LOGS)/6_final_gds.log; exit 1; }
+	@rm -f $(FLOW_BUILD)/6_final.written.gds
 
 flow-floorplan: $(FLOW_BUILD)/2_floorplan.odb
 flow-macros: $(FLOW_BUILD)/3_macros.odb

@@ -63,6 +63,12 @@ switch $step {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $handoff/sfb_bridge.typical.spef
     set text [read_text $handoff/sfb_bridge.typical.spef]
+
+    # The date line is left empty in place of the time of writing, so that a rebuild gives the same bytes.
+    if {[regsub {\n\*DATE "[^"\n]*"\n} $text "\n*DATE \"\"\n" text] != 1} {
+      utl::error FLW 129 "handoff: no date line in sfb_bridge.typical.spef"
+    }
+    write_text $handoff/sfb_bridge.typical.spef $text
     foreach name {slow fast} {
       set scale [lindex [dict get $corners $name] 2]
       if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled] != 1} {

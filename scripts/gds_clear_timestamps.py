@@ -1,8 +1,8 @@
-#!/usr/bin/env python3
-"""Copy a GDS file with the times in its BGNLIB and BGNSTR records set to zero.
+"""GDS copy with the times in its BGNLIB and BGNSTR records set to zero, as KLayout writes them
+when gds2_write_timestamps is off. Every other byte is copied as it stands, so a rebuild of the
+same layout gives the same file.
 
-KLayout writes the same zeros when gds2_write_timestamps is off. Every other
-byte is copied as it stands, so a rebuild of the same layout gives the same file.
+usage: gds_clear_timestamps.py SOURCE.gds TARGET.gds
 """
 
 import sys

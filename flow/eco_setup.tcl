@@ -1,12 +1,5 @@
-# Last clock-tree and setup misses on the routed design, from extracted parasitics, after the ECO
-# fix stage.
-#
-# On the 1.1 build the clock-tree measurement read clk at the slow corner, extracted, from
-# 2.185 ns (u_axi_master.header_word[16], behind a clock gate) to 3.026 ns (the read port of
-# u_rxb_data_lo), a skew of 0.841 ns against 0.6: the tree stage's spread of 0.545 ns with
-# placement parasitics had opened on the routed wires, mostly by early registers behind the gates
-# of the largest banks. A gate whose whole bank arrives more than 0.55 ns before the latest clock
-# pin, with room below the latest, takes a drive-2 buffer at its clock pin, in up to three rounds.
+# Last setup misses on the routed design, from extracted parasitics, after the ECO fix stage. The
+# clock balance on the routed design follows in its own stage (flow/eco_clock.tcl).
 #
 # On the 1.1 build the ECO fix stage ended at -0.101 ns extracted at the slow corner, on two
 # endpoints: u_axi_slave.aw_old[1], whose path ran through a hold delay cell of 0.68 ns
@@ -52,84 +45,6 @@ report "functional mode, extracted, before repair"
 
 set snapshot [eco_snapshot]
 global_route -start_incremental
-
-# clock pins below a clock net, through buffers and inverters, by their timing names
-proc clock_sinks_below {net} {
-  set names {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match *buf* $master] || [string match *inv* $master]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend nets [$out getNet]
-          }
-        }
-      } else {
-        lappend names [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
-      }
-    }
-  }
-  return $names
-}
-
-proc clock_arrivals {} {
-  set arrival {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set time [get_property $pin arrival_max_rise]
-    if {$time eq "" || $time eq "INF" || $time eq "-INF"} continue
-    dict set arrival [get_full_name $pin] $time
-  }
-  return $arrival
-}
-
-set trim_delay 0.15
-set window 0.55
-set gate_trims 0
-for {set round 1} {$round <= 3} {incr round} {
-  set arrival [clock_arrivals]
-  set latest [tcl::mathfunc::max {*}[dict values $arrival]]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrival]]
-  set wanted [expr {$latest - $window}]
-  puts [format "eco_setup: round %d, clk from %.3f to %.3f ns" $round $earliest $latest]
-  set trimmed 0
-  foreach gate [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1" *] {
-    if {[string match *u_cell [get_full_name $gate]]} continue
-    set times {}
-    foreach name [clock_sinks_below [[[sta::sta_to_db_inst $gate] findITerm GCLK] getNet]] {
-      if {[dict exists $arrival $name]} {
-        lappend times [dict get $arrival $name]
-      }
-    }
-    if {![llength $times]} continue
-    set early [tcl::mathfunc::min {*}$times]
-    set late [tcl::mathfunc::max {*}$times]
-    if {$early < $wanted && $late + $trim_delay <= $latest} {
-      incr gate_trims
-      incr trimmed
-      set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-      insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $clock_pin] -load_pins [list $clock_pin] \
-        -buffer_name clock_trim_eco_$gate_trims -net_name clock_trim_eco_net_$gate_trims
-      set buffer [sta::sta_to_db_inst [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]]
-      if {![string match clock_trim_eco_* [$buffer getName]]} {
-        error "eco_setup: no new buffer before [get_full_name $gate]"
-      }
-      $buffer setLocation {*}[[sta::sta_to_db_inst $gate] getLocation]
-      $buffer setPlacementStatus PLACED
-    }
-  }
-  if {$trimmed == 0} break
-}
-set arrival [clock_arrivals]
-puts [format "eco_setup: %d gate trim buffers, clk from %.3f to %.3f ns" $gate_trims \
-  [tcl::mathfunc::min {*}[dict values $arrival]] [tcl::mathfunc::max {*}[dict values $arrival]]]
-report "functional mode, after the clock trim, extracted and estimated for new nets"
 
 set hold_keep_ns 0.05
 # the delay cells on failing paths are collected first: a path object does not outlive a change

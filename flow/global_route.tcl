@@ -2,7 +2,7 @@ source $::env(SFB_ROOT)/flow/corners.tcl
 read_db $build/10_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $platform/setRC.tcl
+source $::env(SFB_ROOT)/flow/wire_rc.tcl
 source $platform/fastroute.tcl
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -28,22 +28,24 @@ proc report {title} {
   report_tns -min -digits 3
 }
 
-# Timing on both estimates. The comparison of estimates with extraction after detailed routing
-# (run record 014) found the placement estimate on the median for every class of net (clock 0.94,
-# SRAM 0.84, long 1.00, other 0.97 of extraction over estimate), while the global-route estimate
-# overstated most nets (0.55 to 0.67) and understated long ones (1.25). Repair here therefore
-# judges wires by the placement estimate, so that a long net is not left on a weak driver as in
-# release 1.0, whose routed database missed setup by 1.004 ns before its ECO stages on a drive-1
-# buffer that repair at global route had left on 296 fF of wire.
-estimate_parasitics -global_routing
-report "functional mode, before repair, global-route parasitics"
+# Timing on both estimates. The comparison of estimates with extraction after detailed routing on
+# the first 1.1 build (rc_compare) found the global-route estimate above extraction for most nets
+# (0.70 of it at the median) but far under it for the nets that global routing already sent round
+# the congested SRAM pin rows: placement estimated u_rx_engine.decoded_word[0][12] (306 um between
+# its pins) at 57 fF, global routing at 235 fF, and the router drew 1,711 um and extraction read
+# 328 fF. Repair on the placement estimate left that net on a drive-1 flip-flop (1.97 ns), and the
+# extracted setup slack after detailed routing was -1.750 ns against +0.233 at global route.
+# Repair here therefore judges wires by the global-route estimate, with the capacitance of each
+# corner scaled as sign-off reads it (flow/wire_rc.tcl).
 estimate_parasitics -placement
 report "functional mode, before repair, placement parasitics"
+estimate_parasitics -global_routing
+report "functional mode, before repair, global-route parasitics"
 
 # Setup and hold are repaired again, and the nets that repair touched are routed again. Shift-mode
-# hold follows, as after the clock tree. Slew and capacitance come first, with the placement
-# stage's margins of 40% for the detours of the tail (nine long nets in ten within 1.45 times
-# their estimate). Setup keeps a margin for the extracted wires and sign-off's maximum RC, and
+# hold follows, as after the clock tree. Slew and capacitance come first, with margins of 40% for
+# the detours that detailed routing adds (nine long nets in ten within 1.45 times their estimate).
+# Setup keeps a margin for the nets that detailed routing draws longer than their guides, and
 # hold a margin for the SRAM write inputs, whose hold time at the slow corner is the largest in
 # the design. Delay cells that serve an SRAM pin stand at the pin.
 global_route -start_incremental
@@ -51,7 +53,7 @@ repair_design -slew_margin 40 -cap_margin 40 -verbose
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.12 -verbose
 read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.12 -verbose
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(FLOW_SDC)
@@ -62,7 +64,8 @@ if {[catch {global_route -end_incremental -congestion_report_file $build/reports
   error $error
 }
 
-# the slack at global route that the extracted slack after detailed routing is held against
+# the slack at global route that the extracted slack after detailed routing is held against: the
+# global-route estimate, the one that repair judged
 estimate_parasitics -placement
 report "functional mode, placement parasitics"
 estimate_parasitics -global_routing

@@ -265,7 +265,12 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
   }
   incr sized_total $sized
 
-  # 3. early pins delayed, by gate where the whole bank is early, else by leaf net
+  # 3. early pins delayed, by gate where the whole bank is early, else by leaf net. The parasitics
+  # are read again first: insert_buffer after replace_cell on annotated parasitics stopped with
+  # EST-0104 (inconsistent parasitics state) on the second 1.1 build.
+  estimate_parasitics -placement
+  read_spef -corner slow $build/$source.spef
+  read_spef -corner fast $build/$source.spef
   set arrival [clock_arrivals]
   lassign [arrival_range $arrival] earliest latest
   set wanted [expr {min($latest, $insertion_ns) - $window_ns}]

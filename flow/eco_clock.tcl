@@ -292,8 +292,10 @@ for {set round 1} {$round <= $eco_clock_rounds} {incr round} {
       set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
       insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $clock_pin] -load_pins [list $clock_pin] \
         -buffer_name clock_trim_balance_$trim_count -net_name clock_trim_balance_net_$trim_count
-      set buffer [$block findInst clock_trim_balance_$trim_count]
-      if {$buffer eq "NULL"} {
+      # the new buffer is the driver of the gate's clock pin; insert_buffer may number its name
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]]
+      if {![string match clock_trim_balance_* [$buffer getName]]} {
         error "eco_clock: no new buffer before [get_full_name $gate]"
       }
       $buffer setLocation {*}[[sta::sta_to_db_inst $gate] getLocation]

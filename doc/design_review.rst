@@ -424,7 +424,8 @@ findings on that plan, and the state of each, follow.
        parasitics, from the input ``s_axi_rready``), repaired at global
        route; +0.125 ns on the final layout, extracted, which is also the
        design's worst setup path in sign-off (run *gated tree and
-       sign-off*).
+       sign-off*); +0.226 ns on the second 1.1 build's final layout (run
+       *routed clock balance*).
    * - G3
      - A gate whose test input is ``test_mode`` is open in every capture
        cycle, so a stuck enable passes every scan pattern.
@@ -462,21 +463,46 @@ findings on that plan, and the state of each, follow.
        G7.
    * - G6
      - Repair before routing works to a slack that routing does not keep:
-       the extracted setup slack after detailed routing lay 1.98 ns under
-       global route's.
+       on the first 1.1 build the extracted setup slack after detailed
+       routing lay 1.98 ns under global route's.
      - serious
-     - Open. Repair at global route on placement parasitics missed long
-       detours around the SRAM stacks; a scratch run that repaired on the
-       global-route estimate with 40% slew and capacitance margins came
-       within 0.66 ns. The ECO stages stay.
-     - run *gated tree and sign-off*
+     - Open, narrowed. Global route now repairs on the global-route
+       estimate, with the capacitance of each corner scaled as sign-off
+       reads extraction (``flow/wire_rc.tcl``); the gap fell to 0.30 ns
+       (-0.373 against -0.073), against 0.1. The remaining worst paths
+       each bear a net that global routing already detoured; on the worst
+       the far pin is a scan input across an SRAM from its driver, and 105
+       functional nets carry a scan input over 150 um away. Only the worst
+       paths were read. The ECO stages stay.
+     - runs *gated tree and sign-off* and *routed clock balance*
    * - G7
      - The tree's spread, 0.545 ns with placement parasitics, opened to
        0.841 ns on the routed, extracted design, with the large banks early
-       and the SRAM read ports late.
+       and the SRAM ports and the registers given clock buffers of their
+       own late.
      - serious
-     - Open. Gates whose whole bank is early take trim buffers on the
-       routed design (ECO setup stage, 267 buffers), which narrowed the
-       spread to 0.693 ns, with the latest pin at 3.097 ns; both slow-corner
-       targets are still missed.
-     - ``make clock-tree`` fails at slow (run *gated tree and sign-off*)
+     - A clock balance stage on the routed design (``flow/eco_clock.tcl``)
+       judges arrivals as the clock-tree measurement does, takes delay
+       buffers out above late pins, sizes up clock buffers on late paths,
+       trims early banks and leaves, and routes and extracts again. On the
+       second 1.1 build it took ``clk`` at slow from 2.185 to 3.018 ns
+       (skew 0.834) to 2.417 to 2.933 ns (skew 0.516). The correction is
+       made after routing, where the spread arises; the tree stage still
+       judges on placement parasitics.
+     - ``make clock-tree`` passes at both corners on the second 1.1 build
+       (slow 2.417 to 2.933 ns, skew 0.516; fast 1.095 to 1.414 ns, skew
+       0.319); planted late leaf caught (run *routed clock balance*)
+   * - G8
+     - Scan stitching by location links flip-flops on opposite sides of an
+       SRAM, and the link's wire, which global routing must take round the
+       SRAM, loads the functional net of the flip-flop that drives it:
+       ``rxb_rd_data[2]`` (four pins 202 um apart) was planned and drawn at
+       1,587 um and set the worst extracted path after detailed routing on
+       the second 1.1 build.
+     - moderate
+     - Open. 105 nets with functional loads carry a scan input more than
+       150 um from the driver. Splitting the scan branch behind a buffer
+       at the driver, or stitching without crossing a macro, is the next
+       step; the ECO stages repair the paths meanwhile.
+     - count on the global-route database of the second 1.1 build (run
+       *routed clock balance*)

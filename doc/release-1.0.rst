@@ -52,7 +52,9 @@ and each SPEF carries it in its ``*DATE`` line; nothing else in them
 differed. Release 1.1 writes the GDS with those times set to zero and every
 hand-off SPEF with an empty date line, so that a rebuild of one commit gives
 the same bytes; two such writes of this release's final database, three
-minutes apart, gave identical GDS and SPEF files.
+minutes apart, gave identical GDS and SPEF files. Two builds of release 1.1 from
+empty build folders, side by side, then gave the same bytes for every
+view, GDS and SPEF included (run record *routed clock balance*).
 
 .. list-table::
    :header-rows: 1

@@ -3,39 +3,37 @@ Release 1.1 (draft)
 
 Release 1.1 of ``sfb_bridge`` has the function, ports, pin order, memories,
 clocks and modes of release 1.0, and gates the clocks of the registers that
-share an enable. It is not released: these notes are a draft on the first
-1.1 build, and 1.1 is tagged only once its targets are met and the limits
-are renewed for its outline. Release 1.0 stays at its tag ``v1.0`` and
-builds from it.
+share an enable. It is not released: these notes are a draft on the second
+1.1 build, and 1.1 is tagged only once the limits are renewed for its
+outline. Release 1.0 stays at its tag ``v1.0`` and builds from it.
 
-The first 1.1 build is commit ``69dd0ea`` built by ``make signoff-build``
-from an empty build folder on a clean checkout, brought to commit
-``440e415`` in the same checkout, whose ECO setup stage make's content
-stamps ran with the stages after it; no stage output was made outside
-make. Commit ``1eedb06`` holds its small views and ``63efeb5`` its IR feed
-points. Run record *gated tree and sign-off* gives the build.
+The second 1.1 build is commit ``1b991e2`` built by ``make signoff
+SIGNOFF_FLAGS=--record`` from an empty build folder on a clean checkout,
+brought in the same checkout to commit ``c0245ca`` after its new clock
+balance stage had stopped twice, so that make's content stamps ran that
+stage and the ones after it again; no stage output was made outside make.
+Commit ``d7efd95`` holds its small views. Run record *routed clock
+balance* gives the build; run record *gated tree and sign-off* the first.
 
 Verdict
 -------
 
-Not released. ``make signoff SIGNOFF_FLAGS=--record`` on the first build
-passed 18 of its 20 parts. ``signoff run --record`` with the die-area row
-keyed as sign-off keys it (commit ``7c07de7``) gave SIGNOFF OPEN: 29 checks
-passed, open only on the die-area goal, which holds 1.0's outline until the
-limits are renewed (2,853,416 um2 against at least 2,900,000). Setup slack
-is +0.125 ns at slow and hold slack +0.001 ns at fast, met at every corner
-in both modes; no pin is over its slew, capacitance or fanout limit; DRC
-and LVS are clean; static IR drop is 0.16% on each rail; power is 56.39 mW
-at typical on the bench workload (1.0: 104.99 mW; goal at most 75).
-
-One target of 1.0 is missed, so 1.1 cannot be released on this build: the
-clock-tree measurement at the slow corner, ``clk`` from 2.405 to 3.097 ns
-with a skew of 0.693 ns, against 3.0 and 0.6 ns (``make clock-tree``).
-Hold is met with no margin left (+0.001 ns at fast).
+Not released. ``make signoff SIGNOFF_FLAGS=--record`` on the second build
+passed 19 of its 20 parts; the ``signoff run`` failed only ``rebuilt``,
+because the checkout held the first build's small views, and was open on
+the die-area goal. ``signoff run --record`` on a clean checkout of
+``d7efd95`` over the same build gave SIGNOFF OPEN: 29 checks passed, open only on the goals' die-area item, which signoff/pending lists, and frozen, levels, faults and record not applicable. The die-area goal
+holds 1.0's outline until the limits are renewed (2,853,416 um2 against
+at least 2,900,000). Setup slack is +0.220 ns at slow and hold slack
++0.099 ns at fast, met at every corner in both modes; no pin is over its
+slew, capacitance or fanout limit; DRC and LVS are clean; static IR drop
+is 0.154%; power is 55.51 mW at typical on the bench workload (1.0:
+104.99 mW; goal at most 75). The clock-tree measurement passes at both
+corners (slow: 2.417 to 2.933 ns, skew 0.516 ns).
 
 The closure at the causing stage that the job asked for is met for the far
 clock pins, the hold cells at SRAM pins and the lockup latch, and not for
-the extracted slack after detailed routing (1.98 ns under global route's,
+the extracted slack after detailed routing (0.30 ns under global route's,
 against 0.1 ns), so the ECO stages stay.
 
 What changed since 1.0, and why
@@ -55,8 +53,17 @@ What changed since 1.0, and why
   tree, trims early gates and leaves, and holds every register clock pin
   within 150 um of its leaf driver; the lockup latch stands by the
   flip-flop that it feeds; hold delay cells that serve an SRAM pin stand at
-  the pin from global route on; a new ECO setup stage trims early gates and
-  swaps delay cells on the routed design.
+  the pin from global route on; a new ECO setup stage swaps delay cells on
+  failing setup paths on the routed design.
+- Global route repairs on the global-route estimate, with the wire
+  capacitance of each corner scaled as sign-off reads extraction, since
+  repair on the placement estimate missed the detours that global routing
+  had already planned (1.98 ns lost by detailed routing on the first 1.1
+  build, 0.30 ns on the second).
+- A clock balance stage on the routed design takes delay buffers out
+  above late clock pins, sizes up clock buffers on late paths and trims
+  early banks and leaves, judged as the clock-tree measurement judges, so
+  that ``clk`` meets 3.0 ns and 0.6 ns on the extracted design.
 - The GDS is written with its record times set to zero and the hand-off
   SPEF with an empty date line, so that a rebuild gives the same bytes.
 
@@ -102,8 +109,11 @@ models), against 1.0's:
 Views
 -----
 
-SHA-256 of the first 1.1 build's views (``build/handoff/``); GDS, netlist
-and SPEF are built, not committed:
+SHA-256 of the second 1.1 build's views (``build/handoff/``, commit
+``c0245ca``); GDS, netlist and SPEF are built, not committed, and the small
+views are committed in ``views/``. A second checkout and build folder,
+built through the same commits beside it, gave the same bytes for every
+file below (run record *routed clock balance*):
 
 .. list-table::
    :header-rows: 1
@@ -112,23 +122,23 @@ and SPEF are built, not committed:
      - Bytes
      - SHA-256
    * - sfb_bridge.gds
-     - 58,739,548
-     - ``8b82025191ef0c4ee67ab56cb9d648205e2ccb3faf8063b7c5db6b3832df6b9e``
+     - 58,973,970
+     - ``fb8e5e4ecef54c554af8f3813121677cd33df1f8424ba87f1b3db8b13acb5e09``
    * - sfb_bridge.v
-     - 6,091,736
-     - ``62ff494557b640e396eec49fe1a4a6627f27274ec33f433872347d6f76e9f5fa``
+     - 6,096,236
+     - ``c51a6cea5f1592cd5c7f829def73a548d7f270037d5d0c64a40e1236a543c8ef``
    * - sfb_bridge.lef
      - 127,333
-     - ``926af7df37128f654e9e549407bb03683cbe5ada43c6ad65583ac9b6a8954d23``
+     - ``1c0a3756975ab0ffb31013ca1fdccd1aa6cd95589ee65dfc0384320b56bb8ddd``
    * - sfb_bridge.slow.lib
      - 630,370
-     - ``9228b3cdf7f084271c0b810bb8181935cb10567fe04fdae0933189ee7d618ac0``
+     - ``e0755a7fcb52a1dab0e0c0d2955def6ab86a540ebbc0df95ed078193b651ff02``
    * - sfb_bridge.typical.lib
      - 630,378
-     - ``e8687ae785c0948f5677b765cd1785c93c3565472d1bd6f86d20b32a20cd6304``
+     - ``9f0953a596b95e47ebfe7cc5eed3eae71d0aa18bc601133f9504498562d8128f``
    * - sfb_bridge.fast.lib
      - 630,370
-     - ``8a1b016f1a8c3f9acb3834ab40bcb955766b9666be19b212106de99dab5dd129``
+     - ``b8e546507fe723cd8b2c80569593725de759e87a51650f7846a99db2f1ca1042``
    * - sfb_bridge.sdc
      - 231,853
      - ``4983977f48e8f68c436fca2c42850259b968d35a8a1fa9dcb4a9396c2e0f113b``
@@ -136,14 +146,11 @@ and SPEF are built, not committed:
      - 1,157
      - ``7a334ef4012fd355c1cd241421121932baa7b0202aacaab4c69183050523b812``
    * - sfb_bridge.slow.spef
-     - 51,562,087
-     - ``1621c5068f4523885e0dd9c2c45d39cb875abe7354d2d2de49eb84ea0ed1c68f``
+     - 51,824,020
+     - ``191eb7297b97ea20291a37ada2f8b4dc0557870cd03651ac9d57bd0f79a5c891``
    * - sfb_bridge.typical.spef
-     - 51,562,084
-     - ``6138bb67dfeda67a0d5787b51f6796d9333104bda8528911b5788d70a202e215``
+     - 51,824,017
+     - ``80e93d13bdfd9db0de731d933425c8def93cf8317bc8bdffa2c74059defe92f4``
    * - sfb_bridge.fast.spef
-     - 51,562,087
-     - ``e3c1933571ec459b8843488ccf8d253aa23559d1c4015c126e173a51ecf8ec36``
-
-A second build of the same commit, to show that it gives the same bytes,
-has not been run for 1.1.
+     - 51,824,020
+     - ``ac738bef15feef9aaa3b8f0354f0c1f733c674f7298d7c666a6a7c925dc04fbb``

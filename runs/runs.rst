@@ -248,6 +248,16 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - clean
      - 978,390
      - 45,393
+   * - `routed clock balance`_, release 1.1, second build
+     - a3b6c9d
+     - final, sign-off
+     - +0.220 (sign-off, extracted)
+     - 0
+     - +0.099 (fast)
+     - 0
+     - clean
+     - 977,864
+     - 45,328
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -269,6 +279,7 @@ reference`_.
 .. _second release build: 016_second_release_build.rst
 .. _clock gates in synthesis: 017_clock_gating.rst
 .. _gated tree and sign-off: 018_gated_tree.rst
+.. _routed clock balance: 019_routed_balance.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst

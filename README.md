@@ -8,10 +8,10 @@ replies. The block is built in IHP SG13G2 at 140 MHz (slow corner, 1.08 V,
 125 C) as one flat hard block with ten SRAMs, and the same RTL synthesizes on
 sky130 as a reference.
 
-![Routed layout of the first 1.1 build](runs/routed_small_1.1.png)
+![Routed layout of the second 1.1 build](runs/routed_small_1.1.png)
 
-The layout above is the first build of release 1.1 (run `gated tree and
-sign-off` in [runs](runs/runs.rst)). Every SRAM faces south into a channel
+The layout above is the second build of release 1.1 (run `routed clock
+balance` in [runs](runs/runs.rst)). Every SRAM faces south into a channel
 of its own: the receive side stands against the west edge, the transmit
 side against the east edge, and every wide interface leaves on the south
 edge. Release 1.0's layout is `runs/routed_small.png`.
@@ -23,93 +23,90 @@ its notes are [doc/release-1.0.rst](doc/release-1.0.rst).
 
 The main branch carries release 1.1, which gates the clocks of the
 registers that share an enable: 469 clock gates from synthesis over 6,534
-registers. It is **not signed off**. Its first build (commit `69dd0ea`
-built by `make signoff-build` from an empty build folder on a clean
-checkout, then commit `440e415`, whose ECO setup stage make's content
-stamps ran with the stages after it; views and IR feed points at commits
-`1eedb06` and `63efeb5`) gave these results, on which the table below
-stands:
+registers. It is **not signed off**: the limits' die-area goal still holds
+1.0's outline. Its second build (commit `1b991e2` built by `make signoff
+SIGNOFF_FLAGS=--record` from an empty build folder on a clean checkout,
+brought in the same checkout to commit `c0245ca` after the new clock
+balance stage had stopped twice, so that make's content stamps ran that
+stage and the ones after it again; views at commit `d7efd95`) gave these
+results, on which the table below stands:
 
-- `make signoff SIGNOFF_FLAGS=--record` on that build: 18 of its 20 parts
-  passed. The `signoff run` failed only its goals, on the die-area goal
-  (2,853,416 um2 against at least 2,900,000; the limits hold 1.0's outline)
-  and on the pending row, whose key named the goal and not its failing
-  item; with the key corrected (commit `7c07de7`), `signoff run --record`
-  on a clean checkout of that commit over the same build gave
-  SIGNOFF OPEN: 29 checks passed, open only on the goals' die-area item, which signoff/pending lists, and frozen, levels, faults and record not applicable (the record run writes `runs/signoff.csv`).
-- The clock-tree measurement (`make clock-tree`) fails at the slow corner:
-  `clk` from 2.405 to 3.097 ns, skew 0.693 ns, against 3.0 ns and 0.6 ns.
-  The fast corner passes (1.110 to 1.497 ns, 0.387 ns). This is open.
+- `make signoff SIGNOFF_FLAGS=--record`: 19 of its 20 parts passed. The
+  `signoff run` failed only `rebuilt`, because the checkout still held the
+  first build's small views, and was open on the die-area goal. With this
+  build's views committed, `signoff run --record` on a clean checkout of
+  commit `d7efd95` over the same build gave the verdict recorded in
+  [runs/signoff.csv](runs/signoff.csv): SIGNOFF OPEN: 29 checks passed, open only on the goals' die-area item, which signoff/pending lists, and frozen, levels, faults and record not applicable.
+- The clock-tree measurement (`make clock-tree`) passes at both corners:
+  `clk` from 2.417 to 2.933 ns at slow, skew 0.516 ns (first 1.1 build
+  2.405 to 3.097 ns, 0.693 ns), by the new clock balance stage on the
+  routed design (`flow/eco_clock.tcl`).
 - Extracted setup after detailed routing, before any ECO stage, lay
-  1.98 ns under the slack at global route, against the 0.1 ns aimed at;
-  the ECO stages stay (run `gated tree and sign-off`). This is open.
-- Power on the bench workload is 56.39 mW (104.99 mW in 1.0; goal at most
-  75).
-- Hold slack is +0.001 ns at the fast corner, with no margin left.
+  0.30 ns under the slack at global route (first 1.1 build 1.98 ns),
+  against the 0.1 ns aimed at: still open, and the ECO stages stay.
+- Setup +0.220 ns at slow, hold +0.099 ns at fast; power on the bench
+  workload 55.51 mW (104.99 mW in 1.0; goal at most 75).
+- A second checkout and build folder built through the same commits gave
+  the same bytes for every hand-off view, GDS and SPEF included.
 
 The release notes of 1.1 are a draft ([doc/release-1.1.rst](doc/release-1.1.rst)),
-and 1.1 is tagged only once the limits are renewed for its outline and the
-open items are closed. [runs/signoff.csv](runs/signoff.csv) holds the 1.1
-build's figures; 1.0's stand at its tag.
+and 1.1 is tagged only once the limits are renewed for its outline.
+[runs/signoff.csv](runs/signoff.csv) holds the second 1.1 build's figures;
+1.0's stand at its tag.
 
-| Target | Specification | Measured, first 1.1 build | 1.0 | Source | State |
+| Target | Specification | Measured, second 1.1 build | 1.0 | Source | State |
 |---|---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | +0.125 ns at slow (a clock gate's enable), met at every corner in both modes | +0.051 ns | `signoff` slack | met |
-| Hold, every corner | no violation | +0.001 ns at fast, met at every corner in both modes | +0.143 ns | `signoff` slack | met, no margin |
+| Core clock, setup | 140 MHz, slow corner | +0.220 ns at slow (`u_tx_engine.tx_slot_busy[2]` to `u_axi_master.txb_data[32]`), met at every corner in both modes | +0.051 ns | `signoff` slack | met |
+| Hold, every corner | no violation | +0.099 ns at fast, met at every corner in both modes | +0.143 ns | `signoff` slack | met |
 | Slew, capacitance, fanout | the kit's limits | no pin over its slew or capacitance limit at any corner in either mode, SRAM pins included; fanout at most 8 | same | `signoff` electrical | met |
-| Clock pin slew | 150 ps at typical | every one of 8,202 register clock pins within the limit, worst 128 ps | worst 68 ps | `signoff` clocks | met |
-| Power | at most 75 mW on the bench workload (goal of 1.1) | 56.39 mW at typical | 104.99 mW | `signoff` power, goals | met |
+| Clock pin slew | 150 ps at typical | every one of 8,202 register clock pins within the limit, worst 126 ps | worst 68 ps | `signoff` clocks | met |
+| Power | at most 75 mW on the bench workload (goal of 1.1) | 55.51 mW at typical | 104.99 mW | `signoff` power, goals | met |
 | Cells at the first synthesis | counted by class (specification, Size) | 30,556 (30,546 by sign-off's count of the netlist) | 52,409 | synthesis, `signoff` figures | met |
-| Placed cells | no planned figure for 1.1 | 45,393 after the ECO setup stage, with the ten SRAMs, without fill, decap and taps | 52,522 | final stage report | recorded |
+| Placed cells | no planned figure for 1.1 | 45,328 after the clock balance stage, with the ten SRAMs, without fill, decap and taps | 52,522 | `signoff` placement | recorded |
 | Starting utilization | 52% at 1.6:1 | 51.9% of the outline drawn for the 1.1 netlist, core 2,106.24 x 1,319.22 um | 52.9% | floorplan check | met |
 | Die area | 2,900,000 to 3,000,000 um2 (the limits hold 1.0's outline) | 2,853,416 um2 (2,126.40 x 1,341.90 um) | 2,969,451 um2 | `signoff` goals | pending: the limits are to be renewed for the 1.1 outline |
 | Global routing | no overflow | 0 | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | same | `signoff` routing, antenna | met |
-| DRC and LVS | clean, no waiver | no marker in the DRC deck (862 rules); LVS clean (138,644 instances, 46,062 nets, 810 ports) | clean | `signoff` drc, lvs | met |
-| Static IR drop | 3% per rail | 0.16% VDD, 0.16% VSS, from the assumed TopMetal2 crossings | 0.26%, 0.16% | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.405 to 3.097 ns, 0.693 ns (slow); 1.110 to 1.497 ns, 0.387 ns (fast); 8,105 register and SRAM clock pins, extracted | 1.988 to 2.377 ns, 0.388 ns (slow) | `make clock-tree` | **not met** at slow |
-| Register clock pin to its leaf driver | 150 um after the tree stage (1.1) | 139.6 um at worst | not measured | tree stage report | met |
-| Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 1.98 ns under (-1.750 against +0.233) | 1.004 ns missed before the ECO stages | run `gated tree and sign-off` | **not met**; ECO stages kept |
+| DRC and LVS | clean, no waiver | no marker in the DRC deck; LVS clean | clean | `signoff` drc, lvs | met |
+| Static IR drop | 3% per rail | 0.154% at worst, from the assumed TopMetal2 crossings | 0.26%, 0.16% | `signoff` ir | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.417 to 2.933 ns, 0.516 ns (slow); 1.095 to 1.414 ns, 0.319 ns (fast); 8,105 register and SRAM clock pins, extracted | 1.988 to 2.377 ns, 0.388 ns (slow) | `make clock-tree` | met |
+| Register clock pin to its leaf driver | 150 um after the tree stage (1.1) | 139.6 um at worst on the first 1.1 build; the tree stage is unchanged | not measured | tree stage report | met |
+| Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 0.30 ns under (-0.373 against -0.073 on the global-route estimate) | 1.004 ns missed before the ECO stages | run `routed clock balance` | **not met**; ECO stages kept |
 | Retry latency | 8 cycles | 6 cycles | same | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | same | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; a single-ID stream of long bursts runs at 41.54 (open items) | same | bench `workload` | met |
 | Bench | every run passes | 16 of 16 sign-off runs on the RTL, 24 items on both netlists (synthesized and final, three random starts and all ones) | same | `signoff` bench, gatesim | met |
 | Coverage | 90% of lines and branches | 99.0% and 98.4% | same | `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 20 of 20 (2 others of each proved equivalent) | same | `signoff` mutants | met |
+| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | same | `signoff` mutants | met |
 | Scan | eight chains within 10%, shifted through; capture through the gates | 1,025 flip-flops each, two lockup latches; every chain of the final netlist returns its pattern; capture-cycle run of the final netlist passes, planted gates on `test_mode` caught | shift only | `make scan-shift`, `make scan-capture` on the final database | met |
-| Hand-off views | Liberty within 50 ps of the block | 48 figures a corner within 50 ps at slow, typical and fast; LEF against GDS and plain SDC pass | within 44 ps | `make handoff-check` | met |
+| Hand-off views | Liberty within 50 ps of the block; rebuilt views repeat | 48 figures a corner within 50 ps at slow, typical and fast; LEF against GDS and plain SDC pass; two builds gave the same bytes for all eleven views | within 44 ps; GDS and SPEF did not repeat | `make handoff-check`; `sha256sum` of both builds | met |
 | sky130 reference | synthesizes, passes the bench | 32,351 cells (30,855 without buffers); 19 of 19 runs pass on the netlist | same | `make sky130-synth sky130-bench` | met |
 
-Figures in the 1.1 column come from the first 1.1 build and its whole
+Figures in the 1.1 column come from the second 1.1 build and its whole
 `make signoff SIGNOFF_FLAGS=--record` (report
 `build/signoff/sfb_bridge/report.json` of that build; the `signoff run`
 figures are in [runs/signoff.csv](runs/signoff.csv)), in which every part
 of `make signoff` ran on the same layout, unless a row names another
 source. The 1.0 column comes from release 1.0's second release build
 ([doc/release-1.0.rst](doc/release-1.0.rst)). The views in `views/` come
-from the 1.1 build.
+from the second 1.1 build.
 
 Open items:
 
-- Release 1.1, clock tree at the slow corner: insertion 3.097 ns and skew
-  0.693 ns on the routed, extracted design, against 3.0 and 0.6. The tree
-  stage reads 2.508 to 3.053 ns with placement parasitics; on the routed
-  wires the large gated banks arrive early and the SRAM ports and the
-  registers beside them late, and the ECO setup stage's 267 gate trims
-  narrowed the spread from 0.841 ns without bringing it under 0.6.
 - Release 1.1, closure at the causing stage: the extracted setup slack
-  after detailed routing lies 1.98 ns under global route's, against
-  0.1 ns. Repair at global route on placement parasitics misses the
-  detours around the SRAM stacks; a scratch run that repaired on the
-  global-route estimate came within 0.66 ns. The ECO stages stay, and
-  changed 1,224, 1,161 and 344 cells.
-- Release 1.1, hold: +0.001 ns at the fast corner after the ECO setup
-  stage, and the hold buffers grew to 4,695 (1,051 in 1.0) with the
-  routed tree's spread.
+  after detailed routing lies 0.30 ns under global route's, against
+  0.1 ns. Global route now repairs on the global-route estimate at
+  sign-off's corner scale (1.98 ns on the first 1.1 build); the worst
+  paths left bear nets that global routing already detoured, the worst a
+  scan link from a flip-flop to the next of its chain across an SRAM, and
+  105 functional nets carry a scan input over 150 um from their driver
+  (design review G8). The ECO stages stay, and changed 807, 1,301, 2 and
+  353 cells. Repair at global route now takes about 55 minutes.
+- Release 1.1, clock tree: the targets are met by a stage after routing
+  (`flow/eco_clock.tcl`), not by the tree stage, which still judges on
+  placement parasitics.
 - Release 1.1, die area: the limits' goal holds 1.0's outline and stands
   in signoff/pending until it is renewed for the 1.1 outline.
-- Release 1.1 has not been built twice to show that its views repeat
-  byte for byte; the method was shown on 1.0's final database.
 - The ECO fix stage, run on the earlier build's layout, stopped in its
   antenna pass on DRT-0352 (guides marked congested by the antenna
   repair's global route) after detailed routing had cleared the five
@@ -172,8 +169,8 @@ Weaknesses found and not yet answered:
   the register, and the ECO fix stage moves those that delay SRAM pins to the pins (62
   on the second release build): a correction after routing of what the
   hold repair at global route placed.
-- Release 1.0 (still open in 1.1, see the open items): timing repair at
-  global route judges a new buffer on its estimated wire: on the second release build it left a drive-1 buffer on 296 fF of
+- Release 1.0 (narrowed in 1.1, see the open items): timing repair at
+  global route judged a new buffer on its estimated wire: on the second release build it left a drive-1 buffer on 296 fF of
   routed wire, and the extracted slack after detailed routing was
   -1.004 ns until the ECO stage sized it. The ECO stages carry the closure
   of such paths, and the sign-off setup slack is +0.051 ns, on a path of
@@ -182,6 +179,11 @@ Weaknesses found and not yet answered:
   must apply its own, and they match the block's extracted timing within
   the 50 ps tolerance with 6 ps to spare at slow (`m_axi_*` input setup
   slack, `make handoff-check` on the second release build).
+- Release 1.1: the clock balance stage repairs no hold after its last
+  routing round; on the second 1.1 build that round's extracted hold was
+  +0.099 ns, which sign-off read too, but a round that ended with a new
+  hold miss would carry it to the final stage. It stopped twice on that
+  build on faults of its own script before the commits that fixed them.
 
 ## Deliverables
 
@@ -227,8 +229,8 @@ simulation in which no control output may be unknown after reset, runs
 mutants, runs the flow through detailed placement with its constraint,
 floorplan and scan checks in both modes, and runs `signoff --early` on the
 placed design. Each own check is also run on a planted bad input, which it
-must reject. On a fresh clone of commit `7c07de7` with an empty HOME,
-`.ci/run` passed in 6 minutes 8 seconds.
+must reject. On a fresh clone of commit `d7efd95` with an empty HOME,
+`.ci/run` passed in 4 minutes 4 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its
 hand-off views with eight pinned threads, then runs `signoff run` in full and
@@ -244,11 +246,12 @@ the `signoff run` alone, the checks on the layout and its views, and the
 planted bench runs with the sky130 reference; every part runs even when
 one before it failed, and the last line counts passes and failures.
 `SIGNOFF_FLAGS=--record` or `--release` passes those flags to the
-`signoff run`. The `signoff run` of the first 1.1 build took 27 minutes.
-From an empty build folder release 1.0's second release build took
-about 3.5 hours to its views at eight threads (detailed routing 55
-minutes, the ECO stages 126), and the rest of `make signoff` took 58
-minutes, its parts in three chains beside the `signoff run`.
+`signoff run`. The `signoff run` of the second 1.1 build took 24 minutes.
+From an empty build folder the second 1.1 build took 3 hours 29
+minutes to its views at eight threads, the two stopped attempts of its clock balance stage included, with a second build running beside
+it (global route 63 minutes, detailed routing 26, the four stages after it
+80; run `routed clock balance`); release 1.0's second release build took
+about 3.5 hours (detailed routing 55 minutes, the ECO stages 126).
 
 Other targets: `make bench` (the bench alone), `make place` and `make route`
 (the flow to detailed placement or to GDS, in `build/flow/`), `make handoff`

@@ -101,7 +101,8 @@ Open items:
   scan link from a flip-flop to the next of its chain across an SRAM, and
   105 functional nets carry a scan input over 150 um from their driver
   (design review G8). The ECO stages stay, and changed 807, 1,301, 2 and
-  353 cells. Repair at global route now takes about 55 minutes.
+  353 cells. The global-route stage now takes about an hour (63 minutes
+  on the second 1.1 build), most of it in hold repair.
 - Release 1.1, clock tree: the targets are met by a stage after routing
   (`flow/eco_clock.tcl`), not by the tree stage, which still judges on
   placement parasitics.

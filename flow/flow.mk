@@ -42,7 +42,7 @@ define stage
 	@$(OPENROAD) $(1) > $(FLOW_LOGS)/$(2).log 2>&1 || { tail -30 $(FLOW_LOGS)/$(2).log; exit 1; }
 endef
 
-.PHONY: flow-clean flow-platform flow-synth flow-floorplan flow-macros flow-pins flow-scan flow-grid \
+.PHONY: wire-rc-fit flow-clean flow-platform flow-synth flow-floorplan flow-macros flow-pins flow-scan flow-grid \
         flow-global-place flow-detail-place flow-place place flow-scan-stitch flow-cts \
         flow-global-route flow-detail-route flow-eco flow-eco-fix flow-eco-setup flow-eco-clock flow-final flow-gds route flow-images flow-route-images flow-report flow-check \
         ci-place ci-place-planted
@@ -100,7 +100,7 @@ $(eval $(call flow_stage,scan_stitch,$(FLOW_BUILD)/9_scan_stitch.odb,$(FLOW_BUIL
 # clock tree and routing, at the slow and the fast corner
 FLOW_CORNERS = $(FLOW_SCRIPTS)/corners.tcl
 $(eval $(call flow_stage,cts,$(FLOW_BUILD)/10_cts.odb,$(FLOW_BUILD)/9_scan_stitch.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/split_clock_nets.tcl $(FLOW_SCRIPTS)/gate_place.tcl $(FLOW_SCRIPTS)/clock_leaves.tcl $(FLOW_SCRIPTS)/clock_report.tcl))
-$(eval $(call flow_stage,global_route,$(FLOW_BUILD)/11_global_route.odb,$(FLOW_BUILD)/10_cts.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/hold_cells.tcl $(FLOW_SCRIPTS)/wire_rc.tcl))
+$(eval $(call flow_stage,global_route,$(FLOW_BUILD)/11_global_route.odb,$(FLOW_BUILD)/10_cts.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/hold_cells.tcl $(FLOW_SCRIPTS)/wire_rc.tcl $(FLOW_SCRIPTS)/wire_rc_fit.tcl))
 $(eval $(call flow_stage,detail_route,$(FLOW_BUILD)/12_detail_route.odb,$(FLOW_BUILD)/11_global_route.odb,$(FLOW_CORNERS) $(FLOW_SCRIPTS)/extract.tcl))
 $(eval $(call flow_stage,eco,$(FLOW_BUILD)/13_eco.odb,$(FLOW_BUILD)/12_detail_route.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/clock_fanout.tcl $(FLOW_SCRIPTS)/clock_balance.tcl $(FLOW_SCRIPTS)/clock_leaves.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
 $(eval $(call flow_stage,eco_fix,$(FLOW_BUILD)/14_eco_fix.odb,$(FLOW_BUILD)/13_eco.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/hold_cells.tcl))
@@ -145,6 +145,18 @@ flow-eco-setup: $(FLOW_BUILD)/15_eco_setup.odb
 flow-eco-clock: $(FLOW_BUILD)/16_eco_clock.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds route: $(FLOW_BUILD)/6_final.gds
+
+# Per-layer wire resistance and capacitance fitted to extraction of this build folder's detailed
+# route, written over the committed flow/wire_rc_fit.tcl, which global routing's estimates read.
+# Not part of the build: the committed file names the build that it was fitted to.
+WIRE_RC_NOTE ?= fitted to the detailed route of a build of commit $(shell git -C $(SFB_ROOT) rev-parse --short HEAD)
+wire-rc-fit: $(FLOW_BUILD)/12_detail_route.odb
+	@mkdir -p $(FLOW_LOGS)
+	@WIRE_RC_DB=$< WIRE_RC_DEF=$(FLOW_BUILD)/12_detail_route.def \
+	  $(OPENROAD) $(SFB_ROOT)/scripts/wire_rc_def.tcl > $(FLOW_LOGS)/wire_rc_def.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/wire_rc_def.log; exit 1; }
+	python3 $(SFB_ROOT)/scripts/wire_rc_fit.py $(FLOW_BUILD)/12_detail_route.def $(FLOW_BUILD)/12_detail_route.spef \
+	  $(FLOW_SCRIPTS)/wire_rc_fit.tcl "$(WIRE_RC_NOTE); make wire-rc-fit"
 
 # placement figures
 $(FLOW_BUILD)/reports/place.txt: $(FLOW_BUILD)/8_detail_place.odb $(FLOW_SCRIPTS)/report.tcl

@@ -281,6 +281,84 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   place_near $out_buffer [expr {[$out_box xMax] + 20000}] [$out_box yMin]
 }
 
+# A scan link that runs far from its driver, or past an SRAM, which the signal layers cannot cross,
+# hangs its wire on the driver's functional net unless it has a net of its own. On the second 1.1
+# build, u_tx_engine.txb_data_q[15] (drive 1) drove one functional load and the scan input of
+# txb_wr_data[45] 219 um away; the net read 251 fF extracted and set a failing setup path to the
+# transmit CRC after detailed routing. Such a link therefore leaves the functional net through a
+# buffer beside the driver, and its wire is timed in shift mode only.
+set link_master [$db findMaster sg13g2_buf_2]
+set link_limit [expr {100 * [$block getDbUnitsPerMicron]}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc past_macro {x0 y0 x1 y1} {
+  global macro_boxes
+  set xl [expr {min($x0, $x1)}]
+  set xh [expr {max($x0, $x1)}]
+  set yl [expr {min($y0, $y1)}]
+  set yh [expr {max($y0, $y1)}]
+  foreach box $macro_boxes {
+    if {$xh > [$box xMin] && $xl < [$box xMax] && $yh > [$box yMin] && $yl < [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+proc scan_load {iterm} {
+  set pin [[$iterm getMTerm] getName]
+  set inst [$iterm getInst]
+  if {$pin eq "SCD" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  return [expr {$pin eq "D" && [string match scan_lockup_* [$inst getName]]}]
+}
+set split_nets {}
+foreach net [$block getNets] {
+  set driver ""
+  set far {}
+  set functional 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [llength [$net getBTerms]]} continue
+  lassign [center [$driver getInst]] dx dy
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {![scan_load $iterm]} {
+      incr functional
+      continue
+    }
+    lassign [center [$iterm getInst]] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > $link_limit || [past_macro $dx $dy $lx $ly]} {
+      lappend far $iterm
+    }
+  }
+  if {$functional && [llength $far]} {
+    lappend split_nets [list $net $driver $far]
+  }
+}
+set split 0
+foreach item $split_nets {
+  lassign $item net driver far
+  set buffer [odb::dbInst_create $block $link_master scan_link_buffer_$split]
+  set link_net [new_net scan_link_$split]
+  connect $buffer A $net
+  connect $buffer X $link_net
+  foreach iterm $far {
+    connect [$iterm getInst] [[$iterm getMTerm] getName] $link_net
+  }
+  lassign [center [$driver getInst]] x y
+  place_near $buffer $x $y
+  incr split
+}
+puts "scan: $split scan links over 100 um from their driver or past an SRAM split from functional nets"
+
 # balance, over flops only; lockup latches shift no bit
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]

@@ -466,15 +466,20 @@ findings on that plan, and the state of each, follow.
        on the first 1.1 build the extracted setup slack after detailed
        routing lay 1.98 ns under global route's.
      - serious
-     - Open, narrowed. Global route now repairs on the global-route
-       estimate, with the capacitance of each corner scaled as sign-off
-       reads extraction (``flow/wire_rc.tcl``); the gap fell to 0.30 ns
-       (-0.373 against -0.073), against 0.1. The remaining worst paths
-       each bear a net that global routing already detoured; on the worst
-       the far pin is a scan input across an SRAM from its driver, and 105
-       functional nets carry a scan input over 150 um away. Only the worst
-       paths were read. The ECO stages stay.
-     - runs *gated tree and sign-off* and *routed clock balance*
+     - Open, narrowed and turned. Global route repairs on the
+       global-route estimate (0.30 ns under on the second 1.1 build), and
+       since commit ``f281fec`` judges wires by per-layer values fitted to
+       extraction (``flow/wire_rc_fit.tcl``): the platform's values read
+       Metal5 at half of extraction's capacitance, and long nets at 1.4
+       times under extraction on the median; with the fitted values 0.98.
+       On a trial build of that commit the extracted setup slack after
+       detailed routing, before any ECO stage, is +0.182 ns against -0.049
+       at global route: met, on the safe side, and 0.231 ns away, outside
+       the 0.1 ns aimed at, because the guides still overstate short nets
+       (extraction at 0.77 of the estimate on the median). The ECO stages
+       stay.
+     - runs *gated tree and sign-off*, *routed clock balance* and *wire
+       values fitted to extraction*
    * - G7
      - The tree's spread, 0.545 ns with placement parasitics, opened to
        0.841 ns on the routed, extracted design, with the large banks early
@@ -493,16 +498,19 @@ findings on that plan, and the state of each, follow.
        (slow 2.417 to 2.933 ns, skew 0.516; fast 1.095 to 1.414 ns, skew
        0.319); planted late leaf caught (run *routed clock balance*)
    * - G8
-     - Scan stitching by location links flip-flops on opposite sides of an
-       SRAM, and the link's wire, which global routing must take round the
-       SRAM, loads the functional net of the flip-flop that drives it:
-       ``rxb_rd_data[2]`` (four pins 202 um apart) was planned and drawn at
-       1,587 um and set the worst extracted path after detailed routing on
-       the second 1.1 build.
+     - Scan stitching by location gives some flip-flops a scan link far
+       from them, and the link's wire loads the functional net of the
+       flip-flop that drives it: ``u_tx_engine.txb_data_q[15]`` (drive 1)
+       drove the scan input of ``txb_wr_data[45]`` 219 um away and set a
+       failing extracted path to the transmit CRC on the second 1.1 build.
+       (Record 019 first gave ``rxb_rd_data[2]`` as such a case; its scan
+       link is 18 um long and its detour is functional.)
      - moderate
-     - Open. 105 nets with functional loads carry a scan input more than
-       150 um from the driver. Splitting the scan branch behind a buffer
-       at the driver, or stitching without crossing a macro, is the next
-       step; the ECO stages repair the paths meanwhile.
-     - count on the global-route database of the second 1.1 build (run
-       *routed clock balance*)
+     - Scan stitching puts a buffer beside the driver of every scan link
+       over 100 um long or across an SRAM on a net with functional loads,
+       and moves the scan input to the buffer's net: 200 links on the
+       trial build of commit ``f281fec``, after which no functional net carries a scan input
+       over 150 um from its driver or across an SRAM.
+     - count on the scan-stitched database of the trial build (run *wire
+       values fitted to extraction*); the scan shift simulation through
+       all eight chains on the final netlist

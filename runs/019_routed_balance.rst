@@ -253,15 +253,15 @@ flip-flop behind the receive buffer's read port that drives 271 fF at a
 slew of 1.70 ns. Its net has four pins 202 um apart, and global routing
 had already planned 1,587 um: its guides leave the west edge eastward on
 Metal5 to x = 727 um, the east end of the receive stack, and come back on
-Metal5 to the pins. The net's far pin is the scan input (SCD) of
-``rxb_rd_data[3]``, on the other side of an SRAM from the flip-flop, where
-scan stitching put the next flip-flop of the chain, and Metal1 to Metal4
-cannot cross the SRAM. On the global-route database 8,200 nets carry a scan
-input; on 124 of them a scan input stands more than 150 um from the
+Metal5 to the pins. Correction (run record 020): this record first gave
+the net's far pin as the scan input of ``rxb_rd_data[3]`` across an SRAM;
+that scan link is 18 um long. The far pin is the D input of
+``u_read_reply.rob_wr_data[2]``, in the channel north of both receive
+buffer SRAMs, which no signal layer crosses, so the detour was in the
+functional net itself. On the global-route database 8,200 nets carry a
+scan input; on 124 of them a scan input stands more than 150 um from the
 driver, and 105 of those nets also carry functional loads, whose timing
-then bears the scan wire. Splitting the scan branch off such nets behind a
-buffer at the driver, or stitching so that no chain link crosses a macro,
-is the next step; it is not in this build.
+then bears the scan wire. Record 020 covers both.
 
 ECO stages of the second 1.1 build
 ----------------------------------

@@ -258,6 +258,17 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - clean
      - 977,864
      - 45,328
+   * - `wire values fitted to extraction`_, release 1.1, trial build of
+       f281fec
+     - a3b6c9d
+     - detailed route, before any ECO stage
+     - +0.182 (extracted)
+     - 0
+     - +0.046 (slow, both modes)
+     - 0
+     - router: 0 violations
+     - not read
+     - not read
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -280,6 +291,7 @@ reference`_.
 .. _clock gates in synthesis: 017_clock_gating.rst
 .. _gated tree and sign-off: 018_gated_tree.rst
 .. _routed clock balance: 019_routed_balance.rst
+.. _wire values fitted to extraction: 020_wire_values.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst

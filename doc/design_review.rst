@@ -514,3 +514,16 @@ findings on that plan, and the state of each, follow.
      - count on the scan-stitched database of the trial build (run *wire
        values fitted to extraction*); the scan shift simulation through
        all eight chains on the final netlist
+   * - G9
+     - The ECO fix stage repairs hold to a margin of 0.15 ns on a routed
+       design that already meets hold (+0.046 ns before any ECO stage on
+       the third 1.1 build), and hold repair legalizes while it inserts,
+       before the stage locks the cells that it keeps: on the third 1.1
+       build it inserted 1,464 cells, moved 6,560 kept cells, routed
+       12,955 nets again over four antenna passes in 116 minutes (16 on the
+       second build) and left one antenna net in its own check.
+     - moderate
+     - Open. The stage is not changed yet; its hold margin and the locking
+       of kept cells ahead of hold repair are the next steps.
+     - cell counts of ``scripts/eco_changes.py`` on the third 1.1 build
+       (run *wire values fitted to extraction*)

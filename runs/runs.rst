@@ -269,6 +269,17 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - router: 0 violations
      - not read
      - not read
+   * - `wire values fitted to extraction`_, release 1.1, third build
+       (f281fec), not finished
+     - a3b6c9d
+     - ECO fix (the session ended in ECO setup)
+     - +0.262 (extracted, after ECO fix)
+     - 0
+     - +0.068
+     - 0
+     - one antenna net in the ECO fix stage's check
+     - not read
+     - 45,302 after ECO fix, without fill and decap
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of

@@ -43,11 +43,22 @@ results, on which the table below stands:
   routed design (`flow/eco_clock.tcl`).
 - Extracted setup after detailed routing, before any ECO stage, lay
   0.30 ns under the slack at global route (first 1.1 build 1.98 ns),
-  against the 0.1 ns aimed at: still open, and the ECO stages stay.
+  against the 0.1 ns aimed at. Since commit `f281fec` global route judges
+  wires by per-layer values fitted to extraction and scan stitching
+  buffers long scan links off functional nets; on the third 1.1 build of
+  that commit the extracted slack before any ECO stage is +0.182 ns
+  against -0.049 at global route: met, on the safe side, and 0.231 ns
+  away, still outside 0.1 ns (run `wire values fitted to extraction`).
 - Setup +0.220 ns at slow, hold +0.099 ns at fast; power on the bench
   workload 55.51 mW (104.99 mW in 1.0; goal at most 75).
 - A second checkout and build folder built through the same commits gave
   the same bytes for every hand-off view, GDS and SPEF included.
+
+The third 1.1 build (commit `f281fec`, from an empty build folder on a
+clean checkout) did not reach its views in the session that ran it: its
+ECO fix stage took 116 minutes (open items). The committed views,
+`runs/signoff.csv` and the table below are still the second build's, and
+a whole `make signoff` of the new flow is still to run.
 
 The release notes of 1.1 are a draft ([doc/release-1.1.rst](doc/release-1.1.rst)),
 and 1.1 is tagged only once the limits are renewed for its outline.
@@ -71,7 +82,7 @@ and 1.1 is tagged only once the limits are renewed for its outline.
 | Static IR drop | 3% per rail | 0.154% at worst, from the assumed TopMetal2 crossings | 0.26%, 0.16% | `signoff` ir | met |
 | Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.417 to 2.933 ns, 0.516 ns (slow); 1.095 to 1.414 ns, 0.319 ns (fast); 8,105 register and SRAM clock pins, extracted | 1.988 to 2.377 ns, 0.388 ns (slow) | `make clock-tree` | met |
 | Register clock pin to its leaf driver | 150 um after the tree stage (1.1) | 139.6 um at worst on the first 1.1 build; the tree stage is unchanged | not measured | tree stage report | met |
-| Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 0.30 ns under (-0.373 against -0.073 on the global-route estimate) | 1.004 ns missed before the ECO stages | run `routed clock balance` | **not met**; ECO stages kept |
+| Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 0.30 ns under (-0.373 against -0.073 on the global-route estimate); third 1.1 build 0.231 ns over (+0.182 against -0.049) | 1.004 ns missed before the ECO stages | runs `routed clock balance`, `wire values fitted to extraction` | **not met**; ECO stages kept |
 | Retry latency | 8 cycles | 6 cycles | same | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | same | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; a single-ID stream of long bursts runs at 41.54 (open items) | same | bench `workload` | met |
@@ -93,16 +104,26 @@ from the second 1.1 build.
 
 Open items:
 
-- Release 1.1, closure at the causing stage: the extracted setup slack
-  after detailed routing lies 0.30 ns under global route's, against
-  0.1 ns. Global route now repairs on the global-route estimate at
-  sign-off's corner scale (1.98 ns on the first 1.1 build); the worst
-  paths left bear nets that global routing already detoured, the worst a
-  scan link from a flip-flop to the next of its chain across an SRAM, and
-  105 functional nets carry a scan input over 150 um from their driver
-  (design review G8). The ECO stages stay, and changed 807, 1,301, 2 and
-  353 cells. The global-route stage now takes about an hour (63 minutes
-  on the second 1.1 build), most of it in hold repair.
+- Release 1.1, closure at the causing stage: on the second 1.1 build the
+  extracted setup slack after detailed routing lay 0.30 ns under global
+  route's, against 0.1 ns. The cause read again (run `wire values fitted
+  to extraction`, which corrects the worst path of run `routed clock
+  balance`: its far pin is a functional load north of both receive
+  buffer SRAMs, not a scan link): the platform's wire values give Metal5
+  half of extraction's capacitance, so global route read long nets 1.4
+  times under extraction. With per-layer values fitted to extraction
+  (commit `f281fec`) the third 1.1 build met timing before any ECO stage
+  (+0.182 ns extracted against -0.049 at global route), 0.231 ns on the
+  safe side and still outside 0.1 ns, because the global-route estimate
+  reads short nets at about 1.3 times extraction. The ECO stages stay;
+  on the third build the ECO stage changed 440 cells and the ECO fix
+  stage 8,028. Global route took 53 minutes on that build.
+- Release 1.1, ECO fix stage (design review G9): it repairs hold to a
+  0.15 ns margin on a design that already meets hold, and its hold
+  repair legalizes before the stage locks the cells that it keeps. On the
+  third 1.1 build it inserted 1,464 cells, moved 6,560 kept cells, routed
+  12,955 nets again in 116 minutes and left one antenna net
+  (`u_axi_master.r_data_q[28]`) in its own check for the stages after it.
 - Release 1.1, clock tree: the targets are met by a stage after routing
   (`flow/eco_clock.tcl`), not by the tree stage, which still judges on
   placement parasitics.

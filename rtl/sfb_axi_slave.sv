@@ -113,6 +113,7 @@ module sfb_axi_slave (
   logic [1:0]  ar_held;
   logic [1:0]  ar_held_next;
   logic [1:0]  ar_old;
+  logic        link_seen;
 
   sfb_channel_buffer #(
     .WIDTH (61)
@@ -154,7 +155,8 @@ module sfb_axi_slave (
     .out_data  ({ar_id, ar_addr, ar_len, ar_size, ar_burst, ar_lock, ar_cache, ar_prot, ar_qos})
   );
 
-  // requests still buffered at a restart are answered SLVERR when taken
+  // Requests still buffered at a restart are answered SLVERR when taken. The flush that follows a
+  // core reset finds no earlier link, so it marks nothing.
   assign aw_accept    = s_axi_awvalid && s_axi_awready;
   assign aw_held_next = aw_held + 2'(aw_accept) - 2'(aw_take);
   assign ar_accept    = s_axi_arvalid && s_axi_arready;
@@ -166,17 +168,19 @@ module sfb_axi_slave (
       aw_old  <= '0;
       ar_held <= '0;
       ar_old  <= '0;
+      link_seen <= 1'b0;
     end else begin
       aw_held <= aw_held_next;
       ar_held <= ar_held_next;
+      link_seen <= link_seen || link_flush;
 
-      if (link_flush) begin
+      if (link_flush && link_seen) begin
         aw_old <= aw_held_next;
       end else if (aw_take && aw_old != '0) begin
         aw_old <= aw_old - 2'd1;
       end
 
-      if (link_flush) begin
+      if (link_flush && link_seen) begin
         ar_old <= ar_held_next;
       end else if (ar_take && ar_old != '0) begin
         ar_old <= ar_old - 2'd1;

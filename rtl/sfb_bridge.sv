@@ -116,6 +116,7 @@ module sfb_bridge #(
   logic port_clk;
   logic core_rst_n;
   logic port_rst_n;
+  logic handshake_rst_n;
 
   sfb_clock_buffer u_clk_root (
     .clk_in  (clk),
@@ -139,6 +140,14 @@ module sfb_bridge #(
     .rst_in_n    (reg_rst_n),
     .test_mode   (test_mode),
     .rst_out_n   (port_rst_n)
+  );
+
+  // the core side of the register handshake
+  sfb_reset_sync u_handshake_reset (
+    .clk         (core_clk),
+    .rst_in_n    (reg_rst_n),
+    .test_mode   (test_mode),
+    .rst_out_n   (handshake_rst_n)
   );
 
   // scan chains are stitched after placement
@@ -534,6 +543,7 @@ module sfb_bridge #(
     .reg_rdata        (reg_rdata),
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .handshake_rst_n  (handshake_rst_n),
     .id_map           (id_map),
     .role_cfg         (role_cfg),
     .restart_req      (restart_req),

@@ -9,6 +9,7 @@ module sfb_reg_port (
   output logic [31:0]  reg_rdata,
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         handshake_rst_n,
   output logic [63:0]  id_map,
   output logic [7:0]   role_cfg,
   output logic         restart_req,
@@ -110,9 +111,12 @@ module sfb_reg_port (
   logic [31:0] access_write_data;
   logic [31:0] read_value;
 
+  // The core side of the handshake is reset with the port, by reg_rst_n released on clk. A core
+  // reset alone clears only the access in progress, so an acknowledge on its way keeps its data and
+  // a request already answered is not taken again.
   sfb_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (port_request),
     .q     (request_synced)
   );
@@ -127,14 +131,20 @@ module sfb_reg_port (
     end
   end
 
-  // read data holds while the acknowledge is high, which makes it safe to sample on port_clk
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
+    end else begin
+      access_pending <= core_start;
+    end
+  end
+
+  // read data holds while the acknowledge is high, which makes it safe to sample on port_clk
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
       core_acknowledge <= 1'b0;
       core_read_data <= 32'h0;
     end else begin
-      access_pending <= core_start;
       if (access_pending) begin
         core_acknowledge <= 1'b1;
         core_read_data <= access_write ? 32'h0 : read_value;

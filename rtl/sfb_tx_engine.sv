@@ -238,6 +238,9 @@ module sfb_tx_engine (
   logic        any_ready_first;
   logic        role_error;
   logic [7:0]  replay_behind;
+  logic        replay_unsent;
+  logic [7:0]  replay_from;
+  logic        nack_covered;
   logic [7:0]  commit_last;
 
   assign running = state == LINK_RUN;
@@ -790,7 +793,7 @@ module sfb_tx_engine (
       end else if (start_new) begin
         issue_seq <= issue_seq + 8'd1;
       end
-      if (nack_accept || timeout_hit) begin
+      if ((nack_accept && !nack_covered) || timeout_hit) begin
         replay_request <= 1'b1;
       end else if (replay_request && (kill || commit_seq == oldest)) begin
         replay_request <= 1'b0;
@@ -805,6 +808,25 @@ module sfb_tx_engine (
       end else if (replay_behind != 8'd0 && replay_behind <= 8'd8) begin
         replay_next <= oldest;
       end
+    end
+  end
+
+  // A second nack of the frame that the replay under way started at, before that replay's first word
+  // is in the output queue, asks for nothing new. Starting again would throw away the replay's
+  // progress and break the retry latency.
+  assign nack_covered = replay_unsent && new_oldest == replay_from;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_unsent <= 1'b0;
+      replay_from <= '0;
+    end else if (link_flush) begin
+      replay_unsent <= 1'b0;
+    end else if (start_replay && replay_request) begin
+      replay_unsent <= 1'b1;
+      replay_from <= start_seq;
+    end else if (push && stage_d.first && stage_d.replay) begin
+      replay_unsent <= 1'b0;
     end
   end
 
@@ -838,7 +860,8 @@ module sfb_tx_engine (
                        || (stage_m.valid && stage_m.replay)
                        || (stage_d.valid && stage_d.replay);
 
-  // replay on timeout when no ack advances
+  // replay on timeout when no ack advances. TIMEOUT 0 wraps to 65,536 cycles, so that the link
+  // recovers from a lost nack in every setting.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timeout_timer <= '0;
@@ -847,7 +870,7 @@ module sfb_tx_engine (
       timeout_hit <= 1'b0;
       if (link_flush || !running || commit_seq == oldest || nack_accept || ack_accept || kill || timeout_hit || replay_request || replay_sending) begin
         timeout_timer <= '0;
-      end else if (timeout_cycles != 16'd0 && timeout_timer >= timeout_cycles - 16'd1) begin
+      end else if (timeout_timer >= timeout_cycles - 16'd1) begin
         timeout_timer <= '0;
         timeout_hit <= 1'b1;
       end else begin

@@ -23,8 +23,8 @@ module sfb_tx_output #(
   logic [DEPTH-1:0] load;
   logic             pop;
 
-  // ltx_ready goes straight to the load selects of this queue, because the port must keep its
-  // words in any cycle that ready is low. it drives nothing else.
+  // ltx_ready goes straight to the load selects of this queue and to entry 0's valid, because the
+  // port must keep its words in any cycle that ready is low. it drives nothing else.
   assign pop = valid[0] && ltx_ready;
 
   always_comb begin
@@ -43,7 +43,8 @@ module sfb_tx_output #(
     if (!rst_n) begin
       valid <= '0;
     end else if (flush) begin
-      valid <= '0;
+      // a word at the port that ready has not taken stays there, since a lane may have started on it
+      valid <= DEPTH'(valid[0] && !ltx_ready);
     end else begin
       valid <= valid_next;
     end

@@ -81,9 +81,15 @@ reason = "held while the acknowledge is high, taken once the synchronized acknow
 # resets and test mode
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the reset synchronizers"
+reason = "asserted asynchronously, released through the core reset synchronizer; it clears no register that reg_clk samples, because the core side of the register handshake is reset by reg_rst_n"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through one reset synchronizer on each clock, for the port side and the core side of the register handshake"
 
 [[crossing]]
 scheme = "other"

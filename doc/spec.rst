@@ -120,14 +120,19 @@ other flag pattern is an invalid character.
 
 The CRC-8 uses the polynomial x^8 + x^2 + x + 1, starts at zero, and covers
 bytes 0, 1 and 2 of the word, byte 0 first and each byte most significant bit
-first. A control word whose CRC-8 fails, or whose reserved bits are not zero,
-is dropped and counted (control CRC error).
+first. A control word whose CRC-8 fails, whose reserved bits are not zero, or
+whose byte 0 is not in the table, is dropped and counted (control CRC
+error).
 
 The CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1 and starts at ``FFFF``,
 with no final inversion. It covers every word of the frame from the SDF up to
 the word before the EDF, in order, each word byte 0 first and each byte most
 significant bit first. The SDF's character byte is included, since it is
 constant.
+
+The receiver acts on both control words of a cycle, in either order. Of two
+ACKs or two NACKs the later word acts, and a NACK acts over an ACK of the
+same cycle.
 
 Frames
 ------
@@ -147,8 +152,9 @@ EDF, EDF and a control word, or two control words.
 ``ltx_valid`` is high in a cycle that carries words, and a cycle moves when
 ``ltx_valid`` and ``ltx_ready`` are both high. While ``ltx_ready`` is low the
 words are held. ``lrx_valid`` has no backpressure: the block accepts a cycle
-whenever it is high. The transmitter leaves ``ltx_valid`` low when it has
-nothing to send, and the lane layer fills the gap.
+whenever it is high. ``lrx_valid`` may be low in any cycle, inside a frame
+too. The transmitter leaves ``ltx_valid`` low when it has nothing to send,
+and the lane layer fills the gap.
 
 Receive framing rules:
 
@@ -213,7 +219,7 @@ carried.
 
 Header word 1 is the address of the frame's first beat in a request, the
 responses of a read reply (RRESP of beat ``k`` in bits ``2k+1:2k``), and zero
-in a write response.
+in a write response. RRESP bits past the reply's beats are zero.
 
 The tag names the requester's own tracker or write-queue entry. The AXI ID
 is carried so that the far master can issue the request with it, which keeps
@@ -290,11 +296,16 @@ carries ``s`` on VC ``v``:
    * - ``s == e``, abandoned
      - discard; the next SDF decides, and a gap there queues NACK ``e``
 
+Duplicates and gaps are judged and counted at the SDF, so a frame cut off
+after its SDF still counts.
+
 A NACK is outstanding from the time it is queued until a frame's SDF with
 ``s == e`` arrives. While one is outstanding no other NACK is queued, so a
-burst of errors gives one NACK. A corrupted replay of the expected frame
-gives a NACK of its own. A request frame is allowed on a VC where this end is
-target, and a reply frame on a VC where it is initiator.
+burst of errors gives one NACK. A NACK queued while the same NACK is still
+pending is sent once. A NACK not yet sent is dropped when a frame is
+committed. A corrupted replay of the expected frame gives a NACK of its own.
+A request frame is allowed on a VC where this end is target, and a reply
+frame on a VC where it is initiator.
 
 ACK ``n`` acknowledges every frame up to and including ``n``. NACK ``n``
 acknowledges every frame before ``n`` and asks for a replay from ``n``. A
@@ -403,14 +414,19 @@ For the first 256 cycles after every entry to INIT the block drops every
 received word, so that words of the previous link still on their way cannot
 start the new one. The 256 cycles must exceed the link's round trip. In INIT
 and READY, an INIT or READY whose mask is not the exact complement of the
-active mask is ignored and counted as a role error, so the link stays in INIT
-until the masks agree. A READY with answer 1 is ignored in INIT, and an INIT
-is ignored in READY. Frames, ACK, NACK and FCT received in INIT or READY are
-dropped without a count. A restart request from the CTRL register enters INIT at once,
-and so does the restart caused by an INIT received in RUN. A READY with
-answer 1 is never answered, so two running ends never exchange READY words
-without end. The link delivers words in order, so an INIT sent before a READY
-cannot arrive after it. Frames are accepted and sent only in RUN.
+active mask is ignored and counted as a role error, so the link stays in
+INIT until the masks agree. A READY with answer 1 is ignored in INIT, and an
+INIT is ignored in READY. Frames, ACK, NACK and FCT received in INIT or
+READY are dropped without a count. So are data words and EDFs. Once the link
+runs, the rest of a frame that began before counts as framing errors, and
+because the far end can start a frame as soon as it runs, such counts occur
+in ordinary link starts. In the 256 quiet cycles a control word with a bad
+CRC-8 is still counted, and no role error is. A restart request from the
+CTRL register enters INIT at once, and so does the restart caused by an INIT
+received in RUN. A READY with answer 1 is never answered, so two running
+ends never exchange READY words without end. The link delivers words in
+order, so an INIT sent before a READY cannot arrive after it. Frames are
+accepted and sent only in RUN.
 
 Protocol checking
 ~~~~~~~~~~~~~~~~~
@@ -528,7 +544,9 @@ as a ring. A reply frame writes its beats at the piece's reserved place and
 marks the piece arrived. R returns the oldest piece's beats as soon as that
 piece has arrived, so bursts leave in AR order, whole and never interleaved,
 which keeps them in order per ID. A reply whose tag names no waiting piece is
-dropped and counted. Write response frames go to the slave with their tag.
+dropped and counted. Write response frames go to the slave with their tag,
+and a write response whose tag names no write awaiting one is dropped
+without a count.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -610,7 +628,10 @@ reset by the core reset.
      - bits 15:0 event count, held at ``FFFF``
 
 Unused bits read zero and ignore writes. An unmapped address reads zero,
-ignores writes, and is acknowledged.
+ignores writes, and is acknowledged. Every address not in the table,
+unaligned ones included, is unmapped.
+
+A counter counts at most one event a cycle.
 
 .. list-table:: Event counters
    :header-rows: 1
@@ -632,11 +653,12 @@ ignores writes, and is acknowledged.
    * - 6
      - frame on a full slot
    * - 7
-     - NACK sent
+     - NACK sent, counted when it is committed to the output, so one that a
+       restart cuts off still counts
    * - 8
-     - NACK received
+     - NACK received in RUN, inside the window or not
    * - 9
-     - replay on timeout
+     - replay on timeout, counted when the timeout fires
    * - 10
      - role mismatch in INIT or READY
    * - 11

@@ -150,10 +150,15 @@ them, at the far end.
      - SLVERR, the burst is not sent and takes no read tracker; W beats are
        taken, and the write takes one of the 32 places awaiting B
    * - a link restart found the burst outstanding
-     - SLVERR for B, or for every beat of R not yet returned; a write whose
-       far-end responses had all arrived keeps the BRESP that they give
+     - SLVERR for B, unless the write's far-end responses had all arrived,
+       in which case it keeps the BRESP that they give; on R, a piece whose
+       reply had arrived returns its data and RRESP, and every other piece
+       returns SLVERR
 
-Up to 32 write bursts can await B at a time, and AW waits beyond that. The
+The slave accepts up to 34 write bursts whose responses are still to come
+from the far end (32 in its write-response queue and two at its input), and
+AW waits beyond that. While BREADY is low, two B responses can also wait in
+the B output register, so up to 36 bursts can be accepted without B. The
 slave tracks ``READ_TRACKERS`` read pieces of up to 16 beats and 256 beats of
 read data, and AR waits beyond that.
 
@@ -202,9 +207,9 @@ Ordering and shared resources
        read refused with SLVERR (its ID maps to a target VC) can return ahead
        of older bursts of other IDs, never of its own ID
    * - a register write during traffic
-     - IDMAP applies to AW and AR accepted after ``reg_ack`` rises, and can
-       also apply to one AW and one AR accepted just before it and still
-       held at the slave's input; QOS applies to frames selected after it,
+     - IDMAP applies to AW and AR accepted after ``reg_ack`` rises, and
+       also to up to two AW and two AR accepted before it that still wait
+       at the slave's input; QOS applies to frames selected after it,
        TIMEOUT at once; ROLE waits for the next restart
    * - two writes with the same ID, the ID map changed between them
      - performed in AW order: the second write's frame is held until the

@@ -255,12 +255,15 @@ Splitting
 
 A write burst of ``N`` beats is cut into frames of 27 beats, and the last
 frame takes the rest, so a 256-beat burst takes ten frames. A read burst is
-cut into pieces of 16 beats in the same way, each a read request frame and
-each tracked until its reply has been returned on R. WRAP bursts hold at most
-16 beats and are never cut. The address of a frame or piece that starts at
-beat ``k`` of the burst is the start address for FIXED and for ``k = 0``, and
-otherwise the start address aligned down to the transfer size plus
-``k << AxSIZE``. Frames of one burst go on one VC in order.
+cut into pieces of 16 beats in the same way, each a read request frame with
+a tracker of its own. A beat's place in the reorder buffer is freed when the
+beat is read from it for R, and the tracker when the piece's last beat is
+read. Up to five beats read from the reorder buffer can still wait for R.
+WRAP bursts hold at most 16 beats and are never cut. The address of a frame
+or piece that starts at beat ``k`` of the burst is the start address for
+FIXED and for ``k = 0``, and otherwise the start address aligned down to the
+transfer size plus ``k << AxSIZE``. Frames of one burst go on one VC in
+order.
 
 Sequence numbers and acknowledgement
 ------------------------------------
@@ -389,8 +392,10 @@ transaction with SLVERR, and marks the AXI4 master's transactions in flight
 so that they complete on the fabric and their results are dropped. A write
 whose responses from the far end have all arrived is no longer outstanding:
 it keeps the BRESP of those responses, even when its B is still queued
-behind older writes. The
-active role mask is taken from the ROLE register at this moment.
+behind older writes. A response has arrived once the read-reply unit has
+taken its frame from the receive buffer, so one that reaches the block just
+before a restart can still end with SLVERR. The active role mask is taken
+from the ROLE register at this moment.
 
 .. list-table::
    :header-rows: 1
@@ -521,13 +526,14 @@ takes one of the 32 places awaiting B, so that B keeps AW order. Such a
 read takes no tracker. Its SLVERR beats return on R between two whole
 bursts, after every older read of the same ID, and can pass older reads of
 other IDs. A request is judged against the ID map and the active role mask
-when the slave takes it from its input register, so a request accepted
-before a restart and taken after it is judged against the new mask. The slave
-accepts up to 32 write bursts awaiting their response (the write tag is
-the queue index) and returns B in the order of AW. A write response frame
-gives BRESP. The slave splits reads into pieces and allocates a tracker and
-reorder space for each piece, in AR order, before the piece's request frame
-is written. The number of trackers is ``READ_TRACKERS``.
+when the slave takes it from its input register. A request that stands at
+the slave's input when the link restarts ends with SLVERR, whatever the new
+mask. The slave keeps up to 32 write bursts awaiting their response in its
+write-response queue (the write tag is the queue index) and returns B in the
+order of AW. A write response frame gives BRESP. The slave splits reads into
+pieces and allocates a tracker and reorder space for each piece, in AR
+order, before the piece's request frame is written. The number of trackers
+is ``READ_TRACKERS``.
 
 An ID map entry can be written during traffic. An AW whose ID now maps to
 another VC than a write of the same ID that still awaits its B waits until

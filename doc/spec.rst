@@ -324,12 +324,20 @@ frame it is sending and replays every unacknowledged frame, from the oldest,
 ahead of every VC. A replay takes no credit. An aborted new frame stays in the
 transmit buffer, keeps its credit and its sequence number, and is the next new
 frame sent after the replay, before frame selection runs again. A new frame
-joins the retry table when its EDF is committed to the output. A NACK during
-a replay restarts the replay from the NACK's number. A NACK that names the
-next new sequence number acknowledges every frame and neither aborts nor
-replays. The timeout counter stops while a replay is in progress, and
+joins the retry table when its EDF is committed to the output. Committed
+words count as sent, so the timeout counter also runs while ``ltx_ready``
+holds them. A NACK during a replay restarts the replay from the NACK's
+number, except that a NACK naming the frame at which the replay started,
+arriving before the replay's first word has reached ``ltx``, starts no
+second replay. A NACK that names the next new sequence number acknowledges
+every frame and neither aborts nor replays.
+
+The timeout counter is 16 bits wide. It runs while frames are
+unacknowledged and no replay is in progress, whatever TIMEOUT holds, and
 restarts when an ACK advances and when the replay's last frame has been
-sent.
+sent. The timeout fires when the counter reaches TIMEOUT - 1, modulo 65,536,
+and a write of TIMEOUT at or below the cycles already counted fires it at the
+next edge.
 
 The retry latency is counted in clock edges from the edge that samples the
 NACK at ``lrx_*`` to the edge after which the SDF and first payload word of
@@ -389,7 +397,10 @@ leaves reset, and on a restart, the block enters INIT. It empties its
 transmit and receive buffer slots and its retry buffer, sets sequence numbers
 and credits as after reset, completes every outstanding AXI4 slave
 transaction with SLVERR, and marks the AXI4 master's transactions in flight
-so that they complete on the fabric and their results are dropped. A write
+so that they complete on the fabric and their results are dropped. A cycle
+that stands at ``ltx`` with ``ltx_valid`` high while ``ltx_ready`` is low
+stays there until ``ltx_ready`` takes it, and the restart's INIT follows it.
+Every other word not yet at ``ltx`` is dropped. A write
 whose responses from the far end have all arrived is no longer outstanding:
 it keeps the BRESP of those responses, even when its B is still queued
 behind older writes. A response has arrived once the read-reply unit has
@@ -610,8 +621,8 @@ reset by the core reset.
      - TIMEOUT
      - read/write
      - ``0400``
-     - bits 15:0 cycles without ACK progress before a replay; zero turns the
-       timeout off
+     - bits 15:0 cycles without ACK progress before a replay; 0 stands for
+       65,536
    * - ``10``
      - IDMAP0
      - read/write

@@ -247,9 +247,10 @@ Resets
 fabric's ports on both interfaces (the master that drives ``s_axi`` and the
 slave that ``m_axi`` drives) must be reset with it. A fabric port that stays
 out of reset would see a burst cut off in the middle and wait for the rest.
-``reg_rst_n`` resets the register port's front end on ``reg_clk``. Both are
-asserted asynchronously and released through two-flop synchronizers, and an
-AXI4 request is accepted two ``clk`` cycles after ``rst_n`` rises.
+``reg_rst_n`` resets the register port's handshake on both clocks. Both are
+asserted asynchronously and released through two-flop synchronizers. The
+interface description (Resets) gives the edge at which the first AXI4
+request after a core reset is taken.
 
 .. list-table::
    :header-rows: 1
@@ -258,9 +259,10 @@ AXI4 request is accepted two ``clk`` cycles after ``rst_n`` rises.
      - Outcome
    * - ``rst_n``
      - Every AXI4 ready and valid and ``ltx_valid`` are low while it lasts,
-       and register accesses wait without ``reg_ack``. Every register returns
-       to its reset value. The link restarts, and the far end ends its
-       outstanding transactions with SLVERR.
+       and a register access that the core has not yet acknowledged waits
+       without ``reg_ack``. Every register returns to its reset value. The
+       link restarts, and the far end ends its outstanding transactions
+       with SLVERR.
    * - ``reg_rst_n``
      - ``reg_ack`` is low while it lasts. The access in progress is done once
        with its own address and data or not at all, no other register

@@ -122,8 +122,9 @@ signals ``id``, ``addr``, ``len``, ``size``, ``burst``, ``lock``, ``cache``,
 
 The register port is a four-phase handshake on ``reg_clk``: ``reg_req``
 rises, ``reg_ack`` rises once the access is done, ``reg_req`` falls, and
-``reg_ack`` falls. A new request may rise once ``reg_ack`` has fallen. An
-access takes about ten ``reg_clk`` cycles.
+``reg_ack`` falls. A new request may rise once ``reg_ack`` has fallen, and
+``reg_clk`` may stop once ``reg_ack`` has fallen. An access takes about ten
+``reg_clk`` cycles.
 
 Every input is registered at the pin and every output comes from a register,
 so an input is seen one cycle after it is driven and an output changes only
@@ -233,8 +234,9 @@ Resets
      - Outcome
    * - ``rst_n`` alone
      - while it is low every AXI4 ready and valid is low, ``ltx_valid`` is
-       low and register accesses wait without ``reg_ack``; the registers
-       return to their reset values; after it the link restarts and the far
+       low and a register access that the core has not yet acknowledged
+       waits without ``reg_ack``; the registers return to their reset
+       values; after it the link restarts and the far
        end ends its outstanding transactions with SLVERR. The AXI4 ports on
        both sides must be reset with ``rst_n``.
    * - ``reg_rst_n`` alone
@@ -242,8 +244,10 @@ Resets
        with its own address and data or not at all, and no other register
        changes; traffic goes on
    * - an access in the first cycle after a reset ends
-     - an AXI4 request is accepted once the block leaves reset, two
-       ``clk`` cycles after ``rst_n`` rises; a register request is answered
-       once both sides have left reset
+     - AWREADY, WREADY and ARREADY rise at the third rising ``clk`` edge
+       after ``rst_n`` rises, edge 1 being the first, so an AXI4 request
+       presented from the first cycle is taken at edge 4 and performed like
+       any other; a register request is answered once both sides have left
+       reset
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -934,10 +934,18 @@ alone restarts the link and holds every AXI4 ready and valid low while it
 lasts. A register port reset alone abandons the access in progress: the
 address and data holding registers are not reset, so the access is done once
 with its own data or not at all, and no other register changes. The crossing
-between the two domains is a four-phase level handshake, so either reset alone
-returns both sides to idle. A register access during a core reset waits
-without acknowledge until the core leaves reset. Every crossing path is
-bounded by a maximum delay of at most 7.0 ns.
+between the two domains is a four-phase level handshake, and either reset
+alone returns both sides to idle. A register port reset clears both sides of
+the handshake, because it also resets the core side's request synchronizer,
+acknowledge and read data, through a synchronizer of its own on ``clk``. A
+core reset clears only the access in progress and the registers, and leaves
+the handshake to complete. An access whose acknowledge the core raised
+before ``rst_n`` fell therefore completes with the value read before the
+reset, and its ``reg_ack`` can rise while ``rst_n`` is low. Any other access
+waits without acknowledge until the core leaves reset, and is then done
+against the reset values. A write acknowledged before the reset is never
+done again. Every crossing path is bounded by a maximum delay of at most
+7.0 ns.
 
 Scan has eight chains balanced within 10%, with a lockup latch where a chain
 changes clock domain. ``scan_en`` selects shift. The sign-off modes are

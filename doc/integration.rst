@@ -317,11 +317,11 @@ with 27 beats of 8 bytes in a largest write frame.
      - 33.00 cycles a frame
      - 916 MB/s
      - the link, 33 cycles
-   * - Transmit, long write bursts on one ID (one VC at a time)
+   * - Transmit, long write bursts on IDs 0 to 3 in turn (one VC at a time)
      - ``tx_long_burst_frame_cycles``
      - 41.54 cycles a frame
      - 728 MB/s
-     - credit round trip, about nine cycles a frame on one VC
+     - credit round trip on one VC (below)
    * - Transmit, one-frame bursts on four VCs, write responses returned
      - ``tx_single_frame_burst_cycles``
      - 34.03 cycles a frame
@@ -343,13 +343,22 @@ with 27 beats of 8 bytes in a largest write frame.
      - 486 MB/s
      - ``READ_TRACKERS`` = 8 pieces of up to 16 beats in flight
 
-A single-ID stream of long write bursts misses the bound, because a burst's
-frames share one VC and the receiver holds one frame per VC. Against the
-four-lane link's 37 cycles a frame it still uses about 89% of the link.
-Writes spread over IDs that map to two VCs or more reach the link rate, and
-the slave keeps up to 32 writes awaiting B so that such a stream never
-waits for responses on their way back. Run *READ_TRACKERS at 8* measured
-436 read beats per 1,000 cycles at 8 trackers and 518 at 16.
+Long write bursts on one VC at a time run at 41.54 cycles a frame
+(``tx_long_burst_frame_cycles``, bench run ``workload`` of commit
+``4661079``, 243-beat bursts on IDs 0 to 3 in turn, 69 frames). The far end
+in that run returns each FCT 2 or 3 cycles after the EDF, drawn per frame,
+counted from the edge at which the EDF leaves ``ltx`` to the edge at which
+the block samples the FCT at ``lrx``. A frame that follows one of its own VC
+starts 40 cycles plus that latency after it (42 or 43 in the run), so each
+further cycle of latency adds 0.90 cycles a frame to the figure (62 of its
+69 frames), and one cycle a frame to a single-ID stream, whose frames all
+share one VC and which the bench does not run. This misses the bound,
+because a burst's frames share one VC and the receiver holds one frame per
+VC. Against the four-lane link's 37 cycles a frame this stream still uses
+89% of the link. Writes spread over IDs that map to two VCs or more reach
+the link rate, and the slave keeps up to 32 writes awaiting B so that such a
+stream never waits for responses on their way back. Run *READ_TRACKERS at 8*
+measured 436 read beats per 1,000 cycles at 8 trackers and 518 at 16.
 
 Scan
 ----

@@ -727,17 +727,23 @@ write responses until the window closes, and as ``rx_frame_cycles`` over
 frames that the far end sends on VCs in turn.
 
 Each VC holds one frame at the receiver, so a frame on a VC can start only
-once the FCT for the previous frame on that VC has come back. The round trip
-from the EDF to the returned credit is about nine cycles (far-end commit,
-FCT, decode, credit, selection). An AXI4 write burst goes on the one VC that
-its ID maps to, and AXI4 gives the W beats of one burst before those of the
-next, so the frames of a long burst follow each other on one VC and each
-waits for that round trip. A single-ID stream of long write bursts
-therefore runs at about 42 cycles a frame (``tx_long_burst_frame_cycles``),
-which is recorded and not bounded. Against the four-lane link's 37 cycles,
-before the link's own latency, such a stream uses about 89% of the link. A
-system that needs the full link rate for writes must spread its IDs over
-two VCs or more.
+once the FCT for the previous frame on that VC has come back. An AXI4 write
+burst goes on the one VC that its ID maps to, and AXI4 gives the W beats of
+one burst before those of the next, so the frames of a long burst follow
+each other on one VC and each waits for that round trip. Long write bursts
+on one VC at a time run at 41.54 cycles a frame
+(``tx_long_burst_frame_cycles``, bench run ``workload`` of commit
+``4661079``, 243-beat bursts on IDs 0 to 3 in turn, 69 frames). The far end
+in that run returns each FCT 2 or 3 cycles after the EDF, drawn per frame,
+counted from the edge at which the EDF leaves ``ltx`` to the edge at which
+the block samples the FCT at ``lrx``. A frame that follows one of its own VC
+starts 40 cycles plus that latency after it (42 or 43 in the run), so each
+further cycle of latency adds 0.90 cycles a frame to the figure (62 of its
+69 frames), and one cycle a frame to a single-ID stream, whose frames all
+share one VC and which the bench does not run. The figure is recorded, not
+bounded. Against the four-lane link's 37 cycles, before the link's own
+latency, this stream uses 89% of the link. A system that needs the full link
+rate for writes must spread its IDs over two VCs or more.
 
 The slave keeps up to 32 write bursts awaiting their response, so that a
 stream of single-frame bursts does not stop for write responses that are

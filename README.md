@@ -85,7 +85,7 @@ and 1.1 is tagged only once the limits are renewed for its outline.
 | Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 0.30 ns under (-0.373 against -0.073 on the global-route estimate); third 1.1 build 0.231 ns over (+0.182 against -0.049) | 1.004 ns missed before the ECO stages | runs `routed clock balance`, `wire values fitted to extraction` | **not met**; ECO stages kept |
 | Retry latency | 8 cycles | 6 cycles | same | bench `retry` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | same | bench `workload` | met |
-| Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; a single-ID stream of long bursts runs at 41.54 (open items) | same | bench `workload` | met |
+| Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; long bursts on one VC at a time run at 41.54 (open items) | same | bench `workload` | met |
 | Bench | every run passes | 16 of 16 sign-off runs on the RTL, 24 items on both netlists (synthesized and final, three random starts and all ones) | same | `signoff` bench, gatesim | met |
 | Coverage | 90% of lines and branches | 99.0% and 98.4% | same | `signoff` coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | same | `signoff` mutants | met |
@@ -134,14 +134,21 @@ Open items:
   repair's global route) after detailed routing had cleared the five
   overflows that its hold buffers made; on the layouts of both release
   builds the stage's global route had no overflow. Cause not yet answered.
-- A single-ID stream of long write bursts runs at 41.54 cycles a frame
-  (`tx_long_burst_frame_cycles`, bench of commit `a3b6c9d`), a miss
+- Long write bursts on one VC at a time run at 41.54 cycles a frame
+  (`tx_long_burst_frame_cycles`, bench run `workload` of commit `4661079`,
+  243-beat bursts on IDs 0 to 3 in turn, 69 frames). The far end in that
+  run returns each FCT 2 or 3 cycles after the EDF, drawn per frame,
+  counted from the edge at which the EDF leaves `ltx` to the edge at which
+  the block samples the FCT at `lrx`. A frame that follows one of its own
+  VC starts 40 cycles plus that latency after it (42 or 43 in the run), so
+  each further cycle of latency adds 0.90 cycles a frame to the figure (62
+  of its 69 frames), and one cycle a frame to a single-ID stream, whose
+  frames all share one VC and which the bench does not run. This is a miss
   against the 33 cycles of the interface. The frames of one burst share a
-  VC, the receiver holds one frame per VC, and each frame waits about nine
-  cycles for the FCT of the one before it. Against the four-lane link's 37
-  cycles a frame, before the link's own latency, such a stream uses about
-  89% of the link, so a system that needs the full link rate for writes
-  must spread its write IDs over two VCs or more (specification,
+  VC, and the receiver holds one frame per VC. Against the four-lane
+  link's 37 cycles a frame, before the link's own latency, this stream
+  uses 89% of the link, so a system that needs the full link rate for
+  writes must spread its write IDs over two VCs or more (specification,
   Throughput).
 - The GRT-0232 stop of an earlier variant (every shared net buffered, on
   the older outline) is not understood; the release build's global route

@@ -122,8 +122,9 @@ signals ``id``, ``addr``, ``len``, ``size``, ``burst``, ``lock``, ``cache``,
 
 The register port is a four-phase handshake on ``reg_clk``: ``reg_req``
 rises, ``reg_ack`` rises once the access is done, ``reg_req`` falls, and
-``reg_ack`` falls. A new request may rise once ``reg_ack`` has fallen. An
-access takes about ten ``reg_clk`` cycles.
+``reg_ack`` falls. A new request may rise once ``reg_ack`` has fallen, and
+``reg_clk`` may stop once ``reg_ack`` has fallen. An access takes about ten
+``reg_clk`` cycles.
 
 Every input is registered at the pin and every output comes from a register,
 so an input is seen one cycle after it is driven and an output changes only
@@ -150,10 +151,15 @@ them, at the far end.
      - SLVERR, the burst is not sent and takes no read tracker; W beats are
        taken, and the write takes one of the 32 places awaiting B
    * - a link restart found the burst outstanding
-     - SLVERR for B, or for every beat of R not yet returned; a write whose
-       far-end responses had all arrived keeps the BRESP that they give
+     - SLVERR for B, unless the write's far-end responses had all arrived,
+       in which case it keeps the BRESP that they give; on R, a piece whose
+       reply had arrived returns its data and RRESP, and every other piece
+       returns SLVERR
 
-Up to 32 write bursts can await B at a time, and AW waits beyond that. The
+The slave accepts up to 34 write bursts whose responses are still to come
+from the far end (32 in its write-response queue and two at its input), and
+AW waits beyond that. While BREADY is low, two B responses can also wait in
+the B output register, so up to 36 bursts can be accepted without B. The
 slave tracks ``READ_TRACKERS`` read pieces of up to 16 beats and 256 beats of
 read data, and AR waits beyond that.
 
@@ -202,9 +208,9 @@ Ordering and shared resources
        read refused with SLVERR (its ID maps to a target VC) can return ahead
        of older bursts of other IDs, never of its own ID
    * - a register write during traffic
-     - IDMAP applies to AW and AR accepted after ``reg_ack`` rises, and can
-       also apply to one AW and one AR accepted just before it and still
-       held at the slave's input; QOS applies to frames selected after it,
+     - IDMAP applies to AW and AR accepted after ``reg_ack`` rises, and
+       also to up to two AW and two AR accepted before it that still wait
+       at the slave's input; QOS applies to frames selected after it,
        TIMEOUT at once; ROLE waits for the next restart
    * - two writes with the same ID, the ID map changed between them
      - performed in AW order: the second write's frame is held until the
@@ -228,8 +234,9 @@ Resets
      - Outcome
    * - ``rst_n`` alone
      - while it is low every AXI4 ready and valid is low, ``ltx_valid`` is
-       low and register accesses wait without ``reg_ack``; the registers
-       return to their reset values; after it the link restarts and the far
+       low and a register access that the core has not yet acknowledged
+       waits without ``reg_ack``; the registers return to their reset
+       values; after it the link restarts and the far
        end ends its outstanding transactions with SLVERR. The AXI4 ports on
        both sides must be reset with ``rst_n``.
    * - ``reg_rst_n`` alone
@@ -237,8 +244,10 @@ Resets
        with its own address and data or not at all, and no other register
        changes; traffic goes on
    * - an access in the first cycle after a reset ends
-     - an AXI4 request is accepted once the block leaves reset, two
-       ``clk`` cycles after ``rst_n`` rises; a register request is answered
-       once both sides have left reset
+     - AWREADY, WREADY and ARREADY rise at the third rising ``clk`` edge
+       after ``rst_n`` rises, edge 1 being the first, so an AXI4 request
+       presented from the first cycle is taken at edge 4 and performed like
+       any other; a register request is answered once both sides have left
+       reset
 
 No port accepts a transfer while the logic behind it is in reset.

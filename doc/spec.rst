@@ -120,14 +120,19 @@ other flag pattern is an invalid character.
 
 The CRC-8 uses the polynomial x^8 + x^2 + x + 1, starts at zero, and covers
 bytes 0, 1 and 2 of the word, byte 0 first and each byte most significant bit
-first. A control word whose CRC-8 fails, or whose reserved bits are not zero,
-is dropped and counted (control CRC error).
+first. A control word whose CRC-8 fails, whose reserved bits are not zero, or
+whose byte 0 is not in the table, is dropped and counted (control CRC
+error).
 
 The CRC-16 uses the polynomial x^16 + x^12 + x^5 + 1 and starts at ``FFFF``,
 with no final inversion. It covers every word of the frame from the SDF up to
 the word before the EDF, in order, each word byte 0 first and each byte most
 significant bit first. The SDF's character byte is included, since it is
 constant.
+
+The receiver acts on both control words of a cycle, in either order. Of two
+ACKs or two NACKs the later word acts, and a NACK acts over an ACK of the
+same cycle.
 
 Frames
 ------
@@ -147,8 +152,9 @@ EDF, EDF and a control word, or two control words.
 ``ltx_valid`` is high in a cycle that carries words, and a cycle moves when
 ``ltx_valid`` and ``ltx_ready`` are both high. While ``ltx_ready`` is low the
 words are held. ``lrx_valid`` has no backpressure: the block accepts a cycle
-whenever it is high. The transmitter leaves ``ltx_valid`` low when it has
-nothing to send, and the lane layer fills the gap.
+whenever it is high. ``lrx_valid`` may be low in any cycle, inside a frame
+too. The transmitter leaves ``ltx_valid`` low when it has nothing to send,
+and the lane layer fills the gap.
 
 Receive framing rules:
 
@@ -213,7 +219,7 @@ carried.
 
 Header word 1 is the address of the frame's first beat in a request, the
 responses of a read reply (RRESP of beat ``k`` in bits ``2k+1:2k``), and zero
-in a write response.
+in a write response. RRESP bits past the reply's beats are zero.
 
 The tag names the requester's own tracker or write-queue entry. The AXI ID
 is carried so that the far master can issue the request with it, which keeps
@@ -249,12 +255,15 @@ Splitting
 
 A write burst of ``N`` beats is cut into frames of 27 beats, and the last
 frame takes the rest, so a 256-beat burst takes ten frames. A read burst is
-cut into pieces of 16 beats in the same way, each a read request frame and
-each tracked until its reply has been returned on R. WRAP bursts hold at most
-16 beats and are never cut. The address of a frame or piece that starts at
-beat ``k`` of the burst is the start address for FIXED and for ``k = 0``, and
-otherwise the start address aligned down to the transfer size plus
-``k << AxSIZE``. Frames of one burst go on one VC in order.
+cut into pieces of 16 beats in the same way, each a read request frame with
+a tracker of its own. A beat's place in the reorder buffer is freed when the
+beat is read from it for R, and the tracker when the piece's last beat is
+read. Up to five beats read from the reorder buffer can still wait for R.
+WRAP bursts hold at most 16 beats and are never cut. The address of a frame
+or piece that starts at beat ``k`` of the burst is the start address for
+FIXED and for ``k = 0``, and otherwise the start address aligned down to the
+transfer size plus ``k << AxSIZE``. Frames of one burst go on one VC in
+order.
 
 Sequence numbers and acknowledgement
 ------------------------------------
@@ -290,11 +299,16 @@ carries ``s`` on VC ``v``:
    * - ``s == e``, abandoned
      - discard; the next SDF decides, and a gap there queues NACK ``e``
 
+Duplicates and gaps are judged and counted at the SDF, so a frame cut off
+after its SDF still counts.
+
 A NACK is outstanding from the time it is queued until a frame's SDF with
 ``s == e`` arrives. While one is outstanding no other NACK is queued, so a
-burst of errors gives one NACK. A corrupted replay of the expected frame
-gives a NACK of its own. A request frame is allowed on a VC where this end is
-target, and a reply frame on a VC where it is initiator.
+burst of errors gives one NACK. A NACK queued while the same NACK is still
+pending is sent once. A NACK not yet sent is dropped when a frame is
+committed. A corrupted replay of the expected frame gives a NACK of its own.
+A request frame is allowed on a VC where this end is target, and a reply
+frame on a VC where it is initiator.
 
 ACK ``n`` acknowledges every frame up to and including ``n``. NACK ``n``
 acknowledges every frame before ``n`` and asks for a replay from ``n``. A
@@ -310,12 +324,20 @@ frame it is sending and replays every unacknowledged frame, from the oldest,
 ahead of every VC. A replay takes no credit. An aborted new frame stays in the
 transmit buffer, keeps its credit and its sequence number, and is the next new
 frame sent after the replay, before frame selection runs again. A new frame
-joins the retry table when its EDF is committed to the output. A NACK during
-a replay restarts the replay from the NACK's number. A NACK that names the
-next new sequence number acknowledges every frame and neither aborts nor
-replays. The timeout counter stops while a replay is in progress, and
+joins the retry table when its EDF is committed to the output. Committed
+words count as sent, so the timeout counter also runs while ``ltx_ready``
+holds them. A NACK during a replay restarts the replay from the NACK's
+number, except that a NACK naming the frame at which the replay started,
+arriving before the replay's first word has reached ``ltx``, starts no
+second replay. A NACK that names the next new sequence number acknowledges
+every frame and neither aborts nor replays.
+
+The timeout counter is 16 bits wide. It runs while frames are
+unacknowledged and no replay is in progress, whatever TIMEOUT holds, and
 restarts when an ACK advances and when the replay's last frame has been
-sent.
+sent. The timeout fires when the counter reaches TIMEOUT - 1, modulo 65,536,
+and a write of TIMEOUT at or below the cycles already counted fires it at the
+next edge.
 
 The retry latency is counted in clock edges from the edge that samples the
 NACK at ``lrx_*`` to the edge after which the SDF and first payload word of
@@ -375,11 +397,16 @@ leaves reset, and on a restart, the block enters INIT. It empties its
 transmit and receive buffer slots and its retry buffer, sets sequence numbers
 and credits as after reset, completes every outstanding AXI4 slave
 transaction with SLVERR, and marks the AXI4 master's transactions in flight
-so that they complete on the fabric and their results are dropped. A write
+so that they complete on the fabric and their results are dropped. A cycle
+that stands at ``ltx`` with ``ltx_valid`` high while ``ltx_ready`` is low
+stays there until ``ltx_ready`` takes it, and the restart's INIT follows it.
+Every other word not yet at ``ltx`` is dropped. A write
 whose responses from the far end have all arrived is no longer outstanding:
 it keeps the BRESP of those responses, even when its B is still queued
-behind older writes. The
-active role mask is taken from the ROLE register at this moment.
+behind older writes. A response has arrived once the read-reply unit has
+taken its frame from the receive buffer, so one that reaches the block just
+before a restart can still end with SLVERR. The active role mask is taken
+from the ROLE register at this moment.
 
 .. list-table::
    :header-rows: 1
@@ -403,14 +430,19 @@ For the first 256 cycles after every entry to INIT the block drops every
 received word, so that words of the previous link still on their way cannot
 start the new one. The 256 cycles must exceed the link's round trip. In INIT
 and READY, an INIT or READY whose mask is not the exact complement of the
-active mask is ignored and counted as a role error, so the link stays in INIT
-until the masks agree. A READY with answer 1 is ignored in INIT, and an INIT
-is ignored in READY. Frames, ACK, NACK and FCT received in INIT or READY are
-dropped without a count. A restart request from the CTRL register enters INIT at once,
-and so does the restart caused by an INIT received in RUN. A READY with
-answer 1 is never answered, so two running ends never exchange READY words
-without end. The link delivers words in order, so an INIT sent before a READY
-cannot arrive after it. Frames are accepted and sent only in RUN.
+active mask is ignored and counted as a role error, so the link stays in
+INIT until the masks agree. A READY with answer 1 is ignored in INIT, and an
+INIT is ignored in READY. Frames, ACK, NACK and FCT received in INIT or
+READY are dropped without a count. So are data words and EDFs. Once the link
+runs, the rest of a frame that began before counts as framing errors, and
+because the far end can start a frame as soon as it runs, such counts occur
+in ordinary link starts. In the 256 quiet cycles a control word with a bad
+CRC-8 is still counted, and no role error is. A restart request from the
+CTRL register enters INIT at once, and so does the restart caused by an INIT
+received in RUN. A READY with answer 1 is never answered, so two running
+ends never exchange READY words without end. The link delivers words in
+order, so an INIT sent before a READY cannot arrive after it. Frames are
+accepted and sent only in RUN.
 
 Protocol checking
 ~~~~~~~~~~~~~~~~~
@@ -505,13 +537,14 @@ takes one of the 32 places awaiting B, so that B keeps AW order. Such a
 read takes no tracker. Its SLVERR beats return on R between two whole
 bursts, after every older read of the same ID, and can pass older reads of
 other IDs. A request is judged against the ID map and the active role mask
-when the slave takes it from its input register, so a request accepted
-before a restart and taken after it is judged against the new mask. The slave
-accepts up to 32 write bursts awaiting their response (the write tag is
-the queue index) and returns B in the order of AW. A write response frame
-gives BRESP. The slave splits reads into pieces and allocates a tracker and
-reorder space for each piece, in AR order, before the piece's request frame
-is written. The number of trackers is ``READ_TRACKERS``.
+when the slave takes it from its input register. A request that stands at
+the slave's input when the link restarts ends with SLVERR, whatever the new
+mask. The slave keeps up to 32 write bursts awaiting their response in its
+write-response queue (the write tag is the queue index) and returns B in the
+order of AW. A write response frame gives BRESP. The slave splits reads into
+pieces and allocates a tracker and reorder space for each piece, in AR
+order, before the piece's request frame is written. The number of trackers
+is ``READ_TRACKERS``.
 
 An ID map entry can be written during traffic. An AW whose ID now maps to
 another VC than a write of the same ID that still awaits its B waits until
@@ -528,7 +561,9 @@ as a ring. A reply frame writes its beats at the piece's reserved place and
 marks the piece arrived. R returns the oldest piece's beats as soon as that
 piece has arrived, so bursts leave in AR order, whole and never interleaved,
 which keeps them in order per ID. A reply whose tag names no waiting piece is
-dropped and counted. Write response frames go to the slave with their tag.
+dropped and counted. Write response frames go to the slave with their tag,
+and a write response whose tag names no write awaiting one is dropped
+without a count.
 
 AXI4 master
 ~~~~~~~~~~~
@@ -586,8 +621,8 @@ reset by the core reset.
      - TIMEOUT
      - read/write
      - ``0400``
-     - bits 15:0 cycles without ACK progress before a replay; zero turns the
-       timeout off
+     - bits 15:0 cycles without ACK progress before a replay; 0 stands for
+       65,536
    * - ``10``
      - IDMAP0
      - read/write
@@ -610,7 +645,10 @@ reset by the core reset.
      - bits 15:0 event count, held at ``FFFF``
 
 Unused bits read zero and ignore writes. An unmapped address reads zero,
-ignores writes, and is acknowledged.
+ignores writes, and is acknowledged. Every address not in the table,
+unaligned ones included, is unmapped.
+
+A counter counts at most one event a cycle.
 
 .. list-table:: Event counters
    :header-rows: 1
@@ -632,11 +670,12 @@ ignores writes, and is acknowledged.
    * - 6
      - frame on a full slot
    * - 7
-     - NACK sent
+     - NACK sent, counted when it is committed to the output, so one that a
+       restart cuts off still counts
    * - 8
-     - NACK received
+     - NACK received in RUN, inside the window or not
    * - 9
-     - replay on timeout
+     - replay on timeout, counted when the timeout fires
    * - 10
      - role mismatch in INIT or READY
    * - 11
@@ -688,17 +727,23 @@ write responses until the window closes, and as ``rx_frame_cycles`` over
 frames that the far end sends on VCs in turn.
 
 Each VC holds one frame at the receiver, so a frame on a VC can start only
-once the FCT for the previous frame on that VC has come back. The round trip
-from the EDF to the returned credit is about nine cycles (far-end commit,
-FCT, decode, credit, selection). An AXI4 write burst goes on the one VC that
-its ID maps to, and AXI4 gives the W beats of one burst before those of the
-next, so the frames of a long burst follow each other on one VC and each
-waits for that round trip. A single-ID stream of long write bursts
-therefore runs at about 42 cycles a frame (``tx_long_burst_frame_cycles``),
-which is recorded and not bounded. Against the four-lane link's 37 cycles,
-before the link's own latency, such a stream uses about 89% of the link. A
-system that needs the full link rate for writes must spread its IDs over
-two VCs or more.
+once the FCT for the previous frame on that VC has come back. An AXI4 write
+burst goes on the one VC that its ID maps to, and AXI4 gives the W beats of
+one burst before those of the next, so the frames of a long burst follow
+each other on one VC and each waits for that round trip. Long write bursts
+on one VC at a time run at 41.54 cycles a frame
+(``tx_long_burst_frame_cycles``, bench run ``workload`` of commit
+``4661079``, 243-beat bursts on IDs 0 to 3 in turn, 69 frames). The far end
+in that run returns each FCT 2 or 3 cycles after the EDF, drawn per frame,
+counted from the edge at which the EDF leaves ``ltx`` to the edge at which
+the block samples the FCT at ``lrx``. A frame that follows one of its own VC
+starts 40 cycles plus that latency after it (42 or 43 in the run), so each
+further cycle of latency adds 0.90 cycles a frame to the figure (62 of its
+69 frames), and one cycle a frame to a single-ID stream, whose frames all
+share one VC and which the bench does not run. The figure is recorded, not
+bounded. Against the four-lane link's 37 cycles, before the link's own
+latency, this stream uses 89% of the link. A system that needs the full link
+rate for writes must spread its IDs over two VCs or more.
 
 The slave keeps up to 32 write bursts awaiting their response, so that a
 stream of single-frame bursts does not stop for write responses that are
@@ -895,10 +940,18 @@ alone restarts the link and holds every AXI4 ready and valid low while it
 lasts. A register port reset alone abandons the access in progress: the
 address and data holding registers are not reset, so the access is done once
 with its own data or not at all, and no other register changes. The crossing
-between the two domains is a four-phase level handshake, so either reset alone
-returns both sides to idle. A register access during a core reset waits
-without acknowledge until the core leaves reset. Every crossing path is
-bounded by a maximum delay of at most 7.0 ns.
+between the two domains is a four-phase level handshake, and either reset
+alone returns both sides to idle. A register port reset clears both sides of
+the handshake, because it also resets the core side's request synchronizer,
+acknowledge and read data, through a synchronizer of its own on ``clk``. A
+core reset clears only the access in progress and the registers, and leaves
+the handshake to complete. An access whose acknowledge the core raised
+before ``rst_n`` fell therefore completes with the value read before the
+reset, and its ``reg_ack`` can rise while ``rst_n`` is low. Any other access
+waits without acknowledge until the core leaves reset, and is then done
+against the reset values. A write acknowledged before the reset is never
+done again. Every crossing path is bounded by a maximum delay of at most
+7.0 ns.
 
 Scan has eight chains balanced within 10%, with a lockup latch where a chain
 changes clock domain. ``scan_en`` selects shift. The sign-off modes are

@@ -56,6 +56,7 @@ module sfb_axi_traffic (
   logic [7:0]  role_either = 8'h0F;
   logic [7:0]  role_both = 8'h0F;
   int  w_allowed = -1;
+  bit  w_before_aw = 0;
 
   int  errors = 0;
   int  writes_done = 0;
@@ -82,6 +83,7 @@ module sfb_axi_traffic (
   axi_burst r_burst;
   int       w_beat;
   int       r_beat;
+  bit       w_early;
 
   function automatic void fail(string text);
     errors++;
@@ -232,6 +234,7 @@ module sfb_axi_traffic (
     r_burst = null;
     w_beat = 0;
     r_beat = 0;
+    w_early = 0;
   endfunction
 
   initial begin
@@ -242,6 +245,7 @@ module sfb_axi_traffic (
     r_burst = null;
     w_beat = 0;
     r_beat = 0;
+    w_early = 0;
     awvalid = 0;
     wvalid = 0;
     arvalid = 0;
@@ -296,7 +300,8 @@ module sfb_axi_traffic (
         accepted(aw_current);
         writes_accepted++;
         outstanding_writes.push_back(aw_current);
-        w_queue.push_back(aw_current);
+        if (!w_early) w_queue.push_back(aw_current);
+        w_early = 0;
         aw_current = null;
       end
       if (wvalid && wready) begin
@@ -317,7 +322,13 @@ module sfb_axi_traffic (
       if (rvalid && rready) check_r(rid, rdata, rresp, rlast);
 
       // address channels: hold a burst until it is taken
-      if (aw_current == null && write_queue.size() != 0 && $urandom_range(99) < valid_percent) aw_current = write_queue.pop_front();
+      if (aw_current == null && write_queue.size() != 0 && $urandom_range(99) < valid_percent) begin
+        aw_current = write_queue.pop_front();
+
+        // its w beats may then go ahead of the address, as AXI4 allows
+        w_early = w_before_aw && w_queue.size() == 0;
+        if (w_early) w_queue.push_back(aw_current);
+      end
       awvalid <= aw_current != null;
       if (aw_current != null) begin
         awid <= aw_current.id;

@@ -52,6 +52,9 @@ module sfb_far_end (
   bit  ack_drop_until_replay = 0;
   bit  replay_breaks = 0;
   bit  blind_to_dut = 0;
+  bit  ltx_hold = 0;
+  bit  ltx_lose_frame = 0;
+  int  nack_repeat_gap = 0;
 
   // cycles played on lrx in place of this end's own while link_script is set
   logic [63:0] script_data[$];
@@ -92,6 +95,13 @@ module sfb_far_end (
   word_kind_t ltx_inject_kind = WORD_NONE;
   bit  ltx_inject_drop = 0;
   int  ltx_injected = 0;
+  int  ltx_lost = 0;
+  bit  losing_frame = 0;
+
+  // a nack sent again with the same number, nack_repeat_gap cycles after the first
+  longint     nack_repeat_due = -1;
+  logic [7:0] nack_repeat_number;
+  int         nacks_repeated = 0;
 
   // forced nacks: 1 inside a new frame, 2 inside a replay, 3 at any time, 4 naming the new frame going out
   int  force_nack_mode = 0;
@@ -210,6 +220,7 @@ module sfb_far_end (
   bit            dut_credit[8];
   logic [3:0]    delivered_fct_count[8];
   bit            tx_in_frame;
+  bit            tx_frame_old;
   logic [31:0]   tx_sdf;
   logic [31:0]   tx_payload[$];
   bit            replay_expect_valid;
@@ -229,6 +240,7 @@ module sfb_far_end (
   localparam int QUIET_MARGIN = 3;
   localparam int INIT_LATENCY_MAX = 16;
   longint        init_stalls_base;
+  longint        ltx_empty_stalls = 0;
 
   // a nack naming the next new frame, and whether the dut took it before that frame's edf
   localparam int COMMIT_RACE_CYCLES = 10;
@@ -243,6 +255,7 @@ module sfb_far_end (
   longint        last_init_cycle;
   longint        last_ready_cycle;
   longint        last_link_stalls;
+  bit            last_link_prompt;
 
   // retry latency
   bit            retry_waiting;
@@ -397,7 +410,8 @@ module sfb_far_end (
     link_timer = 15;
     dut_next_seq = 0;
     dut_ack_point = 0;
-    tx_in_frame = 0;
+    // the dut's frame on the wire goes on until the dut restarts too, but belongs to the link before
+    tx_frame_old = tx_in_frame;
     replay_expect_valid = 0;
     nack_since_replay = 0;
     last_nack_cycle = -1000;
@@ -745,10 +759,12 @@ module sfb_far_end (
         end
         CHAR_NACK: begin
           nacks_delivered++;
+          // a nack repeating the number whose replay has not reached ltx yet leaves the latency counted from the first
+          if (!(retry_waiting && retry_in_window && retry_seq == word[15:8] && dut_window_holds(word[15:8])))
+            retry_nack_cycle = cycle;
           retry_waiting = 1;
           retry_in_window = dut_window_holds(word[15:8]);
           retry_seq = word[15:8];
-          retry_nack_cycle = cycle;
           if (dut_window_holds(word[15:8])) begin
             nack_since_replay = 1;
             last_nack_cycle = cycle;
@@ -809,10 +825,13 @@ module sfb_far_end (
     logic [7:0]  flags;
   } timer_delivery_t;
 
+  // a start marked either may be left out: a nack repeating its number came before or as its sdf was
+  // pushed, and the dut may go on with that replay or start it again from the repeat
   typedef struct {
     longint     pushed;
     logic [7:0] seq;
     bit         timeout;
+    bit         either;
   } timer_start_t;
 
   timer_delivery_t timer_deliveries[$];
@@ -823,6 +842,10 @@ module sfb_far_end (
   bit          timer_hit = 0;
   bit          timer_request = 0;
   bit          timer_request_timeout = 0;
+  bit          timer_request_repeat = 0;
+  logic [7:0]  timer_last_seq = 0;
+  longint      timer_last_pushed = -1;
+  bit          timer_last_seen = 0;
   bit          timer_sending = 0;
   longint      timer_flush = -1;
   longint      timer_last_hit = -1;
@@ -834,7 +857,13 @@ module sfb_far_end (
   bit          timer_write_open = 0;
   int          timer_value_before = 1024;
   bit          timer_restart_open = 0;
+  bit          timer_old_words = 0;
   longint      nack_aim_from;
+
+  // the 16-bit counter fires at TIMEOUT - 1 modulo 2^16, so TIMEOUT 0 stands for 65,536 cycles
+  function automatic int timeout_span(int value);
+    return (value == 0) ? 65536 : value;
+  endfunction
 
   function automatic void timer_doubt(string text);
     fail($sformatf("timeout count undecided: %s", text));
@@ -851,6 +880,8 @@ module sfb_far_end (
     timer_count = 0;
     timer_request = 0;
     timer_request_timeout = 0;
+    timer_request_repeat = 0;
+    timer_last_pushed = -1;
     timer_sending = 0;
     timer_frame_open = 0;
     timer_flush = -1;
@@ -891,8 +922,8 @@ module sfb_far_end (
   // the cycle of the next expiry if nothing holds the timer before it
   function automatic longint timer_next_hit();
     if (timer_deliveries.size() != 0) return -1;
-    if (timer_commit == timer_oldest || timer_request || timer_sending || timer_hit || dut_timeout == 0) return -1;
-    return cycle + 1 + ((int'(timer_count) < dut_timeout - 1) ? dut_timeout - 1 - int'(timer_count) : 0);
+    if (timer_commit == timer_oldest || timer_request || timer_sending || timer_hit) return -1;
+    return cycle + 1 + ((int'(timer_count) < timeout_span(dut_timeout) - 1) ? timeout_span(dut_timeout) - 1 - int'(timer_count) : 0);
   endfunction
 
   function automatic void timer_step(longint step, bit moved, logic [63:0] data, logic [7:0] flags);
@@ -922,6 +953,8 @@ module sfb_far_end (
     bit          held;
     bit          fire;
     bit          fire_before;
+    bit          seen;
+    timer_start_t kept[$];
 
     // control words taken in this cycle
     unacked = timer_commit - timer_oldest;
@@ -961,7 +994,11 @@ module sfb_far_end (
       for (int slot = 0; slot < 2; slot++) begin
         word = data[32 * slot +: 32];
         if (flags[4 * slot +: 4] != FLAGS_CONTROL) continue;
-        if (word[7:0] == CHAR_SDF && slot == 0) begin
+        if (word[7:0] == CHAR_INIT || (word[7:0] == CHAR_READY && !word[16])) begin
+          link_word = 1;
+        end else if (timer_old_words) begin
+          continue;
+        end else if (word[7:0] == CHAR_SDF && slot == 0) begin
           sdf_pushed = 1;
           sdf_seq = word[23:16];
           timer_frame_open = 1;
@@ -970,8 +1007,6 @@ module sfb_far_end (
           frame_end = 1;
           end_seq = timer_frame_seq;
           timer_frame_open = 0;
-        end else if (word[7:0] == CHAR_INIT || (word[7:0] == CHAR_READY && !word[16])) begin
-          link_word = 1;
         end
       end
     end
@@ -983,6 +1018,7 @@ module sfb_far_end (
       if ((timer_commit != timer_oldest || timer_request || timer_starts.size() != 0) && !timer_restart_open)
         timer_doubt($sformatf("the DUT restarted at cycle %0d with frames unacknowledged and no restart foreseen", step));
       timer_restart_open = 0;
+      timer_old_words = 0;
       timer_clear();
       unacked = 0;
       return;
@@ -992,7 +1028,7 @@ module sfb_far_end (
     flush = timer_flush == step;
     if (timer_slack != 0 && (kill || any_nack || (timer_starts.size() != 0 && timer_starts[0].pushed == step)))
       timer_doubt($sformatf("a replay or nack at cycle %0d, with ltx stalled since its queue was last empty", step));
-    if (kill && moved && (commit || sdf_pushed))
+    if (kill && !timer_request_repeat && moved && (commit || sdf_pushed))
       fail($sformatf("ltx carries a word that the DUT pushed at cycle %0d, in which the timer model has it start a replay", step));
     if (sdf_pushed && sdf_seq != timer_commit && !timer_sending && !timer_restart_open
         && !(timer_starts.size() != 0 && timer_starts[0].pushed == step))
@@ -1000,12 +1036,12 @@ module sfb_far_end (
 
     // the timer's own step
     held = flush || timer_commit == timer_oldest || nack_accept || ack_accept || kill || timer_hit || timer_request || timer_sending;
-    fire = !held && dut_timeout != 0 && int'(timer_count) >= dut_timeout - 1;
+    fire = !held && int'(timer_count) >= timeout_span(dut_timeout) - 1;
     if (timer_write_open) begin
-      fire_before = !held && timer_value_before != 0 && int'(timer_count) >= timer_value_before - 1;
+      fire_before = !held && int'(timer_count) >= timeout_span(timer_value_before) - 1;
       if (fire != fire_before) timer_doubt($sformatf("TIMEOUT written while the timer stood at %0d", timer_count));
     end
-    if (!held && !fire && dut_timeout != 0 && timer_lead != 0 && int'(timer_count) + timer_lead >= dut_timeout - 1)
+    if (!held && !fire && timer_lead != 0 && int'(timer_count) + timer_lead >= timeout_span(dut_timeout) - 1)
       timer_doubt($sformatf("the timer at %0d may be up to %0d cycles ahead after stalls on ltx", timer_count, timer_lead));
     if (timer_restart_open && fire) timer_doubt("an expiry while a restart is under way");
     if (held || fire) timer_count = 0;
@@ -1014,18 +1050,43 @@ module sfb_far_end (
     // a hold that only the empty window or the replay kept may have ended while its word waited in the queue
     if (held) timer_lead = (flush || nack_accept || ack_accept || kill || timer_hit || timer_request) ? 0 : timer_slack;
 
-    // replay starts, cut by the next start before their sdf is pushed
+    // replay starts, cut by the next start before their sdf is pushed; a start that a repeated nack
+    // would cut stays as one that may be left out
     if (kill) begin
-      foreach (timer_starts[index]) if (timer_starts[index].timeout) timeout_unseen++;
-      timer_starts = {};
+      kept = {};
+      foreach (timer_starts[index]) begin
+        if (timer_request_repeat && timer_starts[index].seq == timer_oldest && timer_starts[index].pushed >= step) begin
+          timer_starts[index].either = 1;
+          kept.push_back(timer_starts[index]);
+        end else if (timer_starts[index].timeout) timeout_unseen++;
+      end
+      timer_starts = kept;
       start.pushed = step + TIMER_SDF_DELAY;
       start.seq = timer_oldest;
       start.timeout = timer_request_timeout;
+
+      // a repeat of a start whose sdf was pushed as the nack arrived may be left out in turn
+      start.either = timer_request_repeat && timer_last_seen && timer_last_seq == timer_oldest;
       timer_starts.push_back(start);
       timer_request_timeout = 0;
-    end else if (timer_starts.size() != 0 && timer_starts[0].pushed == step) begin
+      timer_last_seq = start.seq;
+      timer_last_pushed = start.pushed;
+      timer_last_seen = 0;
+    end
+    while (timer_starts.size() != 0 && timer_starts[0].pushed == step) begin
       start = timer_starts.pop_front();
-      if (!timer_restart_open && !(moved && sdf_pushed && sdf_seq == start.seq))
+      seen = moved && sdf_pushed && sdf_seq == start.seq;
+      if (seen && start.seq == timer_last_seq) timer_last_seen = 1;
+      if (start.either && !seen) begin
+        if (start.timeout) timeout_unseen++;
+        continue;
+      end
+      if (start.either) begin
+        kept = {};
+        foreach (timer_starts[index]) if (timer_starts[index].seq != start.seq) kept.push_back(timer_starts[index]);
+        timer_starts = kept;
+      end
+      if (!timer_restart_open && !seen)
         fail($sformatf("replay from seq %0d due at ltx in cycle %0d, where ltx holds %s",
                        start.seq, step + 1, moved ? word_text(data[31:0], flags[3:0]) : "no words"));
       else if (start.timeout) begin
@@ -1037,12 +1098,15 @@ module sfb_far_end (
 
     // registers for the next cycle
     if (nack_accept || timer_hit) begin
+      timer_request_repeat = nack_accept && !timer_hit && (!timer_request || kill || timer_request_repeat)
+                          && timer_last_pushed >= step && timer_last_seq == new_oldest;
       timer_request = 1;
       if (timer_hit) timer_request_timeout = 1;
     end else if (timer_request && (kill || timer_commit == timer_oldest)) begin
       if (timer_request_timeout) timeout_unseen++;
       timer_request = 0;
       timer_request_timeout = 0;
+      timer_request_repeat = 0;
     end
     if (kill) timer_sending = 1;
     else if (commit || replay_end) timer_sending = 0;
@@ -1053,7 +1117,11 @@ module sfb_far_end (
     end
     if (nack_accept || ack_accept) timer_oldest = new_oldest;
     if (commit) timer_commit = timer_commit + 8'd1;
-    if (flush) timer_clear();
+    // words that waited at ltx through the flush belong to the link before, up to the dut's first INIT
+    if (flush) begin
+      timer_clear();
+      timer_old_words = 1;
+    end
     if (init_taken) timer_flush = step + 1;
   endfunction
 
@@ -1191,7 +1259,7 @@ module sfb_far_end (
     end else if (behind >= 1 && behind <= 8) begin
       if (!replay_expect_valid || replay_expect != seq) begin
         if (next_nack_valid && next_nack_taken && cycle - next_nack_cycle <= 24 && !nack_since_replay
-            && (dut_timeout == 0 || cycle - dut_progress_cycle < dut_timeout - 16) && !channel.restart_window)
+            && cycle - dut_progress_cycle < timeout_span(dut_timeout) - 16 && !channel.restart_window)
           fail($sformatf("replay from seq %0d after a NACK that named the next new frame %0d", seq, dut_next_seq));
         // nacks in quick succession may restart a replay twice with no sdf between
         if (trace) $display("far end cycle %0d: replay from seq %0d, nack since %0d, last nack %0d, progress %0d", cycle, seq,
@@ -1279,14 +1347,15 @@ module sfb_far_end (
       fail($sformatf("dut sent ACK %0d but has accepted frames only up to %0d", number, dut_rx.expected - 8'd1));
   endfunction
 
-  // init and ready repeat every 16 cycles; a stall on ltx moves the next one
+  // init and ready repeat every 16 cycles; a stall on ltx moves the next one, and words that waited
+  // in the output queue through a stall leave it back to back
   function automatic void check_link_spacing(string name, longint previous);
     int spacing;
     if (previous < 0) return;
     spacing = int'(cycle - previous);
     link_words_checked++;
     if (spacing > link_spacing_worst) link_spacing_worst = spacing;
-    if (ltx_stalls == last_link_stalls && spacing != 16)
+    if (ltx_stalls == last_link_stalls && last_link_prompt && ltx_stalls == ltx_empty_stalls && spacing != 16)
       fail($sformatf("%s words %0d cycles apart, expected 16", name, spacing));
   endfunction
 
@@ -1326,6 +1395,7 @@ module sfb_far_end (
         ltx_rate_step(word[slot][10:8]);
         dut_frame_start(word[slot]);
         tx_in_frame = 1;
+        tx_frame_old = 0;
         tx_sdf = word[slot];
         tx_payload = {};
       end else if (data_word[slot] && tx_in_frame) begin
@@ -1341,10 +1411,11 @@ module sfb_far_end (
           if (tx_payload.size() < 2) fail($sformatf("frame of %0d payload words", tx_payload.size()));
           else if (frame_crc(tx_sdf, tx_payload) != word[slot][31:16])
             fail($sformatf("frame seq %0d has crc %04h, computed %04h", tx_sdf[23:16], word[slot][31:16], frame_crc(tx_sdf, tx_payload)));
-          else begin
+          else if (!tx_frame_old) begin
             ltx_prev_largest = tx_payload.size() == 63 && tx_payload[0][1:0] == KIND_WRITE && tx_sdf[23:16] == dut_next_seq;
             dut_frame_end(tx_sdf, tx_payload);
           end
+          tx_frame_old = 0;
         end
       end else if (control[slot]) begin
         case (word[slot][7:0])
@@ -1366,6 +1437,11 @@ module sfb_far_end (
               dut_last_ready_cycle = cycle;
               if (dut_first_ready_cycle < 0) dut_first_ready_cycle = cycle;
             end
+            // the dut has left RUN, so a frame it had started is abandoned
+            if (word[slot][7:0] == CHAR_INIT || !word[slot][16]) begin
+              tx_in_frame = 0;
+              tx_frame_old = 0;
+            end
             if (word[slot][7:0] == CHAR_INIT) begin
               check_link_spacing("INIT", last_init_cycle);
               last_init_cycle = cycle;
@@ -1376,6 +1452,7 @@ module sfb_far_end (
               last_init_cycle = -1;
             end
             last_link_stalls = ltx_stalls;
+            last_link_prompt = ltx_stalls == ltx_empty_stalls;
           end
           default: ;
         endcase
@@ -1450,6 +1527,11 @@ module sfb_far_end (
       nack_pending = 0;
       word = nack_word(nack_pending_number);
       kind = WORD_NACK;
+      if (nack_repeat_gap > 0) begin
+        nack_repeat_due = cycle + nack_repeat_gap;
+        nack_repeat_number = nack_pending_number;
+        nack_repeat_gap = 0;
+      end
       if (nack_forced) begin
         nack_forced = 0;
         forced_nacks++;
@@ -1775,6 +1857,18 @@ module sfb_far_end (
         default:    kind = WORD_IDLE;
       endcase
       if (ack_drop_until_replay && kind == WORD_ACK) continue;
+
+      // a lost frame: every word from its sdf to its edf goes, control words beside them stay
+      if (ltx_lose_frame && kind == WORD_SDF && word[23:16] == far_rx.expected && !losing_frame) begin
+        $display("far end cycle %0d: lose frame seq %0d vc %0d on ltx", cycle, word[23:16], word[10:8]);
+        ltx_lose_frame = 0;
+        losing_frame = 1;
+        ltx_lost++;
+      end
+      if (losing_frame) begin
+        if (kind == WORD_EDF) losing_frame = 0;
+        if (kind == WORD_SDF || kind == WORD_EDF || kind == WORD_DATA) continue;
+      end
       if (ltx_inject_kind != WORD_NONE && ltx_inject_kind == kind
           && (kind != WORD_DATA || far_rx.frame_live)
           && (kind != WORD_SDF || word[23:16] == far_rx.expected)) begin
@@ -1990,6 +2084,7 @@ module sfb_far_end (
   function automatic void dut_restarted(longint stalls);
     int early;
     early = INIT_LATENCY_MAX + int'(stalls);
+    if (early > LINK_QUIET_CYCLES - QUIET_MARGIN) early = LINK_QUIET_CYCLES - QUIET_MARGIN;
     dut_rx.restart();
     dut_rx.restarted = 0;
     dut_rx.begin_quiet(LINK_QUIET_CYCLES - early - QUIET_MARGIN, early + 2 * QUIET_MARGIN);
@@ -2117,6 +2212,13 @@ module sfb_far_end (
 
   function automatic void timers();
     int vc;
+    if (nack_repeat_due == cycle) begin
+      nack_repeat_due = -1;
+      nack_pending = 1;
+      nack_pending_number = nack_repeat_number;
+      nack_forced = 0;
+      nacks_repeated++;
+    end
     for (vc = 0; vc < 8; vc++) begin
       if (draining[vc] && cycle >= drain_due[vc]) begin
         draining[vc] = 0;
@@ -2192,6 +2294,7 @@ module sfb_far_end (
     ltx_stalls = 0;
     init_stalls_base = 0;
     last_link_stalls = 0;
+    last_link_prompt = 1;
     foreach (fct_seen[vc]) fct_seen[vc] = 0;
     restart_link("power up");
     dut_credit_restart();
@@ -2227,6 +2330,7 @@ module sfb_far_end (
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (ltx_valid && !ltx_ready) ltx_stalls++;
+    if (!ltx_valid) ltx_empty_stalls = ltx_stalls;
     timer_step(cycle - 1, ltx_valid && ltx_ready, ltx_data, ltx_flag);
     timer_port(ltx_valid, ltx_ready);
 
@@ -2253,7 +2357,9 @@ module sfb_far_end (
       receive(line_data, line_flag);
       after_receive();
       watch_heard(line_data, line_flag, line_restarts);
-      init_stalls_base = ltx_stalls;
+
+      // an INIT may have waited at ltx behind other words since the queue was last seen empty
+      init_stalls_base = ltx_empty_stalls;
     end
     release_requests();
 
@@ -2303,7 +2409,7 @@ module sfb_far_end (
     lrx_data <= next_data;
     lrx_flag <= next_flag;
     lrx_valid <= next_valid;
-    ltx_ready <= ($urandom_range(99) < ready_percent);
+    ltx_ready <= !ltx_hold && ($urandom_range(99) < ready_percent);
   end
 
 endmodule

@@ -137,8 +137,10 @@ module sfb_port_checker (
           fail("s_axi B changed or dropped before bready");
         if (held_rvalid && !held_rready && (!s_axi_rvalid || {s_axi_rid, s_axi_rdata, s_axi_rresp, s_axi_rlast} != held_r))
           fail("s_axi R changed or dropped before rready");
-        if (held_ltx_valid && !held_ltx_ready && (!ltx_valid || {ltx_data, ltx_flag, ltx_valid} != held_ltx))
-          fail("ltx words changed while ltx_ready was low");
+        if (held_ltx_valid && !held_ltx_ready && !ltx_valid)
+          fail("ltx hold: ltx_valid fell while ltx_ready was low, so a cycle was withdrawn before it moved");
+        else if (held_ltx_valid && !held_ltx_ready && {ltx_data, ltx_flag, ltx_valid} != held_ltx)
+          fail("ltx hold: ltx words changed while ltx_ready was low");
         if (held_awvalid && !held_awready && (!m_axi_awvalid || m_axi_aw != held_aw))
           fail("m_axi AW changed or dropped before awready");
         if (held_wvalid && !held_wready && (!m_axi_wvalid || m_axi_w != held_w))
@@ -170,6 +172,7 @@ module sfb_port_checker (
   end
 
   // register port handshake
+  int     core_reset_edges = 0;
   logic   held_req;
   logic   held_we;
   logic   held_ack;
@@ -189,7 +192,14 @@ module sfb_port_checker (
       if (reg_ack && !held_ack && !held_req) fail("reg_ack rose without reg_req");
       if (!reg_ack && held_ack && held_req) fail("reg_ack fell while reg_req was still high");
       if (reg_ack && held_ack && !held_we && reg_rdata != held_rdata) fail("reg_rdata changed while reg_ack was high");
-      if (reg_ack && !held_ack && !rst_n) fail("reg_ack rose during the core reset");
+      // An acknowledge that the core raised before rst_n fell crosses two flip-flops and the reg_ack register, and
+      // this check sees it one edge later, so it can rise up to the fourth reg_clk edge of the reset. Any later rise
+      // acknowledges an access that the core did while in reset.
+      if (!rst_n) core_reset_edges++;
+      else core_reset_edges = 0;
+      if (reg_ack && !held_ack && !rst_n && core_reset_edges > 4)
+        fail($sformatf("reg_ack rose %0d reg_clk edges into the core reset, later than an acknowledge from before the reset can cross",
+                       core_reset_edges));
     end
     held_req = reg_req;
     if (reg_req && !reg_ack) held_we = reg_we;

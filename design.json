@@ -66,16 +66,16 @@
     "plusargs": [
       "+test=workload",
       "+test=bursts",
-      "+test=retry",
-      "+test=timeout",
+      "+test=retry,case_double_nack",
+      "+test=timeout,case_timeout_zero",
       "+test=errors",
       "+test=credit",
-      "+test=roles",
+      "+test=roles,case_ltx_hold",
       "+test=reads",
       "+test=qos",
       "+test=registers",
-      "+test=core_reset",
-      "+test=reg_reset"
+      "+test=core_reset,case_first_request",
+      "+test=reg_reset,case_reg_write_reset,case_reg_read_reset"
     ]
   },
   "spec": "doc/spec.rst",

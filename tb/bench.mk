@@ -29,7 +29,8 @@ BENCH_KIT = $(BENCH_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 
 BENCH_RUNS = workload bursts retry timeout errors credit roles reads qos registers core_reset reg_reset \
              case_dma_read case_ready_echo case_restart_wready case_exclusive case_target_vc case_id_remap \
-             case_restart_delay
+             case_restart_delay case_first_request case_ltx_hold case_timeout_zero case_reg_write_reset \
+             case_reg_read_reset case_double_nack
 
 BENCH_BINARY = $(BENCH_BUILD)/obj/Vsfb_bridge_tb
 

@@ -1046,9 +1046,10 @@ module sfb_bridge_tb;
       if (far.nack_aims == aims) begin
         fail($sformatf("timeout_aim: no NACK reached the DUT %0d cycles after an expiry, TIMEOUT %0d", offset, timeout));
         far.nack_aim_armed = 0;
-      end else if (offset >= 1 && offset <= 3)
-        $display("timeout_aim: a NACK of the same number taken %0d cycles after an expiry %s its replay, TIMEOUT %0d", offset,
-                 far.timeout_unseen == unseen ? "left" : "cut", timeout);
+      end else if (offset >= 1 && offset <= 3 && far.timeout_unseen == unseen)
+        $display("timeout_aim: a NACK of the same number taken %0d cycles after an expiry left its replay whole, TIMEOUT %0d", offset, timeout);
+      else if (offset >= 1 && offset <= 3)
+        $display("timeout_aim: a NACK of the same number taken %0d cycles after an expiry cut its replay, TIMEOUT %0d", offset, timeout);
       else if (far.timeout_unseen != unseen)
         fail($sformatf("timeout_aim: a NACK taken %0d cycles after an expiry cut its replay, TIMEOUT %0d", offset, timeout));
       far.ack_hold = 0;

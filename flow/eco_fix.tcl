@@ -75,6 +75,17 @@ report "functional mode, extracted, before repair"
 source $::env(SFB_ROOT)/flow/eco_route.tcl
 set snapshot [eco_snapshot]
 set cells_before [lindex $snapshot 0]
+
+# Kept cells are locked through the repairs, which legalize their new buffers as they go. Unlocked,
+# the hold repair of an earlier build pushed 6,560 routed cells aside and 12,955 nets were routed
+# again. eco_legalize locks them again for the final legalization.
+set kept_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept_locked $inst
+  }
+}
 global_route -start_incremental
 estimate_parasitics -placement
 read_extracted 13_eco
@@ -168,16 +179,20 @@ if {$hold_moves > 0} {
 set_max_transition 1.0 [current_design]
 report "functional mode, after the new buffers, estimated for changed nets"
 
-# remaining setup and hold on the extracted parasitics, with small margins
+# Remaining setup and hold on the extracted parasitics, with the later ECO stages' margins. The
+# ECO stage has repaired hold to 0.12 ns already, so this only mends what the new buffers break.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin 0.15 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 read_sdc $::env(SFB_ROOT)/constraints/sfb_bridge.shift.sdc
-repair_timing -hold -hold_margin 0.15 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(FLOW_SDC)
 report "functional mode, estimated for changed nets, after repair"
 
+foreach inst $kept_locked {
+  $inst setPlacementStatus PLACED
+}
 eco_legalize $snapshot
 
 # On the head's layout this stage's incremental global route ended with five overflows, four on

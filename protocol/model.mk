@@ -5,8 +5,8 @@ MODEL_TIMEOUT := 300
 RUMUR := rumur
 MODEL_CC := cc -O2 -mcx16
 
-MODEL_RUNS := link_traffic link_restart link_progress pipeline
-MODEL_CEX := cex_quiet cex_init_answer cex_run_init cex_abort_credit cex_resume cex_timeout_hold
+MODEL_RUNS := link_traffic link_restart link_progress link_loss pipeline
+MODEL_CEX := cex_quiet cex_init_answer cex_run_init cex_abort_credit cex_resume cex_timeout_hold cex_nack_cover
 
 link_traffic_SRC := protocol/sfb_link.m
 link_traffic_SET := RESETS=0 FRAMES=3 SEQ_START=2 CHECK_PROGRESS=false
@@ -14,6 +14,8 @@ link_restart_SRC := protocol/sfb_link.m
 link_restart_SET := FRAMES=2 CHECK_PROGRESS=false
 link_progress_SRC := protocol/sfb_link.m
 link_progress_SET := FRAMES=1
+link_loss_SRC := protocol/sfb_link.m
+link_loss_SET := FRAMES=2 RESETS=0
 pipeline_SRC := protocol/sfb_tx_pipeline.m
 pipeline_SET :=
 
@@ -36,6 +38,9 @@ cex_resume_EXPECT := lost its sequence number
 cex_timeout_hold_SRC := protocol/sfb_tx_pipeline.m
 cex_timeout_hold_SET := FIX_TIMEOUT_HOLD=false
 cex_timeout_hold_EXPECT := retry latency above bound
+cex_nack_cover_SRC := protocol/sfb_tx_pipeline.m
+cex_nack_cover_SET := FIX_NACK_COVER=false
+cex_nack_cover_EXPECT := retry latency above bound
 
 model_sed = $(foreach s,$(1),-e 's/^\(  $(word 1,$(subst =, ,$(s)))\) : [a-z0-9]*;/\1 : $(word 2,$(subst =, ,$(s)));/')
 

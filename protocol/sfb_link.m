@@ -435,6 +435,7 @@ begin
       case W_INIT:
         -- any INIT restarts a running end, the mask is checked in INIT
         if agree | FIX_RUN_INIT then
+          abort_frame(e, a);
           restart(e);
         endif;
       case W_READY:
@@ -459,7 +460,8 @@ ruleset e : end_t do
   ruleset a : 0..VCS do
     rule "receive word"
       link[other(e)].used > 0 & !node[e].quiet
-      & (a = VCS | link[other(e)].words[0].kind = W_NACK)
+      & (a = VCS | link[other(e)].words[0].kind = W_NACK
+         | (link[other(e)].words[0].kind = W_INIT & node[e].state = RUN))
     ==>
     var w : word_r;
     begin
@@ -691,6 +693,7 @@ ruleset e : end_t do
     faults < FAULTS & link[e].used > 0
   ==>
   begin
+    cover "NACK lost" link[e].words[0].kind = W_NACK;
     if !link[e].words[0].prior then
       node[other(e)].heard := true;
     endif;
@@ -731,13 +734,17 @@ ruleset e : end_t do
       restart(e);
     end;
 
-    rule "software restart"
-      resets < RESETS & node[e].role != ROLE_RESET
-    ==>
-    begin
-      node[e].role := m;
-      restart(e);
-      resets := resets + 1;
+    ruleset a : 0..VCS do
+      rule "software restart"
+        resets < RESETS & node[e].role != ROLE_RESET
+      ==>
+      begin
+        -- a frame word held at ltx goes out ahead of INIT and arrives cut off
+        abort_frame(e, a);
+        node[e].role := m;
+        restart(e);
+        resets := resets + 1;
+      end;
     end;
   end;
 end;

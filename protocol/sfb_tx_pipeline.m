@@ -11,6 +11,7 @@ const
 const
   FIX_RESUME : true;
   FIX_TIMEOUT_HOLD : true;
+  FIX_NACK_COVER : true;
 
 type
   vc_t : 0..VCS-1;
@@ -49,6 +50,8 @@ var
   control_reg : control_r;
   replay_req : boolean;
   replay_from : seq_t;
+  replay_unsent : boolean;
+  unsent_from : seq_t;
 
   -- frame select
   replaying : boolean;
@@ -130,6 +133,11 @@ begin
   return seq_add(next_seq, in_flight());
 end;
 
+function replay_step(c : cycle_r) : boolean;
+begin
+  return c.valid & c.replay;
+end;
+
 function eligible(v : vc_t) : boolean;
 begin
   return post[v] & credit[v] & !replaying & !replay_req & !new_active
@@ -141,7 +149,9 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
   rule "edge"
     (word != NONE | word_seq = 0) & (word = NONE | !timeout)
     & (word = NONE | !WORD_GAP | (lrx_reg.kind = NONE & control_reg.kind = NONE))
-    & (!timeout | !FIX_TIMEOUT_HOLD | (!replaying & !replay_req))
+    & (!timeout | !FIX_TIMEOUT_HOLD
+       | (!replaying & !replay_req & !replay_step(address_reg) & !replay_step(memory_out)
+          & !replay_step(data_reg)))
     & (pick = 0 | (eligible(0) & eligible(1)))
   ==>
   var stall : boolean;
@@ -153,6 +163,9 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
       issue : cycle_r;
       committing : boolean;
       ignored : boolean;
+      covered : boolean;
+      old_unsent : boolean;
+      old_unsent_from : seq_t;
       d : seq_t;
       s : seq_t;
   begin
@@ -162,6 +175,10 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
     old_data := data_reg;
     old_memory := memory_out;
     old_address := address_reg;
+    old_unsent := replay_unsent;
+    if old_unsent then
+      old_unsent_from := unsent_from;
+    endif;
     committing := false;
 
     -- latency count
@@ -173,16 +190,24 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
     endif;
 
     if !stall then
-      -- edge 6, link output register
-      ltx_reg := old_data;
-      if ltx_reg.valid & ltx_reg.replay & ltx_reg.part = 0 & latency_on
-         & ltx_reg.seq = latency_seq then
-        assert latency <= RETRY_BOUND | latency_stalled "retry latency above bound";
-        latency_on := false;
-        undefine latency;
-        undefine latency_seq;
-        latency_stalled := false;
+      -- edge 6, push to the link output register
+      if take_replay then
+        ltx_reg := idle_cycle();
+      else
+        ltx_reg := old_data;
       endif;
+      if ltx_reg.valid & ltx_reg.replay & ltx_reg.part = 0 then
+        replay_unsent := false;
+        undefine unsent_from;
+        if latency_on & ltx_reg.seq = latency_seq then
+          assert latency <= RETRY_BOUND | latency_stalled "retry latency above bound";
+          latency_on := false;
+          undefine latency;
+          undefine latency_seq;
+          latency_stalled := false;
+        endif;
+      endif;
+      committing := ltx_reg.valid & !ltx_reg.replay & ltx_reg.part = 1;
 
       -- edges 5 and 4, retry data register and retry buffer access
       if take_replay then
@@ -192,23 +217,20 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
         data_reg := old_memory;
         memory_out := old_address;
       endif;
-      committing := data_reg.valid & !data_reg.replay & data_reg.part = 1;
 
       -- edge 3, frame select and retry buffer address
       issue := idle_cycle();
       if take_replay then
         -- abort the new frames in progress
         for v : vc_t do
-          if pending[v] & pending_seq[v] = next_seq & !committing then
+          if pending[v] & pending_seq[v] = next_seq then
             resume := FIX_RESUME;
             resume_vc := v;
             aborted := true;
             aborted_vc := v;
           endif;
-          if !(committing & data_reg.vc = v) then
-            pending[v] := false;
-            undefine pending_seq[v];
-          endif;
+          pending[v] := false;
+          undefine pending_seq[v];
         end;
         new_active := false;
         undefine new_vc;
@@ -225,6 +247,8 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
             replayed[i] := false;
           end;
           first_replay := true;
+          replay_unsent := true;
+          unsent_from := replay_seq;
           if latency_on then
             latency_seq := replay_seq;
           endif;
@@ -312,10 +336,14 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
     elsif old_control.kind = NACK then
       d := seq_diff(old_control.seq, base_seq());
       ignored := d >= unacked;
+      -- a NACK of the frame that the unsent replay starts at asks for nothing new
+      covered := FIX_NACK_COVER & old_unsent & old_control.seq = old_unsent_from;
       if d < unacked then
         retire(d);
-        replay_req := true;
-        replay_from := old_control.seq;
+        if !covered then
+          replay_req := true;
+          replay_from := old_control.seq;
+        endif;
       elsif d = unacked then
         retire(d);
       endif;
@@ -342,21 +370,21 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
       endif;
     endif;
 
-    -- edge 5 commit, a new frame joins the window with its EDF
+    -- edge 6 commit, a new frame joins the window as its EDF is pushed
     if committing then
-      s := data_reg.seq;
+      s := ltx_reg.seq;
       assert s = next_seq "new frame committed out of order";
-      assert !far_full[data_reg.vc] "new frame sent without credit";
-      assert credit[data_reg.vc] "credit lost in flight";
-      retry_vc[s % SLOTS] := data_reg.vc;
+      assert !far_full[ltx_reg.vc] "new frame sent without credit";
+      assert credit[ltx_reg.vc] "credit lost in flight";
+      retry_vc[s % SLOTS] := ltx_reg.vc;
       retry_seq[s % SLOTS] := s;
       next_seq := seq_add(s, 1);
       unacked := unacked + 1;
-      credit[data_reg.vc] := false;
-      far_full[data_reg.vc] := true;
-      post[data_reg.vc] := false;
-      pending[data_reg.vc] := false;
-      undefine pending_seq[data_reg.vc];
+      credit[ltx_reg.vc] := false;
+      far_full[ltx_reg.vc] := true;
+      post[ltx_reg.vc] := false;
+      pending[ltx_reg.vc] := false;
+      undefine pending_seq[ltx_reg.vc];
     endif;
 
     -- edges 0 and 1, input register and decoded control word
@@ -367,8 +395,8 @@ ruleset word : input_t; word_seq : seq_t; ready : boolean; timeout : boolean;
     else
       lrx_reg.seq := word_seq;
     endif;
-    -- a later NACK restarts the replay, so it restarts the count
-    if word = NACK then
+    -- a NACK of the number being timed keeps the count until its replay is pushed
+    if word = NACK & !(latency_on & latency_seq = word_seq) then
       latency_on := true;
       latency := 0;
       latency_seq := word_seq;
@@ -419,6 +447,8 @@ begin
   undefine control_reg.seq;
   replay_req := false;
   undefine replay_from;
+  replay_unsent := false;
+  undefine unsent_from;
   replaying := false;
   undefine replay_seq;
   undefine replay_edf;

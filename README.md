@@ -156,6 +156,29 @@ Open items:
 
 Weaknesses found and not yet answered:
 
+- One mutant of the sign-off draw survives on the RTL of commit
+  `4ea8c70`: the first stage of the reset synchronizer of the register
+  handshake's core side (`u_handshake_reset`) stuck at 1, which releases
+  that side one `clk` edge earlier. No test can see it at the ports,
+  because the port side stays in reset for two `reg_clk` edges, eleven
+  `clk` cycles at the specified clocks, and raises no request before
+  then.
+- The bench lets `reg_ack` rise during a core reset up to the fourth
+  `reg_clk` edge of the reset, the time that an acknowledge raised before
+  the reset needs to cross. An acknowledge that the core raised during the
+  reset would pass within that window.
+- Run `case_double_nack` drives the two NACK words at `lrx` itself, three
+  cycles apart among other gaps, rather than making the far end send them
+  from a corrupted payload and a corrupted sequence number. At the edge at
+  which the replay's SDF enters the output queue the far end's model
+  accepts a repeated NACK as covered or not.
+- The reference model counts framing errors for data words received in
+  the 256 quiet cycles, where the specification drops them without a
+  count. The bench checks that counter against a range only.
+- The pipeline model holds the output queue as one register that stalls
+  the whole pipeline while `ltx_ready` is low, so a repeated NACK during
+  such a stall is covered in the model and not in the RTL. Both are left
+  out of the latency property.
 - The receive buffer's flag SRAM is written but never read, because the
   headers give each frame's layout. It is kept to the plan's memory map,
   and its IHP wrapper marks it `keep`, so that the RTL's own netlist holds

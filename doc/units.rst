@@ -36,7 +36,9 @@ Link control
 
 A post, an allocation or a frame started before or in the cycle of
 ``link_flush`` belongs to the old link and is dropped or completed with
-SLVERR. One started after it waits for RUN.
+SLVERR. One started after it waits for RUN. The pulse that follows a core
+reset finds no old link, so the slave marks no request accepted in its
+cycle.
 
 Transmit buffer
 ---------------
@@ -181,8 +183,8 @@ and the piece is allocated when both are high. The ready depends on the
 registered queue state and the requested beats only. A piece with the error
 flag takes a tracker and no reorder space, is never sent, and returns its
 beats with SLVERR in its turn. The slave sets the error flag on the pieces
-of an AR that was buffered at a restart or taken in the cycle of
-``link_flush``. On
+of an AR that was buffered at a restart, other than the flush after a core
+reset, or taken in the cycle of ``link_flush``. On
 ``link_flush`` every piece that has not arrived returns SLVERR.
 
 A read whose ID maps to a target VC takes no tracker. The slave holds

@@ -523,7 +523,10 @@ findings on that plan, and the state of each, follow.
        12,955 nets again over four antenna passes in 116 minutes (16 on the
        second build) and left one antenna net in its own check.
      - moderate
-     - Open. The stage is not changed yet; its hold margin and the locking
-       of kept cells ahead of hold repair are the next steps.
-     - cell counts of ``scripts/eco_changes.py`` on the third 1.1 build
-       (run *wire values fitted to extraction*)
+     - The stage locks every placed cell from its snapshot to the final
+       legalization and repairs hold to 0.1 ns, the margin of the ECO
+       stages after it. On the fourth 1.1 build it changed 5 cells, moved
+       none and routed 18 nets again in 8 minutes.
+     - cell counts of ``scripts/eco_changes.py`` on the third and fourth
+       1.1 builds (runs *wire values fitted to extraction*, *port faults
+       mended*)

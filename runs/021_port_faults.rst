@@ -1,0 +1,189 @@
+Release 1.1: port faults mended, ECO fix stage kept to its own work
+==================================================================
+
+Six faults were seen at the block's ports on commit ``4661079``: a request
+taken in the first cycle after a core reset ended with SLVERR, a restart
+withdrew a cycle that stood at ``ltx`` while ``ltx_ready`` was low, TIMEOUT 0
+left a lost frame and a lost NACK waiting for ever, a register write
+acknowledged just before a core reset was done again after it, a register
+read whose acknowledge was crossing at a core reset returned zero, and two
+NACKs of one number three cycles apart put the replay's SDF at ``ltx`` nine
+edges after the first. This record covers the mends (commit ``8cf15ec``),
+their tests and models, the ECO fix stage's change for design review G9
+(commit ``8ccf507``) and the fourth 1.1 build, which carries both. Timing is
+at the slow corner unless a line says otherwise.
+
+Mends and tests
+---------------
+
+Each mend is at the cause read in the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Mend
+     - Bench run, first message on ``4661079``
+   * - first request after ``rst_n``
+     - the one-cycle link flush after reset marked a request taken in its
+       cycle as belonging to the old link
+     - the slave marks nothing on the first flush after reset (``link_seen``)
+     - ``case_first_request``: ``write on id 1 presented 0 cycles after
+       rst_n rose ended with done 1 BRESP 2, expected OKAY``
+   * - cycle withdrawn at ``ltx``
+     - the output queue cleared every valid bit on a flush
+     - a flush keeps entry 0 while ``ltx_ready`` is low
+     - ``case_ltx_hold``: ``the cycle held at ltx since cycle 464 ... was
+       withdrawn at cycle 480, before ltx_ready took it``
+   * - TIMEOUT 0 and a lost NACK
+     - TIMEOUT 0 turned the timeout off, and the receiver queues no second
+       NACK while one is outstanding
+     - TIMEOUT 0 wraps to 65,536 cycles
+     - ``case_timeout_zero``: ``write on id 0 has no B 68549 cycles after it
+       was posted, TIMEOUT 0``
+   * - write done again after a core reset
+     - ``rst_n`` cleared the core side of the register handshake while the
+       port side still held its request
+     - the core side (request synchronizer, acknowledge, read data) is reset
+       by ``reg_rst_n`` through a synchronizer on ``clk``; ``rst_n`` clears
+       only the access in progress and the registers
+     - ``case_reg_write_reset``: ``QOS1 reads 00000502 after a core reset 0
+       clk cycles after reg_ack of its write of 0502``
+   * - read returned zero at a core reset
+     - ``rst_n`` cleared the read data and acknowledge after the port's
+       synchronizer had taken the acknowledge
+     - the same mend
+     - ``case_reg_read_reset``: ``ROLE read with rst_n falling 12 clk cycles
+       after reg_req rose returned 00000000``
+   * - replay nine edges after two NACKs
+     - every accepted NACK started the replay again
+     - a NACK naming the start of a replay whose SDF is not yet in the
+       output queue starts no second replay (``nack_covered``)
+     - ``case_double_nack``: ``replay of seq 0 stood at ltx 9 edges after the
+       first of two NACKs 3 cycles apart, bound 8``
+
+On commit ``4ea8c70`` all 25 bench runs of ``make bench`` pass, and
+``make signoff-fast`` passed its five parts (lock, design, bench 16 of 16,
+coverage, mutants). The sign-off allows twelve bench entries, so the new
+runs join five of them as comma lists (``retry,case_double_nack``,
+``timeout,case_timeout_zero``, ``roles,case_ltx_hold``,
+``core_reset,case_first_request``,
+``reg_reset,case_reg_write_reset,case_reg_read_reset``). The mutant draw
+left one survivor, the first stage of the new synchronizer stuck at 1,
+which no port can see (README, weaknesses).
+
+The far end's replay-timer model followed the two replay rules: before it
+did, run ``timeout`` failed on every seed with ``ltx carries a word that the
+DUT pushed at cycle 9333, in which the timer model has it start a replay``.
+
+``make model`` and ``make model-cex`` pass with the pipeline model holding
+the covered-NACK rule and its latency counted from the first NACK of a
+number. With the old rule put back (``cex_nack_cover``) the SDF reaches
+``ltx`` after edge 9. A new link configuration (``link_loss``, two frames,
+no resets) loses a NACK 40,388 times and still drains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - States
+     - Seconds
+   * - link_traffic
+     - 20,451,448
+     - 146
+   * - link_restart
+     - 18,534,026
+     - 185
+   * - link_progress
+     - 749,828
+     - 27
+   * - link_loss
+     - 4,206,566
+     - 142
+   * - pipeline
+     - 2,300,524
+     - 18
+
+ECO fix stage (G9)
+------------------
+
+On the third 1.1 build the stage repaired hold to 0.15 ns on a design that
+met hold at +0.090 ns after the ECO stage, and its repairs legalized their
+buffers before ``eco_legalize`` locked the kept cells. The stage now locks
+every placed cell from its snapshot until the final legalization and repairs
+hold to 0.1 ns, the margin of the two ECO stages after it. Cells changed by
+each stage (``scripts/eco_changes.py`` over the instance lists of its input
+and output databases, fill and decap cells left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third 1.1 build
+     - Fourth 1.1 build
+   * - ECO
+     - 333 added, 107 resized (440 of 43,505)
+     - 327 added, 113 resized (440 of 43,233)
+   * - ECO fix
+     - 1,464 added, 4 resized, 6,560 moved (8,028 of 43,838)
+     - 3 added, 2 resized, 0 moved (5 of 43,560), 18 nets routed again
+   * - ECO setup
+     - not counted
+     - none
+   * - stage time
+     - ECO fix 116 minutes
+     - ECO fix 8 minutes
+
+The fourth 1.1 build
+--------------------
+
+The build ran on a clean checkout of commit ``8cf15ec`` from an empty build
+folder at eight threads, through the ECO stage (``make flow-eco``). The
+checkout was then brought to commit ``c8b8567``, which adds the tests,
+models, documents and the ECO fix change, and ``make views`` went on from
+the ECO fix stage: make's content stamps left every earlier stage as built,
+since none of its inputs changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Minutes
+   * - global route, global-route estimate after repair
+     - -0.451
+     - -1.340
+     - +0.057
+     - 17
+   * - detailed route, extracted
+     - -0.160
+     - -1.048
+     - +0.042
+     - 40
+   * - ECO, extracted
+     - +0.139
+     - 0
+     - +0.112
+     - 23
+   * - ECO fix, extracted
+     - +0.139
+     - 0
+     - +0.112
+     - 8
+   * - ECO setup, extracted
+     - +0.139
+     - 0
+     - +0.112
+     - 6
+
+Global route ended with no overflow (30.9% of its resources used). The tree
+stage left the worst register clock pin 139.8 um from its leaf driver, none
+over 150 um. Extracted setup after detailed routing lay 0.291 ns on the safe
+side of the global-route estimate (third build 0.231), still outside the
+0.1 ns aimed at. Its worst path (``u_rx_engine.decoded_word[0][4]`` to
+``u_rx_engine.slot_full[3]``, -0.160 ns) starts with an inverter of drive 2
+on 0.343 pF (1.095 ns slew), and its capture clock is 0.276 ns earlier than
+its launch clock. The ECO stage repaired it.

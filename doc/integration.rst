@@ -344,8 +344,8 @@ with 27 beats of 8 bytes in a largest write frame.
      - ``READ_TRACKERS`` = 8 pieces of up to 16 beats in flight
 
 Long write bursts on one VC at a time run at 41.54 cycles a frame
-(``tx_long_burst_frame_cycles``, bench run ``workload`` of commit
-``4661079``, 243-beat bursts on IDs 0 to 3 in turn, 69 frames). The far end
+(``tx_long_burst_frame_cycles``, bench run ``workload`` in the sign-off run of
+commit ``93339ac``, 243-beat bursts on IDs 0 to 3 in turn, 69 frames). The far end
 in that run returns each FCT 2 or 3 cycles after the EDF, drawn per frame,
 counted from the edge at which the EDF leaves ``ltx`` to the edge at which
 the block samples the FCT at ``lrx``. A frame that follows one of its own VC

@@ -1,5 +1,5 @@
 Release 1.1: port faults mended, ECO fix stage kept to its own work
-==================================================================
+===================================================================
 
 Six faults were seen at the block's ports on commit ``4661079``: a request
 taken in the first cycle after a core reset ended with SLVERR, a restart
@@ -187,3 +187,93 @@ side of the global-route estimate (third build 0.231), still outside the
 ``u_rx_engine.slot_full[3]``, -0.160 ns) starts with an inverter of drive 2
 on 0.343 pF (1.095 ns slew), and its capture clock is 0.276 ns earlier than
 its launch clock. The ECO stage repaired it.
+
+The clock balance stage (``flow/eco_clock.tcl``) ran its three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - ``clk`` arrival at its start (ns, slow, extracted)
+     - Changes
+     - Setup WNS after its routing (ns)
+     - Hold WNS after its routing (ns)
+   * - 1
+     - 2.272 to 3.267 (skew 0.996)
+     - 1 delay buffer out, 10 sized up, 62 gate and 111 leaf trims
+     - -0.049
+     - +0.008
+   * - 2
+     - 2.430 to 3.065 (skew 0.635)
+     - 1 sized up
+     - +0.052
+     - +0.098
+   * - 3
+     - 2.430 to 3.074 (skew 0.644)
+     - 1 sized up
+     - +0.054
+     - +0.101
+
+It ended at 2.430 to 3.081 ns (skew 0.651 ns), so ``make clock-tree`` fails
+at the slow corner on both targets (3.0 and 0.6 ns) and passes at fast (1.097
+to 1.558 ns). The latest pin, ``u_axi_master.txb_data[59]``, lies under the
+clock gate ``_43826_`` (``sg13g2_slgcp_1``, 0.535 ns with a 0.630 ns output
+slew into its subtree's first buffer), two buffers of drive 16 and a leaf
+buffer of its own that the tree stage gave the pin, 0.465 ns from its
+driver's output over a 0.380 pF net. Every buffer of drive 8 or less on the
+path sits above more than 500 pins, which the stage does not size, and its
+trims only delay pins under 2.42 ns, so rounds 2 and 3 found almost nothing
+to change. The second 1.1 build met both targets with the same stage; on
+this build the miss stays listed, and the clock gates' drive and the far
+leaf buffers of gated subtrees are the causes to work on.
+
+Sign-off
+--------
+
+The views were committed at ``93339ac``, the build's checkout was brought
+to that commit, and ``make signoff SIGNOFF_FLAGS=--record`` ran over the
+same build (no stage ran again). It passed 19 of its 20 parts and failed
+``make clock-tree`` at the slow corner, as above. The ``signoff run`` took
+33 minutes (DRC 28 of them) and ended::
+
+   OPEN  goals        5 of 6 items passed, 0 s
+   SIGNOFF OPEN sfb_bridge (not signed off): 29 passed; open: goals;
+   not applicable: frozen, levels, faults, record
+
+The open item is the die-area goal that signoff/pending lists (2,853,416
+um2 against at least 2,900,000). Figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth 1.1 build
+     - Second 1.1 build
+   * - setup slack at slow (ns)
+     - +0.054 (``u_axi_master.read_fifo_head[2]`` to ``txb_data[27]``)
+     - +0.220
+   * - hold slack at fast (ns)
+     - +0.101
+     - +0.099
+   * - power at typical on the workload (mW)
+     - 54.96
+     - 55.51
+   * - static IR drop (%)
+     - 0.214 (VSS)
+     - 0.154
+   * - worst clock pin slew at typical (ps)
+     - 135.7
+     - 126
+   * - cell area (um2)
+     - 958,470
+     - 977,864
+   * - placed cells
+     - 43,893
+     - 45,328
+
+The crossings check passed with the new reset entries (10 of 10 items).
+The mutant draw left the survivor on the handshake's reset synchronizer
+named above. The hand-off checks held every Liberty figure within 50 ps at
+the three corners, and the sky130 reference gave 32,435 cells and passed
+25 of 25 runs on its netlist. Not run on this build: a second build beside
+it for byte-for-byte repetition of the views.

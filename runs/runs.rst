@@ -280,6 +280,18 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - one antenna net in the ECO fix stage's check
      - not read
      - 45,302 after ECO fix, without fill and decap
+   * - `port faults mended`_, release 1.1, fourth build (8cf15ec, then
+       c8b8567 from the ECO fix stage), and its sign-off
+     - 8cf15ec
+     - GDS, views and ``make signoff`` (19 of 20 parts; clock tree missed
+       at slow)
+     - +0.054 (sign-off, slow); -0.160 extracted before any ECO stage
+     - 0
+     - +0.101 (fast)
+     - 0
+     - clean
+     - 958,470
+     - 43,893
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -303,6 +315,7 @@ reference`_.
 .. _gated tree and sign-off: 018_gated_tree.rst
 .. _routed clock balance: 019_routed_balance.rst
 .. _wire values fitted to extraction: 020_wire_values.rst
+.. _port faults mended: 021_port_faults.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst

@@ -8,10 +8,10 @@ replies. The block is built in IHP SG13G2 at 140 MHz (slow corner, 1.08 V,
 125 C) as one flat hard block with ten SRAMs, and the same RTL synthesizes on
 sky130 as a reference.
 
-![Routed layout of the second 1.1 build](runs/routed_small_1.1.png)
+![Routed layout of the fourth 1.1 build](runs/routed_small_1.1.png)
 
-The layout above is the second build of release 1.1 (run `routed clock
-balance` in [runs](runs/runs.rst)). Every SRAM faces south into a channel
+The layout above is the fourth build of release 1.1 (run `port faults
+mended` in [runs](runs/runs.rst)). Every SRAM faces south into a channel
 of its own: the receive side stands against the west edge, the transmit
 side against the east edge, and every wide interface leaves on the south
 edge. Release 1.0's layout is `runs/routed_small.png`.
@@ -22,111 +22,99 @@ Release 1.0 (tag `v1.0`) is signed off and stays buildable from its tag;
 its notes are [doc/release-1.0.rst](doc/release-1.0.rst).
 
 The main branch carries release 1.1, which gates the clocks of the
-registers that share an enable: 469 clock gates from synthesis over 6,534
-registers. It is **not signed off**: the limits' die-area goal still holds
-1.0's outline. Its second build (commit `1b991e2` built by `make signoff
-SIGNOFF_FLAGS=--record` from an empty build folder on a clean checkout,
-brought in the same checkout to commit `c0245ca` after the new clock
-balance stage had stopped twice, so that make's content stamps ran that
-stage and the ones after it again; views at commit `d7efd95`) gave these
-results, on which the table below stands:
+registers that share an enable, with six faults at the ports mended: a
+request in the first cycle after a core reset, a word withdrawn from
+`ltx` at a restart, TIMEOUT 0 with a lost frame and a lost NACK, a
+register write repeated and a register read cut by a core reset, and the
+retry latency after two NACKs of one number. The specification and the
+interface description give the rules as they now stand, and bench runs
+`case_first_request`, `case_ltx_hold`, `case_timeout_zero`,
+`case_reg_write_reset`, `case_reg_read_reset` and `case_double_nack`
+cover them (each failed on the RTL before the mends). Release 1.1 is
+**not signed off**: the limits' die-area goal still holds 1.0's outline,
+and its fourth build misses the clock-tree targets at the slow corner.
 
-- `make signoff SIGNOFF_FLAGS=--record`: 19 of its 20 parts passed. The
-  `signoff run` failed only `rebuilt`, because the checkout still held the
-  first build's small views, and was open on the die-area goal. With this
-  build's views committed, `signoff run --record` on a clean checkout of
-  commit `d7efd95` over the same build gave the verdict recorded in
-  [runs/signoff.csv](runs/signoff.csv): SIGNOFF OPEN: 29 checks passed, open only on the goals' die-area item, which signoff/pending lists, and frozen, levels, faults and record not applicable.
-- The clock-tree measurement (`make clock-tree`) passes at both corners:
-  `clk` from 2.417 to 2.933 ns at slow, skew 0.516 ns (first 1.1 build
-  2.405 to 3.097 ns, 0.693 ns), by the new clock balance stage on the
-  routed design (`flow/eco_clock.tcl`).
-- Extracted setup after detailed routing, before any ECO stage, lay
-  0.30 ns under the slack at global route (first 1.1 build 1.98 ns),
-  against the 0.1 ns aimed at. Since commit `f281fec` global route judges
-  wires by per-layer values fitted to extraction and scan stitching
-  buffers long scan links off functional nets; on the third 1.1 build of
-  that commit the extracted slack before any ECO stage is +0.182 ns
-  against -0.049 at global route: met, on the safe side, and 0.231 ns
-  away, still outside 0.1 ns (run `wire values fitted to extraction`).
-- Setup +0.220 ns at slow, hold +0.099 ns at fast; power on the bench
-  workload 55.51 mW (104.99 mW in 1.0; goal at most 75).
-- A second checkout and build folder built through the same commits gave
-  the same bytes for every hand-off view, GDS and SPEF included.
+The fourth 1.1 build ran from an empty build folder on a clean checkout of
+commit `8cf15ec` (the mended RTL) through the ECO stage; the checkout was
+then brought to commit `c8b8567`, which adds the tests, models, documents
+and the ECO fix stage's change, and make's content stamps ran the ECO fix
+stage and every stage after it. Its views are committed at `93339ac`, and
+`make signoff SIGNOFF_FLAGS=--record` ran on that checkout brought to
+`93339ac`, over the same build. The table below stands on that run:
 
-The third 1.1 build (commit `f281fec`, from an empty build folder on a
-clean checkout) did not reach its views in the session that ran it: its
-ECO fix stage took 116 minutes (open items). The committed views,
-`runs/signoff.csv` and the table below are still the second build's, and
-a whole `make signoff` of the new flow is still to run.
+- `make signoff`: 19 of its 20 parts passed. The clock-tree measurement
+  failed at slow (`clk` 2.430 to 3.081 ns, skew 0.651 ns, against 3.0 and
+  0.6 ns) and passed at fast.
+- `signoff run --record` ([runs/signoff.csv](runs/signoff.csv)): SIGNOFF
+  OPEN, 29 checks passed, open only on the goals' die-area item, which
+  signoff/pending lists, and frozen, levels, faults and record not
+  applicable.
+- Setup +0.054 ns at slow, hold +0.101 ns at fast; power on the bench
+  workload 54.96 mW (104.99 mW in 1.0; goal at most 75).
+- The ECO fix stage changed 5 cells and moved none (8,028 on the third
+  build), in 8 minutes (116).
 
 The release notes of 1.1 are a draft ([doc/release-1.1.rst](doc/release-1.1.rst)),
 and 1.1 is tagged only once the limits are renewed for its outline.
-[runs/signoff.csv](runs/signoff.csv) holds the second 1.1 build's figures;
-1.0's stand at its tag.
+1.0's figures stand at its tag.
 
-| Target | Specification | Measured, second 1.1 build | 1.0 | Source | State |
+| Target | Specification | Measured, fourth 1.1 build | 1.0 | Source | State |
 |---|---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | +0.220 ns at slow (`u_tx_engine.tx_slot_busy[2]` to `u_axi_master.txb_data[32]`), met at every corner in both modes | +0.051 ns | `signoff` slack | met |
-| Hold, every corner | no violation | +0.099 ns at fast, met at every corner in both modes | +0.143 ns | `signoff` slack | met |
+| Core clock, setup | 140 MHz, slow corner | +0.054 ns at slow (`u_axi_master.read_fifo_head[2]` to `u_axi_master.txb_data[27]`), met at every corner in both modes | +0.051 ns | `signoff` slack | met |
+| Hold, every corner | no violation | +0.101 ns at fast, met at every corner in both modes | +0.143 ns | `signoff` slack | met |
 | Slew, capacitance, fanout | the kit's limits | no pin over its slew or capacitance limit at any corner in either mode, SRAM pins included; fanout at most 8 | same | `signoff` electrical | met |
-| Clock pin slew | 150 ps at typical | every one of 8,202 register clock pins within the limit, worst 126 ps | worst 68 ps | `signoff` clocks | met |
-| Power | at most 75 mW on the bench workload (goal of 1.1) | 55.51 mW at typical | 104.99 mW | `signoff` power, goals | met |
-| Cells at the first synthesis | counted by class (specification, Size) | 30,556 (30,546 by sign-off's count of the netlist) | 52,409 | synthesis, `signoff` figures | met |
-| Placed cells | no planned figure for 1.1 | 45,328 after the clock balance stage, with the ten SRAMs, without fill, decap and taps | 52,522 | `signoff` placement | recorded |
+| Clock pin slew | 150 ps at typical | every one of 8,214 clock pins within the limit, worst 135.7 ps | worst 68 ps | `signoff` clocks | met |
+| Power | at most 75 mW on the bench workload (goal of 1.1) | 54.96 mW at typical | 104.99 mW | `signoff` power, goals | met |
+| Cells at the first synthesis | counted by class (specification, Size) | 30,531 by sign-off's count of the netlist | 52,409 | `signoff` size | met |
+| Placed cells | no planned figure for 1.1 | 43,893 with the ten SRAMs, without fill, decap and taps | 52,522 | `signoff` placement | recorded |
 | Starting utilization | 52% at 1.6:1 | 51.9% of the outline drawn for the 1.1 netlist, core 2,106.24 x 1,319.22 um | 52.9% | floorplan check | met |
 | Die area | 2,900,000 to 3,000,000 um2 (the limits hold 1.0's outline) | 2,853,416 um2 (2,126.40 x 1,341.90 um) | 2,969,451 um2 | `signoff` goals | pending: the limits are to be renewed for the 1.1 outline |
 | Global routing | no overflow | 0 | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | same | `signoff` routing, antenna | met |
 | DRC and LVS | clean, no waiver | no marker in the DRC deck; LVS clean | clean | `signoff` drc, lvs | met |
-| Static IR drop | 3% per rail | 0.154% at worst, from the assumed TopMetal2 crossings | 0.26%, 0.16% | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.417 to 2.933 ns, 0.516 ns (slow); 1.095 to 1.414 ns, 0.319 ns (fast); 8,105 register and SRAM clock pins, extracted | 1.988 to 2.377 ns, 0.388 ns (slow) | `make clock-tree` | met |
-| Register clock pin to its leaf driver | 150 um after the tree stage (1.1) | 139.6 um at worst on the first 1.1 build; the tree stage is unchanged | not measured | tree stage report | met |
-| Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 0.30 ns under (-0.373 against -0.073 on the global-route estimate); third 1.1 build 0.231 ns over (+0.182 against -0.049) | 1.004 ns missed before the ECO stages | runs `routed clock balance`, `wire values fitted to extraction` | **not met**; ECO stages kept |
-| Retry latency | 8 cycles | 6 cycles | same | bench `retry` | met |
+| Static IR drop | 3% per rail | 0.214% at worst (VSS), from the assumed TopMetal2 crossings | 0.26%, 0.16% | `signoff` ir | met |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.430 to 3.081 ns, 0.651 ns (slow); 1.097 to 1.558 ns, 0.461 ns (fast); 8,117 register and SRAM clock pins, extracted | 1.988 to 2.377 ns, 0.388 ns (slow) | `make clock-tree` | **not met** at slow (open items) |
+| Register clock pin to its leaf driver | 150 um after the tree stage (1.1) | 139.8 um at worst | not measured | tree stage report | met |
+| Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 0.291 ns on the safe side (-0.160 against -0.451 on the global-route estimate) | 1.004 ns missed before the ECO stages | run `port faults mended` | **not met**; ECO stages kept |
+| Retry latency | 8 cycles | 6 cycles, also counted from the first of two NACKs of one number | same | bench `retry`, `case_double_nack` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | same | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; long bursts on one VC at a time run at 41.54 (open items) | same | bench `workload` | met |
-| Bench | every run passes | 16 of 16 sign-off runs on the RTL, 24 items on both netlists (synthesized and final, three random starts and all ones) | same | `signoff` bench, gatesim | met |
-| Coverage | 90% of lines and branches | 99.0% and 98.4% | same | `signoff` coverage | met |
-| Mutants | 85% of 30, 70% of 20 in control | 100% and 100% | same | `signoff` mutants | met |
-| Scan | eight chains within 10%, shifted through; capture through the gates | 1,025 flip-flops each, two lockup latches; every chain of the final netlist returns its pattern; capture-cycle run of the final netlist passes, planted gates on `test_mode` caught | shift only | `make scan-shift`, `make scan-capture` on the final database | met |
-| Hand-off views | Liberty within 50 ps of the block; rebuilt views repeat | 48 figures a corner within 50 ps at slow, typical and fast; LEF against GDS and plain SDC pass; two builds gave the same bytes for all eleven views | within 44 ps; GDS and SPEF did not repeat | `make handoff-check`; `sha256sum` of both builds | met |
-| sky130 reference | synthesizes, passes the bench | 32,351 cells (30,855 without buffers); 19 of 19 runs pass on the netlist | same | `make sky130-synth sky130-bench` | met |
+| Bench | every run passes | 16 of 16 sign-off items on the RTL (twelve entries, five of them lists of runs), 24 items on both netlists (synthesized and final, three random starts and all ones); 25 of 25 runs of `make bench` | same | `signoff` bench, gatesim; `make bench` | met |
+| Coverage | 90% of lines and branches | passed (3 of 3 items) | same | `signoff` coverage | met |
+| Mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), one survivor (weaknesses) | same | `signoff` mutants | met |
+| Scan | eight chains within 10%, shifted through | 1,026 or 1,027 flip-flops each; every chain of the final netlist returns its pattern | shift only | `make scan-shift` on the final database | met |
+| Hand-off views | Liberty within 50 ps of the block | 48 figures a corner within 50 ps at slow, typical and fast; LEF against GDS and plain SDC pass | within 44 ps | `make handoff-check` | met |
+| sky130 reference | synthesizes, passes the bench | 32,435 cells (30,942 without buffers); 25 of 25 runs pass on the netlist | same | `make sky130-synth sky130-bench` | met |
 
-Figures in the 1.1 column come from the second 1.1 build and its whole
+Figures in the 1.1 column come from the fourth 1.1 build and its whole
 `make signoff SIGNOFF_FLAGS=--record` (report
 `build/signoff/sfb_bridge/report.json` of that build; the `signoff run`
 figures are in [runs/signoff.csv](runs/signoff.csv)), in which every part
 of `make signoff` ran on the same layout, unless a row names another
 source. The 1.0 column comes from release 1.0's second release build
 ([doc/release-1.0.rst](doc/release-1.0.rst)). The views in `views/` come
-from the second 1.1 build.
+from the fourth 1.1 build.
 
 Open items:
 
-- Release 1.1, closure at the causing stage: on the second 1.1 build the
-  extracted setup slack after detailed routing lay 0.30 ns under global
-  route's, against 0.1 ns. The cause read again (run `wire values fitted
-  to extraction`, which corrects the worst path of run `routed clock
-  balance`: its far pin is a functional load north of both receive
-  buffer SRAMs, not a scan link): the platform's wire values give Metal5
-  half of extraction's capacitance, so global route read long nets 1.4
-  times under extraction. With per-layer values fitted to extraction
-  (commit `f281fec`) the third 1.1 build met timing before any ECO stage
-  (+0.182 ns extracted against -0.049 at global route), 0.231 ns on the
-  safe side and still outside 0.1 ns, because the global-route estimate
-  reads short nets at about 1.3 times extraction. The ECO stages stay;
-  on the third build the ECO stage changed 440 cells and the ECO fix
-  stage 8,028. Global route took 53 minutes on that build.
-- Release 1.1, ECO fix stage (design review G9): it repairs hold to a
-  0.15 ns margin on a design that already meets hold, and its hold
-  repair legalizes before the stage locks the cells that it keeps. On the
-  third 1.1 build it inserted 1,464 cells, moved 6,560 kept cells, routed
-  12,955 nets again in 116 minutes and left one antenna net
-  (`u_axi_master.r_data_q[28]`) in its own check for the stages after it.
-- Release 1.1, clock tree: the targets are met by a stage after routing
-  (`flow/eco_clock.tcl`), not by the tree stage, which still judges on
-  placement parasitics.
+- Release 1.1, clock tree: on the fourth build `clk` reaches 3.081 ns at
+  slow with a skew of 0.651 ns, against 3.0 and 0.6 ns. The latest pins lie
+  under one clock gate (`sg13g2_slgcp_1`, 0.535 ns with a 0.630 ns output
+  slew), two drive-16 buffers and a leaf buffer that the tree stage gave a
+  far register, 0.465 ns from its driver over 0.380 pF. The clock balance
+  stage after routing does not size buffers above more than 500 pins and
+  only delays pins under 2.42 ns, so its second and third rounds found
+  almost nothing to change (run `port faults mended`). The second build
+  met both targets with the same stage. The targets are met by a stage
+  after routing, not by the tree stage, which still judges on placement
+  parasitics.
+- Release 1.1, closure at the causing stage: extracted setup after
+  detailed routing lies 0.291 ns on the safe side of the slack at global
+  route on the fourth build (0.231 on the third), against 0.1 ns, because
+  the global-route estimate reads short nets at about 1.3 times
+  extraction (run `wire values fitted to extraction`). The ECO stages
+  stay; on the fourth build the ECO stage changed 440 cells and took
+  setup from -0.160 to +0.139 ns.
 - Release 1.1, die area: the limits' goal holds 1.0's outline and stands
   in signoff/pending until it is renewed for the 1.1 outline.
 - The ECO fix stage, run on the earlier build's layout, stopped in its
@@ -135,7 +123,7 @@ Open items:
   overflows that its hold buffers made; on the layouts of both release
   builds the stage's global route had no overflow. Cause not yet answered.
 - Long write bursts on one VC at a time run at 41.54 cycles a frame
-  (`tx_long_burst_frame_cycles`, bench run `workload` of commit `4661079`,
+  (`tx_long_burst_frame_cycles`, bench run `workload` in the sign-off run of commit `93339ac`,
   243-beat bursts on IDs 0 to 3 in turn, 69 frames). The far end in that
   run returns each FCT 2 or 3 cycles after the EDF, drawn per frame,
   counted from the edge at which the EDF leaves `ltx` to the edge at which
@@ -232,17 +220,17 @@ Weaknesses found and not yet answered:
   the 50 ps tolerance with 6 ps to spare at slow (`m_axi_*` input setup
   slack, `make handoff-check` on the second release build).
 - Release 1.1: the clock balance stage repairs no hold after its last
-  routing round; on the second 1.1 build that round's extracted hold was
-  +0.099 ns, which sign-off read too, but a round that ended with a new
-  hold miss would carry it to the final stage. It stopped twice on that
-  build on faults of its own script before the commits that fixed them.
+  routing round; on the fourth 1.1 build that round's extracted hold was
+  +0.101 ns, which sign-off read too, but a round that ended with a new
+  hold miss would carry it to the final stage. It stopped twice on the second
+  1.1 build on faults of its own script before the commits that fixed them.
 
 ## Deliverables
 
 `make handoff` (run by `make signoff`) writes the views for chip
 integration from the final database; the release notes give the size and
 SHA-256 of each view of release 1.0, and the draft notes of 1.1 those of
-the first 1.1 build.
+the fourth 1.1 build.
 
 | View | Where `make` puts it | Committed copy |
 |---|---|---|
@@ -298,12 +286,13 @@ the `signoff run` alone, the checks on the layout and its views, and the
 planted bench runs with the sky130 reference; every part runs even when
 one before it failed, and the last line counts passes and failures.
 `SIGNOFF_FLAGS=--record` or `--release` passes those flags to the
-`signoff run`. The `signoff run` of the second 1.1 build took 24 minutes.
-From an empty build folder the second 1.1 build took 3 hours 29
-minutes to its views at eight threads, the two stopped attempts of its clock balance stage included, with a second build running beside
-it (global route 63 minutes, detailed routing 26, the four stages after it
-80; run `routed clock balance`); release 1.0's second release build took
-about 3.5 hours (detailed routing 55 minutes, the ECO stages 126).
+`signoff run`. The `signoff run` of the fourth 1.1 build took 33 minutes,
+most of it the DRC deck. From an empty build folder the fourth 1.1 build
+took 2 hours 17 minutes to its views at eight threads on a machine of 15
+cores (global route 17 minutes, detailed routing 40, the ECO stage 23, the
+four stages after it 50; run `port faults mended`); release 1.0's second
+release build took about 3.5 hours (detailed routing 55 minutes, the ECO
+stages 126).
 
 Other targets: `make bench` (the bench alone), `make place` and `make route`
 (the flow to detailed placement or to GDS, in `build/flow/`), `make handoff`

@@ -216,7 +216,10 @@ The clock balance stage (``flow/eco_clock.tcl``) ran its three rounds:
 
 It ended at 2.430 to 3.081 ns (skew 0.651 ns), so ``make clock-tree`` fails
 at the slow corner on both targets (3.0 and 0.6 ns) and passes at fast (1.097
-to 1.558 ns). The latest pin, ``u_axi_master.txb_data[59]``, lies under the
+to 1.558 ns). One pin alone is over 3.0 ns: on the final database with the
+measurement's own extraction, the next latest of the 8,117 pins stands at
+2.997 ns (``u_tx_engine.txb_data_q[15]``), which would leave a skew of
+0.567 ns, and 8 pins are over 2.98 ns. The latest pin, ``u_axi_master.txb_data[59]``, lies under the
 clock gate ``_43826_`` (``sg13g2_slgcp_1``, 0.535 ns with a 0.630 ns output
 slew into its subtree's first buffer), two buffers of drive 16 and a leaf
 buffer of its own that the tree stage gave the pin, 0.465 ns from its

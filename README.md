@@ -98,7 +98,9 @@ from the fourth 1.1 build.
 Open items:
 
 - Release 1.1, clock tree: on the fourth build `clk` reaches 3.081 ns at
-  slow with a skew of 0.651 ns, against 3.0 and 0.6 ns. The latest pins lie
+  slow with a skew of 0.651 ns, against 3.0 and 0.6 ns. One pin alone is
+  over 3.0 ns (`u_axi_master.txb_data[59]`); the next latest of the 8,117
+  stands at 2.997 ns, which would leave a skew of 0.567 ns. That pin lies
   under one clock gate (`sg13g2_slgcp_1`, 0.535 ns with a 0.630 ns output
   slew), two drive-16 buffers and a leaf buffer that the tree stage gave a
   far register, 0.465 ns from its driver over 0.380 pF. The clock balance

@@ -82,7 +82,7 @@ and 1.1 is tagged only once the limits are renewed for its outline.
 | Bench | every run passes | 16 of 16 sign-off items on the RTL (twelve entries, five of them lists of runs), 24 items on both netlists (synthesized and final, three random starts and all ones); 25 of 25 runs of `make bench` | same | `signoff` bench, gatesim; `make bench` | met |
 | Coverage | 90% of lines and branches | passed (3 of 3 items) | same | `signoff` coverage | met |
 | Mutants | 85% of 30, 70% of 20 in control | passed (2 of 2 items), one survivor (weaknesses) | same | `signoff` mutants | met |
-| Scan | eight chains within 10%, shifted through | 1,026 or 1,027 flip-flops each; every chain of the final netlist returns its pattern | shift only | `make scan-shift` on the final database | met |
+| Scan | eight chains within 10%, shifted through; capture through the gates | 1,026 or 1,027 flip-flops each; every chain of the final netlist returns its pattern; the capture-cycle run passes (470 gates, 3,868 of 6,542 gated registers exercised closed) | shift only | `make scan-shift` on the final database, `make scan-capture` on the scan-stitched database | met |
 | Hand-off views | Liberty within 50 ps of the block | 48 figures a corner within 50 ps at slow, typical and fast; LEF against GDS and plain SDC pass | within 44 ps | `make handoff-check` | met |
 | sky130 reference | synthesizes, passes the bench | 32,435 cells (30,942 without buffers); 25 of 25 runs pass on the netlist | same | `make sky130-synth sky130-bench` | met |
 
@@ -271,8 +271,8 @@ simulation in which no control output may be unknown after reset, runs
 mutants, runs the flow through detailed placement with its constraint,
 floorplan and scan checks in both modes, and runs `signoff --early` on the
 placed design. Each own check is also run on a planted bad input, which it
-must reject. On a fresh clone of commit `d7efd95` with an empty HOME,
-`.ci/run` passed in 4 minutes 4 seconds.
+must reject. On a fresh clone of commit `0d5d2ef` with an empty HOME,
+`make -j2 ci` passed in 3 minutes 59 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its
 hand-off views with eight pinned threads, then runs `signoff run` in full and

@@ -226,9 +226,33 @@ buffer of its own that the tree stage gave the pin, 0.465 ns from its
 driver's output over a 0.380 pF net. Every buffer of drive 8 or less on the
 path sits above more than 500 pins, which the stage does not size, and its
 trims only delay pins under 2.42 ns, so rounds 2 and 3 found almost nothing
-to change. The second 1.1 build met both targets with the same stage; on
-this build the miss stays listed, and the clock gates' drive and the far
-leaf buffers of gated subtrees are the causes to work on.
+to change. The geometry on the final database (x, y in um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Place
+   * - clock gate ``_43826_``
+     - 1,513.9, 744.7
+   * - ``clkbuf_0__21547_``, under the gate
+     - 1,658.9, 555.7
+   * - ``clkbuf_2_2_0__21547_``
+     - 1,837.9, 381.8
+   * - ``clkbuf_4_9__f__21547_``, driver of the leaf buffer
+     - 1,754.4, 321.3
+   * - ``clock_leaf_cts_136``, the pin's own leaf buffer
+     - 1,816.3, 956.3
+   * - ``u_axi_master.txb_data[59]``
+     - 1,816.3, 960.1
+
+The branch runs 640 um south from the gate's subtree to the leaf net that
+feeds the pin's buffer and then 635 um back north to the register, which
+stands about 300 um from the gate. The second 1.1 build met both targets
+with the same stage. On this build the miss stays listed. Feeding such a
+leaf buffer from the nearest buffer of its own branch, on the routed
+design, is the change to try next.
+
 
 Sign-off
 --------

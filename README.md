@@ -106,7 +106,9 @@ Open items:
   far register, 0.465 ns from its driver over 0.380 pF. The clock balance
   stage after routing does not size buffers above more than 500 pins and
   only delays pins under 2.42 ns, so its second and third rounds found
-  almost nothing to change (run `port faults mended`). The second build
+  almost nothing to change (run `port faults mended`). The leaf buffer
+  stands by its register, 300 um from the gate, while the leaf net that
+  feeds it lies 640 um to the south, so the branch runs there and back. The second build
   met both targets with the same stage. The targets are met by a stage
   after routing, not by the tree stage, which still judges on placement
   parasitics.

@@ -246,9 +246,10 @@ to change. The geometry on the final database (x, y in um):
    * - ``u_axi_master.txb_data[59]``
      - 1,816.3, 960.1
 
-The branch runs 640 um south from the gate's subtree to the leaf net that
-feeds the pin's buffer and then 635 um back north to the register, which
-stands about 300 um from the gate. The second 1.1 build met both targets
+The branch runs 424 um south from the gate to the driver of the leaf net
+that feeds the pin's buffer, and that net runs 635 um back north to the
+buffer by the register, which stands about 370 um from the gate in a
+straight line. The second 1.1 build met both targets
 with the same stage. On this build the miss stays listed. Feeding such a
 leaf buffer from the nearest buffer of its own branch, on the routed
 design, is the change to try next.

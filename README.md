@@ -107,8 +107,9 @@ Open items:
   stage after routing does not size buffers above more than 500 pins and
   only delays pins under 2.42 ns, so its second and third rounds found
   almost nothing to change (run `port faults mended`). The leaf buffer
-  stands by its register, 300 um from the gate, while the leaf net that
-  feeds it lies 640 um to the south, so the branch runs there and back. The second build
+  stands by its register, about 370 um from the gate, while the driver of
+  the net that feeds it stands 635 um to the south, so the branch runs
+  there and back. The second build
   met both targets with the same stage. The targets are met by a stage
   after routing, not by the tree stage, which still judges on placement
   parasitics.

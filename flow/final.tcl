@@ -1,5 +1,5 @@
 source $::env(SFB_ROOT)/flow/corners.tcl
-read_db $build/16_eco_clock.odb
+read_db $build/17_eco_leaf.odb
 set block [ord::get_db_block]
 
 # Fill without decap cells: sg13g2_decap_* beside routed Metal1 breaks M1.b.

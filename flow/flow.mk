@@ -44,7 +44,7 @@ endef
 
 .PHONY: wire-rc-fit flow-clean flow-platform flow-synth flow-floorplan flow-macros flow-pins flow-scan flow-grid \
         flow-global-place flow-detail-place flow-place place flow-scan-stitch flow-cts \
-        flow-global-route flow-detail-route flow-eco flow-eco-fix flow-eco-setup flow-eco-clock flow-final flow-gds route flow-images flow-route-images flow-report flow-check \
+        flow-global-route flow-detail-route flow-eco flow-eco-fix flow-eco-setup flow-eco-clock flow-eco-leaf flow-final flow-gds route flow-images flow-route-images flow-report flow-check \
         ci-place ci-place-planted
 FORCE:
 
@@ -106,7 +106,8 @@ $(eval $(call flow_stage,eco,$(FLOW_BUILD)/13_eco.odb,$(FLOW_BUILD)/12_detail_ro
 $(eval $(call flow_stage,eco_fix,$(FLOW_BUILD)/14_eco_fix.odb,$(FLOW_BUILD)/13_eco.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_SCRIPTS)/hold_cells.tcl))
 $(eval $(call flow_stage,eco_setup,$(FLOW_BUILD)/15_eco_setup.odb,$(FLOW_BUILD)/14_eco_fix.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
 $(eval $(call flow_stage,eco_clock,$(FLOW_BUILD)/16_eco_clock.odb,$(FLOW_BUILD)/15_eco_setup.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
-$(eval $(call flow_stage,final,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/16_eco_clock.odb,$(FLOW_CORNERS) $(SFB_SDC)))
+$(eval $(call flow_stage,eco_leaf,$(FLOW_BUILD)/17_eco_leaf.odb,$(FLOW_BUILD)/16_eco_clock.odb,$(FLOW_CORNERS) $(SFB_SDC) $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_route.tcl))
+$(eval $(call flow_stage,final,$(FLOW_BUILD)/6_final.odb,$(FLOW_BUILD)/17_eco_leaf.odb,$(FLOW_CORNERS) $(SFB_SDC)))
 
 # gds: the final def streamed by klayout with the cells' and memories' own layouts
 FLOW_LEFS = $(FLOW_PLATFORM)/lef/sg13g2_tech.lef $(FLOW_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -143,6 +144,7 @@ flow-eco: $(FLOW_BUILD)/13_eco.odb
 flow-eco-fix: $(FLOW_BUILD)/14_eco_fix.odb
 flow-eco-setup: $(FLOW_BUILD)/15_eco_setup.odb
 flow-eco-clock: $(FLOW_BUILD)/16_eco_clock.odb
+flow-eco-leaf: $(FLOW_BUILD)/17_eco_leaf.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds route: $(FLOW_BUILD)/6_final.gds
 

@@ -250,58 +250,116 @@ The branch runs 424 um south from the gate to the driver of the leaf net
 that feeds the pin's buffer, and that net runs 635 um back north to the
 buffer by the register, which stands about 370 um from the gate in a
 straight line. The second 1.1 build met both targets
-with the same stage. On this build the miss stays listed. Feeding such a
-leaf buffer from the nearest buffer of its own branch, on the routed
-design, is the change to try next.
+with the same stage.
+
+Far leaf buffers (``flow/eco_leaf.tcl``)
+----------------------------------------
+
+A new stage after the clock balance stage moves the own leaf buffer of
+every clock pin later than 2.94 ns (the clock balance stage's own
+insertion target) to the middle of its input wire at drive 16, where that
+wire is over 300 um long, and routes only the nets of the moved buffers
+again (commit ``49c527d``). It was tried first on a copy of the build's
+clock balance database and then run in the build itself, whose checkout
+was brought to that commit; make's content stamps ran the new stage and the
+stages after it. Both gave the same figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Own buffer, distance from its driver
+     - Before (ns)
+     - After (ns)
+   * - ``u_axi_master.txb_data[59]``
+     - ``clock_leaf_cts_136``, 697 um
+     - 3.081
+     - 2.944
+   * - ``u_axi_master.txb_data[18]``
+     - ``clock_leaf_cts_135``, 559 um
+     - 2.981
+     - 2.886
+   * - ``txb_wr_data[15]``
+     - ``clock_leaf_cts_79``, 448 um
+     - 2.944
+     - 2.563
+
+Four other late pins have their own buffers within 300 um and were left.
+The stage changed 5 nets and took 16 minutes, and the design after it read
+setup +0.050 ns and hold +0.068 ns (extracted). ``make clock-tree`` on the
+final database then passes at both corners: ``clk`` from 2.430 to 2.997 ns
+at slow (skew 0.567 ns, latest ``u_tx_engine.txb_data_q[15]``) and from
+1.097 to 1.497 ns at fast (0.400 ns). The latest pin stands 3 ps under
+the insertion target.
 
 
 Sign-off
 --------
 
-The views were committed at ``93339ac``, the build's checkout was brought
-to that commit, and ``make signoff SIGNOFF_FLAGS=--record`` ran over the
-same build (no stage ran again). It passed 19 of its 20 parts and failed
-``make clock-tree`` at the slow corner, as above. The ``signoff run`` took
-33 minutes (DRC 28 of them) and ended::
+The first views were committed at ``93339ac`` and ``make signoff
+SIGNOFF_FLAGS=--record`` ran over the build with its checkout brought to
+that commit. It passed 19 of its 20 parts and failed ``make clock-tree`` at
+the slow corner, as above; its ``signoff run`` was open on the die-area
+goal alone. After the far-leaf stage the views were committed again at
+``c378d42``, the checkout was brought to that commit, and ``make signoff
+SIGNOFF_FLAGS=--record`` ran again over the same build (no stage ran
+again). It passed all 20 parts. The ``signoff run`` took 33 minutes (DRC
+28 of them) and ended::
 
    OPEN  goals        5 of 6 items passed, 0 s
    SIGNOFF OPEN sfb_bridge (not signed off): 29 passed; open: goals;
    not applicable: frozen, levels, faults, record
 
 The open item is the die-area goal that signoff/pending lists (2,853,416
-um2 against at least 2,900,000). Figures of the run:
+um2 against at least 2,900,000). Figures of the two runs:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Fourth 1.1 build
+     - After the far-leaf stage
+     - Before it
      - Second 1.1 build
    * - setup slack at slow (ns)
-     - +0.054 (``u_axi_master.read_fifo_head[2]`` to ``txb_data[27]``)
+     - +0.050 (``u_axi_master.read_fifo_head[2]`` to ``txb_data[27]``)
+     - +0.054
      - +0.220
    * - hold slack at fast (ns)
+     - +0.068 (``txb_wr_data[15]`` to ``u_tx_engine.txb_data_q[15]``)
      - +0.101
      - +0.099
+   * - ``clk`` at slow (ns)
+     - 2.430 to 2.997
+     - 2.430 to 3.081
+     - 2.417 to 2.933
    * - power at typical on the workload (mW)
+     - 54.95
      - 54.96
      - 55.51
    * - static IR drop (%)
      - 0.214 (VSS)
+     - 0.214
      - 0.154
    * - worst clock pin slew at typical (ps)
+     - 135.8
      - 135.7
      - 126
    * - cell area (um2)
+     - 958,546
      - 958,470
      - 977,864
    * - placed cells
+     - 43,895
      - 43,893
      - 45,328
 
-The crossings check passed with the new reset entries (10 of 10 items).
-The mutant draw left the survivor on the handshake's reset synchronizer
-named above. The hand-off checks held every Liberty figure within 50 ps at
-the three corners, and the sky130 reference gave 32,435 cells and passed
-25 of 25 runs on its netlist. Not run on this build: a second build beside
-it for byte-for-byte repetition of the views.
+The hold path that sets the new worst figure starts at the register whose
+leaf buffer moved, which now receives its clock 0.381 ns earlier. The
+crossings check passed with the new reset entries (10 of 10 items). The
+mutant draw left the survivor on the handshake's reset synchronizer named
+above. The hand-off checks held every Liberty figure within 50 ps at the
+three corners, the capture-cycle run passed on the scan-stitched database
+(``make scan-capture``, run once beside the first sign-off), and the sky130
+reference gave 32,435 cells and passed 25 of 25 runs on its netlist. Not
+run on this build: a second build beside it for byte-for-byte repetition of
+the views.

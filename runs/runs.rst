@@ -281,7 +281,7 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - not read
      - 45,302 after ECO fix, without fill and decap
    * - `port faults mended`_, release 1.1, fourth build (8cf15ec, then
-       c8b8567 from the ECO fix stage), and its sign-off
+       c8b8567 from the ECO fix stage), first sign-off
      - 8cf15ec
      - GDS, views and ``make signoff`` (19 of 20 parts; clock tree missed
        at slow)
@@ -292,6 +292,18 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - clean
      - 958,470
      - 43,893
+   * - `port faults mended`_, the same build with the far-leaf stage
+       (49c527d), second sign-off
+     - 8cf15ec
+     - GDS, views and ``make signoff`` (20 of 20 parts; SIGNOFF OPEN on
+       the die-area goal alone)
+     - +0.050 (sign-off, slow)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - clean
+     - 958,546
+     - 43,895
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of

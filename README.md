@@ -32,25 +32,32 @@ interface description give the rules as they now stand, and bench runs
 `case_reg_write_reset`, `case_reg_read_reset` and `case_double_nack`
 cover them (each failed on the RTL before the mends). Release 1.1 is
 **not signed off**: the limits' die-area goal still holds 1.0's outline,
-and its fourth build misses the clock-tree targets at the slow corner.
+and sign-off is open on that goal alone. Of the flow's own aims, the
+extracted setup after detailed routing is not within 0.1 ns of global
+route's (open items).
 
 The fourth 1.1 build ran from an empty build folder on a clean checkout of
 commit `8cf15ec` (the mended RTL) through the ECO stage; the checkout was
 then brought to commit `c8b8567`, which adds the tests, models, documents
 and the ECO fix stage's change, and make's content stamps ran the ECO fix
-stage and every stage after it. Its views are committed at `93339ac`, and
-`make signoff SIGNOFF_FLAGS=--record` ran on that checkout brought to
-`93339ac`, over the same build. The table below stands on that run:
+stage and every stage after it. A first `make signoff` on its views
+(commit `93339ac`) failed only the clock-tree measurement at slow (3.081
+ns, skew 0.651 ns), so a new stage after the clock balance stage moves far
+leaf buffers of late clock pins (commit `49c527d`, `flow/eco_leaf.tcl`);
+the checkout was brought to that commit and make ran the new stage and the
+stages after it. Its views are committed at `c378d42`, and `make signoff
+SIGNOFF_FLAGS=--record` ran on that checkout brought to `c378d42`, over
+the same build. The table below stands on that run:
 
-- `make signoff`: 19 of its 20 parts passed. The clock-tree measurement
-  failed at slow (`clk` 2.430 to 3.081 ns, skew 0.651 ns, against 3.0 and
-  0.6 ns) and passed at fast.
+- `make signoff`: 20 of its 20 parts passed. The clock-tree measurement
+  gives `clk` 2.430 to 2.997 ns at slow (skew 0.567 ns) and 1.097 to
+  1.497 ns at fast (0.400 ns).
 - `signoff run --record` ([runs/signoff.csv](runs/signoff.csv)): SIGNOFF
   OPEN, 29 checks passed, open only on the goals' die-area item, which
   signoff/pending lists, and frozen, levels, faults and record not
   applicable.
-- Setup +0.054 ns at slow, hold +0.101 ns at fast; power on the bench
-  workload 54.96 mW (104.99 mW in 1.0; goal at most 75).
+- Setup +0.050 ns at slow, hold +0.068 ns at fast; power on the bench
+  workload 54.95 mW (104.99 mW in 1.0; goal at most 75).
 - The ECO fix stage changed 5 cells and moved none (8,028 on the third
   build), in 8 minutes (116).
 
@@ -60,20 +67,20 @@ and 1.1 is tagged only once the limits are renewed for its outline.
 
 | Target | Specification | Measured, fourth 1.1 build | 1.0 | Source | State |
 |---|---|---|---|---|---|
-| Core clock, setup | 140 MHz, slow corner | +0.054 ns at slow (`u_axi_master.read_fifo_head[2]` to `u_axi_master.txb_data[27]`), met at every corner in both modes | +0.051 ns | `signoff` slack | met |
-| Hold, every corner | no violation | +0.101 ns at fast, met at every corner in both modes | +0.143 ns | `signoff` slack | met |
+| Core clock, setup | 140 MHz, slow corner | +0.050 ns at slow (`u_axi_master.read_fifo_head[2]` to `u_axi_master.txb_data[27]`), met at every corner in both modes | +0.051 ns | `signoff` slack | met |
+| Hold, every corner | no violation | +0.068 ns at fast (`txb_wr_data[15]` to `u_tx_engine.txb_data_q[15]`), met at every corner in both modes | +0.143 ns | `signoff` slack | met |
 | Slew, capacitance, fanout | the kit's limits | no pin over its slew or capacitance limit at any corner in either mode, SRAM pins included; fanout at most 8 | same | `signoff` electrical | met |
-| Clock pin slew | 150 ps at typical | every one of 8,214 clock pins within the limit, worst 135.7 ps | worst 68 ps | `signoff` clocks | met |
-| Power | at most 75 mW on the bench workload (goal of 1.1) | 54.96 mW at typical | 104.99 mW | `signoff` power, goals | met |
+| Clock pin slew | 150 ps at typical | every one of 8,214 clock pins within the limit, worst 135.8 ps | worst 68 ps | `signoff` clocks | met |
+| Power | at most 75 mW on the bench workload (goal of 1.1) | 54.95 mW at typical | 104.99 mW | `signoff` power, goals | met |
 | Cells at the first synthesis | counted by class (specification, Size) | 30,531 by sign-off's count of the netlist | 52,409 | `signoff` size | met |
-| Placed cells | no planned figure for 1.1 | 43,893 with the ten SRAMs, without fill, decap and taps | 52,522 | `signoff` placement | recorded |
+| Placed cells | no planned figure for 1.1 | 43,895 with the ten SRAMs, without fill, decap and taps | 52,522 | `signoff` placement | recorded |
 | Starting utilization | 52% at 1.6:1 | 51.9% of the outline drawn for the 1.1 netlist, core 2,106.24 x 1,319.22 um | 52.9% | floorplan check | met |
 | Die area | 2,900,000 to 3,000,000 um2 (the limits hold 1.0's outline) | 2,853,416 um2 (2,126.40 x 1,341.90 um) | 2,969,451 um2 | `signoff` goals | pending: the limits are to be renewed for the 1.1 outline |
 | Global routing | no overflow | 0 | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | same | `signoff` routing, antenna | met |
 | DRC and LVS | clean, no waiver | no marker in the DRC deck; LVS clean | clean | `signoff` drc, lvs | met |
 | Static IR drop | 3% per rail | 0.214% at worst (VSS), from the assumed TopMetal2 crossings | 0.26%, 0.16% | `signoff` ir | met |
-| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.430 to 3.081 ns, 0.651 ns (slow); 1.097 to 1.558 ns, 0.461 ns (fast); 8,117 register and SRAM clock pins, extracted | 1.988 to 2.377 ns, 0.388 ns (slow) | `make clock-tree` | **not met** at slow (open items) |
+| Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.430 to 2.997 ns, 0.567 ns (slow); 1.097 to 1.497 ns, 0.400 ns (fast); 8,117 register and SRAM clock pins, extracted | 1.988 to 2.377 ns, 0.388 ns (slow) | `make clock-tree` | met, 3 ps under the insertion target (open items) |
 | Register clock pin to its leaf driver | 150 um after the tree stage (1.1) | 139.8 um at worst | not measured | tree stage report | met |
 | Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 0.291 ns on the safe side (-0.160 against -0.451 on the global-route estimate) | 1.004 ns missed before the ECO stages | run `port faults mended` | **not met**; ECO stages kept |
 | Retry latency | 8 cycles | 6 cycles, also counted from the first of two NACKs of one number | same | bench `retry`, `case_double_nack` | met |
@@ -97,22 +104,13 @@ from the fourth 1.1 build.
 
 Open items:
 
-- Release 1.1, clock tree: on the fourth build `clk` reaches 3.081 ns at
-  slow with a skew of 0.651 ns, against 3.0 and 0.6 ns. One pin alone is
-  over 3.0 ns (`u_axi_master.txb_data[59]`); the next latest of the 8,117
-  stands at 2.997 ns, which would leave a skew of 0.567 ns. That pin lies
-  under one clock gate (`sg13g2_slgcp_1`, 0.535 ns with a 0.630 ns output
-  slew), two drive-16 buffers and a leaf buffer that the tree stage gave a
-  far register, 0.465 ns from its driver over 0.380 pF. The clock balance
-  stage after routing does not size buffers above more than 500 pins and
-  only delays pins under 2.42 ns, so its second and third rounds found
-  almost nothing to change (run `port faults mended`). The leaf buffer
-  stands by its register, about 370 um from the gate, while the driver of
-  the net that feeds it stands 635 um to the south, so the branch runs
-  there and back. The second build
-  met both targets with the same stage. The targets are met by a stage
-  after routing, not by the tree stage, which still judges on placement
-  parasitics.
+- Release 1.1, clock tree: the targets are met by stages after routing
+  (`flow/eco_clock.tcl`, `flow/eco_leaf.tcl`), not by the tree stage,
+  which still judges on placement parasitics, and with 3 ps to spare at
+  slow. Before the far-leaf stage, one pin stood at 3.081 ns: the tree
+  stage had given it a leaf buffer of its own beside it, 697 um from that
+  buffer's driver, and the clock balance stage found nothing to change
+  for it (run `port faults mended`).
 - Release 1.1, closure at the causing stage: extracted setup after
   detailed routing lies 0.291 ns on the safe side of the slack at global
   route on the fourth build (0.231 on the third), against 0.1 ns, because
@@ -225,9 +223,10 @@ Weaknesses found and not yet answered:
   the 50 ps tolerance with 6 ps to spare at slow (`m_axi_*` input setup
   slack, `make handoff-check` on the second release build).
 - Release 1.1: the clock balance stage repairs no hold after its last
-  routing round; on the fourth 1.1 build that round's extracted hold was
-  +0.101 ns, which sign-off read too, but a round that ended with a new
-  hold miss would carry it to the final stage. It stopped twice on the second
+  routing round, and the far-leaf stage repairs none at all; on the fourth
+  1.1 build the far-leaf stage's extracted hold was +0.068 ns (+0.101
+  before it), which sign-off read too, but a move that made a new hold
+  miss would carry it to the final stage. It stopped twice on the second
   1.1 build on faults of its own script before the commits that fixed them.
 
 ## Deliverables
@@ -295,7 +294,7 @@ one before it failed, and the last line counts passes and failures.
 most of it the DRC deck. From an empty build folder the fourth 1.1 build
 took 2 hours 17 minutes to its views at eight threads on a machine of 15
 cores (global route 17 minutes, detailed routing 40, the ECO stage 23, the
-four stages after it 50; run `port faults mended`); release 1.0's second
+four stages after it 50, and the far-leaf stage, run later in the same folder, 16; run `port faults mended`); release 1.0's second
 release build took about 3.5 hours (detailed routing 55 minutes, the ECO
 stages 126).
 

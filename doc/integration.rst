@@ -18,7 +18,7 @@ These notes describe release 1.0, and its views stand at the tag ``v1.0``.
 Release 1.1 (not yet released) keeps the ports, pin order, clocks, modes and
 scan chains, and changes the outline, the pin centres, the supply straps and
 the timing views; the committed views in ``views/`` are now those of the
-first 1.1 build. The draft release notes of 1.1 (section *What a top level
+fourth 1.1 build. The draft release notes of 1.1 (section *What a top level
 and the interface hub must change*) give the new die (2,126.40 by
 1,341.90 um), core, pin spans and mean pitches (south pins 2.962 um, west
 pins 3.894 um), the straps (28 VDD and 28 VSS on TopMetal1, the last VSS

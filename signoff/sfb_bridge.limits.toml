@@ -81,13 +81,14 @@ max = 33.0
 figure = "bench_retry_cycles"
 max = 8
 
-# outline: a rectangle at 1.6:1 at 52% starting utilization of the frozen
-# netlist (core 2,148.0 x 1,345.7 um, die 2,168.6 x 1,368.4 um); the bounds
-# hold the die within about 1% above and 2% below that outline
+# outline: a rectangle at 1.6:1 at 52% starting utilization of the release
+# 1.1 netlist (606,890 um2 of cells and 834,341 um2 of memories; core
+# 2,106.24 x 1,319.22 um, die 2,126.40 x 1,341.90 um = 2,853,416 um2); the
+# bounds hold the die within about 1% above and 2% below that outline
 [[goal]]
 figure = "die_area_um2"
-min = 2900000
-max = 3000000
+min = 2796000
+max = 2882000
 
 # power on the bench workload at the typical corner, with the enable
 # registers' clocks gated (104.99 mW before gating)

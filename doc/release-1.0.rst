@@ -127,10 +127,13 @@ Known limits and weaknesses
   -1.004 ns on a branch of the same cone until the ECO stage sized a
   drive-1 buffer that timing repair at global route had left on 296 fF of
   wire.
-- A single-ID stream of long write bursts runs at 41.54 cycles a largest
-  frame against the interface's 33 (about 89% of a four-lane link), since
-  the frames of one burst share a VC; writes spread over IDs that map to
-  two VCs or more reach 33.00. See the integration notes, Throughput.
+- Long write bursts on one VC at a time run at 41.54 cycles a frame
+  against the interface's 33, about 89% of a four-lane link (bench run
+  ``workload`` in the release's sign-off record, 243-beat bursts on IDs 0
+  to 3 in turn). The frames of one burst share a VC, and each waits for
+  the FCT of the one before. A single-ID stream runs at 40 cycles a frame
+  plus the far end's FCT latency. Writes spread over IDs that map to two
+  VCs or more reach 33.00. See the integration notes, Throughput.
 - The link round trip must stay below 256 ``clk`` cycles; nothing in the
   block measures it (integration notes, Link round trip).
 - The IR drop was analysed with assumed TopMetal2 straps (integration

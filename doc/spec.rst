@@ -326,11 +326,18 @@ transmit buffer, keeps its credit and its sequence number, and is the next new
 frame sent after the replay, before frame selection runs again. A new frame
 joins the retry table when its EDF is committed to the output. Committed
 words count as sent, so the timeout counter also runs while ``ltx_ready``
-holds them. A NACK during a replay restarts the replay from the NACK's
-number, except that a NACK naming the frame at which the replay started,
-arriving before the replay's first word has reached ``ltx``, starts no
-second replay. A NACK that names the next new sequence number acknowledges
+holds them. A NACK that names the next new sequence number acknowledges
 every frame and neither aborts nor replays.
+
+A NACK during a replay restarts the replay from the NACK's number. A NACK
+naming the frame at which the replay started is timed against the edge
+after which the replay's SDF stands at ``ltx`` when no such NACK comes,
+which is edge 6 of the retry path for a replay that a NACK started.
+Sampled at ``lrx`` two to four edges before that edge, it starts no second
+replay. Sampled five edges before, at the edge after the NACK that started
+the replay, it delays the replay by one edge. At any other time it
+restarts the replay as any NACK does. A replay that a timeout started
+follows the same rule.
 
 The timeout counter is 16 bits wide. It runs while frames are
 unacknowledged and no replay is in progress, whatever TIMEOUT holds, and
@@ -364,7 +371,8 @@ bound is 8.
    * - 6
      - link transmit output register
 
-Six edges are used, and two are left for placement.
+Six edges are used, and two are left for placement. A second NACK of the
+same number sampled at the next edge makes it seven (see Replay).
 
 Flow control
 ------------

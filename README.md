@@ -83,7 +83,7 @@ and 1.1 is tagged only once the limits are renewed for its outline.
 | Clock tree: insertion, skew | 3.0 ns, 0.6 ns | `clk` 2.430 to 2.997 ns, 0.567 ns (slow); 1.097 to 1.497 ns, 0.400 ns (fast); 8,117 register and SRAM clock pins, extracted | 1.988 to 2.377 ns, 0.388 ns (slow) | `make clock-tree` | met, 3 ps under the insertion target (open items) |
 | Register clock pin to its leaf driver | 150 um after the tree stage (1.1) | 139.8 um at worst | not measured | tree stage report | met |
 | Extracted setup after detailed routing against global route | within 0.1 ns (1.1) | 0.291 ns on the safe side (-0.160 against -0.451 on the global-route estimate) | 1.004 ns missed before the ECO stages | run `port faults mended` | **not met**; ECO stages kept |
-| Retry latency | 8 cycles | 6 cycles, also counted from the first of two NACKs of one number | same | bench `retry`, `case_double_nack` | met |
+| Retry latency | 8 cycles | 6 cycles; 7 from the first of two NACKs of one number at consecutive edges | same | bench `retry`, `case_double_nack` | met |
 | Receive frame rate | 33 cycles a largest frame | 33.00 | same | bench `workload` | met |
 | Transmit frame rate | 33 cycles a largest frame, consecutive frames on different VCs | 33.00 on two VCs in turn; long bursts on one VC at a time run at 41.54 (open items) | same | bench `workload` | met |
 | Bench | every run passes | 16 of 16 sign-off items on the RTL (twelve entries, five of them lists of runs), 24 items on both netlists (synthesized and final, three random starts and all ones); 25 of 25 runs of `make bench` | same | `signoff` bench, gatesim; `make bench` | met |

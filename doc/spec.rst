@@ -785,7 +785,7 @@ count by half.
 Release 1.1 gates the registers that share an enable with the kit's
 test-enable clock gate, inserted by synthesis, and those registers lose
 their hold logic. Its first synthesis, by class (``flow/synth.tcl``, counted
-in run record 017):
+in run record *clock gates in synthesis*):
 
 .. list-table::
    :header-rows: 1

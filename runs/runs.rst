@@ -304,6 +304,17 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - clean
      - 958,546
      - 43,895
+   * - `limits renewed for 1.1`_, the same build, sign-off under the
+       renewed limits (36c6a7d)
+     - 8cf15ec
+     - ``make signoff`` (20 of 20 parts; SIGNOFF PASS)
+     - +0.050 (sign-off, slow)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - clean
+     - 958,546
+     - 43,895
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of
@@ -328,6 +339,7 @@ reference`_.
 .. _routed clock balance: 019_routed_balance.rst
 .. _wire values fitted to extraction: 020_wire_values.rst
 .. _port faults mended: 021_port_faults.rst
+.. _limits renewed for 1.1: 022_limits_renewed.rst
 .. _first placement: 001_first_placement.rst
 .. _timing-driven placement: 001_first_placement.rst
 .. _READ_TRACKERS at 8: 002_read_trackers.rst

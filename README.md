@@ -22,48 +22,25 @@ Release 1.0 (tag `v1.0`) is signed off and stays buildable from its tag;
 its notes are [doc/release-1.0.rst](doc/release-1.0.rst).
 
 The main branch carries release 1.1, which gates the clocks of the
-registers that share an enable, with six faults at the ports mended: a
+registers that share an enable and mends six faults at the ports: a
 request in the first cycle after a core reset, a word withdrawn from
 `ltx` at a restart, TIMEOUT 0 with a lost frame and a lost NACK, a
 register write repeated and a register read cut by a core reset, and the
 retry latency after two NACKs of one number. The specification and the
-interface description give the rules as they now stand, and bench runs
+interface description give the rules, and bench runs
 `case_first_request`, `case_ltx_hold`, `case_timeout_zero`,
 `case_reg_write_reset`, `case_reg_read_reset` and `case_double_nack`
-cover them (each failed on the RTL before the mends). Release 1.1 is
-**not signed off**: the limits' die-area goal still holds 1.0's outline,
-and sign-off is open on that goal alone. Of the flow's own aims, the
-extracted setup after detailed routing is not within 0.1 ns of global
-route's (open items).
+cover them.
 
-The fourth 1.1 build ran from an empty build folder on a clean checkout of
-commit `8cf15ec` (the mended RTL) through the ECO stage; the checkout was
-then brought to commit `c8b8567`, which adds the tests, models, documents
-and the ECO fix stage's change, and make's content stamps ran the ECO fix
-stage and every stage after it. A first `make signoff` on its views
-(commit `93339ac`) failed only the clock-tree measurement at slow (3.081
-ns, skew 0.651 ns), so a new stage after the clock balance stage moves far
-leaf buffers of late clock pins (commit `49c527d`, `flow/eco_leaf.tcl`);
-the checkout was brought to that commit and make ran the new stage and the
-stages after it. Its views are committed at `c378d42`, and `make signoff
-SIGNOFF_FLAGS=--record` ran on that checkout brought to `c378d42`, over
-the same build. The table below stands on that run:
-
-- `make signoff`: 20 of its 20 parts passed. The clock-tree measurement
-  gives `clk` 2.430 to 2.997 ns at slow (skew 0.567 ns) and 1.097 to
-  1.497 ns at fast (0.400 ns).
-- `signoff run --record` ([runs/signoff.csv](runs/signoff.csv)): SIGNOFF
-  OPEN, 29 checks passed, open only on the goals' die-area item, which
-  signoff/pending lists, and frozen, levels, faults and record not
-  applicable.
-- Setup +0.050 ns at slow, hold +0.068 ns at fast; power on the bench
-  workload 54.95 mW (104.99 mW in 1.0; goal at most 75).
-- The ECO fix stage changed 5 cells and moved none (8,028 on the third
-  build), in 8 minutes (116).
-
-The release notes of 1.1 are a draft ([doc/release-1.1.rst](doc/release-1.1.rst)),
-and 1.1 is tagged only once the limits are renewed for its outline.
-1.0's figures stand at its tag.
+Release 1.1 is **signed off** on its fourth build (run `port faults
+mended`) under the limits renewed for its outline: `make signoff
+SIGNOFF_FLAGS=--record` on commit `36c6a7d` passed all 20 parts, and its
+`signoff run` gave SIGNOFF PASS with 30 checks passed and frozen, levels,
+faults and record not applicable (run `limits renewed for 1.1`).
+signoff/pending is empty. 1.1 is not yet tagged. Its release notes are a
+draft ([doc/release-1.1.rst](doc/release-1.1.rst)), and 1.0's figures
+stand at its tag. Of the flow's own aims, the extracted setup after
+detailed routing is not within 0.1 ns of global route's (open items).
 
 | Target | Specification | Measured, fourth 1.1 build | 1.0 | Source | State |
 |---|---|---|---|---|---|
@@ -75,7 +52,7 @@ and 1.1 is tagged only once the limits are renewed for its outline.
 | Cells at the first synthesis | counted by class (specification, Size) | 30,531 by sign-off's count of the netlist | 52,409 | `signoff` size | met |
 | Placed cells | no planned figure for 1.1 | 43,895 with the ten SRAMs, without fill, decap and taps | 52,522 | `signoff` placement | recorded |
 | Starting utilization | 52% at 1.6:1 | 51.9% of the outline drawn for the 1.1 netlist, core 2,106.24 x 1,319.22 um | 52.9% | floorplan check | met |
-| Die area | 2,900,000 to 3,000,000 um2 (the limits hold 1.0's outline) | 2,853,416 um2 (2,126.40 x 1,341.90 um) | 2,969,451 um2 | `signoff` goals | pending: the limits are to be renewed for the 1.1 outline |
+| Die area | 2,796,000 to 2,882,000 um2 (1.1 outline; 1.0: 2,900,000 to 3,000,000) | 2,853,416 um2 (2,126.40 x 1,341.90 um) | 2,969,451 um2 | `signoff` goals | met |
 | Global routing | no overflow | 0 | 0 | flow | met |
 | Detailed routing, antennas | clean | clean (router, sign-off routing check, antenna check) | same | `signoff` routing, antenna | met |
 | DRC and LVS | clean, no waiver | no marker in the DRC deck; LVS clean | clean | `signoff` drc, lvs | met |
@@ -94,11 +71,11 @@ and 1.1 is tagged only once the limits are renewed for its outline.
 | sky130 reference | synthesizes, passes the bench | 32,435 cells (30,942 without buffers); 25 of 25 runs pass on the netlist | same | `make sky130-synth sky130-bench` | met |
 
 Figures in the 1.1 column come from the fourth 1.1 build and its whole
-`make signoff SIGNOFF_FLAGS=--record` (report
-`build/signoff/sfb_bridge/report.json` of that build; the `signoff run`
-figures are in [runs/signoff.csv](runs/signoff.csv)), in which every part
-of `make signoff` ran on the same layout, unless a row names another
-source. The 1.0 column comes from release 1.0's second release build
+`make signoff SIGNOFF_FLAGS=--record` on commit `36c6a7d` (the `signoff
+run` figures are in [runs/signoff.csv](runs/signoff.csv)), in which every
+part of `make signoff` ran on the same layout, unless a row names another
+source. Commits after `36c6a7d` change only the README, `doc/` and
+`runs/`. The 1.0 column comes from release 1.0's second release build
 ([doc/release-1.0.rst](doc/release-1.0.rst)). The views in `views/` come
 from the fourth 1.1 build.
 
@@ -118,8 +95,6 @@ Open items:
   extraction (run `wire values fitted to extraction`). The ECO stages
   stay; on the fourth build the ECO stage changed 440 cells and took
   setup from -0.160 to +0.139 ns.
-- Release 1.1, die area: the limits' goal holds 1.0's outline and stands
-  in signoff/pending until it is renewed for the 1.1 outline.
 - The ECO fix stage, run on the earlier build's layout, stopped in its
   antenna pass on DRT-0352 (guides marked congested by the antenna
   repair's global route) after detailed routing had cleared the five

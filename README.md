@@ -137,7 +137,10 @@ Weaknesses found and not yet answered:
   cycles apart among other gaps, rather than making the far end send them
   from a corrupted payload and a corrupted sequence number. At the edge at
   which the replay's SDF enters the output queue the far end's model
-  accepts a repeated NACK as covered or not.
+  accepts a repeated NACK as covered or not. The bench holds repeated
+  NACKs to the bound of 8 cycles, not to the window of the specification's
+  Replay section, which was read from pin probes on a copy of the bench
+  that is not kept.
 - The reference model counts framing errors for data words received in
   the 256 quiet cycles, where the specification drops them without a
   count. The bench checks that counter against a range only.

@@ -251,8 +251,8 @@ simulation in which no control output may be unknown after reset, runs
 mutants, runs the flow through detailed placement with its constraint,
 floorplan and scan checks in both modes, and runs `signoff --early` on the
 placed design. Each own check is also run on a planted bad input, which it
-must reject. On a fresh clone of commit `0d5d2ef` with an empty HOME,
-`make -j2 ci` passed in 3 minutes 59 seconds.
+must reject. On a fresh clone of commit `20b37a6` with an empty HOME,
+`make -j2 ci` passed in 4 minutes 22 seconds.
 
 `make signoff` rebuilds the block from a clean checkout to GDS and its
 hand-off views with eight pinned threads, then runs `signoff run` in full and

@@ -53,5 +53,24 @@ power 54.95 mW, IR drop 0.214%, ``clk`` 2.430 to 2.997 ns at slow).
      - die-area row
      - empty
 
-Not run here: a second build of the same commit beside this one for
-byte-for-byte repetition of the views, and ``signoff run --release``.
+Rebuild from an empty folder
+----------------------------
+
+``make signoff`` ran on a clean checkout of ``795d326`` (the renewed
+limits, and documents only after ``36c6a7d``) with an empty build folder,
+at eight threads. The flow took 2 hours 26 minutes from synthesis to the
+views, and the 20 parts then ran in 37 minutes. Every view that
+``make handoff`` wrote (GDS, netlist, LEF, Liberty and SPEF at three
+corners, SDC, scan chains) has the same bytes as the fourth build's, so
+the SHA-256 list of the draft release notes holds for both, and
+``views/`` is unchanged. The detailed-route and ECO databases were the
+same bytes too. All 20 parts passed, and the ``signoff run`` ended::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sfb_bridge: 31 passed; not applicable: frozen, levels, faults
+
+with the record compared this time against ``runs/signoff.csv``. Setup
+slack is +0.050 ns at slow and hold slack +0.068 ns at fast, power 54.95
+mW; the clock-tree measurement gives ``clk`` 2.430 to 2.997 ns at slow
+(skew 0.567 ns) and 1.097 to 1.497 ns at fast (0.400 ns), as before.

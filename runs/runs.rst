@@ -315,6 +315,18 @@ before the clock tree have ideal clocks, so their hold is not judged.
      - clean
      - 958,546
      - 43,895
+   * - `limits renewed for 1.1`_, rebuild of 795d326 from an empty
+       folder (views the same bytes)
+     - 8cf15ec
+     - GDS, views and ``make signoff`` (20 of 20 parts; SIGNOFF PASS,
+       record compared)
+     - +0.050 (sign-off, slow)
+     - 0
+     - +0.068 (fast)
+     - 0
+     - clean
+     - 958,546
+     - 43,895
 
 The bench runs that decided the transmit path are in `transmit frame
 rate`_, the tool fault that the mutants check met is in `Yosys reading of

@@ -36,7 +36,10 @@ Release 1.1 is **signed off** on its fourth build (run `port faults
 mended`) under the limits renewed for its outline: `make signoff
 SIGNOFF_FLAGS=--record` on commit `36c6a7d` passed all 20 parts, and its
 `signoff run` gave SIGNOFF PASS with 30 checks passed and frozen, levels,
-faults and record not applicable (run `limits renewed for 1.1`).
+faults and record not applicable (run `limits renewed for 1.1`). A
+rebuild of commit `795d326` from an empty build folder gave the same
+views byte for byte, and its `make signoff` passed all 20 parts with
+SIGNOFF PASS, the record within tolerance among its 31 checks.
 signoff/pending is empty. 1.1 is not yet tagged. Its release notes are a
 draft ([doc/release-1.1.rst](doc/release-1.1.rst)), and 1.0's figures
 stand at its tag. Of the flow's own aims, the extracted setup after

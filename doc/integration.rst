@@ -7,42 +7,39 @@ is timed at 140 MHz at the slow corner (1.08 V, 125 C). Setup and hold are
 checked at the slow, typical and fast corners in the functional and shift
 modes.
 
-Unless a figure names another source, it comes from the second release
-build: RTL commit ``a3b6c9d`` built by ``make signoff-build`` from an empty
-build folder on a clean checkout of flow commit ``0dd353b`` (run *second
-release build* in the run table), and from the whole sign-off of that
-layout (``make signoff SIGNOFF_FLAGS=--record`` at commit ``18eb6c2``,
-report ``build/signoff/sfb_bridge/report.json``), which gave SIGNOFF PASS.
-These notes describe release 1.0, and its views stand at the tag ``v1.0``.
+These notes describe release 1.1. Unless a figure names another source, it
+comes from the rebuild of commit ``795d326`` from an empty build folder by
+``make signoff`` and from the whole sign-off in that run (report
+``build/signoff/sfb_bridge/report.json``), which gave SIGNOFF PASS (run
+*limits renewed for 1.1* in the run table). The rebuild gave the same views
+byte for byte as the fourth 1.1 build (run *port faults mended*), whose small
+views were committed in ``c378d42`` and stand in ``views/``.
 
-Release 1.1 (not yet released) keeps the ports, pin order, clocks, modes and
-scan chains, and changes the outline, the pin centres, the supply straps and
-the timing views; the committed views in ``views/`` are now those of the
-fourth 1.1 build. The draft release notes of 1.1 (section *What a top level
-and the interface hub must change*) give the new die (2,126.40 by
-1,341.90 um), core, pin spans and mean pitches (south pins 2.962 um, west
-pins 3.894 um), the straps (28 VDD and 28 VSS on TopMetal1, the last VSS
-strap of 1.0 at x = 2,140.48 um gone), and what a top level must read
-again. The pin and strap tables below are 1.0's; for 1.1 the LEF gives
-each centre.
+Release 1.1 keeps the ports, pin order, clocks and modes of release 1.0. Its
+outline, pin centres, supply straps, scan chain lengths and timing are new,
+so a top level built on 1.0 must read every view again. The release notes of
+1.1 (section *What a top level and the interface hub must change*) set the
+1.0 outline, pins and straps against 1.1's. Release 1.0 and its views stay
+at the tag ``v1.0``.
 
 Outline and pins
 ----------------
 
-The die is 2,170.08 by 1,368.36 um with its origin at the lower left corner,
-and the core spans (10.08, 11.34) to (2,160.00, 1,357.02) um, 2,149.92 by
-1,345.68 um (floorplan log of the run). The LEF abstract obstructs Metal1 to
-TopMetal1 from (0, 0) to (2,164.945, 1,357.65) um. The ten SRAMs stand in two
-stacks against the west and east edges, and the logic fills the south band
-and the centre.
+The die is 2,126.40 by 1,341.90 um (2,853,416 um2) with its origin at the
+lower left corner, and the core spans (10.08, 11.34) to (2,116.32, 1,330.56)
+um, 2,106.24 by 1,319.22 um (floorplan log of the run). The LEF abstract
+obstructs Metal1 to TopMetal1 from (0, 0) to (2,123.185, 1,331.19) um. The
+ten SRAMs stand in two stacks against the west and east edges, and the logic
+fills the south band and the centre.
 
 The block has 808 signal pins, all on the south and west edges. Each south
 pin is a Metal2 rectangle 0.2 um wide reaching 1.0 um into the block, and
 each west pin a Metal3 rectangle 0.2 um tall reaching 1.0 um in. Pins stand
-on the routing grid, so the south pins are 2.88 or 3.36 um apart (3.02 um on
-average) and the west pins 4.20 um apart, with some steps of 3.78 um (4.17 um
-on average). Within a group the pins follow the port order of the RTL (for
-the AXI4 ports AW, W, B, AR, then R), each bus least significant bit first.
+on the routing grid, so the south pins are 2.88 or 3.36 um apart (2.962 um
+on average) and the west pins 3.78 um apart, with some steps of 4.20 um
+(3.894 um on average). Within a group the pins follow the port order of the
+RTL (for the AXI4 ports AW, W, B, AR, then R), each bus least significant
+bit first.
 The positions below are pin centres, x on the south edge and y on the west
 edge, as read from ``sfb_bridge.lef``.
 
@@ -58,39 +55,39 @@ edge, as read from ``sfb_bridge.lef``.
      - 73
      - south, Metal2
      - ``lrx_data[0]`` at 11.52
-     - ``lrx_valid`` at 229.44
+     - ``lrx_valid`` at 224.64
    * - ``s_axi_*``
      - 282
      - south, Metal2
-     - ``s_axi_awid[0]`` at 232.32
-     - ``s_axi_rready`` at 1,081.92
+     - ``s_axi_awid[0]`` at 228.00
+     - ``s_axi_rready`` at 1,060.32
    * - ``ltx_*``
      - 74
      - south, Metal2
-     - ``ltx_data[0]`` at 1,085.28
-     - ``ltx_ready`` at 1,305.60
+     - ``ltx_data[0]`` at 1,063.20
+     - ``ltx_ready`` at 1,279.68
    * - ``m_axi_*``
      - 282
      - south, Metal2
-     - ``m_axi_awid[0]`` at 1,308.96
-     - ``m_axi_rready`` at 2,158.56
+     - ``m_axi_awid[0]`` at 1,282.56
+     - ``m_axi_rready`` at 2,114.88
    * - ``clk``, ``rst_n``, ``reg_clk``, ``reg_rst_n``, ``test_mode``,
        ``scan_en``
      - 6
      - west, Metal3
      - ``clk`` at 13.44
-     - ``scan_en`` at 34.44
+     - ``scan_en`` at 32.76
    * - ``scan_in``, ``scan_out``
      - 16
      - west, Metal3
-     - ``scan_in[0]`` at 38.64
-     - ``scan_out[7]`` at 100.80
+     - ``scan_in[0]`` at 36.54
+     - ``scan_out[7]`` at 94.92
    * - ``reg_req``, ``reg_ack``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
        ``reg_rdata``
      - 75
      - west, Metal3
-     - ``reg_req`` at 105.00
-     - ``reg_rdata[31]`` at 413.70
+     - ``reg_req`` at 99.12
+     - ``reg_rdata[31]`` at 387.24
 
 Every data and control input goes first into a register, and every output
 except the twelve constant ones below comes from a register. The readies of
@@ -123,11 +120,11 @@ TopMetal1 straps are the block's supply pins in the LEF.
    * - ``VDD``
      - 28, 2.2 um wide, every 75.6 um
      - 61.48 to 2,102.68
-     - 11.12 to 1,357.24
+     - 11.12 to 1,331.19
    * - ``VSS``
-     - 29, 2.2 um wide, every 75.6 um
-     - 23.68 to 2,140.48
-     - 10.71 to 1,357.24
+     - 28, 2.2 um wide, every 75.6 um
+     - 23.68 to 2,064.88
+     - 10.71 to 1,330.78
 
 VDD and VSS straps alternate 37.8 um apart. TopMetal2 is left free over the
 whole block for the processor, both for its supply grid and for any signal it
@@ -140,17 +137,17 @@ The block is fed where the processor's TopMetal2 straps cross its TopMetal1
 straps. Its IR drop was analysed with TopMetal2 straps assumed horizontal,
 VDD and VSS alternating, 150 um apart for each net, the first VDD strap at
 y = 37.5 um and the first VSS strap at y = 112.5 um. That gives nine straps
-of each net and 252 VDD and 261 VSS feed points, which are listed in
+of each net and 252 feed points of each net, which are listed in
 ``signoff/sfb_bridge.power.toml`` as written by ``scripts/power_sources.tcl``
 from the final database. Each feed point is taken as an ideal supply.
 
 The block's own share of static IR drop is 3% of the supply per rail,
-measured from those feed points. The whole sign-off read 0.26% on VDD
-(3.08 mV of the 1.2 V typical supply) and 0.16% on VSS (1.92 mV). The
+measured from those feed points. The whole sign-off read 0.174% on VDD
+(2.09 mV of the 1.2 V typical supply) and 0.214% on VSS (2.57 mV). The
 processor's grid above TopMetal1 has its own budget, and the two drops add
-at every cell. A processor grid with
-wider spacing or other strap positions does not match the analysis, and the
-feed points and the IR check must then be made again from its real straps.
+at every cell. A processor grid with wider spacing or other strap positions
+does not match the analysis, and the feed points and the IR check must then
+be made again from its real straps.
 
 Clocks
 ------
@@ -165,22 +162,25 @@ Clocks
      - Clock pins
    * - ``clk``
      - 7.142 ns (140 MHz), 40 ns in shift
-     - 1.988 to 2.377 ns, 0.388 ns
-     - 0.930 to 1.150 ns, 0.221 ns
-     - 8,105
+     - 2.430 to 2.997 ns, 0.567 ns
+     - 1.097 to 1.497 ns, 0.400 ns
+     - 8,117, of which 18 are SRAM pins
    * - ``reg_clk``
      - 40 ns (25 MHz), asynchronous to ``clk``
-     - 0.483 to 0.511 ns, 0.028 ns
-     - 0.210 to 0.226 ns, 0.016 ns
+     - 0.827 to 0.875 ns, 0.049 ns
+     - 0.358 to 0.380 ns, 0.022 ns
      - 115
 
 The insertion delays and skews were measured by ``make clock-tree`` on the
-final database of the second release build, with extracted parasitics, over every register and SRAM clock pin. The targets
-on ``clk`` are 3.0 ns of insertion delay and 0.6 ns of skew.
+final database of the run, with extracted parasitics, over every register
+and SRAM clock pin. It measures the slow and fast corners only, so no
+typical figure is given. The targets on ``clk`` are 3.0 ns of insertion
+delay and 0.6 ns of skew, and the latest pin at slow stands 3 ps under the
+insertion target.
 
 For balancing, the port budgets below count from the mean clock arrival at
 the block's port registers. The whole sign-off read that mean as follows,
-with every one of the 1,687 port registers of ``clk`` within 0.148 ns of it
+with every one of the 1,140 port registers of ``clk`` within 0.151 ns of it
 at slow.
 
 .. list-table::
@@ -191,13 +191,13 @@ at slow.
      - Typical
      - Fast
    * - ``clk``
-     - 2.100 ns
-     - 1.349 ns
-     - 0.929 ns
+     - 2.573 ns
+     - 1.631 ns
+     - 1.097 ns
    * - ``reg_clk``
-     - 0.484 ns
-     - 0.304 ns
-     - 0.203 ns
+     - 0.827 ns
+     - 0.518 ns
+     - 0.349 ns
 
 The neighbour's registers that launch and capture port data must see their
 clock that much later than the block's ``clk`` pin, or the block's pin must
@@ -231,8 +231,8 @@ above. The sign-off timed the block with them, with 0.2 ns of setup and
      - 18.0 ns, 0.0 ns
    * - ``scan_in``, ``scan_out``
      - ``clk``
-     - 10.0 ns in shift, 1.785 ns in functional mode; min 0.1 ns
-     - 10.0 ns in shift, 1.785 ns in functional mode; min 0.0 ns
+     - 10.0 ns in shift, 1.7855 ns in functional mode; min 0.1 ns
+     - 10.0 ns in shift, 1.7855 ns in functional mode; min 0.0 ns
 
 The link neighbour abuts the block, and the AXI4 fabric switch lies across
 the spine. Inputs were driven by ``sg13g2_buf_4`` and the clock pins by
@@ -275,8 +275,9 @@ then the link stays in INIT. TIMEOUT, IDMAP and QOS must likewise be written
 again after a core reset wherever values other than the reset values are
 used.
 
-``test_mode`` bypasses the reset synchronizers and enables every clock gate,
-and must be held at 0 in functional operation.
+``test_mode`` bypasses the reset synchronizers and opens the clock gates of
+the SRAM ports, and ``scan_en`` opens the clock gates that synthesis put on
+the register banks. Both must be held at 0 in functional operation.
 
 Link round trip
 ---------------
@@ -291,7 +292,10 @@ and link delay* the bench passed at 100, 120 and 130 cycles of delay each
 way, the last old start word reaching the block 249 cycles after its restart
 at 130. From 132 cycles each way (a round trip of 264) an old READY moved a
 restarted block to READY, and at 300 cycles each way an old write frame was
-performed on ``m_axi``.
+performed on ``m_axi``. That sweep was made on the RTL of commit
+``8c2c7e9``, before release 1.0, and has not been repeated on 1.1. On the
+1.1 RTL the run at 100 cycles each way (``case_restart_delay``) passes in
+``make bench`` (run *port faults mended*).
 
 Throughput
 ----------
@@ -299,9 +303,9 @@ Throughput
 A largest frame carries 27 write beats (216 bytes) in 33 cycles, and the
 specification's bound is 33 cycles a largest frame each way in one-way
 traffic, with consecutive frames on different VCs. The figures come from
-bench runs ``workload`` and ``reads`` of commit ``a3b6c9d`` on the RTL
-(``signoff run --only bench``), and payload rates are derived at 7.142 ns
-with 27 beats of 8 bytes in a largest write frame.
+bench runs ``workload`` and ``reads`` on the RTL in the whole sign-off of
+the run, and payload rates are derived at 7.142 ns with 27 beats of 8 bytes
+in a largest write frame.
 
 .. list-table::
    :header-rows: 1
@@ -344,15 +348,17 @@ with 27 beats of 8 bytes in a largest write frame.
      - ``READ_TRACKERS`` = 8 pieces of up to 16 beats in flight
 
 Long write bursts on one VC at a time run at 41.54 cycles a frame
-(``tx_long_burst_frame_cycles``, bench run ``workload`` in the sign-off run of
-commit ``93339ac``, 243-beat bursts on IDs 0 to 3 in turn, 69 frames). The far end
-in that run returns each FCT 2 or 3 cycles after the EDF, drawn per frame,
-counted from the edge at which the EDF leaves ``ltx`` to the edge at which
-the block samples the FCT at ``lrx``. A frame that follows one of its own VC
-starts 40 cycles plus that latency after it (42 or 43 in the run), so each
-further cycle of latency adds 0.90 cycles a frame to the figure (62 of its
-69 frames), and one cycle a frame to a single-ID stream, whose frames all
-share one VC and which the bench does not run. This misses the bound,
+(``tx_long_burst_frame_cycles``, 243-beat bursts on IDs 0 to 3 in turn, 69
+frames). The far end of bench run ``workload`` returns each FCT 2 or 3
+cycles after the EDF, drawn per frame, counted from the edge at which the
+EDF leaves ``ltx`` to the edge at which the block samples the FCT at
+``lrx``. A frame that follows one of its own VC starts 40 cycles plus that
+latency after it (42 or 43 cycles), so each further cycle of latency adds
+0.90 cycles a frame to the figure (62 of its 69 frames), and one cycle a
+frame to a single-ID stream, whose frames all share one VC and which the
+bench does not run. These frame spacings were read on the sign-off run of
+commit ``93339ac``, whose bench and RTL are those of the run and which gave
+the same figure. This misses the bound,
 because a burst's frames share one VC and the receiver holds one frame per
 VC. Against the four-lane link's 37 cycles a frame this stream still uses
 89% of the link. Writes spread over IDs that map to two VCs or more reach
@@ -376,17 +382,21 @@ final database shifted a pattern through every chain at its length.
      - Clocks, from ``scan_in``
      - Lockup latch
    * - 0
-     - 1,025
-     - 914 on ``clk``, then 111 on ``reg_clk``
-     - ``scan_lockup_0``, after flip-flop 914
-   * - 1, 2, 3, 5, 6, 7
-     - 1,025 each
+     - 1,026
+     - 924 on ``clk``, then 102 on ``reg_clk``
+     - ``scan_lockup_0``, after flip-flop 924
+   * - 1, 3, 5, 7
+     - 1,027 each
+     - all on ``clk``
+     - none
+   * - 2, 6
+     - 1,026 each
      - all on ``clk``
      - none
    * - 4
-     - 1,025
-     - 1,021 on ``clk``, then 4 on ``reg_clk``
-     - ``scan_lockup_4``, after flip-flop 1,021
+     - 1,026
+     - 1,013 on ``clk``, then 13 on ``reg_clk``
+     - ``scan_lockup_4``, after flip-flop 1,013
 
 .. list-table::
    :header-rows: 1
@@ -406,18 +416,19 @@ final database shifted a pattern through every chain at its length.
 
 In shift the reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n``
 act on the scan flip-flops directly and must be held high, as in the shift
-simulation. ``scan_out`` is 0 in functional operation. The whole sign-off
-read +3.005 ns of setup and +0.286 ns of hold in shift at slow, +0.143 ns
-of hold at fast, and no pin over its slew or capacitance limit in shift.
-No test patterns have been generated for the block.
+simulation. ``scan_out`` is 0 in functional operation. For shift the whole
+sign-off read +1.360 ns at slow over setup and recovery (the recovery from
+``rst_n`` is the worst), +0.141 ns of hold at slow and +0.068 ns at fast,
+and no pin over its slew or capacitance limit. No test patterns have been
+generated for the block.
 
 Power
 -----
 
-On bench run ``workload`` (156.4 us of traffic, ``clk`` at 7.142 ns) the
-whole sign-off read 105.0 mW at the typical corner (1.20 V, 25 C), about
-87 mA for each instance. Of that, 84.0 mW is internal, 21.0 mW switching and
-0.07 mW leakage power. The activity comes from a simulation without cell
+On bench run ``workload`` (157.5 us of traffic, ``clk`` at 7.142 ns) the
+whole sign-off read 54.95 mW at the typical corner (1.20 V, 25 C), about
+46 mA for each instance. Of that, 41.05 mW is internal, 13.83 mW switching
+and 0.07 mW leakage power. The activity comes from a simulation without cell
 delays, so glitch power is left out. Power at the slow and fast corners was
 not computed.
 
@@ -427,9 +438,9 @@ not computed.
    * - Group
      - Power (mW)
    * - Clock network
-     - 45.9
+     - 26.4
    * - Sequential cells
-     - 46.8
+     - 16.2
    * - Combinational cells
      - 5.6
    * - SRAMs
@@ -443,8 +454,8 @@ timing view in a session of its own with one corner loaded. GDS, netlist and
 SPEF stay in ``build/handoff/``. The small views are copied into ``views/``
 by ``make views`` and committed, and sign-off compares the committed copies
 with those just built. The views in ``views/`` come from the final database
-of the second release build (RTL commit ``a3b6c9d``, flow commit
-``0dd353b``) and were committed in ``18eb6c2``.
+of the fourth 1.1 build and were committed in ``c378d42``, and the run's
+rebuild wrote the same bytes.
 
 .. list-table::
    :header-rows: 1
@@ -482,14 +493,17 @@ at each port, because they are written without the constraints' driving
 cells. ``make handoff-check`` instantiates the block from its Liberty in a
 top-level stand-in with the same port budgets and compares each port
 group's worst setup and hold slack and clock-to-output delay with the
-block's extracted timing at the same corner. On the second release build
-every figure agreed within 44 ps at slow, 23 ps at typical and 15 ps at
-fast, against a tolerance of 50 ps. A top level must give the model's clock pins
-the clock tree's insertion delay (``clk`` 1.935 to 2.332 ns in the slow
-model), or it times the port paths as if the block's registers had no
-clock tree ahead of them. The Liberty cell area (2,811,633 um2) is not
-the die area (2,969,450.7 um2), so the LEF is the reference for the
-outline.
+block's extracted timing at the same corner. In the run every figure agreed
+within 42 ps at slow, 24 ps at typical and 13 ps at fast, against a
+tolerance of 50 ps. The paths from ``rst_n``, ``reg_rst_n`` and
+``test_mode`` are not compared, and on them the slow model gives 0.827 ns
+more slack than the block (7.259 against 6.432 ns), so a top level should
+time those paths on the netlist and SPEF. A top level must give the model's
+clock pins the clock tree's insertion delay (``clk`` 2.330 to 3.002 ns over
+the rise and fall arcs of the slow model), or it times the port paths as if
+the block's registers had no clock tree ahead of them. The Liberty cell area
+(2,696,956 um2) is not the die area (2,853,416 um2), so the LEF is the
+reference for the outline.
 
 The block's DRC and LVS took the three SRAM macros as black boxes, and the
 DRC did not check density. Both are left to the processor's own checks.

@@ -18,34 +18,32 @@ edge. Release 1.0's layout is `runs/routed_small.png`.
 
 ## Status
 
-Release 1.0 (tag `v1.0`) is signed off and stays buildable from its tag;
-its notes are [doc/release-1.0.rst](doc/release-1.0.rst).
+Release 1.1 (tag `v1.1`, commit `eacaa6e`) is **signed off**; its notes
+are [doc/release-1.1.rst](doc/release-1.1.rst). Release 1.0 (tag `v1.0`)
+is signed off too and stays buildable from its tag; its notes are
+[doc/release-1.0.rst](doc/release-1.0.rst), and its figures stand there.
 
-The main branch carries release 1.1, which gates the clocks of the
-registers that share an enable and mends six faults at the ports: a
-request in the first cycle after a core reset, a word withdrawn from
-`ltx` at a restart, TIMEOUT 0 with a lost frame and a lost NACK, a
-register write repeated and a register read cut by a core reset, and the
-retry latency after two NACKs of one number. The specification and the
-interface description give the rules, and bench runs
-`case_first_request`, `case_ltx_hold`, `case_timeout_zero`,
+Release 1.1 gates the clocks of the registers that share an enable and
+mends six faults at the ports: a request in the first cycle after a core
+reset, a word withdrawn from `ltx` at a restart, TIMEOUT 0 with a lost
+frame and a lost NACK, a register write repeated and a register read cut
+by a core reset, and the retry latency after two NACKs of one number. The
+specification and the interface description give the rules, and bench
+runs `case_first_request`, `case_ltx_hold`, `case_timeout_zero`,
 `case_reg_write_reset`, `case_reg_read_reset` and `case_double_nack`
 cover them.
 
-Release 1.1 is **signed off** on its fourth build (run `port faults
-mended`) under the limits renewed for its outline: `make signoff
-SIGNOFF_FLAGS=--record` on commit `36c6a7d` passed all 20 parts, and its
-`signoff run` gave SIGNOFF PASS with 30 checks passed and frozen, levels,
-faults and record not applicable (run `limits renewed for 1.1`). A
-rebuild of commit `795d326` from an empty build folder gave the same
-views byte for byte, and its `make signoff` passed all 20 parts with
-SIGNOFF PASS, the record within tolerance among its 31 checks.
-signoff/pending is empty. 1.1 is not yet tagged. Its release notes are a
-draft ([doc/release-1.1.rst](doc/release-1.1.rst)), and 1.0's figures
-stand at its tag. Of the flow's own aims, the extracted setup after
-detailed routing is not within 0.1 ns of global route's (open items).
+`make signoff` on a clean checkout of commit `795d326` with an empty build
+folder passed all 20 parts, and its `signoff run` gave SIGNOFF PASS with
+31 checks passed, the record within tolerance among them, under the limits
+renewed for the 1.1 outline (run `limits renewed for 1.1`).
+`signoff run --release` on commit `eacaa6e` over that build gave SIGNOFF
+PASS with 31 checks. The build wrote the same views byte for byte as the
+fourth 1.1 build (run `port faults mended`). signoff/pending is empty. Of
+the flow's own aims, the extracted setup after detailed routing is not
+within 0.1 ns of global route's (open items).
 
-| Target | Specification | Measured, fourth 1.1 build | 1.0 | Source | State |
+| Target | Specification | Measured, release 1.1 | 1.0 | Source | State |
 |---|---|---|---|---|---|
 | Core clock, setup | 140 MHz, slow corner | +0.050 ns at slow (`u_axi_master.read_fifo_head[2]` to `u_axi_master.txb_data[27]`), met at every corner in both modes | +0.051 ns | `signoff` slack | met |
 | Hold, every corner | no violation | +0.068 ns at fast (`txb_wr_data[15]` to `u_tx_engine.txb_data_q[15]`), met at every corner in both modes | +0.143 ns | `signoff` slack | met |
@@ -73,14 +71,15 @@ detailed routing is not within 0.1 ns of global route's (open items).
 | Hand-off views | Liberty within 50 ps of the block | 48 figures a corner within 50 ps at slow, typical and fast; LEF against GDS and plain SDC pass | within 44 ps | `make handoff-check` | met |
 | sky130 reference | synthesizes, passes the bench | 32,435 cells (30,942 without buffers); 25 of 25 runs pass on the netlist | same | `make sky130-synth sky130-bench` | met |
 
-Figures in the 1.1 column come from the fourth 1.1 build and its whole
-`make signoff SIGNOFF_FLAGS=--record` on commit `36c6a7d` (the `signoff
-run` figures are in [runs/signoff.csv](runs/signoff.csv)), in which every
-part of `make signoff` ran on the same layout, unless a row names another
-source. Commits after `36c6a7d` change only the README, `doc/` and
-`runs/`. The 1.0 column comes from release 1.0's second release build
-([doc/release-1.0.rst](doc/release-1.0.rst)). The views in `views/` come
-from the fourth 1.1 build.
+Figures in the 1.1 column come from the release build (the rebuild of
+commit `795d326`) and its whole `make signoff`, in which every part ran on
+the same layout (the `signoff run` figures are in
+[runs/signoff.csv](runs/signoff.csv)), unless a row names another source.
+The fourth 1.1 build gave the same views and figures. The capture-cycle
+run of the Scan row was made on the fourth build's scan-stitched database,
+which the rebuild repeated byte for byte up to the ECO stage; it is not a
+part of `make signoff`. The 1.0 column comes from release 1.0's second
+release build ([doc/release-1.0.rst](doc/release-1.0.rst)).
 
 Open items:
 
@@ -200,9 +199,13 @@ Weaknesses found and not yet answered:
   of such paths, and the sign-off setup slack is +0.051 ns, on a path of
   the receive decoder that runs through 22 cells.
 - The Liberty models carry no on-chip-variation derates, so a top level
-  must apply its own, and they match the block's extracted timing within
-  the 50 ps tolerance with 6 ps to spare at slow (`m_axi_*` input setup
-  slack, `make handoff-check` on the second release build).
+  must apply its own. They match the block's extracted port timing within
+  42 ps at slow against the 50 ps tolerance (`make handoff-check` in the
+  release's `make signoff`), but the check leaves out the paths from
+  `rst_n`, `reg_rst_n` and `test_mode`, on which the slow model shows
+  7.259 ns of slack against the block's 6.432 ns, 0.827 ns optimistic.
+  The integration notes tell a top level to time those paths on the
+  netlist and SPEF.
 - Release 1.1: the clock balance stage repairs no hold after its last
   routing round, and the far-leaf stage repairs none at all; on the fourth
   1.1 build the far-leaf stage's extracted hold was +0.068 ns (+0.101
@@ -214,8 +217,7 @@ Weaknesses found and not yet answered:
 
 `make handoff` (run by `make signoff`) writes the views for chip
 integration from the final database; the release notes give the size and
-SHA-256 of each view of release 1.0, and the draft notes of 1.1 those of
-the fourth 1.1 build.
+SHA-256 of each view of each release.
 
 | View | Where `make` puts it | Committed copy |
 |---|---|---|

@@ -74,3 +74,21 @@ with the record compared this time against ``runs/signoff.csv``. Setup
 slack is +0.050 ns at slow and hold slack +0.068 ns at fast, power 54.95
 mW; the clock-tree measurement gives ``clk`` 2.430 to 2.997 ns at slow
 (skew 0.567 ns) and 1.097 to 1.497 ns at fast (0.400 ns), as before.
+
+Release run
+-----------
+
+``signoff run signoff/sfb_bridge.toml --release`` ran on a checkout of
+``eacaa6e`` (documents only after ``795d326``) over the rebuild's folder,
+in 28 minutes. Its DRC left out the kit's extra rules, as the command
+does for a release of over 10,000 cells. It ended::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sfb_bridge: 31 passed; not applicable: frozen, levels, faults
+
+Writing the integration notes for 1.1 from this build, a timing probe of
+the slow Liberty model against the block (not kept) found 7.259 ns of
+slack on the paths from ``rst_n``, ``reg_rst_n`` and ``test_mode`` where
+the block has 6.432 ns. ``make handoff-check`` compares port groups of the
+data interfaces only, so it passed. The notes tell a top level to time
+those paths on the netlist and SPEF, and the README lists the gap.

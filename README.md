@@ -202,8 +202,9 @@ Weaknesses found and not yet answered:
   must apply its own. They match the block's extracted port timing within
   42 ps at slow against the 50 ps tolerance (`make handoff-check` in the
   release's `make signoff`), but the check leaves out the paths from
-  `rst_n`, `reg_rst_n` and `test_mode`, on which the slow model shows
-  7.259 ns of slack against the block's 6.432 ns, 0.827 ns optimistic.
+  `rst_n`, `reg_rst_n` and `test_mode`, on which the slow model showed
+  7.259 ns of slack against the block's 6.432 ns, 0.827 ns optimistic, in
+  a timing probe of the release build's views that is not kept.
   The integration notes tell a top level to time those paths on the
   netlist and SPEF.
 - Release 1.1: the clock balance stage repairs no hold after its last

@@ -80,7 +80,7 @@ Release run
 
 ``signoff run signoff/sfb_bridge.toml --release`` ran on a checkout of
 ``eacaa6e`` (documents only after ``795d326``) over the rebuild's folder,
-in 28 minutes. Its DRC left out the kit's extra rules, as the command
+in 10 minutes. Its DRC left out the kit's extra rules, as the command
 does for a release of over 10,000 cells. It ended::
 
    PASS  record       22 of 22 items passed, 0 s

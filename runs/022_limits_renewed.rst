@@ -58,8 +58,8 @@ Rebuild from an empty folder
 
 ``make signoff`` ran on a clean checkout of ``795d326`` (the renewed
 limits, and documents only after ``36c6a7d``) with an empty build folder,
-at eight threads. The flow took 2 hours 26 minutes from synthesis to the
-views, and the 20 parts then ran in 37 minutes. Every view that
+at eight threads. The flow took 2 hours 27 minutes from synthesis to the
+views, and the 20 parts then ran in 26 minutes. Every view that
 ``make handoff`` wrote (GDS, netlist, LEF, Liberty and SPEF at three
 corners, SDC, scan chains) has the same bytes as the fourth build's, so
 the SHA-256 list of the draft release notes holds for both, and

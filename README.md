@@ -274,13 +274,11 @@ the `signoff run` alone, the checks on the layout and its views, and the
 planted bench runs with the sky130 reference; every part runs even when
 one before it failed, and the last line counts passes and failures.
 `SIGNOFF_FLAGS=--record` or `--release` passes those flags to the
-`signoff run`. The `signoff run` of the fourth 1.1 build took 33 minutes,
-most of it the DRC deck. From an empty build folder the fourth 1.1 build
-took 2 hours 17 minutes to its views at eight threads on a machine of 15
-cores (global route 17 minutes, detailed routing 40, the ECO stage 23, the
-four stages after it 50, and the far-leaf stage, run later in the same folder, 16; run `port faults mended`); release 1.0's second
-release build took about 3.5 hours (detailed routing 55 minutes, the ECO
-stages 126).
+`signoff run`. On a machine of 15 cores, `make signoff` of release 1.1
+from an empty build folder took 2 hours 27 minutes to its views at eight
+threads (global route 16 minutes, detailed routing 38, the ECO stage 23,
+the five stages after it 62), and the parts 26 minutes more, most of it
+the `signoff run`'s DRC deck (run `limits renewed for 1.1`).
 
 Other targets: `make bench` (the bench alone), `make place` and `make route`
 (the flow to detailed placement or to GDS, in `build/flow/`), `make handoff`

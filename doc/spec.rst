@@ -330,14 +330,16 @@ holds them. A NACK that names the next new sequence number acknowledges
 every frame and neither aborts nor replays.
 
 A NACK during a replay restarts the replay from the NACK's number. A NACK
-naming the frame at which the replay started is timed against the edge
-after which the replay's SDF stands at ``ltx`` when no such NACK comes,
-which is edge 6 of the retry path for a replay that a NACK started.
-Sampled at ``lrx`` two to four edges before that edge, it starts no second
-replay. Sampled five edges before, at the edge after the NACK that started
-the replay, it delays the replay by one edge. At any other time it
-restarts the replay as any NACK does. A replay that a timeout started
-follows the same rule.
+naming the frame at which a replay started, sampled at ``lrx`` one to four
+edges after the NACK that started that replay, starts no second replay,
+whatever ``ltx_ready`` does. One sampled at the first of those edges adds
+one edge to the retry latency. For a replay that a timeout started, the
+window is the four edges from five to two before the edge after which the
+replay's SDF stands at ``ltx``, and a NACK at the first of them delays the
+replay by one edge. That holds when no word stands at ``ltx`` ahead of the
+SDF. While ``ltx_ready`` holds a word there ahead of it, the outcome of
+such a NACK for a timeout's replay is free. At any other time a NACK of
+that frame restarts the replay as any NACK does.
 
 The timeout counter is 16 bits wide. It runs while frames are
 unacknowledged and no replay is in progress, whatever TIMEOUT holds, and

@@ -333,7 +333,8 @@ rate`_, the tool fault that the mutants check met is in `Yosys reading of
 variable slices`_, the bench steps that catch the last two mutants and the
 exact check of the timeout counter are in `bench mutants and timeout
 counter`_, the restarts over a delayed link are in `restart and link
-delay`_, and the sky130 synthesis and its bench run are in `sky130
+delay`_, the pin probes of a repeated NACK are in `repeated NACK window`_,
+and the sky130 synthesis and its bench run are in `sky130
 reference`_.
 
 .. _one channel for each SRAM: 007_floorplan.rst
@@ -362,6 +363,7 @@ reference`_.
 .. _Yosys reading of variable slices: 004_variable_slices.rst
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
 .. _restart and link delay: 010_restart_delay.rst
+.. _repeated NACK window: 023_repeated_nack_window.rst
 
 The routed layout of the release build, from run `release build`_:
 

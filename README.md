@@ -142,7 +142,7 @@ Weaknesses found and not yet answered:
   accepts a repeated NACK as covered or not. The bench holds repeated
   NACKs to the bound of 8 cycles, not to the window of the specification's
   Replay section, which was read from pin probes on a copy of the bench
-  that is not kept.
+  that is not kept (run record *repeated NACK window*).
 - The reference model counts framing errors for data words received in
   the 256 quiet cycles, where the specification drops them without a
   count. The bench checks that counter against a range only.

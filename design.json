@@ -65,7 +65,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=bursts",
+      "+test=bursts,case_control_deadline",
       "+test=retry,case_double_nack",
       "+test=timeout,case_timeout_zero",
       "+test=errors",

@@ -394,10 +394,12 @@ Pending control words
 ~~~~~~~~~~~~~~~~~~~~~
 
 The transmitter sends pending control words in this order of priority: NACK,
-ACK, FCT. A pending word rides in the free slot beside the next EDF, or in a
-cycle with no frame to send. A NACK, and an ACK or FCT that has waited 64
-cycles, takes a whole cycle between two cycles of a frame. INIT and READY are
-sent only while the link is not running, as below.
+ACK, FCT, READY answer. A pending word rides in the free slot beside the next
+EDF, or in a cycle with no frame to send. A NACK, a READY answer, and an ACK
+or FCT that has waited 64 cycles, take a whole cycle between two cycles of a
+frame; the cycle carries the first two pending words in that order. INIT,
+and READY with answer 0, are sent only while the link is not running, as
+below.
 
 Link start and restart
 ----------------------
@@ -433,8 +435,8 @@ from the ROLE register at this moment.
      - READY with the complementary mask: go to RUN
    * - RUN
      - frames and control words
-     - INIT with any mask: restart. READY with answer 0: send one READY
-       with answer 1
+     - INIT with any mask: restart. READY with answer 0 and the
+       complementary mask: send one READY with answer 1
 
 For the first 256 cycles after every entry to INIT the block drops every
 received word, so that words of the previous link still on their way cannot

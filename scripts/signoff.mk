@@ -27,7 +27,7 @@ SIGNOFF_CHAINS = "signoff-command" \
   "scan-shift scan-shift-planted clock-tree clock-tree-planted xcheck xcheck-planted floorplan-check \
    floorplan-check-planted kit-names kit-names-planted handoff-check handoff-check-planted" \
   "bench-timeout-planted bench-blocked-planted bench-flush-planted bench-answered-planted \
-   bench-places-planted sky130-synth sky130-bench"
+   bench-places-planted bench-urgent-planted sky130-synth sky130-bench"
 
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)

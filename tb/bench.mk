@@ -30,7 +30,7 @@ BENCH_KIT = $(BENCH_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 BENCH_RUNS = workload bursts retry timeout errors credit roles reads qos registers core_reset reg_reset \
              case_dma_read case_ready_echo case_restart_wready case_exclusive case_target_vc case_id_remap \
              case_restart_delay case_first_request case_ltx_hold case_timeout_zero case_reg_write_reset \
-             case_reg_read_reset case_double_nack
+             case_reg_read_reset case_double_nack case_control_deadline
 
 BENCH_BINARY = $(BENCH_BUILD)/obj/Vsfb_bridge_tb
 
@@ -43,7 +43,8 @@ BENCH_PLANTED_RTL = $(subst $(BENCH_ROOT)/rtl/,$(BENCH_PLANTED)/rtl/,$(BENCH_RTL
 BENCH_PLANTED_BINARY = $(BENCH_PLANTED)/obj/Vsfb_bridge_tb
 BENCH_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
 
-.PHONY: bench bench-build bench-timeout-planted bench-blocked-planted bench-flush-planted bench-answered-planted bench-places-planted
+.PHONY: bench bench-build bench-timeout-planted bench-blocked-planted bench-flush-planted bench-answered-planted bench-places-planted \
+        bench-urgent-planted
 
 bench-build: $(BENCH_BINARY)
 
@@ -115,7 +116,12 @@ bench-places-planted: PLANTED_RUN = core_reset
 bench-places-planted: PLANTED_MESSAGES = "write_places: .* writes reached the far end with every response held, expected 32" \
                                          "write request on vc .* while an earlier write of that tag awaits its response"
 
-bench-blocked-planted bench-flush-planted bench-answered-planted bench-places-planted: $(BENCH_BINARY)
+bench-urgent-planted: PLANTED_CASE = urgent_ack_and_answer
+bench-urgent-planted: PLANTED_RUN = case_control_deadline
+bench-urgent-planted: PLANTED_MESSAGES = "ACK .* owed for a frame that reached lrx at cycle .* not sent" \
+                                         "READY answer owed for a READY with answer 0 that reached lrx at cycle .* not sent"
+
+bench-blocked-planted bench-flush-planted bench-answered-planted bench-places-planted bench-urgent-planted: $(BENCH_BINARY)
 	rm -rf $(BENCH_BUILD)/$(PLANTED_CASE)
 	mkdir -p $(BENCH_BUILD)/$(PLANTED_CASE)/obj
 	cp -r $(BENCH_ROOT)/rtl $(BENCH_BUILD)/$(PLANTED_CASE)/rtl

@@ -3030,6 +3030,80 @@ module sfb_bridge_tb;
     wait_quiet(20000);
   endtask
 
+  // An ACK that has waited 64 cycles, and a READY answer, take a whole cycle between two cycles of a
+  // frame (specification, Pending control words); the far end's deadlines for both judge every run.
+  // With this end's frames paused, the DUT sends largest write frames, whose free slot beside the EDF
+  // carries one pending control word, an ACK before an FCT. Early in a frame that follows an EDF with an
+  // FCT beside it, the far end holds ltx and sends a frame that repeats its last sequence number: the
+  // DUT drops it and owes an ACK, and no FCT of a drained slot follows. The FCT beside that EDF waited
+  // at most one frame, and the DUT queues one every 64 cycles, so the next is queued some 32 cycles or
+  // more after that EDF and falls overdue after the ACK; the hold ends between the two, with most of
+  // the frame still to send. Then the far end sends a READY with answer 0 early in such a frame. Each
+  // round must show its case.
+  localparam int ACK_HOLD_CYCLES = 80;
+
+  task automatic run_case_control_deadline();
+    longint start;
+    int seen;
+    traffic.valid_percent = 100;
+    traffic.bready_percent = 100;
+    traffic.rready_percent = 100;
+    far.ready_percent = 100;
+    for (int round = 0; round < 4; round++) begin
+      wait_quiet(20000);
+      seen = far.acks_overdue_in_frame;
+      far.tx_pause = 1;
+      for (int index = 0; index < 4; index++) send(plain_burst(1, 4'(index), 27, 0));
+      start = cycle;
+      do @(negedge clk);
+      while (!(far.tx_in_frame && far.tx_payload.size() <= 4 + 2 * round && far.edf_side_cycle >= far.cycle - 4 - round
+               && far.edf_side_word[7:0] == CHAR_FCT) && cycle - start < 4000);
+      if (cycle - start >= 4000) begin
+        fail($sformatf("control_deadline: ACK round %0d: no largest frame of the DUT followed an EDF with an FCT beside it", round));
+        far.tx_pause = 0;
+        continue;
+      end
+      start = cycle;
+      far.ltx_hold = 1;
+      far.duplicate_step = 1;
+      wait_cycles(ACK_HOLD_CYCLES);
+      far.ltx_hold = 0;
+      wait_cycles(60);
+      far.tx_pause = 0;
+      wait_quiet(20000);
+      $display("control_deadline: ACK round %0d: ltx held %0d cycles from cycle %0d, %0d ACKs sent inside a frame after 64 cycles of waiting, the last %0d cycles after its cause (stalls after the first 64 aside)",
+               round, ACK_HOLD_CYCLES, start, far.acks_overdue_in_frame - seen, far.overdue_latency_last);
+      if (far.acks_overdue_in_frame == seen)
+        fail($sformatf("control_deadline: ACK round %0d: no ACK that had waited 64 cycles was sent inside a frame, so the case did not arise", round));
+    end
+    for (int round = 0; round < 4; round++) begin
+      wait_quiet(20000);
+      seen = far.answers_in_frame;
+      far.tx_pause = 1;
+      for (int index = 0; index < 4; index++) send(plain_burst(1, 4'(index), 27, 0));
+      start = cycle;
+      do @(negedge clk);
+      while (!(far.tx_in_frame && far.tx_payload.size() >= 2 + 2 * round && far.tx_payload.size() <= 8 + 2 * round && !far.emitting)
+             && cycle - start < 4000);
+      if (cycle - start >= 4000) begin
+        fail($sformatf("control_deadline: READY round %0d: the DUT sent no largest frame", round));
+        far.tx_pause = 0;
+        continue;
+      end
+      far.side_words.push_back(ready_word(far.active_mask, 1'b0));
+      start = cycle;
+      wait_cycles(60);
+      far.tx_pause = 0;
+      wait_quiet(20000);
+      $display("control_deadline: READY round %0d: READY with answer 0 queued at the far end at cycle %0d, %0d answers sent inside a frame",
+               round, start, far.answers_in_frame - seen);
+      if (far.answers_in_frame == seen)
+        fail($sformatf("control_deadline: READY round %0d: no READY answer was sent inside a frame, so the case did not arise", round));
+    end
+    read_back(16);
+    wait_quiet(20000);
+  endtask
+
   // end of run: memories against the model, every model's errors
   task automatic finish_run();
     int memory_errors;
@@ -3042,6 +3116,9 @@ module sfb_bridge_tb;
              far.frames_sent, far.frames_received, far.requests_done, memory.writes_done, memory.reads_done, far.restarts - 1);
     $display("checks: %0d INIT/READY spacings (widest %0d), %0d NACK latencies (worst %0d), %0d m_axi read errors given",
              far.link_words_checked, far.link_spacing_worst, far.nack_latency_count, far.nack_latency_worst, memory.read_errors_given);
+    $display("checks: %0d ACK latencies (worst %0d), %0d after 64 cycles of waiting (%0d inside a frame), %0d READY answer latencies (worst %0d, %0d inside a frame)",
+             far.ack_latency_count, far.ack_latency_worst, far.acks_overdue, far.acks_overdue_in_frame, far.answer_latency_count,
+             far.answer_latency_worst, far.answers_in_frame);
     $display("link rules: %0d new frames aborted and %0d resumed, %0d replays aborted, %0d NACKs naming the next new frame taken before its EDF, %0d link words at the edge of the quiet time",
              far.new_aborts, far.resumed_frames, far.replay_aborts, far.next_nacks_taken, far.dut_rx.doubtful_words);
     finished = 1;
@@ -3079,6 +3156,7 @@ module sfb_bridge_tb;
       "case_reg_write_reset":   return 60000;
       "case_reg_read_reset":    return 100000;
       "case_double_nack":       return 40000;
+      "case_control_deadline":  return 100000;
       default: return 0;
     endcase
   endfunction
@@ -3110,6 +3188,7 @@ module sfb_bridge_tb;
       "case_reg_write_reset": run_case_reg_write_reset();
       "case_reg_read_reset":  run_case_reg_read_reset();
       "case_double_nack":     run_case_double_nack();
+      "case_control_deadline": run_case_control_deadline();
       default: ;
     endcase
   endtask

@@ -55,6 +55,7 @@ module sfb_far_end (
   bit  ltx_hold = 0;
   bit  ltx_lose_frame = 0;
   int  nack_repeat_gap = 0;
+  int  duplicate_step = 0;
 
   // cycles played on lrx in place of this end's own while link_script is set
   logic [63:0] script_data[$];
@@ -157,6 +158,14 @@ module sfb_far_end (
   int  link_spacing_worst = 0;
   int  nack_latency_worst = 0;
   int  nack_latency_count = 0;
+  int  ack_latency_worst = 0;
+  int  ack_latency_count = 0;
+  int  acks_overdue = 0;
+  int  acks_overdue_in_frame = 0;
+  int  overdue_latency_last = 0;
+  int  answer_latency_worst = 0;
+  int  answer_latency_count = 0;
+  int  answers_in_frame = 0;
 
   // a frame whose sdf was corrupted, followed until the dut acknowledges it
   bit  watch_armed = 0;
@@ -235,6 +244,25 @@ module sfb_far_end (
   longint        nack_queued_cycle[$];
   longint        nack_queued_stalls[$];
   longint        ltx_stalls;
+
+  // acks and a READY answer that the dut owes, each from the cycle that its cause reached lrx. An ack
+  // entry takes the ltx stall count once it has waited ACK_WAIT_CYCLES, and stalls before that count
+  // as waiting.
+  localparam int ACK_WAIT_CYCLES = 64;
+  typedef struct {
+    logic [7:0] number;
+    longint     queued;
+    longint     stalls;
+    bit         due;
+  } owed_ack_t;
+  owed_ack_t     acks_owed[$];
+  bit            answer_owed;
+  longint        answer_queued;
+  longint        answer_stalls;
+
+  // the word beside the dut's last EDF that stood in word 0, and the cycle in which this end took it
+  logic [31:0]   edf_side_word;
+  longint        edf_side_cycle = -1;
 
   // quiet time of the dut, from the cycle that it could have entered INIT
   localparam int QUIET_MARGIN = 3;
@@ -426,6 +454,8 @@ module sfb_far_end (
     nack_queued_cycle = {};
     nack_queued_stalls = {};
     dut_rx.nack_numbers = {};
+    acks_owed = {};
+    answer_owed = 0;
     if (restarts > 1) channel.flush_cycle = cycle;
   endfunction
 
@@ -797,7 +827,10 @@ module sfb_far_end (
     end
     nacks_before = dut_rx.nack_numbers.size();
     state_before = dut_rx.state;
+    dut_rx.ack_queued = 0;
+    dut_rx.ready_answer = 0;
     dut_rx.take_cycle(data, flags);
+    owe_controls(data, flags, state_before);
     if (dut_rx.state == STATE_READY && state_before != STATE_READY) dut_ready_entry = cycle;
     if (dut_rx.restarted) begin
       dut_rx.begin_quiet(LINK_QUIET_CYCLES - QUIET_MARGIN, 2 * QUIET_MARGIN);
@@ -1347,6 +1380,90 @@ module sfb_far_end (
       fail($sformatf("dut sent ACK %0d but has accepted frames only up to %0d", number, dut_rx.expected - 8'd1));
   endfunction
 
+  // An ack that has waited 64 cycles, and a READY answer, take a whole cycle between two cycles of a
+  // frame (specification, Pending control words). The limit over those 64 cycles is the nack's, which
+  // covers the receive and transmit pipelines; ltx stalls after the 64 cycles are set aside.
+  function automatic void owe_controls(logic [63:0] data, logic [7:0] flags, logic [1:0] state_before);
+    logic [31:0] word;
+    if (channel.restart_window || dut_rx.state != STATE_RUN) return;
+    if (dut_rx.ack_queued) acks_owed.push_back('{dut_rx.ack_number, cycle, 0, 0});
+    // the dut answers a READY with answer 0 whose mask is the complement of its own
+    if (dut_rx.ready_answer && state_before == STATE_RUN && !answer_owed) begin
+      for (int slot = 0; slot < 2; slot++) begin
+        word = data[32 * slot +: 32];
+        if (flags[4 * slot +: 4] == FLAGS_CONTROL && word[7:0] == CHAR_READY && !word[16] && word[15:8] == ~dut_rx.role) begin
+          answer_owed = 1;
+          answer_queued = cycle;
+          answer_stalls = ltx_stalls;
+        end
+      end
+    end
+  endfunction
+
+  // called each cycle with what left ltx at this edge
+  function automatic void check_owed(bit moved, logic [63:0] data, logic [7:0] flags);
+    logic [31:0] word;
+    owed_ack_t kept[$];
+    int latency;
+    if (channel.restart_window || dut_rx.state != STATE_RUN) begin
+      acks_owed = {};
+      answer_owed = 0;
+      return;
+    end
+    foreach (acks_owed[index]) begin
+      if (!acks_owed[index].due && cycle >= acks_owed[index].queued + ACK_WAIT_CYCLES) begin
+        acks_owed[index].due = 1;
+        acks_owed[index].stalls = ltx_stalls;
+      end
+    end
+    for (int slot = 0; moved && slot < 2; slot++) begin
+      word = data[32 * slot +: 32];
+      if (flags[4 * slot +: 4] != FLAGS_CONTROL) continue;
+      // ACK n answers every ack owed up to n, NACK n every one before n
+      if (word[7:0] == CHAR_ACK || word[7:0] == CHAR_NACK) begin
+        kept = {};
+        foreach (acks_owed[index]) begin
+          if (8'(word[15:8] - (word[7:0] == CHAR_NACK ? 8'd1 : 8'd0) - acks_owed[index].number) < 128) begin
+            latency = int'(cycle - acks_owed[index].queued);
+            if (acks_owed[index].due) begin
+              latency -= int'(ltx_stalls - acks_owed[index].stalls);
+              acks_overdue++;
+              overdue_latency_last = latency;
+              if (tx_in_frame && word[7:0] == CHAR_ACK) acks_overdue_in_frame++;
+            end
+            ack_latency_count++;
+            if (latency > ack_latency_worst) ack_latency_worst = latency;
+          end else begin
+            kept.push_back(acks_owed[index]);
+          end
+        end
+        acks_owed = kept;
+      end
+      if (word[7:0] == CHAR_READY && word[16] && answer_owed) begin
+        latency = int'(cycle - answer_queued - (ltx_stalls - answer_stalls));
+        answer_latency_count++;
+        if (latency > answer_latency_worst) answer_latency_worst = latency;
+        if (tx_in_frame) answers_in_frame++;
+        answer_owed = 0;
+      end
+    end
+    kept = {};
+    foreach (acks_owed[index]) begin
+      latency = int'(cycle - acks_owed[index].queued);
+      if (acks_owed[index].due) latency -= int'(ltx_stalls - acks_owed[index].stalls);
+      if (acks_owed[index].due && latency > ACK_WAIT_CYCLES + NACK_LATENCY_LIMIT)
+        fail($sformatf("ACK %0d owed for a frame that reached lrx at cycle %0d not sent %0d cycles later (ltx stalls after the first %0d aside)",
+                       acks_owed[index].number, acks_owed[index].queued, latency, ACK_WAIT_CYCLES));
+      else kept.push_back(acks_owed[index]);
+    end
+    acks_owed = kept;
+    if (answer_owed && int'(cycle - answer_queued - (ltx_stalls - answer_stalls)) > NACK_LATENCY_LIMIT) begin
+      fail($sformatf("READY answer owed for a READY with answer 0 that reached lrx at cycle %0d not sent %0d cycles later (ltx stalls aside)",
+                     answer_queued, int'(cycle - answer_queued - (ltx_stalls - answer_stalls))));
+      answer_owed = 0;
+    end
+  endfunction
+
   // init and ready repeat every 16 cycles; a stall on ltx moves the next one, and words that waited
   // in the output queue through a stall leave it back to back
   function automatic void check_link_spacing(string name, longint previous);
@@ -1405,6 +1522,10 @@ module sfb_far_end (
           tx_in_frame = 0;
         end
       end else if (is_edf[slot]) begin
+        if (slot == 0) begin
+          edf_side_word = word[1];
+          edf_side_cycle = cycle;
+        end
         if (!tx_in_frame) fail("EDF outside a frame");
         else begin
           tx_in_frame = 0;
@@ -1694,6 +1815,21 @@ module sfb_far_end (
     end
   endfunction
 
+  // a two-word read request repeating the number before tx_seq, which the dut drops as a duplicate
+  function automatic void duplicate_frame(bit second, output logic [63:0] data, output logic [7:0] flags);
+    logic [31:0] sdf;
+    logic [31:0] payload[$];
+    sdf = sdf_word(3'd4, tx_seq - 8'd1);
+    payload = {request_header(KIND_READ, 5'd3, 1, 3'd3, BURST_INCR, 1'b0, 4'd0, 3'd0, 4'd0, 1'b1, 4'd4), 32'h0000_2000};
+    if (!second) begin
+      data = {payload[0], sdf};
+      flags = {FLAGS_DATA, FLAGS_CONTROL};
+    end else begin
+      data = {edf_word(frame_crc(sdf, payload)), payload[1]};
+      flags = {FLAGS_CONTROL, FLAGS_DATA};
+    end
+  endfunction
+
   // the next cycle on lrx
   function automatic void next_cycle(output logic [63:0] data, output logic [7:0] flags, output logic valid);
     logic [31:0] word0;
@@ -1790,6 +1926,14 @@ module sfb_far_end (
       data = {side_words.pop_front(), word0};
       flags = {FLAGS_CONTROL, FLAGS_CONTROL};
       valid = 1;
+      return;
+    end
+
+    // a duplicate frame between frames of this end
+    if (duplicate_step != 0 && !emitting) begin
+      duplicate_frame(duplicate_step == 2, data, flags);
+      valid = 1;
+      duplicate_step = duplicate_step == 1 ? 2 : 0;
       return;
     end
 
@@ -2331,6 +2475,7 @@ module sfb_far_end (
     cycle <= cycle + 1;
     if (ltx_valid && !ltx_ready) ltx_stalls++;
     if (!ltx_valid) ltx_empty_stalls = ltx_stalls;
+    check_owed(ltx_valid && ltx_ready, ltx_data, ltx_flag);
     timer_step(cycle - 1, ltx_valid && ltx_ready, ltx_data, ltx_flag);
     timer_port(ltx_valid, ltx_ready);
 

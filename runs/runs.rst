@@ -334,7 +334,8 @@ variable slices`_, the bench steps that catch the last two mutants and the
 exact check of the timeout counter are in `bench mutants and timeout
 counter`_, the restarts over a delayed link are in `restart and link
 delay`_, the pin probes of a repeated NACK are in `repeated NACK window`_,
-and the sky130 synthesis and its bench run are in `sky130
+the deadlines of an overdue ACK and a READY answer are in `control word
+deadlines`_, and the sky130 synthesis and its bench run are in `sky130
 reference`_.
 
 .. _one channel for each SRAM: 007_floorplan.rst
@@ -364,6 +365,7 @@ reference`_.
 .. _bench mutants and timeout counter: 009_bench_mutants.rst
 .. _restart and link delay: 010_restart_delay.rst
 .. _repeated NACK window: 023_repeated_nack_window.rst
+.. _control word deadlines: 024_control_deadlines.rst
 
 The routed layout of the release build, from run `release build`_:
 

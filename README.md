@@ -43,6 +43,18 @@ fourth 1.1 build (run `port faults mended`). signoff/pending is empty. Of
 the flow's own aims, the extracted setup after detailed routing is not
 within 0.1 ns of global route's (open items).
 
+After the release, commit `be7bc8b` changes the bench and the
+specification only: the far end times every ACK that the block owes (sent
+within 76 cycles of its cause, 64 of waiting and the NACK's 12) and every
+READY answer (within 12), and run `case_control_deadline` makes an ACK
+alone fall overdue inside a frame and a READY with answer 0 arrive inside
+one. On that commit `make bench` passes 26 of 26 runs, `make
+signoff-fast` passed its five parts, and `make bench-urgent-planted`
+catches a transmit engine that takes the two words as urgent only when
+both are pending on 12 of 12 seeds (run `control word deadlines`). The
+RTL and layout are those of release 1.1, and the table's figures are the
+release's.
+
 | Target | Specification | Measured, release 1.1 | 1.0 | Source | State |
 |---|---|---|---|---|---|
 | Core clock, setup | 140 MHz, slow corner | +0.050 ns at slow (`u_axi_master.read_fifo_head[2]` to `u_axi_master.txb_data[27]`), met at every corner in both modes | +0.051 ns | `signoff` slack | met |
@@ -143,6 +155,16 @@ Weaknesses found and not yet answered:
   NACKs to the bound of 8 cycles, not to the window of the specification's
   Replay section, which was read from pin probes on a copy of the bench
   that is not kept (run record *repeated NACK window*).
+- The bench's ACK deadline borrows the NACK's 12-cycle pipeline allowance
+  over the 64 cycles of waiting; the overdue ACK of run
+  `case_control_deadline` leaves 70 cycles after its cause, 6 under the
+  bound, and the worst over all runs is 72. The run's ACK rounds rely on
+  the block's FCT every 64 cycles to leave the ACK alone overdue, and
+  report that the case did not arise if it does not (run `control word
+  deadlines`).
+- No run sends a READY with answer 0 and a mask that is not the
+  complement of the block's in RUN, and the reference model would answer
+  one, so the rule that such a word gets no answer is not tested.
 - The reference model counts framing errors for data words received in
   the 256 quiet cycles, where the specification drops them without a
   count. The bench checks that counter against a range only.

@@ -68,6 +68,15 @@ chain of ``make signoff``. ``make signoff-fast`` passed its five parts
 (lock, design, bench 16 of 16, coverage, mutants), with the same single
 survivor as before.
 
+``make signoff`` on commit ``5691737`` (this record's first version, the
+same sources as ``be7bc8b``) from an empty build folder passed all 21
+parts, ``bench-urgent-planted`` among them, and its ``signoff run`` gave
+SIGNOFF PASS with 31 checks: bench 16 of 16, gatesim 24 of 24 on the
+synthesized and final netlists, mutants with the one survivor. Setup slack
+was +0.050 ns at slow and hold +0.068 ns at fast, and every view in
+``build/handoff/`` has the SHA-256 given in the release 1.1 notes. The
+sky130 reference's bench passed 26 of 26 runs on its netlist.
+
 Limits of the checks
 --------------------
 

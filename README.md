@@ -53,7 +53,12 @@ signoff-fast` passed its five parts, and `make bench-urgent-planted`
 catches a transmit engine that takes the two words as urgent only when
 both are pending on 12 of 12 seeds (run `control word deadlines`). The
 RTL and layout are those of release 1.1, and the table's figures are the
-release's.
+release's. `make signoff` on commit `5691737` from an empty build folder
+passed all 21 parts (the planted copy among them), and its `signoff run`
+gave SIGNOFF PASS with 31 checks (bench 16 of 16, gatesim 24 of 24 on
+both netlists, the record within tolerance); it wrote the release's views
+byte for byte. It took 3 hours to its views and 27 minutes more for the
+parts, read from the file dates.
 
 | Target | Specification | Measured, release 1.1 | 1.0 | Source | State |
 |---|---|---|---|---|---|
